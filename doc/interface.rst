@@ -1,0 +1,751 @@
+Interface of edch_sic
+=====================
+
+This manual defines what is seen at the ports of ``edch_sic`` and what the
+block does with it, closely enough that a testbench and a reference model can
+be written from it alone. The plan (the specification, with the schedule,
+floorplan and clocking) derives the sizes and margins that are only quoted
+here.
+
+All numbers are decimal unless written as ``0x`` hexadecimal. Bit ``[0]`` is
+the least significant bit. Signed fields are two's complement. ``a >> n`` on a
+signed value is an arithmetic shift (rounding towards minus infinity), and
+``x mod m`` is always in ``0 .. m-1``.
+
+Ports
+-----
+
+Every input is captured in a flip-flop at the block edge, and every output is
+driven from a flip-flop, so each port costs one cycle of latency on its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 115.2 MHz (30 times the chip rate)
+   * - ``clk_smp``
+     - in
+     - 1
+     - 
+     - south
+     - sample clock, 30.72 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset, active low, asserted asynchronously, released through a
+       synchronizer in each clock domain
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in every test mode; holds the internal resets inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``clk_smp``
+     - south
+     - scan chain inputs; chain 7 is the ``clk_smp`` domain
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``clk_smp``
+     - south
+     - scan chain outputs
+   * - ``llr_valid``, ``llr_first``, ``llr_data``
+     - in
+     - 1, 1, 32
+     - ``clk``
+     - north
+     - LLR burst stream from the turbo decoder
+   * - ``llr_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - LLR stream ready
+   * - ``hb_valid``, ``hb_first``, ``hb_data``
+     - in
+     - 1, 1, 32
+     - ``clk``
+     - north
+     - re-encoded hard-bit stream from the turbo decoder
+   * - ``hb_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - hard-bit stream ready
+   * - ``est_valid``, ``est_first``, ``est_data``
+     - in
+     - 1, 1, 32
+     - ``clk``
+     - west
+     - configuration and channel-estimate packet stream from the DSP
+   * - ``est_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - packet stream ready
+   * - ``stat_aligned``, ``stat_late``, ``stat_ring_err``, ``stat_pkt_err``
+     - out
+     - 1 each
+     - ``clk``
+     - west
+     - status flags
+   * - ``smp_valid``, ``smp_ant``, ``smp_sync``, ``smp_data``
+     - in
+     - 1, 1, 1, 32
+     - ``clk_smp``
+     - south
+     - antenna samples from the fronthaul
+   * - ``res_valid``, ``res_ant``, ``res_sync``, ``res_data``
+     - out
+     - 1, 1, 1, 32
+     - ``clk``
+     - east
+     - residual samples to the second-stage despreaders
+
+A complex sample or residual word holds the in-phase part in ``[15:0]`` and
+the quadrature part in ``[31:16]``, each a signed 16-bit value.
+
+Stream handshake
+~~~~~~~~~~~~~~~~
+
+The LLR, hard-bit and estimate streams use one rule. A word is transferred in
+every ``clk`` cycle in which ``*_valid`` and ``*_ready`` are both 1.
+``*_ready`` is a registered output and may fall at any time, also while valid
+is 1. The sender must hold ``*_data`` and ``*_first`` while valid is 1 and
+ready is 0. ``*_first`` is 1 on the first word (the header) of each packet or
+burst and 0 on every other word.
+
+The ready outputs are 0 while ``clk``'s reset is asserted and for the cycles
+of its release (see Reset). ``llr_ready`` and ``hb_ready`` are also 0 while
+the time base is not aligned (``stat_aligned`` = 0). ``est_ready`` does not
+depend on the alignment, so the users can be configured before samples flow.
+
+After a reset, and after any fault that ends a packet or burst early, a
+stream's words are dropped until a word with ``*_first`` = 1, so a reset in
+mid-packet never turns payload into a header.
+
+Sample stream
+~~~~~~~~~~~~~
+
+The sample stream has no ready. A sample is taken in every ``clk_smp`` cycle
+with ``smp_valid`` = 1. Per sample position the fronthaul sends antenna 0 and
+then antenna 1 (``smp_ant``), two samples per chip and antenna, so in steady
+state ``smp_valid`` is 1 in every second cycle of ``clk_smp``. ``smp_sync`` is
+1 with antenna 0's first sample of each slot (2560 chips, 5120 sample
+positions) and 0 otherwise.
+
+Residual stream
+~~~~~~~~~~~~~~~
+
+The residual stream is push-only. Each segment (128 sample positions) is sent
+as 256 words in sample order, antenna 0 before antenna 1 at each position,
+with ``res_sync`` = 1 on the segment's first word. The words of one segment
+are evenly spaced: within each period of 1920 cycles, the two words of sample
+position ``k`` are sent in cycles ``15k + c0`` and ``15k + c0 + 7`` for a fixed
+offset ``c0``. The despreader must accept every word.
+
+Time base
+---------
+
+A chip lasts 30 cycles of ``clk``. A segment is 64 chips (128 sample
+positions), a slot 40 segments, an HS-DPCCH subframe 120 segments and a frame
+600 segments. A period is 1920 cycles of ``clk``, the time in which one
+segment arrives.
+
+After reset the time base is not aligned. It aligns on the first sample with
+``smp_sync`` = 1 and ``smp_ant`` = 0. That sample starts segment 0 of the
+block frame (frame segment ``fs`` = 0). Period 0 begins 64 cycles after the
+sample leaves the sample FIFO, which is between 70 and 84 cycles of ``clk``
+after the sample was captured at the port. Period ``p`` then begins
+``1920 p`` cycles after period 0, and the segment with frame segment
+``fs(p) = (fs0 + p) mod 600`` is the one whose first sample arrives just
+before period ``p`` begins (``fs0`` is the frame segment of the aligning
+sync). ``stat_aligned`` is 1 from period 0 on.
+
+Each later sync must fall at the first sample of a segment whose frame
+segment is a multiple of 40. A sync elsewhere is a ring error (see Status).
+A missing sync is tolerated, because the counters go on.
+
+The ring holds eight segments per antenna. Ring slot ``fs mod 8`` holds the
+segment with frame segment ``fs``. In period ``p``:
+
+* segment ``p`` arrives and is written into the ring;
+* the runs of period ``p`` process windows that start in segment ``p-6`` and
+  may reach into segments ``p-5`` to ``p-1``;
+* segment ``p-7`` is streamed out on the residual port.
+
+Segment ``s`` is therefore complete after the runs of period ``s+6``, and
+streamed out in period ``s+7``. After alignment the first segment streamed
+is the one of period 0, in period 7. Segments whose windows started before
+period 0 only receive the runs made from period 0 on.
+
+Users and windows
+-----------------
+
+The block serves up to 15 users, indexed 0 to 14. Each user has:
+
+* a frame offset ``tau`` (0 to 149) in units of 256 chips, which is four
+  segments;
+* a sample offset ``D`` (0 to 639 samples), which carries the round-trip
+  delay beyond that;
+* an HS-DPCCH offset ``hs_off`` (0 to 29) in units of 256 chips.
+
+The user's window for segment ``s`` covers the 128 sample positions that
+start ``D`` samples after the first sample of segment ``s``. Chip ``j`` of
+the window (0 to 63) is the user's chip ``64 fp + j`` of its frame, where the
+frame position of the window is ``fp = (fs(s) - 4 tau) mod 600``. From it:
+
+* slot in frame ``slot = fp div 40`` (0 to 14), first window of a slot when
+  ``fp mod 40 = 0``;
+* HS-DPCCH subframe position ``sp = (fp - 4 hs_off) mod 120``, first window
+  of a subframe when ``sp = 0``.
+
+A user is active when it has been enabled by a USER_CONFIG packet and has
+received at least one CHANNEL packet since reset.
+
+Estimate and packet stream
+--------------------------
+
+Every packet starts with a header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[3:0]``
+     - type
+   * - ``[7:4]``
+     - user (0 to 14; ignored by STATUS_CLEAR)
+   * - ``[31:8]``
+     - 0
+
+A packet takes effect only when its last word has been transferred (its
+commit). A packet cut short by a new first word, a packet of an unknown type,
+a packet for user 15 and a CHANNEL packet with ``D`` above 639 are dropped
+whole and set ``stat_pkt_err``. Words after the end of a packet and before
+the next first word are dropped and set ``stat_pkt_err``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - payload words
+   * - 1
+     - USER_CONFIG
+     - 4
+   * - 2
+     - GAINS
+     - 1
+   * - 3
+     - CHANNEL
+     - 12
+   * - 4
+     - STATUS_CLEAR
+     - 0
+
+USER_CONFIG payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - ``[4:0]``
+     - reliability threshold ``thr``
+   * - 0
+     - ``[20:5]``
+     - per-slot energy budget ``budget``
+   * - 0
+     - ``[25:21]``
+     - ``hs_off`` (0 to 29)
+   * - 0
+     - ``[26]``
+     - reserved, stored in the context RAM and unused in revision 1
+   * - 1
+     - ``[0]``
+     - enable
+   * - 1
+     - ``[1]``
+     - restart
+   * - 2
+     - ``[23:0]``
+     - long scrambling code number ``n``
+   * - 2
+     - ``[31:24]``
+     - ``tau`` (0 to 149)
+   * - 3
+     - ``[19:0]``
+     - gain set (``g1`` at ``[4:0]``, ``g2`` at ``[9:5]``, ``g3`` at
+       ``[14:10]``, ``g4`` at ``[19:15]``)
+
+At commit, ``thr``, ``budget``, ``hs_off`` and the reserved bit are always
+taken, and so is the enable bit. With restart = 1 the scrambling code,
+``tau`` and the gain set are taken as well: the gain set becomes the set in
+force, any pending gain set is cancelled, the stored budget state is marked
+invalid, and the user's scrambling state and delay-line tail are marked
+invalid. With restart = 0 those fields are ignored. Enable = 0 disables the
+user and also marks its scrambling state and tail invalid.
+
+GAINS payload word 0, ``[19:0]``: the next gain set, in the layout above. It
+becomes the set in force at the user's next window with ``sp = 0`` that the
+symbol unit stages (see Gain sets).
+
+CHANNEL payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - ``[9:0]``
+     - sample offset ``D`` (0 to 639)
+   * - 1
+     - ``[5t+4:5t]``
+     - path delay ``d_t`` of tap ``t`` (0 to 31 samples), ``t`` = 0 to 4
+   * - ``2 + 2t + a``
+     - ``[11:0]``
+     - in-phase channel estimate ``hI`` of antenna ``a``, tap ``t``
+   * - ``2 + 2t + a``
+     - ``[27:16]``
+     - quadrature channel estimate ``hQ`` of antenna ``a``, tap ``t``
+
+The packet always carries five taps. Taps ``t >= NUM_TAPS`` are ignored.
+
+STATUS_CLEAR clears ``stat_late``, ``stat_ring_err`` and ``stat_pkt_err`` at
+commit. An event in the commit cycle sets its flag again.
+
+When configuration takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The symbol unit reads a user's configuration, gain sets and budget state
+  once, at the start of each burst. A commit for a user and a burst of the
+  same user never overlap: the commit waits (``est_ready`` = 0) while a burst
+  of that user is in the symbol unit, and a burst waits for a commit that has
+  begun. A burst therefore sees all of a packet or none of it, and sees every
+  packet committed before its header was transferred.
+* ``D`` and the active flag are sampled at the start of each period ``p`` and
+  used by the runs of period ``p+1``.
+* A run reads ``tau``, the scrambling code, the path delays and the channel
+  estimates in its preload, during the 128 cycles before it starts. A commit
+  for the user waits while the preload is in progress, and the preload waits
+  for a commit that has begun, so a run sees all of a packet or none of it.
+  Whether a packet that commits during those 128 cycles is seen by that run is
+  free; it is seen by every later run.
+
+LLR stream
+----------
+
+The turbo decoder sends one burst per user and window. The header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[3:0]``
+     - user (0 to 14)
+   * - ``[6:4]``
+     - target tag: frame segment of the window, modulo 8
+   * - ``[7]``
+     - ``crc``: the CRC has passed and the hard bits are used
+   * - ``[8]``
+     - ``replay``: the samples of this window already had the gated soft
+       means of the same LLRs subtracted in an earlier pass
+   * - ``[12:9]``
+     - code mask ``M``: bit ``k-1`` enables E-DPDCH ``k``
+   * - ``[31:13]``
+     - 0
+
+The E-DPDCH codes, each BPSK:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code ``k``
+     - spreading factor
+     - OVSF code
+     - branch
+     - symbols per window
+     - data words
+   * - 1
+     - 2
+     - ``C(2,1)`` = +1, -1
+     - I
+     - 32
+     - 8
+   * - 2
+     - 2
+     - ``C(2,1)`` = +1, -1
+     - Q
+     - 32
+     - 8
+   * - 3
+     - 4
+     - ``C(4,1)`` = +1, +1, -1, -1
+     - I
+     - 16
+     - 4
+   * - 4
+     - 4
+     - ``C(4,1)`` = +1, +1, -1, -1
+     - Q
+     - 16
+     - 4
+
+The header is followed by the data words of the enabled codes, in code order
+(code 1 first), each code's symbols in time order. A data word holds four
+6-bit signed LLRs: symbol ``4w + i`` of the code in bits ``[6i+5:6i]``, with
+``[31:24]`` = 0. A burst with ``M = 0`` has no data words. A positive LLR
+favours bit 0, which is the symbol +1.
+
+Burst timing
+~~~~~~~~~~~~
+
+During period ``p`` the symbol unit fills the staging buffer for the runs of
+period ``p+1``, whose windows start in segment ``p-5``. The fill tag is
+``(fs(p) - 5) mod 8``. For a burst with target tag ``T`` let
+``r = (T - fill tag) mod 8``:
+
+* ``r = 0``: the burst is in time and is processed.
+* ``r`` = 1, 2 or 3: the burst is early. Its header is taken and
+  ``llr_ready`` stays 0 until the period in which ``r`` becomes 0.
+* ``r`` = 4 to 7: the burst is late. It is taken and dropped whole, and sets
+  ``stat_late``.
+
+A burst that has not been completely transferred when its period ends is
+dropped whole and sets ``stat_late``. A burst cut short by a new first word is
+dropped and sets ``stat_pkt_err``. A burst with ``crc`` = 1 whose hard bits
+are not stored (see Hard-bit stream) is dropped and sets ``stat_late``. A
+dropped burst changes no budget state and no gain set. A burst for the same
+user and window as an earlier complete burst replaces it.
+
+Hard-bit stream
+---------------
+
+After a CRC pass the decoder sends the re-encoded bits of a window as a
+header and exactly three data words. The header holds the user in ``[3:0]``
+and the target tag in ``[6:4]``, the rest 0. Data word 0 holds code 1's bits
+(bit ``i`` for symbol ``i``), word 1 code 2's, and word 2 code 3's in
+``[15:0]`` and code 4's in ``[31:16]``. Bit 0 is the symbol +63 and bit 1 the
+symbol -63.
+
+With ``r`` computed from the fill tag as for LLR bursts, ``r`` = 0 or 1 is in
+time and stored, ``r`` = 2 or 3 is early and held, and ``r`` = 4 to 7 is late,
+dropped, and sets ``stat_late``. A stored set stays usable until the LLR burst
+of the same user and tag has used it or the block stores a newer set for the
+same user and tag parity. An LLR burst with ``crc`` = 1 uses the set of the
+same user and tag.
+
+Symbol unit
+-----------
+
+Soft means
+~~~~~~~~~~
+
+A 6-bit LLR ``l`` gives the soft mean ``m(l) = sign(l) * S[|l|]``, with the
+table ``S`` of ``round(63 tanh(a/8))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``|l|``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - ``S``
+     - 0
+     - 8
+     - 15
+     - 23
+     - 29
+     - 35
+     - 40
+     - 44
+     - 48
+     - 51
+     - 53
+     - 55
+     - 57
+     - 58
+     - 59
+     - 60
+     - 61
+
+``S`` is 61 for ``|l|`` = 17, 62 for 18 to 22, and 63 for 23 to 32.
+
+Gain sets
+~~~~~~~~~
+
+Each user has a gain set in force (``g1`` to ``g4``, 5-bit unsigned, one per
+code) and at most one pending set from a GAINS packet. At the start of a burst
+whose window has ``sp = 0``, a pending set becomes the set in force and is no
+longer pending. The pending flag is sampled and cleared in the same cycle, and
+a GAINS packet committed later is pending again. The set in force after this
+step is the burst's gain set: it weights the burst's energies and is used by
+the spreader for every chip formed from the burst.
+
+Gate
+~~~~
+
+The gate handles the symbols of a burst in the order in which they arrive
+(code order, then time order, four per data word). With ``g`` the burst's
+gain of the symbol's code, a symbol with LLR ``l`` has the energy
+
+``e = (g * |m(l)|)^2 >> 12`` (0 to 931).
+
+The remaining budget ``R`` (16 bits) is loaded at the start of the burst: with
+``budget`` if the stored budget state is invalid or belongs to another slot in
+frame, otherwise with the stored remaining budget. Then for each symbol in
+order:
+
+``accepted = (|l| >= thr) and (e <= R)``; if accepted, ``R = R - e``.
+
+The gated soft mean is ``q = m(l)`` when accepted and 0 otherwise. At the end
+of a complete burst the budget state is stored as the final ``R`` with the
+window's slot in frame.
+
+The stored state holds the slot in frame only, so a user whose bursts stop
+for a whole number of frames resumes with the remaining budget of the last
+burst, not a fresh one.
+
+Staged values
+~~~~~~~~~~~~~
+
+Each symbol stages an 8-bit signed value ``v``. With ``h`` the hard symbol
+(+63 for bit 0, -63 for bit 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``crc``
+     - ``replay``
+     - ``v``
+   * - 0
+     - 0
+     - ``q``
+   * - 0
+     - 1
+     - 0
+   * - 1
+     - 0
+     - ``h``
+   * - 1
+     - 1
+     - ``h - q``
+
+The gate runs the same way in all four cases, so the budget use and the soft
+mean removed in an earlier pass are reproduced exactly. Symbols of codes that
+the burst's mask disables have ``v = 0``.
+
+Spreader
+--------
+
+For a window the spreader forms 64 chips from the staged values of the
+burst, with the burst's gain set and mask. Chip ``j`` (0 to 63):
+
+``I = g1 v1[j >> 1] c2(j) + g3 v3[j >> 2] c4(j)``
+
+``Q = g2 v2[j >> 1] c2(j) + g4 v4[j >> 2] c4(j)``
+
+where ``vk[i]`` is symbol ``i`` of code ``k`` (0 for a disabled code),
+``c2(j)`` is +1 for even ``j`` and -1 for odd ``j``, and ``c4(j)`` is +1 for
+``j mod 4`` in 0, 1 and -1 for 2, 3.
+
+Long scrambling code
+~~~~~~~~~~~~~~~~~~~~
+
+The user's frame chip ``i`` is scrambled by the uplink long code of number
+``n``. Two 25-bit sequences are generated per chip:
+
+* ``x(0..23)`` = bits 0 to 23 of ``n``, ``x(24) = 1``, and
+  ``x(i+25) = x(i+3) xor x(i)``;
+* ``y(0..24) = 1`` and ``y(i+25) = y(i+3) xor y(i+2) xor y(i+1) xor y(i)``.
+
+``c1(i) = x(i) xor y(i)`` and
+``c2(i) = x(i+4) xor x(i+7) xor x(i+18) xor y(i+4) xor y(i+6) xor y(i+17)``.
+With ``s1 = (-1)^c1(i)`` and ``s2 = (-1)^i (-1)^c2(2 (i div 2))`` the
+scrambled chip is
+
+``xI = s1 (I - s2 Q)``, ``xQ = s1 (Q + s2 I)`` (each within +-15624).
+
+The sequences restart at frame chip 0 (``fp = 0``, ``j = 0``). The state is
+kept in the context RAM between a user's windows, so that it runs on over the
+frame.
+
+The user's scrambling state is valid from the first run of a window with
+``fp = 0`` after the user became active (or was restarted or re-enabled)
+until the next restart, disable or reset. A run whose scrambling state is not
+valid contributes nothing.
+
+Delay-line tail
+~~~~~~~~~~~~~~~
+
+The combiner needs the 16 chips before a window. At the end of every run the
+staged values of the window's last 16 chips (as used by that run: zero where
+the run had no burst), the burst's gain set and mask, and the scrambling
+state at chip 48 are stored as the user's tail, and the tail becomes valid.
+Before the next run the tail chips are formed again from them. The chips of
+an invalid tail are 0. Chip ``j`` below 0 of a window is tail chip ``j + 16``.
+
+Combiner
+--------
+
+Each antenna ``a`` has ``NUM_TAPS`` taps with delay ``d_t`` and estimate
+``h = hI + j hQ`` (12-bit signed each). For sample ``n`` of the window
+(0 to 127) and tap ``t``, the chip ``u = (n - d_t) >> 1`` (from -16 to 63) is
+taken and the antenna's contribution is
+
+``y = sum over t of h(a,t) * x(u)`` (complex product, exact)
+
+``c = (y + 8192) >> 14``, separately for the in-phase and quadrature parts.
+
+The 2 x ``NUM_TAPS`` complex products are formed in every cycle, so
+throughput does not depend on ``NUM_TAPS``.
+
+Runs and residual update
+------------------------
+
+Period ``p``'s 15 run slots of 128 cycles each follow each other without
+a gap. The active users (as sampled at the start of period ``p-1``) take the
+first slots, ordered by decreasing ``D`` (sampled then too), equal ``D`` by
+increasing user index; the other slots are idle. A run of user ``u`` covers
+the user's window for the segment ``p-6``: sample position
+``k = 128 fs(p-6) + D + n`` for ``n`` = 0 to 127, in the ring (ring word of
+antenna ``a``, bank ``k mod 2``, address ``(k >> 1) mod 512``).
+
+A run contributes when the user is active, its scrambling state is valid and
+a complete burst for the window is staged. It then replaces each residual
+``r`` of both antennas with ``r' = sat16(r - c)``, the in-phase and quadrature
+parts saturated separately to -32768 .. 32767. A run of an active user with a
+valid scrambling state and no staged burst contributes nothing and sets
+``stat_late``.
+
+Because two runs of one period may cover the same sample, the order above is
+part of the function: the saturation makes it visible. Consecutive runs never
+read a word before the earlier run has written it, because the windows are
+ordered by decreasing ``D`` and a run writes each word three cycles after
+reading it.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - set by
+     - cleared by
+   * - ``stat_aligned``
+     - period 0 of an alignment
+     - reset, a ring error
+   * - ``stat_late``
+     - a late or incomplete LLR burst, a missing hard-bit set, a late
+       hard-bit burst, a run without a staged burst
+     - STATUS_CLEAR, reset
+   * - ``stat_ring_err``
+     - a period start at which the sample writer has not begun segment ``p``
+       or has passed it, a sync that does not fall on a segment whose frame
+       segment is a multiple of 40, a full sample FIFO
+     - STATUS_CLEAR, reset
+   * - ``stat_pkt_err``
+     - a dropped packet or burst (cut short, unknown type, user 15, ``D``
+       above 639) and stray words after a packet
+     - STATUS_CLEAR, reset
+
+After a ring error the time base is no longer aligned. Runs and the residual
+stream stop, staged bursts and hard-bit sets are discarded, and the time base
+aligns again at the next sample with ``smp_sync`` = 1, as after reset, except
+that the frame segment goes on counting: the new ``fs0`` is the frame segment
+that the slot count gives to that sync. Configuration and channel estimates
+are kept. Scrambling states and tails stay valid.
+
+Reset
+-----
+
+``rst_n`` low for at least four cycles of ``clk_smp`` (130 ns) resets the
+whole block. It acts at once (asynchronously) in both clock domains, and is
+released in each domain by its own two-stage synchronizer, so ``clk`` logic
+leaves reset two or three cycles of ``clk`` after ``rst_n`` rises and
+``clk_smp`` logic two or three cycles of ``clk_smp`` after it.
+
+Reset clears every flag, counter, pointer and valid bit: the time base is
+unaligned, no user is configured or active, no burst or hard-bit set is
+staged, the sample FIFO is empty and every status flag is 0. The contents of
+the SRAMs are not cleared. The valid bits keep every stale word out of the
+output.
+
+While ``clk``'s reset is asserted, and until the first cycle after its
+release, every ready output is 0 and ``res_valid`` is 0. Samples captured
+while either domain is in reset are dropped. A transfer offered in the first
+cycle after release is taken in the first cycle in which ready is 1.
+
+With ``test_mode`` = 1 the internal resets are held inactive.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``, ``clk_smp``
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 115.2 MHz, 30.72 MHz
+     - 0
+     - 0
+   * - ``shift``
+     - 25 MHz each
+     - 1
+     - 1
+
+Every flip-flop is on one of eight scan chains. Chains 0 to 6 hold the
+``clk`` flip-flops and chain 7 the ``clk_smp`` flip-flops, so no chain
+crosses a clock domain. In ``shift`` a bit entering ``scan_in[c]`` leaves
+``scan_out[c]`` after as many cycles of the chain's clock as the chain has
+flip-flops. The SRAMs are not on the chains, and their BIST ports are tied
+inactive.

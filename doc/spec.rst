@@ -1,0 +1,284 @@
+edch_sic specification
+======================
+
+``edch_sic`` is the E-DPDCH soft interference canceller of the WCDMA NodeB
+uplink baseband. It removes the E-DPDCH of up to 15 users, each with up to two
+SF2 and two SF4 codes, from a residual ring of eight 64-chip segments for two
+receive antennas, and streams the residual to the second-stage despreaders.
+The chip carries six instances, one per sector-carrier. The block is hardened
+flat in IHP SG13G2 with eight SRAMs and runs at 115.2 MHz, 30 times the chip
+rate.
+
+What is seen at the ports, the packet formats and the arithmetic are defined
+in the interface manual (*Interface of edch_sic*). This document is the plan:
+schedule, units, memories, clocking, budgets and floorplan.
+
+Schedule
+--------
+
+The antenna samples arrive at two samples per chip, so each antenna delivers
+one sample every 15 core cycles, and a 64-chip segment (128 sample positions)
+arrives in 1920 cycles, one period. A period holds exactly 15 runs of 128
+cycles, one per user slot. In each cycle a run handles one sample position for
+both antennas, which is one user-sample per antenna per cycle and therefore
+real time at 15 users. Runs follow each other without an idle cycle, so every
+per-run setup (channel estimates, scrambling state, delay-line tail) is loaded
+during the run before.
+
+A user's timing is a multiple of 256 chips (``tau``) plus a sample offset
+``D`` of 0 to 639 samples (320 chips, about 12 km of round trip), and a run
+covers the user's own 128-sample window from ``D`` samples after a segment
+start. The windows of period ``p`` start in segment ``p-6`` and reach at most
+into segment ``p-1``, which is complete by then. Segment ``s`` is finished by
+the runs of period ``s+6`` and streamed out in period ``s+7``. The ring of
+eight segments is exactly enough: one segment arriving, six being cancelled
+and one streaming out.
+
+A run reads a word and writes it back three cycles later. Two consecutive
+runs could collide only if the second window started at least 125 samples
+after the first, so the scheduler orders each period's runs by decreasing
+``D``. The testbench asserts that no run reads a word with a write pending.
+
+The core clock and the sample clock come from the same fronthaul-recovered
+reference, so their ratio is exactly 3.75 on average. Period 0 begins 64
+cycles after the aligning sync sample leaves the sample FIFO, which leaves the
+last sample of segment ``p-1`` about 57 cycles of margin before the first run
+of period ``p`` may need it. A segment that is late, or a ring that overflows,
+sets ``stat_ring_err``, and the time base aligns again at the next slot start.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - sample input
+     - ``edch_sic_smp_input``
+     - captures samples on ``clk_smp``, crosses them in an asynchronous FIFO
+       (Gray pointers, two-stage synchronizers) and hands them to the ring
+       writer
+   * - time base and scheduler
+     - ``edch_sic_scheduler``
+     - alignment, period and frame-segment counters, ring checks, the sorted
+       run order and the run sequence
+   * - packet decoder
+     - ``edch_sic_pkt_decoder``
+     - reads typed packets on the estimate stream, keeps the per-user flags and
+       ``D``, and commits configuration and estimates to the context RAM
+   * - symbol unit
+     - ``edch_sic_symbol_unit``, ``edch_sic_gate``
+     - turns LLR bursts into staged values, four symbols per cycle, with the
+       threshold and the per-slot energy budget
+   * - hard-bit input
+     - ``edch_sic_hb_input``
+     - stores re-encoded hard bits by user and tag parity
+   * - context arbiter
+     - ``edch_sic_ctx_arbiter``
+     - shares the single-port context RAM between the decoder, the symbol unit
+       and the run preload
+   * - staging control
+     - ``edch_sic_stage_ctrl``
+     - swaps the two staging buffers by period and keeps their staged flags
+   * - spreader
+     - ``edch_sic_spreader``
+     - forms each user's chips from the staged values, OVSF codes, long
+       scrambling code and gain set, and primes the next run's delay line
+   * - combiner
+     - ``edch_sic_combiner``
+     - weights ``NUM_TAPS`` delayed taps of the chip delay line for each
+       antenna by the channel estimates
+   * - residual unit
+     - ``edch_sic_residual``
+     - subtracts each contribution by read-modify-write, writes samples into
+       the ring and streams finished segments out
+   * - status
+     - ``edch_sic_status``
+     - sticky status flags
+
+The symbol unit is the hardest unit. It handles one staging word (four
+symbols in code order) per cycle, and the decision on the next word needs the
+remaining budget left by this one. The reference model fixes this loop to one
+cycle, and it is closed by restructuring, not by an added stage: the loop
+holds the remaining budget ``R`` rather than the total, the energies of the
+word and their partial sums for every accept pattern are formed one stage
+ahead, all sixteen differences ``R - sum`` are formed in parallel, and the
+four decisions are read from their sign bits by a select chain of four
+two-input steps. The next ``R`` is the difference that the decision pattern
+selects. The loop is one 17-bit subtraction, four mux levels and a 16-to-1
+mux.
+
+Internal interfaces
+-------------------
+
+The front end (packet decoder, symbol unit, hard-bit input, context arbiter,
+status) is gathered in ``edch_sic_front``. The rest is instantiated directly
+in ``edch_sic``, which also holds the eight SRAM wrappers. The signals
+between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``tb_aligned``
+     - scheduler
+     - time base aligned
+   * - ``tb_period_start``
+     - scheduler
+     - first cycle of a period
+   * - ``tb_fill_tag[2:0]``, ``tb_fill_fs[9:0]``
+     - scheduler
+     - tag and frame segment of the windows being staged, ``fs(p) - 5``
+   * - ``tb_fill_buf``
+     - scheduler
+     - staging buffer being filled, ``(p + 1) mod 2``
+   * - ``tb_realign``
+     - scheduler
+     - pulse on a ring error: staged bursts and hard-bit sets are discarded
+   * - ``usr_active[14:0]``
+     - decoder
+     - per-user active flag
+   * - ``usr_d[149:0]``
+     - decoder
+     - per-user ``D``, user ``u`` in ``[10u+9:10u]``
+   * - ``usr_restart[14:0]``
+     - decoder
+     - pulse: restart or disable, scrambling state and tail invalid
+   * - ``stg_we``, ``stg_addr[8:0]``, ``stg_wdata[31:0]``
+     - symbol unit
+     - write into the fill buffer
+   * - ``stg_done``, ``stg_user[3:0]``
+     - symbol unit
+     - a complete burst: staged flag of the fill buffer set
+   * - ``ctxb_*``
+     - run preload
+     - the back end's port on the context arbiter (below)
+   * - ``run_late``, ``ring_err``
+     - spreader, scheduler
+     - status events
+
+The back end's context port has a request and grant: ``ctxb_req``,
+``ctxb_we``, ``ctxb_addr[7:0]`` and ``ctxb_wdata[47:0]`` are held until
+``ctxb_gnt`` is 1 in the same cycle, and a read's data arrives on
+``ctxb_rdata[47:0]`` with ``ctxb_rvalid`` three cycles after its grant. The
+back end has priority. ``ctxb_lock`` with ``ctxb_lock_user[3:0]`` marks a
+preload in progress; a commit for that user waits. ``cmt_busy`` with
+``cmt_user[3:0]`` (from the front end) marks a commit in progress; a preload
+for that user does not begin until it ends.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_res_a0_even``, ``u_res_a0_odd``, ``u_res_a1_even``,
+       ``u_res_a1_odd``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - residual ring, one complex sample a word; port A reads, port B writes
+   * - ``u_stage_0``, ``u_stage_1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - staging ping-pong by period
+   * - ``u_hard_bits``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - re-encoded hard bits, 16 words per user
+   * - ``u_context``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 16 words per user
+
+Each instance is a wrapper (``edch_sic_ram_res``, ``edch_sic_ram_stage``,
+``edch_sic_ram_hb``, ``edch_sic_ram_ctx``) around one macro named
+``u_macro``. The BIST ports are tied inactive, ``A_DLY`` and ``B_DLY`` are
+tied to 1, and the bit masks are tied high, because every port writes whole
+words. A read and a write never address the same word of a two-port bank in
+one cycle, because the macro has no conflict handling.
+
+The ring word of antenna ``a`` at sample position ``k`` is in bank ``k mod 2``
+(even or odd) at address ``(k >> 1) mod 512``. A run reads and writes each
+bank on alternate cycles, which leaves every second cycle of each port for the
+sample writes (port B) and the output reads (port A).
+
+Staging buffer words: user ``u``'s code ``k`` word ``w`` is at
+``24u + {0, 8, 16, 20}[k-1] + w``, with symbol ``4w + i`` in bits
+``[8i+7:8i]``. The side word at ``360 + u`` holds the burst's gain set in
+``[19:0]`` and its mask in ``[23:20]``. 375 of the 512 words are used.
+
+Hard-bit RAM: user ``u``'s set for tag parity ``b`` is at
+``16u + 8b + w`` for ``w`` = 0 to 5: code 1 bits 0 to 15 and 16 to 31, code 2
+likewise, code 3, code 4.
+
+Context RAM, user ``u`` at ``16u + w``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+     - written by
+   * - 0
+     - ``thr [4:0]``, ``budget [20:5]``, ``hs_off [25:21]``, reserved
+       ``[26]``
+     - decoder
+   * - 1
+     - gain set in force ``[19:0]``, remaining budget ``[35:20]``, slot in
+       frame ``[39:36]``, budget state valid ``[40]``
+     - decoder (restart), symbol unit
+   * - 2
+     - pending gain set ``[19:0]``
+     - decoder
+   * - 3
+     - scrambling code ``[23:0]``, ``tau [31:24]``
+     - decoder (restart)
+   * - 4
+     - path delays, tap ``t`` at ``[5t+4:5t]``
+     - decoder
+   * - 5 to 9
+     - tap ``w - 5``: antenna 0 ``hI [11:0]``, ``hQ [23:12]``, antenna 1
+       ``hI [35:24]``, ``hQ [47:36]``
+     - decoder
+   * - 10 to 15
+     - delay-line tail: scrambling state at chip 48, gain set and mask, and
+       the staged values of the last 16 chips
+     - spreader
+
+Words 240 to 255 (user 15) are not used.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.68 ns (115.2 MHz)
+     - every unit but the sample input's write side
+   * - ``clk_smp``
+     - 32.55 ns (30.72 MHz)
+     - sample capture and the FIFO's write side
+
+The two clocks are asynchronous. The only crossings are the sample FIFO (Gray
+pointers through two-stage synchronizers, data words held in the FIFO and
+read under the synchronized pointer) and the reset. ``rst_n`` asserts
+asynchronously and is released by a two-stage synchronizer in each domain.
+``test_mode`` holds both internal resets inactive.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
+``edch_sic_clock_gate``, with ``SCE`` driven by ``scan_en``. The symbol unit,
+the packet decoder's payload buffer, the spreader and the combiner's
+estimate registers are gated, because each idles for most of a period.
+
+In ``func`` both clocks run at their periods, with ``test_mode`` and
+``scan_en`` at 0. In ``shift`` both clocks run at 40 ns (25 MHz) and
+``test_mode`` and ``scan_en`` are 1. Each of the eight scan chains stays in
+one clock domain, so no lock-up latches are needed, and no chain ends on a
+synchronizer's first stage.
