@@ -282,3 +282,106 @@ In ``func`` both clocks run at their periods, with ``test_mode`` and
 ``test_mode`` and ``scan_en`` are 1. Each of the eight scan chains stays in
 one clock domain, so no lock-up latches are needed, and no chain ends on a
 synchronizer's first stage.
+
+Timing budgets
+--------------
+
+A ``clk`` cycle of 8.68 ns leaves 8.42 ns after the 0.26 ns setup
+uncertainty, and about 7.6 ns of path at the slow corner (1.08 V, 125 C) after
+the 5% derate on cells and nets, the unshared part of the clock path and the
+scan flop's setup time.
+
+The macros' clock-to-output at the slow corner is 6.6 ns for the residual
+banks, 6.4 ns for staging, 5.3 ns for the context RAM and 5.0 ns for the hard
+bits. After derate about 1.0 ns is left from a residual bank's read pin to a
+flip-flop, so every macro output is captured in a flip-flop beside its pin
+with no logic in between, and every macro input is driven from a flip-flop.
+The macros are clocked at the register mean, within about 0.1 ns, because an
+earlier macro clock would use up the skew limit. Input hold at the macros is
+large: 1.03 ns on the residual banks' data pins and 1.08 ns on the context
+RAM's at the slow corner, 0.40 and 0.42 ns at the fast one. About 0.85 ns of
+delay cells on each data and address pin (roughly 800 cells) are placed in
+strips outside the halos.
+
+The gate loop is one 17-bit subtraction, four levels of two-input selection
+and a 16-to-1 selection, about 5.2 ns at the slow corner. A finished
+contribution reaches its bank write within four cycles: transport from the
+combiner down the column gap, subtraction with the captured read word, and
+the write register at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the block
+     - left inside (``func``, slow corner)
+   * - LLR and hard-bit streams
+     - 4.3 ns in, 4.3 ns out
+     - one flip-flop at the edge, about 4 ns of margin
+   * - estimate stream and status
+     - 3.9 ns in, 3.9 ns out
+     - about 4.5 ns
+   * - samples
+     - 13 ns in, on ``clk_smp``
+     - about 19 ns
+   * - residual stream
+     - 3.5 ns out
+     - about 4.9 ns
+
+Port delays count from the mean clock arrival at the registers, because the
+decoder, despreader and DSP ports are flopped at the top on ``clk`` and
+balanced there. The core clock tree has at most 2.7 ns of insertion delay from
+``clk`` at the slow corner and at most 0.6 ns of skew over all sinks,
+including the twelve macro clock pins and the gated branches.
+
+Floorplan
+---------
+
+The outline is a landscape rectangle of aspect 1.5:1, sized for 52%
+utilization, counted as the cell area of the scan-inserted netlist (before
+the clock tree, repair and fill) plus the macro area, over the core area. The
+macros take 0.861 mm2. With about 0.54 mm2 of cells the core is
+``sqrt(1.5 x 1.40 mm2 / 0.52)``, about 2010 um by 1340 um. The die is sized by
+the floorplan script from the synthesized netlist at the chosen ``NUM_TAPS``.
+
+The residual banks form a sandwich in the south-east of the core. The even
+banks lie in a row on the south edge with their pins facing up (``FS``), and
+the odd banks lie in a row above them with their pins facing down (``N``), so
+each antenna's two banks share a channel about 260 um high, with bit slices
+aligned. Antenna 0 takes the west column and antenna 1 the east, with an
+80 um gap between the columns. Only the residual unit (read capture,
+subtraction and write registers) and the macros' hold cells live in that
+channel, and the residual output registers sit at its east end beside the
+residual pins. The combiner sits in the centre band directly above the odd
+banks, around the column gap, through which its two contributions pass down
+into the channel.
+
+Along the north edge, from west to east, lie the context RAM, staging 0, the
+hard-bit RAM and staging 1, with their pins facing south, and the decoder
+stream pins in the gaps between them. The symbol unit sits below the staging
+and hard-bit RAMs, the packet decoder at the west edge below the context RAM,
+and the sample input in the south-west corner beside the sample pins. The
+scheduler and the spreader take the rest of the centre band, west of the
+combiner. Macros keep a halo of at least 40 um, and their pin sides carry a
+placement blockage of about 10 um for the hold buffers and capture flops.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
+with Metal5 straps crossing the macros' Metal4 supply pins over both of their
+supply bands (``VDD!`` near the pin edge, ``VDDARRAY!`` over the array), and
+the block's supply pins on TopMetal1. TopMetal2 is left to the top level.
+Static IR drop is held within 2% on each rail.
+
+Late change
+-----------
+
+After netlist freeze a functional ECO makes the gate use three quarters of
+the user's budget in the half-slot that carries the HS-DPCCH ACK/NACK, when
+the reserved bit of context word 0 enables it. The first revision is shaped
+so that the change stays small. The symbol unit reads the word that holds the
+threshold, the budget, the HS-DPCCH offset and the reserved bit once per
+burst, and it already forms the live subframe position ``sp`` for the gain
+set, so the ACK/NACK half-slot flag is a short compare on ``sp``. The loop's
+budget operand is the single point where ``R`` is loaded at the start of a
+burst, so the three-quarter limit enters there, outside the one-cycle loop.
+The gate loop is placed at moderate density, and the clock leaves around it
+keep spare fanout below the kit's limit of eight.

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements, and again after the specification was written. Each finding
+below was shown with a worked case. The plan and the specification carry the
+fixes. The last column names the bench run (``+test=NAME``) or the flow run
+that covers the finding; runs that do not exist yet are marked as planned.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With timing offsets in 256-chip steps and path delays of 0 to 31
+       samples, a handset 1 km away arrives 51 samples late, beyond the delay
+       line, and is not cancelled.
+     - high
+     - Each user has a sample offset ``D``, and each run covers the user's own
+       128-sample window. Runs are ordered by decreasing ``D``.
+     - ``+test=delays``; RTL assertion on a read with a write pending
+   * - R2
+     - The 260 um residual channel cannot hold the combiner: its multipliers,
+       delay lines and tap selects need over 85% of the channel's rows.
+     - high
+     - Only the residual unit and the hold cells stay in the channel. The
+       combiner sits in the centre band above the odd banks, and its two
+       contributions pass down an 80 um gap between the columns.
+     - placement run: channel density and layout picture
+   * - R3
+     - Eight multipliers cannot serve ``NUM_TAPS`` = 5, which needs ten tap
+       products a cycle (800 user-samples per 1000 cycles).
+     - medium
+     - The combiner has 2 x ``NUM_TAPS`` complex multipliers.
+     - ``+test=workload`` figure ``user_samples_per_kcycle``
+   * - R4
+     - The die was to be fixed before ``NUM_TAPS`` was chosen, and one tap
+       moves about 3,000 cells.
+     - medium
+     - ``NUM_TAPS`` is chosen at the first synthesis, and the die is then sized
+       from the scan-inserted netlist.
+     - synthesis record with the cell count per ``NUM_TAPS``; floorplan
+       utilization report
+   * - R5
+     - Macros clocked 0.4 ns early use up the 0.6 ns skew limit, and the macro
+       input hold (1.03 ns on the residual banks, 1.08 ns on the context RAM
+       at the slow corner) was understated.
+     - medium
+     - Macros are clocked at the register mean within about 0.1 ns. About
+       0.85 ns of delay cells sit on each macro data and address pin, outside
+       the halos.
+     - clock tree run (planned): insertion delay and skew script, hold slack
+       at both corners in every mode
+   * - R6
+     - Unused ECO hooks (a spare flag and flop) would be removed by synthesis,
+       and the ECO would exceed 100 gates.
+     - medium
+     - No unused logic. One context word per burst holds threshold, budget,
+       HS-DPCCH offset and a reserved bit. The symbol unit tracks the live
+       subframe position for the gain set, and the budget enters the loop at
+       one operand.
+     - trial synthesis of the patched RTL at netlist freeze (planned)
+   * - R7
+     - For sample ``2c`` with delay 31, the chip ``c - 16`` has already left a
+       16-entry delay line.
+     - medium
+     - The delay line holds the current chip and a 16-chip tail.
+     - ``+test=delays`` with delay 31 on even and odd window starts
+   * - R8
+     - After a reset during an estimate packet, the next word accepted is
+       payload, read as a header.
+     - medium
+     - ``llr_first``, ``hb_first`` and ``est_first`` mark the first word, and
+       after a reset each stream drops words until one.
+     - ``+test=reset``: a reset at every word position of a packet
+   * - R9
+     - A late or missing burst leaves stale staging data to be subtracted.
+     - medium
+     - A staged flag per user and buffer, set by a complete burst. A run
+       without one contributes nothing and sets ``stat_late``. Late bursts
+       are dropped. The same holds for hard bits.
+     - ``+test=late``; four-state reset simulation (planned)
+
+Specification review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a CRC pass the soft mean was deducted from the hard symbol
+       although no earlier run had subtracted it from those samples, so 40 of
+       a symbol's 60 stayed in the residual.
+     - high
+     - The LLR header carries ``replay``. Without it a CRC pass stages the
+       full hard symbol, with it the hard symbol less the gated soft mean.
+     - ``+test=hardbits``
+   * - S2
+     - ``D`` up to 127 samples reaches only about 2.5 km of round trip, while
+       four ring segments are unused.
+     - high
+     - ``D`` spans 0 to 639 samples. Runs of period ``p`` start in segment
+       ``p-6``, and segment ``s`` is streamed in period ``s+7``. The eight
+       segments are exactly used: one arriving, six being cancelled, one
+       streaming out.
+     - ``+test=delays``
+   * - S3
+     - One copy of format and gains served the symbol unit and the spreader,
+       which work on different periods, so a format change corrupted chips
+       whichever time the packet came.
+     - high
+     - The burst header carries the code mask. The gain set in force is
+       stored with each staged burst and with the saved tail, and the spreader
+       uses those.
+     - ``+test=updates``: mask change between windows, GAINS switch
+   * - S4
+     - A run after a missing burst saved the stale buffer's last chips as the
+       next tail, and after reset the first run primed from random context.
+     - medium
+     - The tail stores the staged values as the run used them (zero without a
+       burst). Tail-valid and scrambling-valid flags are cleared by reset,
+       restart and disable. A user is active only after a USER_CONFIG and a
+       CHANNEL packet.
+     - ``+test=late``; ``+test=reset``
+   * - S5
+     - A burst for period ``p`` that arrives early in period ``p-1`` was
+       staged into the buffer of period ``p``, 64 chips late, and bursts
+       straddling a period boundary were split between the buffers.
+     - medium
+     - Each burst carries a target tag. It is processed only in the period
+       that fills its buffer. Early bursts are held with ``llr_ready`` low,
+       late or incomplete ones are dropped whole and set ``stat_late``.
+     - ``+test=late``
+   * - S6
+     - A USER_CONFIG committed while the symbol unit held the same user's
+       budget word would be overwritten by the write-back.
+     - medium
+     - A commit for a user and a burst of that user never overlap. The commit
+       waits while the burst is in progress.
+     - ``+test=updates``
+   * - S7
+     - A CHANNEL commit during a run's preload could be seen partly.
+     - medium
+     - The preload and commits for one user exclude each other.
+     - ``+test=updates``
+   * - S8
+     - With saturation, two runs of one period that cover one sample give a
+       result that depends on their order.
+     - low
+     - The order is part of the function: decreasing ``D``, equal ``D`` by
+       increasing user index.
+     - ``+test=delays``
+   * - S9
+     - The long-code state of an arbitrary window cannot be formed without a
+       jump of up to 38,400 chips.
+     - low
+     - A newly active user is cancelled from its next frame start (at most
+       10 ms). The state then runs on in the context RAM.
+     - ``+test=workload``
+   * - S10
+     - The stored budget state holds the slot in frame only, so a user without
+       bursts for a whole number of frames resumes with an old remainder.
+     - low
+     - None. The case needs a user with no burst for 10 ms while enabled, and
+       costs at most one slot of budget.
+     - stated in the interface manual (Gate)
