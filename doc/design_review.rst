@@ -178,3 +178,13 @@ Specification review
      - None. The case needs a user with no burst for 10 ms while enabled, and
        costs at most one slot of budget.
      - stated in the interface manual (Gate)
+   * - S11
+     - With all 15 slots active and every ``D`` one to three samples lower in
+       the next period, the first run of that period reads words that the
+       last run of this one has not yet written.
+     - high
+     - The residual unit forwards its last three writes to reads of the same
+       word and suppresses a read that meets a write to that word in one
+       cycle. The pending-write assertion covers reads within a period.
+     - unit test with ``D`` falling by 1 to 3 between periods (assertion
+       fires without forwarding); ``+test=delays`` (planned to include it)

@@ -177,16 +177,17 @@ segment arrives.
 
 After reset the time base is not aligned. It aligns on the first sample with
 ``smp_sync`` = 1 and ``smp_ant`` = 0. That sample starts segment 0 of the
-block frame (frame segment ``fs`` = 0). Period 0 begins 64 cycles after the
+block frame (frame segment ``fs`` = 0). Period 0 begins 70 cycles after the
 sample leaves the sample FIFO, which is between 70 and 84 cycles of ``clk``
-after the sample was captured at the port. Period ``p`` then begins
+after the sample was captured at the port (77 in the RTL). Period ``p`` then begins
 ``1920 p`` cycles after period 0, and the segment with frame segment
 ``fs(p) = (fs0 + p) mod 600`` is the one whose first sample arrives just
 before period ``p`` begins (``fs0`` is the frame segment of the aligning
 sync). ``stat_aligned`` is 1 from period 0 on.
 
-Each later sync must fall at the first sample of a segment whose frame
-segment is a multiple of 40. A sync elsewhere is a ring error (see Status).
+Each later sync must fall at antenna 0's first sample of a segment whose frame
+segment is a multiple of 40. A sync elsewhere, or on antenna 1, is a ring
+error (see Status).
 A missing sync is tolerated, because the counters go on.
 
 The ring holds eight segments per antenna. Ring slot ``fs mod 8`` holds the
@@ -649,7 +650,9 @@ Runs and residual update
 ------------------------
 
 Period ``p``'s 15 run slots of 128 cycles each follow each other without
-a gap. The active users (as sampled at the start of period ``p-1``) take the
+a gap. The runs of period 0 are idle, because each period's order is formed
+at the start of the period before. The active users (as sampled at the start
+of period ``p-1``) take the
 first slots, ordered by decreasing ``D`` (sampled then too), equal ``D`` by
 increasing user index; the other slots are idle. A run of user ``u`` covers
 the user's window for the segment ``p-6``: sample position
@@ -664,10 +667,13 @@ valid scrambling state and no staged burst contributes nothing and sets
 ``stat_late``.
 
 Because two runs of one period may cover the same sample, the order above is
-part of the function: the saturation makes it visible. Consecutive runs never
-read a word before the earlier run has written it, because the windows are
-ordered by decreasing ``D`` and a run writes each word three cycles after
-reading it.
+part of the function: the saturation makes it visible. A run writes each word
+three cycles after reading it. Within a period the order by decreasing ``D``
+keeps every read behind the previous run's writes. Across a period boundary
+the next period's largest ``D`` may lie one to three samples below this
+period's smallest, and the first run then reads words still being written.
+The residual unit forwards its last three writes to such reads, so every run
+sees the result of every earlier run.
 
 Status
 ------
@@ -698,8 +704,8 @@ Status
 After a ring error the time base is no longer aligned. Runs and the residual
 stream stop, staged bursts and hard-bit sets are discarded, and the time base
 aligns again at the next sample with ``smp_sync`` = 1, as after reset, except
-that the frame segment goes on counting: the new ``fs0`` is the frame segment
-that the slot count gives to that sync. Configuration and channel estimates
+that the frame segment goes on counting: the new ``fs0`` is 40 times the slot
+after the slot of the last accepted sync, modulo 600. Configuration and channel estimates
 are kept. Scrambling states and tails stay valid.
 
 Reset

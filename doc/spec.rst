@@ -37,12 +37,17 @@ and one streaming out.
 A run reads a word and writes it back three cycles later. Two consecutive
 runs could collide only if the second window started at least 125 samples
 after the first, so the scheduler orders each period's runs by decreasing
-``D``. The testbench asserts that no run reads a word with a write pending.
+``D``, and an assertion in the residual unit checks that no run of a period
+reads a word with a write pending. At a period boundary the order alone is
+not enough: when every ``D`` falls by one to three samples between periods,
+the next period's first window starts 125 to 127 samples after the last
+window of this one. The residual unit therefore forwards its last three
+writes to a read of the same word.
 
 The core clock and the sample clock come from the same fronthaul-recovered
-reference, so their ratio is exactly 3.75 on average. Period 0 begins 64
+reference, so their ratio is exactly 3.75 on average. Period 0 begins 70
 cycles after the aligning sync sample leaves the sample FIFO, which leaves the
-last sample of segment ``p-1`` about 57 cycles of margin before the first run
+last sample of segment ``p-1`` about 60 cycles of margin before the first run
 of period ``p`` may need it. A segment that is late, or a ring that overflows,
 sets ``stat_ring_err``, and the time base aligns again at the next slot start.
 
