@@ -145,7 +145,9 @@ depend on the alignment, so the users can be configured before samples flow.
 
 After a reset, and after any fault that ends a packet or burst early, a
 stream's words are dropped until a word with ``*_first`` = 1, so a reset in
-mid-packet never turns payload into a header.
+mid-packet never turns payload into a header. Words dropped after a reset
+before the first header set no status flag, because a sender that was
+interrupted by the reset may still be finishing its packet.
 
 Sample stream
 ~~~~~~~~~~~~~
