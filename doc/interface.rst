@@ -314,7 +314,9 @@ taken, and so is the enable bit. With restart = 1 the scrambling code,
 force, any pending gain set is cancelled, the stored budget state is marked
 invalid, and the user's scrambling state and delay-line tail are marked
 invalid. With restart = 0 those fields are ignored. Enable = 0 disables the
-user and also marks its scrambling state and tail invalid.
+user and also marks its scrambling state and tail invalid. The first
+USER_CONFIG for a user after reset must have restart = 1, because the
+context RAM is not cleared.
 
 GAINS payload word 0, ``[19:0]``: the next gain set, in the layout above. It
 becomes the set in force at the user's next window with ``sp = 0`` that the
@@ -341,7 +343,8 @@ CHANNEL payload:
      - ``[27:16]``
      - quadrature channel estimate ``hQ`` of antenna ``a``, tap ``t``
 
-The packet always carries five taps. Taps ``t >= NUM_TAPS`` are ignored.
+The packet always carries five taps. Taps ``t >= NUM_TAPS`` are ignored, and
+their delays are stored as 0.
 
 STATUS_CLEAR clears ``stat_late``, ``stat_ring_err`` and ``stat_pkt_err`` at
 commit. An event in the commit cycle sets its flag again.
@@ -439,17 +442,21 @@ period ``p+1``, whose windows start in segment ``p-5``. The fill tag is
 ``r = (T - fill tag) mod 8``:
 
 * ``r = 0``: the burst is in time and is processed.
-* ``r`` = 1, 2 or 3: the burst is early. Its header is taken and
-  ``llr_ready`` stays 0 until the period in which ``r`` becomes 0.
+* ``r`` = 1, 2 or 3: the burst is early. Its header and up to three more
+  words are taken, and ``llr_ready`` stays 0 until the period in which ``r``
+  becomes 0.
 * ``r`` = 4 to 7: the burst is late. It is taken and dropped whole, and sets
   ``stat_late``.
 
-A burst that has not been completely transferred when its period ends is
-dropped whole and sets ``stat_late``. A burst cut short by a new first word is
+A burst whose last word is transferred less than 8 cycles before its period
+ends is dropped whole and sets ``stat_late``. A burst cut short by a new first word is
 dropped and sets ``stat_pkt_err``. A burst with ``crc`` = 1 whose hard bits
 are not stored (see Hard-bit stream) is dropped and sets ``stat_late``. A
-dropped burst changes no budget state and no gain set. A burst for the same
-user and window as an earlier complete burst replaces it.
+dropped burst changes no budget state and no gain set. A burst for a user
+that has had no USER_CONFIG since reset is dropped without a flag. A burst for
+the same user and window as an earlier complete burst replaces it: the earlier
+burst is no longer staged from the replacement's header on, so a replacement
+that is then dropped leaves the window without a burst.
 
 Hard-bit stream
 ---------------
@@ -465,8 +472,10 @@ With ``r`` computed from the fill tag as for LLR bursts, ``r`` = 0 or 1 is in
 time and stored, ``r`` = 2 or 3 is early and held, and ``r`` = 4 to 7 is late,
 dropped, and sets ``stat_late``. A stored set stays usable until the LLR burst
 of the same user and tag has used it or the block stores a newer set for the
-same user and tag parity. An LLR burst with ``crc`` = 1 uses the set of the
-same user and tag.
+same user and tag parity, and it is discarded at the start of the first
+period in which its ``r`` is above 1. A set cut short by a new first word sets
+``stat_pkt_err`` and leaves the older set of that user and parity in place.
+An LLR burst with ``crc`` = 1 uses the set of the same user and tag.
 
 Symbol unit
 -----------
