@@ -1,0 +1,1038 @@
+from dataclasses import dataclass, field
+
+SEGMENT = 128
+PERIOD = 1920
+FRAME = 600
+SLOT = 40
+SUBFRAME = 120
+USERS = 15
+
+CLK_UNITS = 16
+SMP_UNITS = 60
+CLK_PHASE = 8
+SMP_PHASE = 3
+
+# nominal delays, with the tolerance that a stimulus must leave around them
+SYNC_TO_PERIOD = 77
+SYNC_TO_PERIOD_TOL = 9
+SMP_TO_WRITE = 13
+RESET_RELEASE_CLK = 3
+RESET_RELEASE_SMP = 3
+
+SOFT = [0, 8, 15, 23, 29, 35, 40, 44, 48, 51, 53, 55, 57, 58, 59, 60, 61]
+SOFT += [61] + [62] * 5 + [63] * 10
+
+CODE_SYMBOLS = [32, 32, 16, 16]
+CODE_WORDS = [8, 8, 4, 4]
+
+EST_PAYLOAD = {1: 4, 2: 1, 3: 12, 4: 0}
+
+FLAGS = ("aligned", "late", "ring_err", "pkt_err")
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def pack_iq(i, q):
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def unpack_iq(word):
+    return signed(word, 16), signed(word >> 16, 16)
+
+
+def soft_mean(llr):
+    mag = SOFT[abs(llr)]
+    return -mag if llr < 0 else mag
+
+
+def gains_of(word):
+    return [(word >> (5 * k)) & 31 for k in range(4)]
+
+
+# long scrambling code
+
+
+class LongCode:
+    """Uplink long code generator, x and y held as 25-bit windows."""
+
+    def __init__(self, number):
+        self.x = (number & 0xFFFFFF) | (1 << 24)
+        self.y = (1 << 25) - 1
+
+    def bit(self, reg, i):
+        return (reg >> i) & 1
+
+    def c1(self):
+        return self.bit(self.x, 0) ^ self.bit(self.y, 0)
+
+    def c2(self):
+        x, y = self.x, self.y
+        return (self.bit(x, 4) ^ self.bit(x, 7) ^ self.bit(x, 18)
+                ^ self.bit(y, 4) ^ self.bit(y, 6) ^ self.bit(y, 17))
+
+    def step(self):
+        x, y = self.x, self.y
+        nx = self.bit(x, 3) ^ self.bit(x, 0)
+        ny = self.bit(y, 3) ^ self.bit(y, 2) ^ self.bit(y, 1) ^ self.bit(y, 0)
+        self.x = (x >> 1) | (nx << 24)
+        self.y = (y >> 1) | (ny << 24)
+
+    def chips(self, count):
+        """(s1, s2) for the next count chips; the first chip must be even."""
+        out = []
+        c2_even = 0
+        for j in range(count):
+            c1 = self.c1()
+            if j % 2 == 0:
+                c2_even = self.c2()
+            s1 = -1 if c1 else 1
+            s2 = (-1 if j % 2 else 1) * (-1 if c2_even else 1)
+            out.append((s1, s2))
+            self.step()
+        return out
+
+
+def long_code_reference(number, count):
+    """c1 and c2 straight from the recurrences, for the self-checks."""
+    total = count + 25
+    x = [(number >> i) & 1 for i in range(24)] + [1]
+    y = [1] * 25
+    while len(x) < total:
+        i = len(x) - 25
+        x.append(x[i + 3] ^ x[i])
+        y.append(y[i + 3] ^ y[i + 2] ^ y[i + 1] ^ y[i])
+    c1 = [x[i] ^ y[i] for i in range(count)]
+    c2 = [x[i + 4] ^ x[i + 7] ^ x[i + 18] ^ y[i + 4] ^ y[i + 6] ^ y[i + 17]
+          for i in range(count)]
+    return c1, c2
+
+
+# symbol unit
+
+def gate_burst(llrs, mask, gains, thr, remaining):
+    """Gated soft means of one burst in arrival order and the final budget.
+
+    llrs[k] holds code k+1's LLRs (ignored when the mask disables it).
+    """
+    q = [[0] * CODE_SYMBOLS[k] for k in range(4)]
+    for k in range(4):
+        if not (mask >> k) & 1:
+            continue
+        for i in range(CODE_SYMBOLS[k]):
+            llr = llrs[k][i]
+            mean = soft_mean(llr)
+            energy = (gains[k] * abs(mean)) ** 2 >> 12
+            if abs(llr) >= thr and energy <= remaining:
+                remaining -= energy
+                q[k][i] = mean
+    return q, remaining
+
+
+def staged_values(q, hard, crc, replay, mask):
+    v = [[0] * CODE_SYMBOLS[k] for k in range(4)]
+    for k in range(4):
+        if not (mask >> k) & 1:
+            continue
+        for i in range(CODE_SYMBOLS[k]):
+            h = 0
+            if crc:
+                h = -63 if (hard[k] >> i) & 1 else 63
+            if crc and replay:
+                v[k][i] = h - q[k][i]
+            elif crc:
+                v[k][i] = h
+            elif replay:
+                v[k][i] = 0
+            else:
+                v[k][i] = q[k][i]
+    return v
+
+
+def spread(v, gains, code):
+    """Scrambled chips x(j), j = 0..63, of one window."""
+    chips = []
+    codes = code.chips(64)
+    for j in range(64):
+        c2 = 1 if j % 2 == 0 else -1
+        c4 = 1 if j % 4 < 2 else -1
+        i_part = gains[0] * v[0][j >> 1] * c2 + gains[2] * v[2][j >> 2] * c4
+        q_part = gains[1] * v[1][j >> 1] * c2 + gains[3] * v[3][j >> 2] * c4
+        s1, s2 = codes[j]
+        chips.append((s1 * (i_part - s2 * q_part), s1 * (q_part + s2 * i_part)))
+    return chips
+
+
+def combine(chips, tail, delays, estimates, num_taps):
+    """Contribution c[a][n] of one window; estimates[a][t] = (hI, hQ)."""
+    out = []
+    for a in range(2):
+        row = []
+        for n in range(SEGMENT):
+            yi = 0
+            yq = 0
+            for t in range(num_taps):
+                u = (n - delays[t]) >> 1
+                xi, xq = chips[u] if u >= 0 else tail[u + 16]
+                hi, hq = estimates[a][t]
+                yi += hi * xi - hq * xq
+                yq += hi * xq + hq * xi
+            row.append(((yi + 8192) >> 14, (yq + 8192) >> 14))
+        out.append(row)
+    return out
+
+
+# stimulus
+
+@dataclass
+class Word:
+    earliest: int
+    first: int
+    data: int
+    deadline: int = 0
+    taken: int = -1
+
+
+@dataclass
+class Stimulus:
+    resets: list = field(default_factory=list)       # (assert unit, length units)
+    samples: list = field(default_factory=list)      # (capture edge, ant, sync, data)
+    est: list = field(default_factory=list)
+    llr: list = field(default_factory=list)
+    hb: list = field(default_factory=list)
+    checkpoints: list = field(default_factory=list)  # (cycle, flag mask)
+    end_cycle: int = 0
+    noisy_reset: int = 0          # random input while the first reset is held
+
+
+def smp_time(edge):
+    return SMP_UNITS * edge + SMP_PHASE
+
+
+def clk_edge_at_or_before(units):
+    return (units - CLK_PHASE) // CLK_UNITS
+
+
+def clk_edge_at_or_after(units):
+    return -((CLK_PHASE - units) // CLK_UNITS)
+
+
+@dataclass
+class Epoch:
+    fs0: int
+    start: int            # cycle of period 0
+    end: int = 1 << 40    # cycle at which the time base stops (error or reset)
+    end_kind: str = ""
+    samples: dict = field(default_factory=dict)       # position -> [ant 0, ant 1]
+    first_write: dict = field(default_factory=dict)   # segment -> first write cycle
+
+    def period_start(self, p):
+        return self.start + PERIOD * p
+
+    def period_of(self, cycle):
+        if cycle < self.start or cycle >= self.end:
+            return None
+        return (cycle - self.start) // PERIOD
+
+    def periods(self):
+        """Periods that begin before the epoch ends."""
+        p = 0
+        while self.period_start(p) < self.end:
+            yield p
+            p += 1
+
+    def fs(self, p):
+        return (self.fs0 + p) % FRAME
+
+    def fill_tag(self, p):
+        return (self.fs(p) - 5) % 8
+
+
+@dataclass
+class UserState:
+    thr: int = 0
+    budget: int = 0
+    hs_off: int = 0
+    enabled: bool = False
+    channel: bool = False
+    number: int = None
+    tau: int = None
+    gains: list = None
+    pending: list = None
+    budget_valid: bool = False
+    budget_left: int = 0
+    budget_slot: int = 0
+    d: int = 0
+    delays: list = None
+    estimates: list = None
+    code: LongCode = None          # state at the next window's chip 0, or None
+    tail: list = None              # 16 chips, or None when invalid
+    hard: list = field(default_factory=lambda: [None, None])   # per tag parity
+
+    @property
+    def active(self):
+        return self.enabled and self.channel
+
+
+class Model:
+    def __init__(self, stimulus, num_taps=5, margin=150):
+        self.stim = stimulus
+        self.num_taps = num_taps
+        self.margin = margin
+        self.problems = []
+        self.flag_events = {name: [] for name in FLAGS}
+        self.segments = []
+        self.checks = []
+        self.runs = []
+        self.burst_log = []
+        self.hb_log = []
+        self.stats = {"symbols": 0, "accepted": 0, "saturated": 0, "runs": 0,
+                      "contributing": 0, "late_runs": 0, "late_bursts": 0,
+                      "dropped_hard": 0, "gain_switches": 0, "budget_reloads": 0}
+
+    def ambiguous(self, text):
+        self.problems.append(text)
+
+    def flag(self, name, value, lo, hi=None):
+        self.flag_events[name].append((lo, lo if hi is None else hi, value))
+
+    # resets
+
+    def reset_windows(self):
+        """Per reset: first clk cycle in reset, last one, and the clk_smp window."""
+        out = []
+        for start, length in self.stim.resets:
+            first = clk_edge_at_or_after(start)
+            rise = start + length
+            last = clk_edge_at_or_after(rise) + RESET_RELEASE_CLK
+            smp_end = rise + SMP_UNITS * RESET_RELEASE_SMP
+            out.append((first, last, start, smp_end))
+        return out
+
+    def in_reset(self, cycle):
+        for first, last, _, _ in self.resets:
+            if first <= cycle <= last:
+                return (first, last)
+        return None
+
+    def reset_between(self, a, b):
+        return any(a < first <= b for first, _, _, _ in self.resets)
+
+    # time base
+
+    def build_time_base(self):
+        events = []
+        for first, last, start, smp_end in self.resets:
+            events.append((first, 0, "reset", None))
+        for edge, ant, sync, data in self.stim.samples:
+            t = smp_time(edge)
+            if any(start <= t < smp_end for _, _, start, smp_end in self.resets):
+                continue
+            # a reset soon after the capture finds the sample still in the FIFO
+            flight = [start - t for _, _, start, _ in self.resets if 0 < start - t <= 24 * CLK_UNITS]
+            if flight and min(flight) <= 6 * CLK_UNITS:
+                continue
+            if flight and sync:
+                self.ambiguous(f"sync at smp edge {edge} may be in the FIFO at a reset")
+            if sync and any(abs(t - start) < SMP_UNITS or abs(t - smp_end) < 3 * SMP_UNITS
+                            for _, _, start, smp_end in self.resets):
+                self.ambiguous(f"sync at smp edge {edge} near a reset edge")
+            events.append((clk_edge_at_or_before(t), 1, "sample", (edge, ant, sync, data)))
+        events.sort(key=lambda e: (e[0], e[1]))
+
+        self.epochs = []
+        state = {"epoch": None, "fresh": True, "slot": 0, "index": 0, "next": 0}
+        tol = SYNC_TO_PERIOD_TOL + 8
+
+        def alive(cycle):
+            e = state["epoch"]
+            return e is not None and e.end > cycle
+
+        def close(cycle, kind):
+            e = state["epoch"]
+            e.end = cycle
+            e.end_kind = kind
+            if kind == "ring":
+                self.flag("ring_err", 1, cycle - tol, cycle + 60)
+                self.flag("aligned", 0, cycle - tol, cycle + 60)
+
+        def period_checks(upto):
+            e = state["epoch"]
+            while alive(e.period_start(state["next"])) and e.period_start(state["next"]) <= upto:
+                p = state["next"]
+                start = e.period_start(p)
+                state["next"] += 1
+                if p == 0:
+                    continue
+                first_p = e.first_write.get(p)
+                first_next = e.first_write.get(p + 1)
+                for w in (first_p, first_next):
+                    if w is not None and abs(w - start) < tol:
+                        self.ambiguous(f"segment start written near period start {start}")
+                ok = first_p is not None and first_p < start
+                ok = ok and not (first_next is not None and first_next < start)
+                if not ok:
+                    close(start, "ring")
+                    return
+
+        for cycle, _, kind, payload in events:
+            if alive(cycle):
+                period_checks(cycle)
+            if kind == "reset":
+                e = state["epoch"]
+                if alive(cycle) and abs(cycle - e.start) < tol:
+                    self.ambiguous(f"reset at {cycle} close to period 0 at {e.start}")
+                if alive(cycle) and cycle < e.start:
+                    # the aligning sync was still on its way: no period 0
+                    self.epochs.remove(e)
+                    self.flag_events["aligned"].pop()
+                elif alive(cycle):
+                    close(cycle, "reset")
+                state.update(epoch=None, fresh=True, slot=0)
+                continue
+            edge, ant, sync, data = payload
+            if not alive(cycle):
+                if not (sync and ant == 0):
+                    continue
+                if state["fresh"]:
+                    state["slot"] = 0
+                else:
+                    state["slot"] = (state["slot"] + 1) % 15
+                e = Epoch(fs0=SLOT * state["slot"], start=cycle + SYNC_TO_PERIOD)
+                self.epochs.append(e)
+                self.flag("aligned", 1, e.start - SYNC_TO_PERIOD_TOL, e.start + SYNC_TO_PERIOD_TOL + 4)
+                state.update(epoch=e, fresh=False, index=0, next=0)
+            e = state["epoch"]
+            index = state["index"]
+            position = index >> 1
+            if (index & 1) != ant:
+                self.ambiguous(f"sample at smp edge {edge} out of antenna order")
+            if sync and index > 0:
+                fs = e.fs0 + (position >> 7)
+                if position % SEGMENT or ant or fs % SLOT:
+                    close(cycle, "ring")
+                    continue
+                state["slot"] = (fs // SLOT) % 15
+            write = cycle + SMP_TO_WRITE
+            e.first_write.setdefault(position >> 7, write)
+            e.samples.setdefault(position, [None, None])[ant] = data
+            state["index"] = index + 1
+        if state["epoch"] is not None:
+            period_checks(self.stim.end_cycle + PERIOD)
+        for e in self.epochs:
+            if e.end > self.stim.end_cycle:
+                e.end = self.stim.end_cycle + 1
+                e.end_kind = e.end_kind or "end"
+
+    def epoch_at(self, cycle):
+        for e in self.epochs:
+            if e.start <= cycle < e.end:
+                return e
+        return None
+
+    def boundary_near(self, lo, hi, pad):
+        tol = SYNC_TO_PERIOD_TOL
+        for e in self.epochs:
+            first = max(0, (lo - pad - tol - e.start) // PERIOD)
+            for p in range(first, first + 3):
+                s = e.period_start(p)
+                if s >= e.end:
+                    break
+                if lo - pad - tol <= s <= hi + pad + tol:
+                    return s
+        return None
+
+    # stream transfer cycles
+
+    def settle(self, words, needs_alignment, hold_rule):
+        t = -1
+        hold_until = None
+        for w in words:
+            t = max(t + 1, w.earliest)
+            while True:
+                window = self.in_reset(t)
+                if window:
+                    t = window[1] + 1
+                    hold_until = None
+                    continue
+                if hold_until is not None and t < hold_until:
+                    t = hold_until
+                    continue
+                if needs_alignment and self.epoch_at(t) is None:
+                    later = [e.start for e in self.epochs if e.start > t]
+                    if not later:
+                        t = None
+                        break
+                    t = min(later) + SYNC_TO_PERIOD_TOL + 2
+                    continue
+                break
+            if t is None or t > self.stim.end_cycle:
+                w.taken = -1
+                t = 1 << 40
+                continue
+            w.taken = t
+            hold_until = None
+            if w.first and hold_rule:
+                hold_until = hold_rule(w, t)
+            if w.deadline and w.taken > w.deadline:
+                self.ambiguous(f"word offered at {w.earliest} taken at {w.taken}, "
+                               f"after its deadline {w.deadline}")
+
+    def llr_hold(self, w, t):
+        e = self.epoch_at(t)
+        p = e.period_of(t)
+        r = (((w.data >> 4) & 7) - e.fill_tag(p)) % 8
+        if 1 <= r <= 3:
+            return e.period_start(p + r) + SYNC_TO_PERIOD_TOL + 4
+        return None
+
+    def hb_hold(self, w, t):
+        e = self.epoch_at(t)
+        p = e.period_of(t)
+        r = (((w.data >> 4) & 7) - e.fill_tag(p)) % 8
+        if 2 <= r <= 3:
+            return e.period_start(p + r - 1) + SYNC_TO_PERIOD_TOL + 4
+        return None
+
+    # packets and bursts
+
+    def split(self, words):
+        """Word groups from one first word to the next, or to a reset.
+
+        Words without a first word ahead of them since a reset come as groups
+        of their own, marked as dropped.
+        """
+        groups = []
+        current = None
+        after_reset = True
+        last = None
+        for w in words:
+            if w.taken < 0:
+                continue
+            if last is not None and self.reset_between(last.taken, w.taken):
+                if current is not None:
+                    groups.append(current)
+                current = None
+                after_reset = True
+            last = w
+            if w.first:
+                if current is not None:
+                    groups.append(current)
+                current = [w]
+                after_reset = False
+            elif current is not None:
+                current.append(w)
+            elif after_reset:
+                w.dropped = True
+                groups.append([w])
+            else:
+                groups.append([w])
+        if current is not None:
+            groups.append(current)
+        return groups
+
+    def next_word_after(self, words, word):
+        i = words.index(word)
+        for w in words[i + 1:]:
+            if w.taken >= 0:
+                return w
+        return None
+
+    def cut_by_first(self, words, last):
+        nxt = self.next_word_after(words, last)
+        if nxt is None or not nxt.first or self.reset_between(last.taken, nxt.taken):
+            return None
+        return nxt
+
+    def est_events(self):
+        events = []
+        for group in self.split(self.stim.est):
+            head = group[0]
+            if not head.first:
+                if not getattr(head, "dropped", False):
+                    events += [(w.taken, "est_stray", w) for w in group]
+                continue
+            kind = head.data & 15
+            user = (head.data >> 4) & 15
+            length = EST_PAYLOAD.get(kind)
+            if length is None or head.data >> 8:
+                events.append((head.taken, "est_bad", group))
+                continue
+            packet = group[:length + 1]
+            if len(packet) < length + 1:
+                nxt = self.cut_by_first(self.stim.est, packet[-1])
+                if nxt is not None:
+                    events.append((nxt.taken, "est_cut", (packet, nxt)))
+                continue
+            if user == 15 and kind != 4:
+                events.append((packet[-1].taken, "est_bad", packet))
+            elif kind == 3 and (packet[1].data & 0x3FF) > 639:
+                events.append((packet[-1].taken, "est_bad", packet))
+            else:
+                events.append((packet[-1].taken, "commit", packet))
+            events += [(w.taken, "est_stray", w) for w in group[length + 1:]]
+        return events
+
+    def llr_events(self):
+        events = []
+        for group in self.split(self.stim.llr):
+            head = group[0]
+            if not head.first:
+                if not getattr(head, "dropped", False):
+                    events.append((head.taken, "llr_stray", group))
+                continue
+            mask = (head.data >> 9) & 15
+            count = sum(CODE_WORDS[k] for k in range(4) if (mask >> k) & 1)
+            burst = group[:count + 1]
+            events.append((head.taken, "burst_head", burst))
+            if len(group) > count + 1:
+                events.append((group[count + 1].taken, "llr_stray", group[count + 1:]))
+            events.append((burst[-1].taken, "burst_end", (burst, count)))
+        return events
+
+    def hb_events(self):
+        events = []
+        for group in self.split(self.stim.hb):
+            if getattr(group[0], "dropped", False):
+                continue
+            if not group[0].first or len(group) != 4:
+                events.append((group[-1].taken, "hb_odd", group))
+                continue
+            events.append((group[0].taken, "hb_head", group))
+            events.append((group[-1].taken, "hb_end", group))
+        return events
+
+    # the whole stimulus
+
+    def run(self):
+        import heapq
+        self.resets = self.reset_windows()
+        self.build_time_base()
+        self.settle(self.stim.est, False, None)
+        self.settle(self.stim.llr, True, self.llr_hold)
+        self.settle(self.stim.hb, True, self.hb_hold)
+
+        self.queue = []
+        self.sequence = 0
+        for first, _, _, _ in self.resets:
+            self.push(first, 0, "reset", None)
+        for t, kind, payload in self.est_events() + self.llr_events() + self.hb_events():
+            self.push(t, 3 if kind == "commit" else 4, kind, payload)
+        for e in self.epochs:
+            for p in e.periods():
+                self.push(e.period_start(p), 1, "period", (e, p))
+
+        self.users = [UserState() for _ in range(USERS)]
+        self.snapshots = {}
+        self.staged = {}
+        self.burst_windows = {u: [] for u in range(USERS)}
+        self.commit_windows = {u: [] for u in range(USERS)}
+        self.run_windows = {u: [] for u in range(USERS)}
+
+        while self.queue:
+            t, _, _, kind, payload = heapq.heappop(self.queue)
+            getattr(self, "on_" + kind)(t, payload)
+
+        self.check_commits()
+        self.evaluate_checkpoints()
+        return self
+
+    def push(self, t, priority, kind, payload):
+        import heapq
+        self.sequence += 1
+        heapq.heappush(self.queue, (t, priority, self.sequence, kind, payload))
+
+    # handlers
+
+    def on_reset(self, t, _):
+        self.users = [UserState() for _ in range(USERS)]
+        self.staged = {}
+        for name in FLAGS:
+            self.flag(name, 0, t, t)
+
+    def window_of(self, words):
+        hi = max(max(w.deadline, w.taken) for w in words)
+        return words[0].earliest, hi
+
+    def on_est_stray(self, t, w):
+        self.flag("pkt_err", 1, w.earliest, max(w.deadline, w.taken) + 8)
+
+    def on_est_bad(self, t, group):
+        lo, hi = self.window_of(group)
+        self.flag("pkt_err", 1, lo, hi + 8)
+
+    def on_est_cut(self, t, payload):
+        packet, nxt = payload
+        lo, hi = self.window_of(packet + [nxt])
+        self.flag("pkt_err", 1, lo, hi + 8)
+
+    def on_commit(self, t, packet):
+        head = packet[0].data
+        kind = head & 15
+        user = (head >> 4) & 15
+        lo, hi = self.window_of(packet)
+        payload = [w.data for w in packet[1:]]
+        if kind == 4:
+            for name in ("late", "ring_err", "pkt_err"):
+                self.flag(name, 0, lo, hi + 4)
+            return
+        self.commit_windows[user].append((lo, hi + 4, kind))
+        u = self.users[user]
+        if kind == 1:
+            w0, w1, w2, w3 = payload
+            u.thr = w0 & 31
+            u.budget = (w0 >> 5) & 0xFFFF
+            u.hs_off = (w0 >> 21) & 31
+            u.enabled = bool(w1 & 1)
+            if (w1 >> 1) & 1:
+                u.number = w2 & 0xFFFFFF
+                u.tau = (w2 >> 24) & 0xFF
+                u.gains = gains_of(w3)
+                u.pending = None
+                u.budget_valid = False
+                u.code = None
+                u.tail = None
+            if not u.enabled:
+                u.code = None
+                u.tail = None
+        elif kind == 2:
+            u.pending = gains_of(payload[0])
+        elif kind == 3:
+            u.d = payload[0] & 0x3FF
+            u.delays = [(payload[1] >> (5 * k)) & 31 for k in range(5)]
+            u.estimates = [[(signed(payload[2 + 2 * tap + a], 12),
+                             signed(payload[2 + 2 * tap + a] >> 16, 12))
+                            for tap in range(5)] for a in range(2)]
+            u.channel = True
+
+    def on_llr_stray(self, t, group):
+        self.ambiguous(f"stray llr words at {t}")
+
+    def on_hb_odd(self, t, group):
+        self.ambiguous(f"hard-bit group of {len(group)} words at {t}")
+
+    def burst_period(self, head):
+        e = self.epoch_at(head.taken)
+        p = e.period_of(head.taken)
+        r = (((head.data >> 4) & 7) - e.fill_tag(p)) % 8
+        return e, (p + r if 1 <= r <= 3 else p), r
+
+    def on_burst_head(self, t, burst):
+        head = burst[0]
+        e, p, r = self.burst_period(head)
+        user = head.data & 15
+        late_hi = max(head.deadline, head.taken)
+        if self.boundary_near(head.taken, late_hi, 30):
+            self.ambiguous(f"llr header at {head.taken} near a period start")
+        self.burst_windows[user].append(self.window_of(burst))
+        head.late = r >= 4
+        if head.late:
+            self.stats["late_bursts"] += 1
+            self.flag("late", 1, head.earliest, late_hi + 8)
+            self.burst_log.append((t, user, "late"))
+
+    def on_burst_end(self, t, payload):
+        burst, count = payload
+        head = burst[0]
+        if head.late:
+            return
+        e, p, r = self.burst_period(head)
+        user = head.data & 15
+        tag = (head.data >> 4) & 7
+        crc = (head.data >> 7) & 1
+        replay = (head.data >> 8) & 1
+        mask = (head.data >> 9) & 15
+        period_end = e.period_start(p + 1)
+        lo, hi = self.window_of(burst)
+        if len(burst) < count + 1:
+            nxt = self.cut_by_first(self.stim.llr, burst[-1])
+            if self.reset_between(burst[-1].taken, period_end + 60):
+                return
+            if nxt is not None and nxt.taken < period_end:
+                if max(nxt.deadline, nxt.taken) > period_end - 40:
+                    self.ambiguous(f"burst cut near the end of its period at {nxt.taken}")
+                self.flag("pkt_err", 1, lo, max(nxt.deadline, nxt.taken) + 8)
+                self.burst_log.append((t, user, "cut"))
+                return
+            self.flag("late", 1, period_end - 20, period_end + 60)
+            self.burst_log.append((t, user, "incomplete"))
+            return
+        if hi > period_end - 40:
+            self.ambiguous(f"burst of user {user} may end after its period ({hi})")
+        u = self.users[user]
+        if u.gains is None or u.tau is None:
+            self.ambiguous(f"burst of unconfigured user {user} at {head.taken}")
+            return
+        hard = None
+        if crc:
+            stored = u.hard[tag & 1]
+            if stored is None or stored[0] != tag:
+                self.flag("late", 1, lo, hi + 40)
+                self.stats["dropped_hard"] += 1
+                self.burst_log.append((t, user, "nohard"))
+                return
+            hard = stored[1]
+            u.hard[tag & 1] = None
+        fp = (e.fs(p) - 5 - 4 * u.tau) % FRAME
+        slot = fp // SLOT
+        sp = (fp - 4 * u.hs_off) % SUBFRAME
+        if sp == 0 and u.pending is not None:
+            u.gains = u.pending
+            u.pending = None
+            self.stats["gain_switches"] += 1
+        gains = list(u.gains)
+        if u.budget_valid and u.budget_slot == slot:
+            remaining = u.budget_left
+        else:
+            remaining = u.budget
+            if u.budget_valid:
+                self.stats["budget_reloads"] += 1
+        llrs = [[0] * CODE_SYMBOLS[k] for k in range(4)]
+        index = 1
+        for k in range(4):
+            if not (mask >> k) & 1:
+                continue
+            for w in range(CODE_WORDS[k]):
+                word = burst[index].data
+                index += 1
+                for i in range(4):
+                    llrs[k][4 * w + i] = signed(word >> (6 * i), 6)
+        q, left = gate_burst(llrs, mask, gains, u.thr, remaining)
+        self.stats["symbols"] += sum(CODE_SYMBOLS[k] for k in range(4) if (mask >> k) & 1)
+        self.stats["accepted"] += sum(1 for k in range(4) for x in q[k] if x)
+        u.budget_valid = True
+        u.budget_left = left
+        u.budget_slot = slot
+        v = staged_values(q, hard, crc, replay, mask)
+        self.staged.setdefault((id(e), p), {})[user] = (v, gains, mask)
+        self.burst_log.append((t, user, "staged", p, fp, gains, remaining, left))
+
+    def on_hb_head(self, t, group):
+        head = group[0]
+        e = self.epoch_at(head.taken)
+        p = e.period_of(head.taken)
+        r = (((head.data >> 4) & 7) - e.fill_tag(p)) % 8
+        if self.boundary_near(head.taken, max(head.deadline, head.taken), 30):
+            self.ambiguous(f"hard-bit header at {head.taken} near a period start")
+        self.burst_windows[head.data & 15].append(self.window_of(group))
+        head.late = r >= 4
+        if head.late:
+            self.flag("late", 1, head.earliest, max(head.deadline, head.taken) + 8)
+            self.hb_log.append((t, head.data & 15, "late"))
+
+    def on_hb_end(self, t, group):
+        head = group[0]
+        if head.late:
+            return
+        user = head.data & 15
+        tag = (head.data >> 4) & 7
+        w0, w1, w2 = (w.data for w in group[1:])
+        self.users[user].hard[tag & 1] = (tag, [w0, w1, w2 & 0xFFFF, w2 >> 16])
+        self.hb_log.append((t, user, "stored", tag))
+
+    def on_period(self, t, payload):
+        e, p = payload
+        if p == 0:
+            for u in self.users:
+                u.hard = [None, None]
+        if p >= 7:
+            self.stream_segment(e, p - 7, t)
+        self.snapshots[(id(e), p)] = [(u.active, u.d) for u in self.users]
+        snap = self.snapshots.get((id(e), p - 1))
+        if snap is None:
+            return
+        order = sorted((i for i in range(USERS) if snap[i][0]), key=lambda i: (-snap[i][1], i))
+        for index, user in enumerate(order):
+            start = t + SEGMENT * index
+            if start < e.end:
+                self.push(start, 2, "run", (e, p, user, snap[user][1]))
+
+    def on_run(self, start, payload):
+        e, p, user, d = payload
+        if e.end < start + SEGMENT + 16:
+            if e.end_kind == "ring":
+                self.ambiguous(f"run at {start} cut by a ring error")
+            return
+        u = self.users[user]
+        staged = self.staged.get((id(e), p - 1), {}).get(user)
+        self.run_windows[user].append((start - SEGMENT, start + SEGMENT))
+        self.stats["runs"] += 1
+        fp = None
+        if u.tau is not None:
+            fp = (e.fs(p) - 6 - 4 * u.tau) % FRAME
+        if fp == 0:
+            u.code = LongCode(u.number)
+        valid = u.code is not None
+        contributes = valid and staged is not None and u.active
+        if valid and staged is None:
+            self.stats["late_runs"] += 1
+            self.flag("late", 1, start - SEGMENT - 20, start + SEGMENT + 60)
+        self.runs.append((start, p, user, d, fp, contributes))
+        if not contributes:
+            if valid:
+                u.code.chips(64)
+            u.tail = [(0, 0)] * 16
+            return
+        self.stats["contributing"] += 1
+        v, gains, mask = staged
+        chips = spread(v, gains, u.code)
+        tail = u.tail if u.tail is not None else [(0, 0)] * 16
+        c = combine(chips, tail, u.delays, u.estimates, self.num_taps)
+        base = SEGMENT * (p - 6) + d
+        for n in range(SEGMENT):
+            cell = e.samples.get(base + n) if base + n >= 0 else None
+            if cell is None:
+                continue
+            for a in range(2):
+                if cell[a] is None:
+                    continue
+                ri, rq = unpack_iq(cell[a])
+                ci, cq = c[a][n]
+                i_new, q_new = sat16(ri - ci), sat16(rq - cq)
+                if (i_new, q_new) != (ri - ci, rq - cq):
+                    self.stats["saturated"] += 1
+                cell[a] = pack_iq(i_new, q_new)
+        u.tail = chips[48:]
+
+    def stream_segment(self, e, s, t):
+        if e.end_kind == "end":
+            if e.end + 60 < t + PERIOD:
+                return
+        elif e.end < t + PERIOD:
+            if not (e.end_kind == "ring" and e.end == t + PERIOD):
+                self.ambiguous(f"segment {s} streamed from {t} is cut at {e.end}")
+                return
+        words = []
+        for n in range(SEGMENT):
+            cell = e.samples.get(SEGMENT * s + n)
+            for a in range(2):
+                if cell is None or cell[a] is None:
+                    self.ambiguous(f"segment {s} streamed at {t} lacks a sample")
+                    value = 0
+                else:
+                    value = cell[a]
+                words.append((a, int(n == 0 and a == 0), value))
+        cont = bool(self.segments) and self.segments[-1]["epoch"] is e
+        self.segments.append({"epoch": e, "segment": s, "start": t, "words": words,
+                              "cont": cont})
+
+    # checks of the stimulus
+
+    def check_commits(self):
+        m = 30
+        for user in range(USERS):
+            for lo, hi, kind in self.commit_windows[user]:
+                for rlo, rhi in self.run_windows[user]:
+                    if self.reset_between(min(lo, rlo), max(hi, rhi)):
+                        continue
+                    if lo - m < rhi and rlo < hi + m:
+                        self.ambiguous(f"commit of user {user} ({lo}..{hi}) meets its run "
+                                       f"{rlo}..{rhi}")
+                for blo, bhi in self.burst_windows[user]:
+                    if self.reset_between(min(lo, blo), max(hi, bhi)):
+                        continue
+                    if lo - m < bhi and blo < hi + m:
+                        self.ambiguous(f"commit of user {user} ({lo}..{hi}) meets its burst "
+                                       f"{blo}..{bhi}")
+                if kind in (1, 3) and self.boundary_near(lo, hi, m):
+                    self.ambiguous(f"commit of user {user} ({lo}..{hi}) near a period start")
+
+    def evaluate_checkpoints(self):
+        for cycle, mask in self.stim.checkpoints:
+            values = []
+            for bit, name in enumerate(FLAGS):
+                before = [ev for ev in self.flag_events[name] if ev[1] < cycle]
+                last = max(before, key=lambda ev: ev[1], default=(-1, -1, 0))
+                values.append(last[2])
+                if not mask >> bit & 1:
+                    continue
+                for lo, hi, v in self.flag_events[name]:
+                    pad = 2 if lo == hi else 20
+                    if lo - pad <= cycle <= hi + pad:
+                        self.ambiguous(f"checkpoint {cycle} close to a change of {name} "
+                                       f"({lo}..{hi})")
+                    elif hi < cycle and v != last[2] and hi >= last[0] - 4:
+                        self.ambiguous(f"checkpoint {cycle}: order of {name} changes "
+                                       f"{lo}..{hi} and {last[0]}..{last[1]} is open")
+            self.checks.append((cycle, mask, values))
+
+    def residual_words(self):
+        return [w for seg in self.segments for w in seg["words"]]
+
+
+def self_check():
+    # long code of n = 0 against the recurrence
+    for number in (0, 0x123456, 0xFFFFFF):
+        c1, c2 = long_code_reference(number, 400)
+        code = LongCode(number)
+        for i in range(400):
+            assert code.c1() == c1[i], ("c1", number, i)
+            assert code.c2() == c2[i], ("c2", number, i)
+            code.step()
+    c1, c2 = long_code_reference(0, 8)
+    assert c1[:8] == [1] * 8 and c2[:8] == [1, 1, 1, 1, 1, 1, 0, 1], (c1, c2)
+
+    # soft-mean table
+    import math
+    for a in range(33):
+        assert SOFT[a] == min(63, math.floor(63 * math.tanh(a / 8) + 0.5)), a
+    assert soft_mean(-32) == -63 and soft_mean(31) == 63 and soft_mean(-1) == -8
+
+    # gate on hand-worked words: g = 31, |l| = 23 gives e = 931
+    llrs = [[23, -23, 5, 2] + [0] * 28, [0] * 32, [0] * 16, [0] * 16]
+    q, left = gate_burst(llrs, 1, [31, 0, 0, 0], 3, 1900)
+    assert q[0][:4] == [63, -63, 0, 0] and left == 1900 - 2 * 931, (q[0][:4], left)
+    q, left = gate_burst(llrs, 1, [31, 0, 0, 0], 3, 1000)
+    assert q[0][:4] == [63, 0, 0, 0] and left == 69, (q[0][:4], left)
+    q, left = gate_burst(llrs, 1, [31, 0, 0, 0], 6, 65535)
+    assert q[0][:4] == [63, -63, 0, 0]
+    # the threshold is inclusive
+    q, left = gate_burst([[3, -3, 2] + [0] * 29, [0] * 32, [0] * 16, [0] * 16],
+                         1, [8, 0, 0, 0], 3, 100)
+    assert q[0][:3] == [23, -23, 0] and left == 100 - 2 * ((8 * 23) ** 2 >> 12), (q[0][:3], left)
+    # the budget is checked against each symbol in turn
+    q, left = gate_burst([[23, 4, 1, 23] + [0] * 28, [0] * 32, [0] * 16, [0] * 16],
+                         1, [31, 0, 0, 0], 0, 931 + 55)
+    assert q[0][:4] == [63, 0, 8, 0] and left == 40, (q[0][:4], left)
+
+    # staged values
+    q = [[10, -10] + [0] * 30, [0] * 32, [0] * 16, [0] * 16]
+    hard = [0b10, 0, 0, 0]
+    assert staged_values(q, hard, 1, 1, 1)[0][:2] == [53, -53]
+    assert staged_values(q, hard, 1, 0, 1)[0][:2] == [63, -63]
+    assert staged_values(q, hard, 0, 1, 1)[0][:2] == [0, 0]
+    assert staged_values(q, hard, 0, 0, 3)[1] == [0] * 32
+
+    # spreader and scrambling of the second window against the recurrence
+    import random
+    rng = random.Random(5)
+    v = [[rng.randint(-126, 126) for _ in range(CODE_SYMBOLS[k])] for k in range(4)]
+    gains = [31, 7, 19, 2]
+    code = LongCode(0xABCDEF)
+    spread(v, gains, code)
+    chips = spread(v, gains, code)
+    c1, c2 = long_code_reference(0xABCDEF, 128)
+    for j in range(64):
+        i = 64 + j
+        vi = gains[0] * v[0][j // 2] * (-1) ** j + gains[2] * v[2][j // 4] * (1 if j % 4 < 2 else -1)
+        vq = gains[1] * v[1][j // 2] * (-1) ** j + gains[3] * v[3][j // 4] * (1 if j % 4 < 2 else -1)
+        s1 = (-1) ** c1[i]
+        s2 = (-1) ** i * (-1) ** c2[2 * (i // 2)]
+        assert chips[j] == (s1 * (vi - s2 * vq), s1 * (vq + s2 * vi)), j
+
+    # combiner rounding
+    chips = [(1 << 13, 0)] + [(0, 0)] * 63
+    c = combine(chips, [(0, 0)] * 16, [0] * 5, [[(1, 0)] * 5, [(-1, 0)] * 5], 1)
+    assert c[0][0] == (1, 0) and c[1][0] == (0, 0) and c[0][2] == (0, 0), c[0][:3]
+    return True
+
+
+if __name__ == "__main__":
+    self_check()
+    print("model self-checks passed")

@@ -1,0 +1,696 @@
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from edch_sic_model import (  # noqa: E402
+    CODE_SYMBOLS, CODE_WORDS, PERIOD, SEGMENT, SMP_UNITS, SYNC_TO_PERIOD, Model, Stimulus,
+    Word, clk_edge_at_or_after, clk_edge_at_or_before, pack_iq, smp_time)
+
+NUM_TAPS = 4
+
+EST_SLACK = 120
+LLR_SLACK = 260
+HB_SLACK = 120
+
+
+def pack_gains(gains):
+    return sum((g & 31) << (5 * k) for k, g in enumerate(gains))
+
+
+class Builder:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.stim = Stimulus()
+        self.est_cursor = 0
+        self.llr_cursor = 0
+        self.hb_cursor = 0
+        self.position = 0
+        self.fs0 = 0
+        self.period0 = None
+        self.figure = None
+
+    # clocks and periods
+
+    def cycle_of_edge(self, edge):
+        return clk_edge_at_or_before(smp_time(edge))
+
+    def edge_of_cycle(self, cycle):
+        return (16 * cycle + 8 - 3) // SMP_UNITS + 1
+
+    def P(self, p):
+        return self.period0 + PERIOD * p
+
+    def fill_tag(self, p):
+        return (self.fs0 + p - 5) % 8
+
+    # resets
+
+    def reset(self, cycle, cycles):
+        """Reset from just before edge cycle; returns the first edge after its release."""
+        return self.reset_units(16 * cycle + 4, 16 * cycles)
+
+    def reset_units(self, start, length):
+        self.stim.resets.append((start, length))
+        return clk_edge_at_or_after(start + length)
+
+    # samples
+
+    def sample_value(self, big=False):
+        rng = self.rng
+        if big and rng.random() < 0.3:
+            return pack_iq(rng.choice([32767, -32768, 32000, -32000]),
+                           rng.choice([32767, -32768, 31000, -31000]))
+        return pack_iq(rng.randint(-12000, 12000), rng.randint(-12000, 12000))
+
+    def samples(self, edge, positions, sync_every=5120, big=False, step=4):
+        """Positions from edge on, antenna 1 half a step after antenna 0; returns the next edge."""
+        for k in range(positions):
+            sync = int(self.position % sync_every == 0)
+            for ant in range(2):
+                self.stim.samples.append((edge + ant * step // 2, ant, sync if ant == 0 else 0,
+                                          self.sample_value(big)))
+            edge += step
+            self.position += 1
+        return edge
+
+    def idle_samples(self, edge, positions):
+        """Samples without a sync, ahead of the aligning one."""
+        for k in range(positions):
+            for ant in range(2):
+                self.stim.samples.append((edge + 2 * ant, ant, 0, self.sample_value()))
+            edge += 4
+        return edge
+
+    def align(self, edge, fs0=0):
+        """Sets the nominal period 0 for a sync captured at edge."""
+        self.fs0 = fs0
+        self.period0 = self.cycle_of_edge(edge) + SYNC_TO_PERIOD
+        self.position = 0
+        return self.period0
+
+    # estimate stream
+
+    def est(self, cycle, words, slack=EST_SLACK, spacing=0):
+        t = max(cycle, self.est_cursor)
+        for i, data in enumerate(words):
+            e = t + i * spacing
+            self.stim.est.append(Word(e, int(i == 0), data, e + slack + (0 if spacing else i)))
+        self.est_cursor = t + len(words) * max(1, spacing) + 8
+        return t
+
+    def user_config(self, cycle, user, thr=0, budget=0xFFFF, hs_off=0, enable=1, restart=1,
+                    number=0, tau=0, gains=(8, 8, 8, 8), reserved=0, **kw):
+        words = [0x1 | user << 4,
+                 thr | budget << 5 | hs_off << 21 | reserved << 26,
+                 enable | restart << 1,
+                 number | tau << 24,
+                 pack_gains(gains)]
+        return self.est(cycle, words, **kw)
+
+    def gains_packet(self, cycle, user, gains, **kw):
+        return self.est(cycle, [0x2 | user << 4, pack_gains(gains)], **kw)
+
+    def channel(self, cycle, user, d, delays, estimates, **kw):
+        words = [0x3 | user << 4, d, sum(x << (5 * t) for t, x in enumerate(delays))]
+        for t in range(5):
+            for a in range(2):
+                hi, hq = estimates[a][t]
+                words.append((hi & 0xFFF) | (hq & 0xFFF) << 16)
+        return self.est(cycle, words, **kw)
+
+    def status_clear(self, cycle, user=0, **kw):
+        return self.est(cycle, [0x4 | user << 4], **kw)
+
+    def random_estimates(self, scale=2047):
+        return [[(self.rng.randint(-scale - 1, scale), self.rng.randint(-scale - 1, scale))
+                 for _ in range(5)] for _ in range(2)]
+
+    # llr and hard-bit streams
+
+    def llr_words(self, mask, llrs):
+        words = []
+        for k in range(4):
+            if not (mask >> k) & 1:
+                continue
+            for w in range(CODE_WORDS[k]):
+                words.append(sum((llrs[k][4 * w + i] & 63) << (6 * i) for i in range(4)))
+        return words
+
+    def random_llrs(self, spread=32):
+        return [[self.rng.randint(-min(32, spread), min(31, spread)) for _ in range(CODE_SYMBOLS[k])]
+                for k in range(4)]
+
+    def burst(self, cycle, user, tag, mask=0xF, crc=0, replay=0, llrs=None, cut=None,
+              slack=LLR_SLACK, spacing=0, data_slack=None):
+        llrs = llrs or self.random_llrs()
+        words = [user | tag << 4 | crc << 7 | replay << 8 | mask << 9]
+        words += self.llr_words(mask, llrs)
+        if cut is not None:
+            words = words[:cut]
+        t = max(cycle, self.llr_cursor)
+        for i, data in enumerate(words):
+            e = t + i * spacing
+            extra = slack if i == 0 or data_slack is None else data_slack
+            self.stim.llr.append(Word(e, int(i == 0), data, e + extra + (0 if spacing else i)))
+        self.llr_cursor = t + len(words) * max(1, spacing) + 12
+        return t
+
+    def hard_bits(self, cycle, user, tag, bits=None, slack=HB_SLACK, data_slack=None):
+        bits = bits or [self.rng.getrandbits(32), self.rng.getrandbits(32),
+                        self.rng.getrandbits(32)]
+        words = [user | tag << 4] + bits
+        t = max(cycle, self.hb_cursor)
+        for i, data in enumerate(words):
+            extra = slack if i == 0 or data_slack is None else data_slack
+            self.stim.hb.append(Word(t, int(i == 0), data, t + extra + i))
+        self.hb_cursor = t + len(words) + 8
+        return t
+
+    # checks
+
+    def check(self, cycle, mask=0xF):
+        self.stim.checkpoints.append((cycle, mask))
+
+    # model and files
+
+    def finish(self, end_cycle, figure=None):
+        self.stim.end_cycle = end_cycle
+        self.figure = figure
+        model = Model(self.stim, num_taps=NUM_TAPS).run()
+        if model.problems:
+            for text in model.problems[:20]:
+                print(f"{self.name}: {text}", file=sys.stderr)
+            raise SystemExit(f"{self.name}: {len(model.problems)} open outcomes in the stimulus")
+        self.model = model
+        return model
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        m = self.model
+        stim = self.stim
+
+        def dump(name, rows, digits):
+            with open(os.path.join(folder, name), "w") as f:
+                for row in rows:
+                    f.write(f"{row:0{digits}x}\n")
+
+        samples = sorted(stim.samples)
+        rows = []
+        last = 0
+        for edge, ant, sync, data in samples:
+            gap = edge - last
+            assert 1 <= gap < 1 << 16, (self.name, edge, last)
+            rows.append(gap << 34 | ant << 33 | sync << 32 | data)
+            last = edge
+        dump("smp.hex", rows, 13)
+        for name, words in (("est", stim.est), ("llr", stim.llr), ("hb", stim.hb)):
+            for w in words:
+                assert w.taken >= 0, (self.name, name, w)
+            dump(f"{name}.hex", [w.earliest << 60 | w.deadline << 36 | w.first << 32 | w.data
+                                 for w in words], 21)
+        dump("rst.hex", [start << 32 | length for start, length in stim.resets], 16)
+        rows = []
+        for cycle, mask, values in m.checks:
+            value = sum(v << i for i, v in enumerate(values))
+            rows.append(cycle << 8 | mask << 4 | value)
+        dump("chk.hex", rows, 8)
+        dump("res.hex", [a << 33 | s << 32 | d for a, s, d in m.residual_words()], 9)
+        rows = []
+        for seg in m.segments:
+            lo = seg["start"] - 12
+            hi = seg["start"] + PERIOD + 12
+            rows.append(int(seg["cont"]) << 48 | lo << 24 | hi)
+        dump("seg.hex", rows, 13)
+        fig_first, fig_count, fig_users = self.figure or (0, 0, 0)
+        cfg = [len(samples), len(stim.est), len(stim.llr), len(stim.hb), len(stim.resets),
+               len(m.checks), len(m.residual_words()), len(m.segments), stim.end_cycle,
+               stim.noisy_reset, fig_first, fig_count, fig_users]
+        dump("cfg.hex", cfg, 8)
+        return folder
+
+    def summary(self):
+        m = self.model
+        s = m.stats
+        return (f"{self.name}: {self.stim.end_cycle} cycles, {len(m.segments)} segments, "
+                f"{len(m.checks)} checks, runs {s['runs']} ({s['contributing']} contributing, "
+                f"{s['late_runs']} late), symbols {s['accepted']}/{s['symbols']} accepted, "
+                f"{s['saturated']} saturated, {s['gain_switches']} gain switches, "
+                f"{s['budget_reloads']} reloads, {s['late_bursts']} late bursts, "
+                f"{s['dropped_hard']} without hard bits")
+
+
+# common set-up
+
+def start(b, users, first_cycle=80, reset_cycles=40, sync_edge=None, pre_positions=6):
+    """Reset, users configured, samples from an aligning sync; returns the sample edge."""
+    b.reset(0, cycles=reset_cycles)
+    t = first_cycle
+    for u in users:
+        t = b.user_config(t, u["user"], thr=u.get("thr", 0), budget=u.get("budget", 0xFFFF),
+                          hs_off=u.get("hs_off", 0), number=u["number"], tau=u["tau"],
+                          gains=u["gains"], reserved=u.get("reserved", 0)) + 20
+        t = b.channel(t, u["user"], u["d"], u["delays"], u["est"]) + 30
+    edge = max(sync_edge or 0, b.edge_of_cycle(t + 40))
+    edge = b.idle_samples(edge, pre_positions)
+    b.align(edge)
+    return edge
+
+
+def make_user(b, user, d, tau=149, gains=None, thr=None, budget=0xFFFF, hs_off=None,
+              delays=None, scale=2047, mask=0xF):
+    rng = b.rng
+    return {"user": user, "d": d, "tau": tau, "number": rng.getrandbits(24),
+            "gains": gains or [rng.randint(4, 24) for _ in range(4)],
+            "thr": rng.randint(0, 6) if thr is None else thr, "budget": budget,
+            "hs_off": rng.randint(2, 29) if hs_off is None else hs_off,
+            "delays": delays or [rng.randint(0, 31) for _ in range(5)],
+            "est": b.random_estimates(scale), "mask": mask}
+
+
+def traffic(b, users, periods, offset=200, spacing=64, skip=(), masks=None):
+    """One in-time burst per user and period, in user order."""
+    for p in periods:
+        t = b.P(p) + offset
+        for i, u in enumerate(users):
+            if (p, u["user"]) in skip:
+                continue
+            mask = (masks or {}).get((p, u["user"]), u.get("mask", 0xF))
+            b.burst(t + spacing * i, u["user"], b.fill_tag(p), mask=mask)
+
+
+# scenarios
+
+def workload(b):
+    ds = sorted(b.rng.sample(range(0, 640), 15), reverse=True)
+    users = []
+    for i in range(15):
+        budget = [0xFFFF, 40000, 12000, 3000][i % 4]
+        users.append(make_user(b, i, ds[(i * 7) % 15], budget=budget,
+                               gains=[b.rng.randint(3, 16) for _ in range(4)]))
+        users[-1]["reserved"] = i % 2
+    edge = start(b, users)
+    periods = 14
+    b.samples(edge, SEGMENT * periods + 8, big=True)
+    traffic(b, users, range(0, periods - 1))
+    for p in (3, 9, 12):
+        b.check(b.P(p) + 1800)
+    return b.finish(b.P(periods - 1) - 30, figure=(0, 5, 15))
+
+
+def hardbits(b):
+    users = [make_user(b, u, d, gains=[b.rng.randint(6, 20) for _ in range(4)])
+             for u, d in ((0, 300), (1, 40), (2, 610), (3, 129))]
+    edge = start(b, users)
+    periods = 11
+    b.samples(edge, SEGMENT * periods + 8)
+    for p in range(0, periods - 1):
+        tag = b.fill_tag(p)
+        base = b.P(p) + 700
+        held = p == 4
+        # next period's sets go early, in time with r = 1
+        if p + 1 < periods - 1 and not held:
+            b.hard_bits(base, 0, b.fill_tag(p + 1))
+        if p == 5:
+            b.hard_bits(base + 40, 3, b.fill_tag(p - 1))
+        if not held:
+            b.hard_bits(base + 60, 1, tag)
+        if p in (2, 8):
+            b.hard_bits(base + 80, 3, tag)
+        t = b.P(p) + 900
+        b.burst(t, 0, tag, crc=1, replay=p % 2)
+        b.burst(t + 60, 1, tag, crc=1, replay=1)
+        b.burst(t + 120, 2, tag, crc=0, replay=int(p in (3, 4, 8)))
+        b.burst(t + 180, 3, tag, crc=int(p in (2, 5, 8)), mask=[0xF, 0x3, 0xC, 0x5][p % 4])
+        if p == 8:
+            b.burst(t + 240, 3, tag, crc=1, mask=0xF)
+        if p == 6:
+            # the same window again: replaces the first burst
+            b.burst(t + 240, 2, tag, mask=0x9)
+        if p == 3:
+            b.hard_bits(b.P(p) + 1300, 2, b.fill_tag(p + 3), data_slack=2 * PERIOD)
+        if p == 6:
+            b.burst(t + 300, 2, tag, crc=1, replay=1)
+        if p == 6:
+            # early by two periods: held until the period before its own
+            b.hard_bits(b.P(p) + 1300, 3, b.fill_tag(p + 2), data_slack=PERIOD)
+    b.check(b.P(5) + 1750, 0xF)
+    b.status_clear(b.P(6) + 1500)
+    b.check(b.P(6) + 1750, 0xF)
+    b.check(b.P(9) + 1750, 0xF)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def config(b):
+    users = [make_user(b, 0, 200, hs_off=1), make_user(b, 1, 201, hs_off=2),
+             make_user(b, 2, 50, hs_off=1), make_user(b, 3, 420),
+             make_user(b, 4, 639, tau=0)]
+    edge = start(b, users[:4])
+    periods = 13
+    b.samples(edge, SEGMENT * periods + 8)
+    by_user = {u["user"]: u for u in users}
+    active = [users[0], users[1], users[2], users[3]]
+    for p in range(0, periods - 1):
+        t = b.P(p) + 800
+        for i, u in enumerate(sorted(active, key=lambda u: u["user"])):
+            mask = u["mask"]
+            if u["user"] == 2 and p >= 5:
+                mask = 0x4
+            b.burst(t + 50 * i, u["user"], b.fill_tag(p), mask=mask)
+        est = b.P(p) + 1380
+        if p == 1:
+            b.user_config(est, 4, thr=2, number=by_user[4]["number"], tau=0,
+                          gains=by_user[4]["gains"], hs_off=3)
+            b.channel(est + 40, 4, 639, by_user[4]["delays"], by_user[4]["est"])
+            active.append(by_user[4])
+        if p == 2:
+            b.gains_packet(est, 0, [31, 3, 17, 9])
+            b.gains_packet(est + 20, 1, [5, 6, 7, 8])
+            b.user_config(est + 40, 3, thr=9, budget=5000, hs_off=7, restart=0,
+                          number=0x55AA55, tau=3, gains=[1, 1, 1, 1])
+        if p == 3:
+            b.channel(est, 1, 330, [3, 9, 31, 0, 12], b.random_estimates())
+            b.user_config(est + 40, 2, thr=12, budget=0xFFFF, hs_off=1, restart=0)
+        if p == 4:
+            b.user_config(est, 3, enable=0, restart=0, thr=1, hs_off=5)
+            b.gains_packet(est + 40, 2, [30, 29, 28, 27])
+        if p == 6:
+            # restart with a tau that gives fp = 0 in the run of period 10
+            b.user_config(est, 3, enable=1, restart=1, thr=0, budget=30000, number=0x0F0F0F,
+                          tau=1, gains=[9, 10, 11, 12], hs_off=4)
+            b.channel(est + 40, 0, 10, [0, 1, 2, 3, 4], b.random_estimates())
+        if p == 7:
+            b.gains_packet(est, 0, [1, 2, 3, 4])
+            b.user_config(est + 30, 1, thr=3, budget=20000, hs_off=2, enable=0, restart=0)
+        if p == 8:
+            b.user_config(est, 1, thr=3, budget=20000, hs_off=2, enable=1, restart=0)
+        if p in (2, 5, 8):
+            b.check(est - 40)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def delays(b):
+    ds = [0, 1, 127, 128, 255, 513, 638, 639, 639, 300, 301]
+    taps = [[0, 31, 0, 31, 5], [31, 31, 31, 31, 31], [0, 0, 0, 0, 0], [1, 30, 2, 29, 0],
+            [31, 0, 17, 4, 9], [0, 31, 16, 15, 3], [31, 1, 0, 31, 22], [0, 0, 31, 31, 1],
+            [15, 16, 0, 31, 2], [2, 4, 6, 8, 10], [31, 29, 27, 25, 23]]
+    users = []
+    for u, d in enumerate(ds):
+        users.append(make_user(b, u, d, delays=taps[u], gains=[b.rng.randint(4, 12) for _ in range(4)],
+                               thr=0, tau=[149, 0][u % 2]))
+    users[1]["gains"] = [31, 0, 31, 1]
+    users[2]["number"] = 0
+    users[3]["number"] = 0xFFFFFF
+    users[4]["est"][0][0] = (-2048, 2047)
+    users[4]["est"][1][3] = (2047, -2048)
+    edge = start(b, users)
+    periods = 15
+    b.samples(edge, SEGMENT * periods + 8, big=True)
+    traffic(b, users, range(0, periods - 1), spacing=60)
+    b.check(b.P(10) + 1800)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def reset_words(b):
+    user = make_user(b, 5, 77, delays=[0, 3, 7, 31, 1])
+    other = make_user(b, 9, 500)
+    b.reset(0, cycles=40)
+    t = 100
+    # reset after each word of a packet; the rest of it is dropped
+    for kind in ("config", "channel"):
+        count = 5 if kind == "config" else 13
+        for i in range(count):
+            b.est_cursor = max(b.est_cursor, t)
+            if kind == "config":
+                b.user_config(t, 5, thr=1, number=user["number"], tau=user["tau"],
+                              gains=user["gains"], spacing=40, slack=20)
+            else:
+                b.channel(t, 5, 700 if i == 6 else 77, user["delays"], user["est"],
+                          spacing=40, slack=20)
+            cut = t + 40 * i + 30
+            release = b.reset(cut, cycles=20)
+            b.check(release + 40 * (count - i) + 60 if i < count - 1 else release + 60, 0xF)
+            t = release + 40 * (count - i) + 120
+    b.status_clear(t, slack=30)
+    b.check(t + 80)
+    t += 100
+    for u in (user, other):
+        t = b.user_config(t, u["user"], thr=u["thr"], budget=u["budget"], hs_off=u["hs_off"],
+                          number=u["number"], tau=u["tau"], gains=u["gains"]) + 20
+        t = b.channel(t, u["user"], u["d"], u["delays"], u["est"]) + 30
+    edge = b.idle_samples(b.edge_of_cycle(t + 40), 3)
+    b.align(edge)
+    periods = 10
+    b.samples(edge, SEGMENT * periods + 8)
+    traffic(b, [user, other], range(0, periods - 1), offset=700)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def reset_traffic(b):
+    users = [make_user(b, u, d) for u, d in ((0, 12), (6, 639), (11, 333))]
+    edge = start(b, users)
+    traffic(b, users, range(0, 3), offset=700)
+    # minimum reset in period 3, a packet offered as it is released
+    cut = b.P(3) + 800
+    # words that the reset leaves over are dropped after it, whenever taken
+    b.burst(cut - 20, 0, b.fill_tag(3), slack=60, data_slack=4 * PERIOD, cut=15)
+    start_u = 16 * cut + 8 - 4
+    b.reset_units(start_u, 4 * SMP_UNITS)
+    b.check(cut + 4, 0xF)
+    t = clk_edge_at_or_after(start_u + 4 * SMP_UNITS)
+    b.est_cursor = 0
+    u0 = users[0]
+    b.user_config(t, 0, thr=u0["thr"], budget=u0["budget"], hs_off=u0["hs_off"],
+                  number=u0["number"], tau=u0["tau"], gains=u0["gains"], slack=12)
+    t += 60
+    for u in users:
+        if u is not u0:
+            t = b.user_config(t, u["user"], thr=u["thr"], budget=u["budget"], hs_off=u["hs_off"],
+                              number=u["number"], tau=u["tau"], gains=u["gains"]) + 20
+        t = b.channel(t, u["user"], u["d"], u["delays"], u["est"]) + 30
+    b.check(t + 100, 0xF)
+    # the stream goes on through the reset and starts a new slot afterwards
+    second = b.edge_of_cycle(t + 200)
+    edge = b.samples(edge, (second - edge) // 4)
+    b.position = 0
+    b.align(edge)
+    periods = 10
+    b.samples(edge, SEGMENT * periods + 8)
+    traffic(b, users, range(0, periods - 1), offset=700)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def late(b):
+    users = [make_user(b, u, d, delays=[0, 2, 4, 6, 8]) for u, d in ((0, 90), (1, 91), (2, 400))]
+    edge = start(b, users)
+    periods = 12
+    b.samples(edge, SEGMENT * periods + 8)
+    skip = {(4, 0), (6, 1), (7, 1), (9, 0)}
+    for p in range(0, periods - 1):
+        t = b.P(p) + 700
+        tag = b.fill_tag(p)
+        if p == 8:
+            # the stream is held by the early burst of period 7
+            continue
+        for i, u in enumerate(users):
+            if (p, u["user"]) in skip:
+                continue
+            if (p, u["user"]) == (5, 2):
+                b.burst(t + 60 * i, 2, tag, cut=9)
+            b.burst(t + 60 * i, u["user"], tag)
+        if p == 5:
+            # the window missed in period 4, one period late
+            b.burst(b.P(p) + 400, 0, b.fill_tag(p - 1))
+        if p == 3:
+            b.burst(b.P(p) + 1000, 1, b.fill_tag(p - 4))
+        if p == 6:
+            b.burst(b.P(p) + 1450, 1, b.fill_tag(p + 1), data_slack=PERIOD)
+        if p == 7:
+            b.burst(b.P(p) + 1450, 0, b.fill_tag(p + 2), data_slack=2 * PERIOD)
+        if p == 9:
+            # cut off by the end of the period
+            b.burst(b.P(p) + 1750, 2, tag, cut=10, slack=40)
+    for p in (3, 5, 7, 9):
+        b.check(b.P(p) + 1300)
+        b.status_clear(b.P(p) + 1500)
+        b.check(b.P(p) + 1700)
+    b.check(b.P(10) + 1300)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def ring(b):
+    users = [make_user(b, u, d, tau=2, gains=[b.rng.randint(2, 4) for _ in range(4)],
+                       budget=0xFFFF, thr=b.rng.randint(0, 3))
+             for u, d in ((0, 5), (1, 260), (2, 517))]
+    edge = start(b, users)
+    # samples stop in the middle of segment 16
+    b.samples(edge, SEGMENT * 16 + 64)
+    traffic(b, users, range(0, 16), offset=700)
+    b.check(b.P(16) + 1700)
+    b.check(b.P(17) + 400)
+    b.status_clear(b.P(17) + 500)
+    b.check(b.P(17) + 700)
+
+    # the fronthaul comes back with a new slot, then sends a sync in mid-segment
+    edge = b.edge_of_cycle(b.P(17) + 900)
+    b.position = 0
+    b.align(edge, fs0=40)
+    edge = b.samples(edge, SEGMENT * 2 + 77)
+    wrong = b.cycle_of_edge(edge)
+    b.position = 0
+    edge = b.samples(edge, 10)
+    traffic(b, users, range(0, 2), offset=700)
+    b.check(wrong + 200)
+    b.status_clear(wrong + 300)
+    b.check(wrong + 500)
+
+    # a new slot again, then samples run fast in period 2
+    edge = b.edge_of_cycle(wrong + 700)
+    b.position = 0
+    b.align(edge, fs0=80)
+    edge = b.samples(edge, SEGMENT * 2 + 64)
+    edge = b.samples(edge, SEGMENT * 3, step=2)
+    traffic(b, users, range(0, 3), offset=700)
+    b.check(b.P(0) - 40)
+    b.check(b.P(0) + 200)
+    b.check(b.P(3) + 1700)
+    b.check(b.P(4) + 400)
+    b.status_clear(b.P(4) + 500)
+    b.check(b.P(4) + 700)
+
+    edge = b.edge_of_cycle(b.P(4) + 900)
+    b.position = 0
+    b.align(edge, fs0=120)
+    periods = 11
+    b.samples(edge, SEGMENT * periods + 8)
+    b.check(b.P(0) + 200)
+    traffic(b, users, range(0, periods - 1), offset=700)
+    b.check(b.P(periods - 2) + 1700)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def budget(b):
+    users = [make_user(b, 0, 333, tau=149, gains=[12, 4, 12, 4], thr=0, budget=9000, hs_off=0),
+             make_user(b, 1, 100, tau=149, gains=[3, 9, 2, 14], thr=2, budget=20000, hs_off=5)]
+    edge = start(b, users)
+    periods = 44
+    b.samples(edge, SEGMENT * periods + 8)
+    for p in range(0, periods - 1):
+        t = b.P(p) + 700
+        if p in (31, 32):
+            # held by the burst of period 30, which is early by three
+            continue
+        for i, u in enumerate(users):
+            if (p, i) == (33, 1):
+                continue
+            # small LLRs from fill period 20 on: energies of zero pass an empty budget
+            llrs = b.random_llrs(spread=2 if p >= 20 else 32)
+            b.burst(t + 60 * i, u["user"], b.fill_tag(p), llrs=llrs)
+        if p == 30:
+            b.burst(b.P(p) + 1300, 1, b.fill_tag(p + 3), data_slack=3 * PERIOD - 1000)
+        if p == 10:
+            # a new budget mid-slot only counts from the next slot on
+            b.user_config(b.P(p) + 1400, 0, thr=0, budget=30000, hs_off=0, restart=0)
+    b.check(b.P(periods - 2) + 1700)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def reset_phases(b):
+    # random traffic on every input while the first reset is held
+    b.stim.noisy_reset = 1
+    users = [make_user(b, 3, 64), make_user(b, 8, 600)]
+    first = b.reset(0, cycles=1500)
+    edge = b.edge_of_cycle(first + 60)
+    # resets at eight phases against clk_smp, a sync in flight at each
+    cursor = edge
+    for i in range(8):
+        cursor = b.idle_samples(cursor, 3)
+        b.stim.samples.append((cursor, 0, 1, b.sample_value()))
+        b.stim.samples.append((cursor + 2, 1, 0, b.sample_value()))
+        assert_u = smp_time(cursor) + 7 * i + 1
+        length = 4 * SMP_UNITS + 11 * i
+        release = b.reset_units(assert_u, length)
+        b.check(release + 2, 0xF)
+        cursor = b.idle_samples(cursor + 4, 8)
+        b.align(cursor)
+        sync_edge = cursor
+        cursor = b.samples(cursor, 40)
+        b.check(b.P(0) - 40, 0xF)
+        b.check(b.P(0) + 60, 0xF)
+        cursor += 8
+    t = b.cycle_of_edge(cursor) + 20
+    for u in users:
+        t = b.user_config(t, u["user"], thr=u["thr"], budget=u["budget"], hs_off=u["hs_off"],
+                          number=u["number"], tau=u["tau"], gains=u["gains"]) + 20
+        t = b.channel(t, u["user"], u["d"], u["delays"], u["est"]) + 30
+    last = b.reset(t + 40, cycles=20)
+    t = last + 10
+    for u in users:
+        t = b.user_config(t, u["user"], thr=u["thr"], budget=u["budget"], hs_off=u["hs_off"],
+                          number=u["number"], tau=u["tau"], gains=u["gains"]) + 20
+        t = b.channel(t, u["user"], u["d"], u["delays"], u["est"]) + 30
+    cursor = b.idle_samples(max(cursor, b.edge_of_cycle(t + 40)), 4)
+    b.align(cursor)
+    periods = 10
+    b.samples(cursor, SEGMENT * periods + 8)
+    traffic(b, users, range(0, periods - 1), offset=700)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def packets(b):
+    users = [make_user(b, 0, 250), make_user(b, 1, 20, hs_off=1)]
+    edge = start(b, users)
+    periods = 11
+    b.samples(edge, SEGMENT * periods + 8)
+    traffic(b, users, range(0, periods - 1), offset=700)
+    u1 = users[1]
+
+    def cut_channel(t):
+        b.channel(t, 1, 20, u1["delays"], b.random_estimates())
+        del b.stim.est[-8:]
+        b.gains_packet(t + 20, 1, [31, 31, 31, 31])
+
+    def stray(t):
+        b.gains_packet(t, 0, [4, 4, 4, 4])
+        for i, data in enumerate((0x00000013, 0x23)):
+            b.stim.est.append(Word(t + 40 + i, 0, data, t + 40 + i + EST_SLACK))
+
+    faults = {
+        2: lambda t: b.est(t, [0x7 | 1 << 4, 0x1234, 0x5678]),
+        3: cut_channel,
+        4: lambda t: b.user_config(t, 15, thr=3, number=1, tau=5, gains=[1, 2, 3, 4]),
+        5: lambda t: b.channel(t, 1, 700, [1, 2, 3, 4, 5], b.random_estimates()),
+        6: stray,
+        7: lambda t: b.est(t, [0x0]),
+    }
+    for p, fault in faults.items():
+        fault(b.P(p) + 1360)
+        b.check(b.P(p) + 1700)
+        b.status_clear(b.P(p + 1) + 300, user=15 if p % 2 else 0, slack=40)
+        b.check(b.P(p + 1) + 600)
+    return b.finish(b.P(periods - 1) - 30)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tb/vectors")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    tests = [workload, hardbits, config, delays, reset_words, reset_traffic, late, ring,
+             budget, reset_phases, packets]
+    names = args.names or [t.__name__ for t in tests]
+    for i, test in enumerate(tests):
+        if test.__name__ not in names:
+            continue
+        b = Builder(test.__name__, 1000 + i)
+        test(b)
+        b.write(args.out)
+        print(b.summary())
+
+
+if __name__ == "__main__":
+    main()
