@@ -629,8 +629,10 @@ frame.
 
 The user's scrambling state is valid from the first run of a window with
 ``fp = 0`` after the user became active (or was restarted or re-enabled)
-until the next restart, disable or reset. A run whose scrambling state is not
-valid contributes nothing.
+until the next restart, disable or reset. The stored state is used only by
+the window that directly follows the stored one (frame segment one higher),
+so after a ring error, which loses segments, a user resumes at its next frame
+start. A run whose scrambling state is not valid contributes nothing.
 
 Delay-line tail
 ~~~~~~~~~~~~~~~
@@ -717,7 +719,9 @@ stream stop, staged bursts and hard-bit sets are discarded, and the time base
 aligns again at the next sample with ``smp_sync`` = 1, as after reset, except
 that the frame segment goes on counting: the new ``fs0`` is 40 times the slot
 after the slot of the last accepted sync, modulo 600. Configuration and channel estimates
-are kept. Scrambling states and tails stay valid.
+are kept. A stored scrambling state is of no use to a window that does not
+follow it (see Long scrambling code), so each user resumes at its next frame
+start.
 
 Reset
 -----

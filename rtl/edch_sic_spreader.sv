@@ -68,7 +68,9 @@ module edch_sic_spreader #(
   localparam logic [6:0] STORE_HIGH = 7'(FIRST_CHIP + 110);
   localparam logic [6:0] STORE_HIGH_LAST = 7'(FIRST_CHIP - 5);
 
-  // preload: start, first tail chip, first coefficient read
+  // Preload start, first tail chip and first coefficient read. Tail chips and
+  // coefficients wait until the combiner has taken the current ones with the
+  // first chip of the run.
   localparam logic [6:0] PRELOAD_POS = 7'd3;
   localparam logic [6:0] REGEN_POS = 7'(FIRST_CHIP + 1);
   localparam logic [6:0] COEF_POS = 7'(FIRST_CHIP + 4);
@@ -101,12 +103,21 @@ module edch_sic_spreader #(
     end
   end
 
-  // per-user flags
+  // per-user flags, user 15 reads as 0
   logic [14:0] scr_valid;
   logic [14:0] tail_valid;
   logic [14:0] scr_set;
   logic [14:0] tail_set;
   logic [14:0] tail_clear;
+  logic [15:0] restart_of;
+  logic [15:0] staged_of;
+  logic [15:0] scr_valid_of;
+  logic [15:0] tail_valid_of;
+
+  assign restart_of = {1'b0, usr_restart};
+  assign staged_of = {1'b0, stg_flags};
+  assign scr_valid_of = {1'b0, scr_valid};
+  assign tail_valid_of = {1'b0, tail_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +139,7 @@ module edch_sic_spreader #(
   logic       start_ok;
 
   assign start_ok = run_valid && pl_ready && pl_user == run_user && (pl_fp0 || pl_state_ok)
-                    && !usr_restart[run_user];
+                    && !restart_of[run_user];
 
   // current run
   logic       cur_valid;
@@ -141,7 +152,7 @@ module edch_sic_spreader #(
   logic [9:0] cur_fs;
   logic       staged;
 
-  assign staged = stg_flags[cur_user];
+  assign staged = staged_of[cur_user];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,9 +175,9 @@ module edch_sic_spreader #(
         cur_ok     <= start_ok;
         cur_cont   <= pl_ready && pl_cont;
         cur_fp0    <= pl_fp0;
-        cur_cancel <= usr_restart[run_user];
+        cur_cancel <= restart_of[run_user];
       end else begin
-        if (usr_restart[cur_user]) begin
+        if (restart_of[cur_user]) begin
           cur_cancel <= 1'b1;
         end
         if (running && pos == LOAD_SIDE) begin
@@ -473,8 +484,10 @@ module edch_sic_spreader #(
   logic        port_free;
 
   assign pl_abort = (run_start || run_stop) && pl_state != PL_IDLE;
+  // A user that runs last in one period and first in the next keeps the delay
+  // line and code generator of its current run, whose tail is not stored yet.
   assign pl_cont_now = cur_valid && cur_user == pl_user && run_buf != next_buf && !cur_cancel;
-  assign pl_tail_now = !pl_cont_now && scr_valid[pl_user] && tail_valid[pl_user];
+  assign pl_tail_now = !pl_cont_now && scr_valid_of[pl_user] && tail_valid_of[pl_user];
   assign pl_go = pl_state == PL_WAIT && !(cmt_busy && cmt_user == pl_user) && wb_left == '0;
 
   assign rd_tail = tail_go;
@@ -766,7 +779,7 @@ module edch_sic_spreader #(
       if (running && pos == STORE_LOW && cur_ok && !cur_cancel && !run_stop) begin
         wb_pend   <= 6'b000011;
         wb_left   <= 3'd6;
-        st_cancel <= usr_restart[cur_user];
+        st_cancel <= restart_of[cur_user];
       end else if (wb_abort) begin
         wb_pend <= '0;
         wb_left <= '0;
@@ -783,7 +796,7 @@ module edch_sic_spreader #(
         if (wb_granted) begin
           wb_left <= wb_left - 3'd1;
         end
-        if (usr_restart[st_user]) begin
+        if (restart_of[st_user]) begin
           st_cancel <= 1'b1;
         end
       end
