@@ -140,7 +140,7 @@ between them:
      - tag and frame segment of the windows being staged, ``fs(p) - 5``
    * - ``tb_fill_buf``
      - scheduler
-     - staging buffer being filled, ``(p + 1) mod 2``
+     - staging buffer being filled, ``(p + 1) mod 2``, for the staging control
    * - ``tb_realign``
      - scheduler
      - pulse on a ring error: staged bursts and hard-bit sets are discarded
@@ -159,6 +159,10 @@ between them:
    * - ``stg_done``, ``stg_user[3:0]``
      - symbol unit
      - a complete burst: staged flag of the fill buffer set
+   * - ``stg_clear``, ``stg_clear_user[3:0]``
+     - symbol unit
+     - a burst's header taken: staged flag of the fill buffer cleared, so a
+       burst that it replaces is no longer staged
    * - ``ctxb_*``
      - run preload
      - the back end's port on the context arbiter (below)

@@ -81,6 +81,8 @@ module edch_sic #(
   logic [31:0]  stg_wdata;
   logic         stg_done;
   logic [3:0]   stg_user;
+  logic         stg_clear;
+  logic [3:0]   stg_clear_user;
   logic [14:0]  stg_flags;
   logic         stgr_req;
   logic [8:0]   stgr_addr;
@@ -138,7 +140,6 @@ module edch_sic #(
     .tb_period_start(tb_period_start),
     .tb_fill_tag    (tb_fill_tag),
     .tb_fill_fs     (tb_fill_fs),
-    .tb_fill_buf    (tb_fill_buf),
     .tb_realign     (tb_realign),
     .usr_active     (usr_active),
     .usr_d          (usr_d),
@@ -148,6 +149,8 @@ module edch_sic #(
     .stg_wdata      (stg_wdata),
     .stg_done       (stg_done),
     .stg_user       (stg_user),
+    .stg_clear      (stg_clear),
+    .stg_clear_user (stg_clear_user),
     .ctxb_req       (ctxb_req),
     .ctxb_we        (ctxb_we),
     .ctxb_addr      (ctxb_addr),
@@ -298,6 +301,8 @@ module edch_sic #(
     .stg_wdata      (stg_wdata),
     .stg_done       (stg_done),
     .stg_user       (stg_user),
+    .stg_clear      (stg_clear),
+    .stg_clear_user (stg_clear_user),
     .stgr_req       (stgr_req),
     .stgr_addr      (stgr_addr),
     .stgr_rdata     (stgr_rdata),

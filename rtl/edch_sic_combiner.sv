@@ -207,9 +207,11 @@ module edch_sic_combiner #(
         logic signed [27:0] sum_q;
         sum_i = '0;
         sum_q = '0;
-        for (int t = 2 * g; t < 2 * g + 2 && t < NUM_TAPS; t++) begin
-          sum_i = sum_i + 28'(est_i[a][t]) * 28'(sel_i[t]) - 28'(est_q[a][t]) * 28'(sel_q[t]);
-          sum_q = sum_q + 28'(est_i[a][t]) * 28'(sel_q[t]) + 28'(est_q[a][t]) * 28'(sel_i[t]);
+        for (int k = 0; k < 2; k++) begin
+          if (2 * g + k < NUM_TAPS) begin
+            sum_i = sum_i + 28'(est_i[a][2*g+k]) * 28'(sel_i[2*g+k]) - 28'(est_q[a][2*g+k]) * 28'(sel_q[2*g+k]);
+            sum_q = sum_q + 28'(est_i[a][2*g+k]) * 28'(sel_q[2*g+k]) + 28'(est_q[a][2*g+k]) * 28'(sel_i[2*g+k]);
+          end
         end
         part_i[a][g] <= sum_i;
         part_q[a][g] <= sum_q;

@@ -24,7 +24,6 @@ module edch_sic_front #(
   input  logic         tb_period_start,
   input  logic [2:0]   tb_fill_tag,
   input  logic [9:0]   tb_fill_fs,
-  input  logic         tb_fill_buf,
   input  logic         tb_realign,
   output logic [14:0]  usr_active,
   output logic [149:0] usr_d,
@@ -34,6 +33,8 @@ module edch_sic_front #(
   output logic [31:0]  stg_wdata,
   output logic         stg_done,
   output logic [3:0]   stg_user,
+  output logic         stg_clear,
+  output logic [3:0]   stg_clear_user,
   input  logic         ctxb_req,
   input  logic         ctxb_we,
   input  logic [7:0]   ctxb_addr,
@@ -176,6 +177,8 @@ module edch_sic_front #(
     .stg_wdata       (stg_wdata),
     .stg_done        (stg_done),
     .stg_user        (stg_user),
+    .stg_clear       (stg_clear),
+    .stg_clear_user  (stg_clear_user),
     .late            (symbol_late),
     .packet_error    (symbol_error)
   );
@@ -188,6 +191,7 @@ module edch_sic_front #(
     .hb_data     (hb_data),
     .hb_ready    (hb_ready),
     .tb_aligned  (tb_aligned),
+    .tb_period_start(tb_period_start),
     .tb_fill_tag (tb_fill_tag),
     .tb_realign  (tb_realign),
     .lookup_req  (lookup_req),

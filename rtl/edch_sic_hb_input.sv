@@ -6,6 +6,7 @@ module edch_sic_hb_input (
   input  logic [31:0] hb_data,
   output logic        hb_ready,
   input  logic        tb_aligned,
+  input  logic        tb_period_start,
   input  logic [2:0]  tb_fill_tag,
   input  logic        tb_realign,
   input  logic        lookup_req,
@@ -49,6 +50,9 @@ module edch_sic_hb_input (
 
   logic [29:0] set_valid;
   logic [2:0]  set_stored_tag [30];
+  logic [2:0]  stored_distance [30];
+  logic [29:0] set_expired;
+  logic [2:0]  write_distance;
 
   logic [3:0]  header_user;
   logic [2:0]  header_tag;
@@ -246,6 +250,19 @@ module edch_sic_hb_input (
     end
   end
 
+  // expiry by distance from the fill tag
+  // A set whose window has passed is dropped at the period start, and a set
+  // that finishes its writes after that start is not kept, so every valid set
+  // is at most one period ahead of the fill tag.
+  always_comb begin
+    for (int slot = 0; slot < 30; slot++) begin
+      stored_distance[slot] = set_stored_tag[slot] - tb_fill_tag;
+      set_expired[slot]     = tb_period_start & (stored_distance[slot] > 3'd1);
+    end
+  end
+
+  assign write_distance = set_tag - tb_fill_tag;
+
   // stored sets by user and tag parity
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,11 +270,12 @@ module edch_sic_hb_input (
     end else if (tb_realign) begin
       set_valid <= '0;
     end else begin
+      set_valid <= set_valid & ~set_expired;
       if (consume && set_stored_tag[consume_slot] == consume_tag) begin
         set_valid[consume_slot] <= 1'b0;
       end
       if (write_last) begin
-        set_valid[set_slot] <= 1'b1;
+        set_valid[set_slot] <= (write_distance <= 3'd1);
       end
     end
   end

@@ -32,6 +32,7 @@ module edch_sic_pkt_decoder #(
 );
 
   localparam int SLOTS = (NUM_TAPS + 1 > 3) ? NUM_TAPS + 1 : 3;
+  localparam int SLOT_BITS = (SLOTS > 4) ? 3 : 2;
 
   localparam logic [3:0] USER_CONFIG  = 4'd1;
   localparam logic [3:0] GAINS        = 4'd2;
@@ -317,7 +318,7 @@ module edch_sic_pkt_decoder #(
 
   assign ctx_req     = (state == WRITE);
   assign ctx_addr    = {packet_user, context_word};
-  assign ctx_wdata   = {slot_high[write_index], slot_low[write_index]};
+  assign ctx_wdata   = {slot_high[write_index[SLOT_BITS-1:0]], slot_low[write_index[SLOT_BITS-1:0]]};
   assign commit_done = ctx_gnt & (write_index == last_write);
 
   always_ff @(posedge clk or negedge rst_n) begin

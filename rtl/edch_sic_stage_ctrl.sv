@@ -12,6 +12,8 @@ module edch_sic_stage_ctrl (
   input  logic [31:0] stg_wdata,
   input  logic        stg_done,
   input  logic [3:0]  stg_user,
+  input  logic        stg_clear,
+  input  logic [3:0]  stg_clear_user,
 
   input  logic        stgr_req,
   input  logic [8:0]  stgr_addr,
@@ -96,12 +98,17 @@ module edch_sic_stage_ctrl (
   logic [14:0] flags0;
   logic [14:0] flags1;
   logic [14:0] done_mask;
+  logic [14:0] clear_mask;
 
   always_comb begin
-    done_mask = '0;
+    done_mask  = '0;
+    clear_mask = '0;
     for (int u = 0; u < 15; u++) begin
       if (stg_done && stg_user == 4'(u)) begin
         done_mask[u] = 1'b1;
+      end
+      if (stg_clear && stg_clear_user == 4'(u)) begin
+        clear_mask[u] = 1'b1;
       end
     end
   end
@@ -115,10 +122,10 @@ module edch_sic_stage_ctrl (
       flags1 <= '0;
     end else begin
       if (!tb_fill_buf) begin
-        flags0 <= ((tb_period_start) ? 15'd0 : flags0) | done_mask;
+        flags0 <= ((tb_period_start) ? 15'd0 : flags0 & ~clear_mask) | done_mask;
       end
       if (tb_fill_buf) begin
-        flags1 <= ((tb_period_start) ? 15'd0 : flags1) | done_mask;
+        flags1 <= ((tb_period_start) ? 15'd0 : flags1 & ~clear_mask) | done_mask;
       end
     end
   end

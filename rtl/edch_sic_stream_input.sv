@@ -86,10 +86,12 @@ module edch_sic_stream_input (
     end
   end
 
+  // The checks wait for known controls, because a reset that is low from
+  // time zero leaves them unknown until the first clock edge.
   always_ff @(posedge clk) begin
-    assert (!(push && count == 2'd2 && !pop_entry))
+    assert ($isunknown({push, count, pop_entry}) || !(push && count == 2'd2 && !pop_entry))
       else $error("stream skid overflow");
-    assert (!(pop && !head_valid))
+    assert ($isunknown({pop, head_valid}) || !(pop && !head_valid))
       else $error("stream pop without a word");
   end
 

@@ -42,6 +42,8 @@ module edch_sic_symbol_unit (
   output logic [31:0] stg_wdata,
   output logic        stg_done,
   output logic [3:0]  stg_user,
+  output logic        stg_clear,
+  output logic [3:0]  stg_clear_user,
   output logic        late,
   output logic        packet_error
 );
@@ -695,8 +697,17 @@ module edch_sic_symbol_unit (
   assign stg_we   = out_we & ~tb_period_start & ~tb_realign;
   assign stg_done = out_done & ~tb_period_start & ~tb_realign;
 
+  // The header clears its user's staged flag in the fill buffer it was
+  // checked against, so a replacement that is dropped later leaves no
+  // half-written burst staged.
+  assign stg_clear      = start;
+  assign stg_clear_user = header_user;
+
+  // The check waits for known controls, because a reset that is low from
+  // time zero leaves them unknown until the first clock edge.
   always_ff @(posedge clk) begin
-    assert (!(load && (s1_valid || s2_valid || s3_valid || s4_valid || s5_valid)))
+    assert ($isunknown({load, s1_valid, s2_valid, s3_valid, s4_valid, s5_valid})
+            || !(load && (s1_valid || s2_valid || s3_valid || s4_valid || s5_valid)))
       else $error("budget loaded with words in the pipeline");
   end
 
