@@ -1,0 +1,19 @@
+# synthesis, layout and equivalence tools
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= /usr/local/bin/laypnr
+EQUIV_TOOL ?= eqcheck
+THREADS ?= 8
+
+# synthesis: OUT_DIR NUM_TAPS SDC SOURCES..
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# word-level reference of the RTL for equivalence, scan outputs left off
+REFERENCE = $(SYNTH_TOOL) ref --top edch_sic --remove-port scan_out --threads $(THREADS)
+
+# the layout flow on the layout tool, and a session of it for own scripts
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
+LAYOUT_SHELL = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS)
+
+# equivalence job, run in its own folder
+EQUIVALENCE = $(EQUIV_TOOL) --config
+EQUIVALENCE_JOB = tools/eqcheck.yaml
