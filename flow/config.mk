@@ -1,0 +1,63 @@
+export DESIGN_NAME = edch_sic
+export DESIGN_NICKNAME = edch_sic
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export BUILD_DIR := $(PROJECT_DIR)/build/edch_sic
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/edch_sic.v
+export SDC_FILE = $(FLOW_DIR)/edch_sic_func.sdc
+
+# memories
+MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+         RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN = 10.08 11.34
+export SCAN_TWINS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                    sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+-include $(BUILD_DIR)/floorplan/floorplan.mk
+export MACRO_HALO = 40
+export MACRO_PIN_KEEPOUT = 10
+export RESIDUAL_CHANNEL = 260
+export RESIDUAL_COLUMN_GAP = 80
+export SAMPLE_REGION_HEIGHT = 400
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export GATE_LOOP_REGISTERS = ^u_front[./]u_symbol[./]u_gate[./](budget|accept)
+export GATE_LOOP_PADDING = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gate_density.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/gate_density.tcl
+
+# clock tree leaves keep room for two more sinks under the fanout limit of 8
+export CTS_CLUSTER_SIZE = 6
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
