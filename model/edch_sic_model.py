@@ -209,10 +209,16 @@ class Stimulus:
     checkpoints: list = field(default_factory=list)  # (cycle, flag mask)
     end_cycle: int = 0
     noisy_reset: int = 0          # random input while the first reset is held
+    fast: tuple = None            # clk_smp edges run faster: (first edge, edges, half period)
 
 
-def smp_time(edge):
-    return SMP_UNITS * edge + SMP_PHASE
+def smp_time(edge, fast=None):
+    """Rising edge of clk_smp; fast = (first edge, edges, half period) of a faster stretch."""
+    t = SMP_UNITS * edge + SMP_PHASE
+    if fast is not None and edge > fast[0]:
+        first, count, half = fast
+        t -= (min(edge, first + count) - first) * (SMP_UNITS - 2 * half)
+    return t
 
 
 def clk_edge_at_or_before(units):
@@ -229,6 +235,7 @@ class Epoch:
     start: int            # cycle of period 0
     end: int = 1 << 40    # cycle at which the time base stops (error or reset)
     end_kind: str = ""
+    end_lo: int = None    # earliest end when samples come faster than real time
     samples: dict = field(default_factory=dict)       # position -> [ant 0, ant 1]
     first_write: dict = field(default_factory=dict)   # segment -> first write cycle
 
@@ -259,6 +266,7 @@ class UserState:
     thr: int = 0
     budget: int = 0
     hs_off: int = 0
+    configured: bool = False
     enabled: bool = False
     channel: bool = False
     number: int = None
@@ -272,7 +280,10 @@ class UserState:
     delays: list = None
     estimates: list = None
     code: LongCode = None          # state at the next window's chip 0, or None
+    code_fs: int = None            # frame segment of the window that left it
     tail: list = None              # 16 chips, or None when invalid
+    tail_fs: int = None
+    tail_unknown: bool = False     # a ring error cut the run that was storing it
     hard: list = field(default_factory=lambda: [None, None])   # per tag parity
 
     @property
@@ -292,15 +303,21 @@ class Model:
         self.runs = []
         self.burst_log = []
         self.hb_log = []
-        self.stats = {"symbols": 0, "accepted": 0, "saturated": 0, "runs": 0,
-                      "contributing": 0, "late_runs": 0, "late_bursts": 0,
-                      "dropped_hard": 0, "gain_switches": 0, "budget_reloads": 0}
+        self.stats = dict.fromkeys(
+            ("symbols", "accepted", "saturated", "runs", "contributing", "late_runs",
+             "late_bursts", "dropped_hard", "gain_switches", "budget_reloads", "replaced",
+             "unconfigured", "deadline_drops", "expired_hard", "lost_codes", "stray_words",
+             "repeated_commits", "killed", "cut_runs"), 0)
 
     def ambiguous(self, text):
         self.problems.append(text)
 
-    def flag(self, name, value, lo, hi=None):
-        self.flag_events[name].append((lo, lo if hi is None else hi, value))
+    def flag(self, name, value, lo, hi=None, anchor=None):
+        """A change of a flag somewhere in lo..hi; value "x" where the manual leaves it open.
+
+        Changes with one anchor come from one transfer, in the order given.
+        """
+        self.flag_events[name].append((lo, lo if hi is None else hi, value, anchor))
 
     # resets
 
@@ -331,7 +348,7 @@ class Model:
         for first, last, start, smp_end in self.resets:
             events.append((first, 0, "reset", None))
         for edge, ant, sync, data in self.stim.samples:
-            t = smp_time(edge)
+            t = smp_time(edge, self.stim.fast)
             if any(start <= t < smp_end for _, _, start, smp_end in self.resets):
                 continue
             # a reset soon after the capture finds the sample still in the FIFO
@@ -343,7 +360,7 @@ class Model:
             if sync and any(abs(t - start) < SMP_UNITS or abs(t - smp_end) < 3 * SMP_UNITS
                             for _, _, start, smp_end in self.resets):
                 self.ambiguous(f"sync at smp edge {edge} near a reset edge")
-            events.append((clk_edge_at_or_before(t), 1, "sample", (edge, ant, sync, data)))
+            events.append((clk_edge_at_or_before(t), 1, "sample", (t, ant, sync, data)))
         events.sort(key=lambda e: (e[0], e[1]))
 
         self.epochs = []
@@ -358,9 +375,12 @@ class Model:
             e = state["epoch"]
             e.end = cycle
             e.end_kind = kind
+            if e.end_lo is not None and kind != "ring":
+                self.ambiguous(f"samples faster than real time end in a {kind} at {cycle}")
+            lo = cycle if e.end_lo is None else min(cycle, e.end_lo)
             if kind == "ring":
-                self.flag("ring_err", 1, cycle - tol, cycle + 60)
-                self.flag("aligned", 0, cycle - tol, cycle + 60)
+                self.flag("ring_err", 1, lo - tol, cycle + 60)
+                self.flag("aligned", 0, lo - tol, cycle + 60)
 
         def period_checks(upto):
             e = state["epoch"]
@@ -381,6 +401,7 @@ class Model:
                     close(start, "ring")
                     return
 
+        last_time = None
         for cycle, _, kind, payload in events:
             if alive(cycle):
                 period_checks(cycle)
@@ -396,7 +417,15 @@ class Model:
                     close(cycle, "reset")
                 state.update(epoch=None, fresh=True, slot=0)
                 continue
-            edge, ant, sync, data = payload
+            units, ant, sync, data = payload
+            edge = units // SMP_UNITS
+            # a sample FIFO that fills is a ring error at a time the manual leaves open
+            dense = last_time is not None and units - last_time < 2 * SMP_UNITS
+            last_time = units
+            if dense and not alive(cycle):
+                self.ambiguous(f"samples faster than real time at {units} while unaligned")
+            if dense and alive(cycle) and state["epoch"].end_lo is None:
+                state["epoch"].end_lo = cycle
             if not alive(cycle):
                 if not (sync and ant == 0):
                     continue
@@ -450,10 +479,12 @@ class Model:
 
     # stream transfer cycles
 
-    def settle(self, words, needs_alignment, hold_rule):
+    def settle(self, words, needs_alignment, hold_rule, free_words=0):
+        """Transfer cycles; a held header lets free_words more words pass before the hold."""
         t = -1
         hold_until = None
-        for w in words:
+        free = 0
+        for index, w in enumerate(words):
             t = max(t + 1, w.earliest)
             while True:
                 window = self.in_reset(t)
@@ -461,7 +492,7 @@ class Model:
                     t = window[1] + 1
                     hold_until = None
                     continue
-                if hold_until is not None and t < hold_until:
+                if hold_until is not None and t < hold_until and not (free and not w.first):
                     t = hold_until
                     continue
                 if needs_alignment and self.epoch_at(t) is None:
@@ -477,9 +508,23 @@ class Model:
                 t = 1 << 40
                 continue
             w.taken = t
-            hold_until = None
+            e = self.epoch_at(t) if needs_alignment else None
+            if e is not None and e.end_lo is not None and e.end_lo - 20 <= t:
+                self.ambiguous(f"word taken at {t} while the sample FIFO may be full")
+            if hold_until is not None and t < hold_until:
+                # the block may also hold this word, so it must wait for the hold's end
+                free -= 1
+                if w.deadline and w.deadline < hold_until + 4:
+                    self.ambiguous(f"word offered at {w.earliest} may be held past its "
+                                   f"deadline {w.deadline}")
+            else:
+                hold_until = None
+                free = 0
             if w.first and hold_rule:
                 hold_until = hold_rule(w, t)
+                free = free_words if hold_until is not None else 0
+                if free and any(x.first for x in words[index + 1:index + 1 + free_words]):
+                    self.ambiguous(f"held header at {t} followed by a short burst")
             if w.deadline and w.taken > w.deadline:
                 self.ambiguous(f"word offered at {w.earliest} taken at {w.taken}, "
                                f"after its deadline {w.deadline}")
@@ -561,7 +606,10 @@ class Model:
             kind = head.data & 15
             user = (head.data >> 4) & 15
             length = EST_PAYLOAD.get(kind)
-            if length is None or head.data >> 8:
+            if head.data >> 8:
+                self.ambiguous(f"packet header {head.data:08x} with bits [31:8] set")
+                continue
+            if length is None:
                 events.append((head.taken, "est_bad", group))
                 continue
             packet = group[:length + 1]
@@ -599,13 +647,19 @@ class Model:
     def hb_events(self):
         events = []
         for group in self.split(self.stim.hb):
-            if getattr(group[0], "dropped", False):
+            head = group[0]
+            if getattr(head, "dropped", False):
                 continue
-            if not group[0].first or len(group) != 4:
-                events.append((group[-1].taken, "hb_odd", group))
+            if not head.first or len(group) > 4:
+                self.ambiguous(f"hard-bit words beyond a set at {group[-1].taken}")
                 continue
-            events.append((group[0].taken, "hb_head", group))
-            events.append((group[-1].taken, "hb_end", group))
+            events.append((head.taken, "hb_head", group))
+            if len(group) == 4:
+                events.append((group[-1].taken, "hb_end", group))
+                continue
+            nxt = self.cut_by_first(self.stim.hb, group[-1])
+            if nxt is not None:
+                events.append((nxt.taken, "hb_cut", (group, nxt)))
         return events
 
     # the whole stimulus
@@ -615,7 +669,7 @@ class Model:
         self.resets = self.reset_windows()
         self.build_time_base()
         self.settle(self.stim.est, False, None)
-        self.settle(self.stim.llr, True, self.llr_hold)
+        self.settle(self.stim.llr, True, self.llr_hold, free_words=3)
         self.settle(self.stim.hb, True, self.hb_hold)
 
         self.queue = []
@@ -628,12 +682,12 @@ class Model:
             for p in e.periods():
                 self.push(e.period_start(p), 1, "period", (e, p))
 
-        self.users = [UserState() for _ in range(USERS)]
+        self.users = [UserState() for _ in range(USERS + 1)]   # user 15 is never configured
         self.snapshots = {}
         self.staged = {}
-        self.burst_windows = {u: [] for u in range(USERS)}
-        self.commit_windows = {u: [] for u in range(USERS)}
-        self.run_windows = {u: [] for u in range(USERS)}
+        self.burst_windows = {u: [] for u in range(USERS + 1)}
+        self.commit_windows = {u: [] for u in range(USERS + 1)}
+        self.run_windows = {u: [] for u in range(USERS + 1)}
 
         while self.queue:
             t, _, _, kind, payload = heapq.heappop(self.queue)
@@ -651,7 +705,7 @@ class Model:
     # handlers
 
     def on_reset(self, t, _):
-        self.users = [UserState() for _ in range(USERS)]
+        self.users = [UserState() for _ in range(USERS + 1)]   # user 15 is never configured
         self.staged = {}
         for name in FLAGS:
             self.flag(name, 0, t, t)
@@ -670,7 +724,7 @@ class Model:
     def on_est_cut(self, t, payload):
         packet, nxt = payload
         lo, hi = self.window_of(packet + [nxt])
-        self.flag("pkt_err", 1, lo, hi + 8)
+        self.flag("pkt_err", 1, lo, hi + 8, anchor=nxt)
 
     def on_commit(self, t, packet):
         head = packet[0].data
@@ -680,17 +734,21 @@ class Model:
         payload = [w.data for w in packet[1:]]
         if kind == 4:
             for name in ("late", "ring_err", "pkt_err"):
-                self.flag(name, 0, lo, hi + 4)
+                self.flag(name, 0, lo, hi + 4, anchor=packet[-1])
             return
-        self.commit_windows[user].append((lo, hi + 4, kind))
         u = self.users[user]
+        before = self.user_fields(u)
         if kind == 1:
             w0, w1, w2, w3 = payload
+            restart = (w1 >> 1) & 1
+            if not u.configured and not restart:
+                self.ambiguous(f"first USER_CONFIG of user {user} at {t} without restart")
+            u.configured = True
             u.thr = w0 & 31
             u.budget = (w0 >> 5) & 0xFFFF
             u.hs_off = (w0 >> 21) & 31
             u.enabled = bool(w1 & 1)
-            if (w1 >> 1) & 1:
+            if restart:
                 u.number = w2 & 0xFFFFFF
                 u.tau = (w2 >> 24) & 0xFF
                 u.gains = gains_of(w3)
@@ -705,17 +763,28 @@ class Model:
             u.pending = gains_of(payload[0])
         elif kind == 3:
             u.d = payload[0] & 0x3FF
-            u.delays = [(payload[1] >> (5 * k)) & 31 for k in range(5)]
+            u.delays = [(payload[1] >> (5 * k)) & 31 if k < self.num_taps else 0
+                        for k in range(5)]
             u.estimates = [[(signed(payload[2 + 2 * tap + a], 12),
                              signed(payload[2 + 2 * tap + a] >> 16, 12))
                             for tap in range(5)] for a in range(2)]
             u.channel = True
+        # a commit that changes nothing may meet its user's burst or run
+        if self.user_fields(u) != before or (kind == 1 and (payload[1] >> 1) & 1):
+            self.commit_windows[user].append((lo, hi + 4, kind))
+        else:
+            self.stats["repeated_commits"] += 1
+
+    @staticmethod
+    def user_fields(u):
+        return (u.configured, u.thr, u.budget, u.hs_off, u.enabled, u.pending, u.d, u.delays,
+                u.estimates, u.channel)
 
     def on_llr_stray(self, t, group):
-        self.ambiguous(f"stray llr words at {t}")
-
-    def on_hb_odd(self, t, group):
-        self.ambiguous(f"hard-bit group of {len(group)} words at {t}")
+        lo, hi = self.window_of(group)
+        self.flag("pkt_err", 1, lo, hi + 8)
+        self.stats["stray_words"] += len(group)
+        self.burst_log.append((t, None, "stray", len(group)))
 
     def burst_period(self, head):
         e = self.epoch_at(head.taken)
@@ -732,10 +801,29 @@ class Model:
             self.ambiguous(f"llr header at {head.taken} near a period start")
         self.burst_windows[user].append(self.window_of(burst))
         head.late = r >= 4
+        if user == 15:
+            # the status table counts user 15 among the faults of a dropped burst
+            self.flag("pkt_err", 1, head.earliest, self.window_of(burst)[1] + 8)
+            self.burst_log.append((t, user, "user 15"))
+        if not self.users[user].configured:
+            if head.late:
+                self.ambiguous(f"late burst of unconfigured user {user} at {head.taken}")
+            return
         if head.late:
             self.stats["late_bursts"] += 1
             self.flag("late", 1, head.earliest, late_hi + 8)
             self.burst_log.append((t, user, "late"))
+            return
+        # a burst for a window already staged takes its place from the header on
+        if r == 0 and self.staged.get((id(e), p), {}).pop(user, None) is not None:
+            self.stats["replaced"] += 1
+            self.burst_log.append((t, user, "replacing", p))
+
+    def forget_hard(self, user, tag):
+        stored = self.users[user].hard[tag & 1]
+        if stored is not None and stored[0] == tag:
+            # whether a dropped burst has used the set is left open
+            self.users[user].hard[tag & 1] = (tag, None, stored[2])
 
     def on_burst_end(self, t, payload):
         burst, count = payload
@@ -748,27 +836,66 @@ class Model:
         crc = (head.data >> 7) & 1
         replay = (head.data >> 8) & 1
         mask = (head.data >> 9) & 15
+        u = self.users[user]
         period_end = e.period_start(p + 1)
+        deadline = period_end - 8
+        tol = SYNC_TO_PERIOD_TOL + 6
         lo, hi = self.window_of(burst)
-        if len(burst) < count + 1:
-            nxt = self.cut_by_first(self.stim.llr, burst[-1])
-            if self.reset_between(burst[-1].taken, period_end + 60):
+        last = burst[-1]
+        last_hi = max(last.deadline, last.taken)
+        complete = len(burst) == count + 1
+
+        if self.epoch_at(last.taken) is not e:
+            # the held words of a burst cut by a ring error come after the realignment
+            if self.reset_between(head.taken, last.taken + 60):
+                return
+            for w in burst:
+                if abs(w.taken - e.end) < 40 or abs(max(w.deadline, w.taken) - e.end) < 40:
+                    self.ambiguous(f"burst word at {w.taken} near the ring error at {e.end}")
+            if crc:
+                self.forget_hard(user, tag)
+            self.flag("late", "x", head.earliest, last_hi + 8)
+            self.flag("pkt_err", "x", head.earliest, last_hi + 8)
+            self.stats["killed"] += 1
+            self.burst_log.append((t, user, "killed"))
+            return
+
+        if not u.configured:
+            if crc or not complete or last_hi > deadline - tol:
+                self.ambiguous(f"burst of unconfigured user {user} at {head.taken} is not plain")
+            self.stats["unconfigured"] += 1
+            self.burst_log.append((t, user, "unconfigured"))
+            return
+
+        if not complete:
+            if crc:
+                self.forget_hard(user, tag)
+            nxt = self.cut_by_first(self.stim.llr, last)
+            if self.reset_between(last.taken, period_end + 60):
                 return
             if nxt is not None and nxt.taken < period_end:
-                if max(nxt.deadline, nxt.taken) > period_end - 40:
+                if max(nxt.deadline, nxt.taken) > deadline - tol:
                     self.ambiguous(f"burst cut near the end of its period at {nxt.taken}")
                 self.flag("pkt_err", 1, lo, max(nxt.deadline, nxt.taken) + 8)
                 self.burst_log.append((t, user, "cut"))
                 return
-            self.flag("late", 1, period_end - 20, period_end + 60)
+            self.flag("late", 1, deadline - tol, period_end + 60)
             self.burst_log.append((t, user, "incomplete"))
             return
-        if hi > period_end - 40:
-            self.ambiguous(f"burst of user {user} may end after its period ({hi})")
-        u = self.users[user]
-        if u.gains is None or u.tau is None:
-            self.ambiguous(f"burst of unconfigured user {user} at {head.taken}")
+
+        # completion deadline, 8 cycles before the period ends
+        if last.taken >= deadline + tol:
+            if crc:
+                self.forget_hard(user, tag)
+            # dropped whole: words after the period's end are no stray words
+            self.flag("late", 1, deadline - tol, last_hi + 8)
+            self.stats["deadline_drops"] += 1
+            self.burst_log.append((t, user, "too_late"))
             return
+        if last_hi > deadline - tol:
+            self.ambiguous(f"burst of user {user} may end after its deadline ({last_hi})")
+            return
+
         hard = None
         if crc:
             stored = u.hard[tag & 1]
@@ -777,6 +904,11 @@ class Model:
                 self.stats["dropped_hard"] += 1
                 self.burst_log.append((t, user, "nohard"))
                 return
+            if stored[1] is None:
+                self.ambiguous(f"burst of user {user} at {head.taken} needs a set of open state")
+                return
+            if stored[2] > head.earliest - 30:
+                self.ambiguous(f"hard bits of user {user} stored during its burst")
             hard = stored[1]
             u.hard[tag & 1] = None
         fp = (e.fs(p) - 5 - 4 * u.tau) % FRAME
@@ -813,11 +945,16 @@ class Model:
         self.staged.setdefault((id(e), p), {})[user] = (v, gains, mask)
         self.burst_log.append((t, user, "staged", p, fp, gains, remaining, left))
 
+    def hb_period(self, head, word):
+        e = self.epoch_at(word.taken)
+        p = e.period_of(word.taken)
+        return e, p, (((head.data >> 4) & 7) - e.fill_tag(p)) % 8
+
     def on_hb_head(self, t, group):
         head = group[0]
-        e = self.epoch_at(head.taken)
-        p = e.period_of(head.taken)
-        r = (((head.data >> 4) & 7) - e.fill_tag(p)) % 8
+        e, p, r = self.hb_period(head, head)
+        if head.data & 15 == 15:
+            self.ambiguous(f"hard-bit set for user 15 at {head.taken}")
         if self.boundary_near(head.taken, max(head.deadline, head.taken), 30):
             self.ambiguous(f"hard-bit header at {head.taken} near a period start")
         self.burst_windows[head.data & 15].append(self.window_of(group))
@@ -830,20 +967,46 @@ class Model:
         head = group[0]
         if head.late:
             return
+        last = group[-1]
+        e, p, r = self.hb_period(head, last)
+        held = self.hb_period(head, head)[2] in (2, 3)
+        boundary = None if held else self.boundary_near(last.taken, max(last.deadline, last.taken), 30)
+        if boundary is not None and boundary > last.taken and (r - 1) % 8 > 1:
+            self.ambiguous(f"hard-bit set ending at {last.taken} may expire at {boundary}")
+        if boundary is not None and boundary <= last.taken and (r + 1) % 8 > 1:
+            self.ambiguous(f"hard-bit set ending at {last.taken} may expire at {boundary}")
+        if r > 1:
+            self.ambiguous(f"hard-bit set stored at {last.taken} with r = {r}")
         user = head.data & 15
         tag = (head.data >> 4) & 7
         w0, w1, w2 = (w.data for w in group[1:])
-        self.users[user].hard[tag & 1] = (tag, [w0, w1, w2 & 0xFFFF, w2 >> 16])
+        self.users[user].hard[tag & 1] = (tag, [w0, w1, w2 & 0xFFFF, w2 >> 16], t)
         self.hb_log.append((t, user, "stored", tag))
+
+    def on_hb_cut(self, t, payload):
+        group, nxt = payload
+        if group[0].late:
+            self.ambiguous(f"late hard-bit set cut at {nxt.taken}")
+        lo, hi = self.window_of(group + [nxt])
+        self.flag("pkt_err", 1, lo, hi + 8)
+        self.hb_log.append((t, group[0].data & 15, "cut"))
 
     def on_period(self, t, payload):
         e, p = payload
         if p == 0:
             for u in self.users:
                 u.hard = [None, None]
+        # hard-bit sets expire once their window has passed
+        for user, u in enumerate(self.users):
+            for parity in range(2):
+                stored = u.hard[parity]
+                if stored is not None and (stored[0] - e.fill_tag(p)) % 8 > 1:
+                    u.hard[parity] = None
+                    self.stats["expired_hard"] += 1
+                    self.hb_log.append((t, user, "expired", stored[0]))
         if p >= 7:
             self.stream_segment(e, p - 7, t)
-        self.snapshots[(id(e), p)] = [(u.active, u.d) for u in self.users]
+        self.snapshots[(id(e), p)] = [(u.active, u.d) for u in self.users[:USERS]]
         snap = self.snapshots.get((id(e), p - 1))
         if snap is None:
             return
@@ -855,19 +1018,37 @@ class Model:
 
     def on_run(self, start, payload):
         e, p, user, d = payload
-        if e.end < start + SEGMENT + 16:
-            if e.end_kind == "ring":
-                self.ambiguous(f"run at {start} cut by a ring error")
-            return
         u = self.users[user]
+        window_fs = e.fs(p - 6)
+        previous_fs = (window_fs - 1) % FRAME
+        fp = None
+        if u.tau is not None:
+            fp = (window_fs - 4 * u.tau) % FRAME
+        if min(e.end, e.end_lo or e.end) < start + SEGMENT + 16:
+            # a ring error may cut the run; its segments are never streamed, so only a
+            # valid scrambling state would make the cut visible
+            if e.end_kind == "ring":
+                if fp == 0 or (u.code is not None and u.code_fs == previous_fs):
+                    staged = self.staged.get((id(e), p - 1), {}).get(user)
+                    if staged is None and u.active:
+                        self.flag("late", "x", start - SEGMENT - 20, start + SEGMENT + 60)
+                    u.tail_unknown = True
+                    self.stats["cut_runs"] += 1
+                else:
+                    u.tail_unknown = False
+                u.code = None
+                u.tail = [(0, 0)] * 16
+                u.tail_fs = window_fs
+            return
         staged = self.staged.get((id(e), p - 1), {}).get(user)
         self.run_windows[user].append((start - SEGMENT, start + SEGMENT))
         self.stats["runs"] += 1
-        fp = None
-        if u.tau is not None:
-            fp = (e.fs(p) - 6 - 4 * u.tau) % FRAME
         if fp == 0:
             u.code = LongCode(u.number)
+        elif u.code is not None and u.code_fs != previous_fs:
+            # a stored state serves only the window that follows it
+            u.code = None
+            self.stats["lost_codes"] += 1
         valid = u.code is not None
         contributes = valid and staged is not None and u.active
         if valid and staged is None:
@@ -877,12 +1058,20 @@ class Model:
         if not contributes:
             if valid:
                 u.code.chips(64)
+                u.code_fs = window_fs
             u.tail = [(0, 0)] * 16
+            u.tail_fs = window_fs
+            u.tail_unknown = False
             return
         self.stats["contributing"] += 1
         v, gains, mask = staged
         chips = spread(v, gains, u.code)
+        u.code_fs = window_fs
         tail = u.tail if u.tail is not None else [(0, 0)] * 16
+        if u.tail_unknown and u.tail is not None:
+            self.ambiguous(f"run of user {user} at {start} meets a tail cut by a ring error")
+        if u.tail_fs != previous_fs and any(x != (0, 0) for x in tail):
+            self.ambiguous(f"run of user {user} at {start} meets the tail of another window")
         c = combine(chips, tail, u.delays, u.estimates, self.num_taps)
         base = SEGMENT * (p - 6) + d
         for n in range(SEGMENT):
@@ -899,13 +1088,15 @@ class Model:
                     self.stats["saturated"] += 1
                 cell[a] = pack_iq(i_new, q_new)
         u.tail = chips[48:]
+        u.tail_fs = window_fs
+        u.tail_unknown = False
 
     def stream_segment(self, e, s, t):
         if e.end_kind == "end":
             if e.end + 60 < t + PERIOD:
                 return
-        elif e.end < t + PERIOD:
-            if not (e.end_kind == "ring" and e.end == t + PERIOD):
+        elif min(e.end, e.end_lo or e.end) < t + PERIOD:
+            if not (e.end_kind == "ring" and e.end == t + PERIOD and e.end_lo is None):
                 self.ambiguous(f"segment {s} streamed from {t} is cut at {e.end}")
                 return
         words = []
@@ -944,20 +1135,32 @@ class Model:
                     self.ambiguous(f"commit of user {user} ({lo}..{hi}) near a period start")
 
     def evaluate_checkpoints(self):
-        for cycle, mask in self.stim.checkpoints:
+        for cycle, mask in sorted(self.stim.checkpoints):
             values = []
             for bit, name in enumerate(FLAGS):
-                before = [ev for ev in self.flag_events[name] if ev[1] < cycle]
-                last = max(before, key=lambda ev: ev[1], default=(-1, -1, 0))
-                values.append(last[2])
+                events = self.flag_events[name]
+                group_hi = {}
+                for lo, hi, v, anchor in events:
+                    if anchor is not None:
+                        group_hi[id(anchor)] = max(hi, group_hi.get(id(anchor), hi))
+                before = [(group_hi.get(id(ev[3]), ev[1]) if ev[3] is not None else ev[1], i, ev)
+                          for i, ev in enumerate(events) if ev[1] < cycle]
+                last = max(before, default=(-1, -1, (-1, -1, 0, None)))[2]
+                value = last[2]
                 if not mask >> bit & 1:
+                    values.append(0 if value == "x" else value)
                     continue
-                for lo, hi, v in self.flag_events[name]:
+                if value == "x":
+                    self.ambiguous(f"checkpoint {cycle} checks {name}, which is left open there")
+                values.append(0 if value == "x" else value)
+                for lo, hi, v, anchor in events:
                     pad = 2 if lo == hi else 20
                     if lo - pad <= cycle <= hi + pad:
                         self.ambiguous(f"checkpoint {cycle} close to a change of {name} "
                                        f"({lo}..{hi})")
-                    elif hi < cycle and v != last[2] and hi >= last[0] - 4:
+                    elif anchor is not None and anchor is last[3]:
+                        continue
+                    elif hi < cycle and v != value and hi >= last[0] - 4:
                         self.ambiguous(f"checkpoint {cycle}: order of {name} changes "
                                        f"{lo}..{hi} and {last[0]}..{last[1]} is open")
             self.checks.append((cycle, mask, values))

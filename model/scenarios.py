@@ -36,10 +36,16 @@ class Builder:
     # clocks and periods
 
     def cycle_of_edge(self, edge):
-        return clk_edge_at_or_before(smp_time(edge))
+        return clk_edge_at_or_before(smp_time(edge, self.stim.fast))
 
     def edge_of_cycle(self, cycle):
-        return (16 * cycle + 8 - 3) // SMP_UNITS + 1
+        """First clk_smp edge after the clk edge of cycle."""
+        edge = (16 * cycle + 8 - 3) // SMP_UNITS + 1
+        while smp_time(edge - 1, self.stim.fast) > 16 * cycle + 8:
+            edge -= 1
+        while smp_time(edge, self.stim.fast) <= 16 * cycle + 8:
+            edge += 1
+        return edge
 
     def P(self, p):
         return self.period0 + PERIOD * p
@@ -145,7 +151,7 @@ class Builder:
                 for k in range(4)]
 
     def burst(self, cycle, user, tag, mask=0xF, crc=0, replay=0, llrs=None, cut=None,
-              slack=LLR_SLACK, spacing=0, data_slack=None):
+              slack=LLR_SLACK, spacing=0, data_slack=None, data_at=None):
         llrs = llrs or self.random_llrs()
         words = [user | tag << 4 | crc << 7 | replay << 8 | mask << 9]
         words += self.llr_words(mask, llrs)
@@ -154,15 +160,24 @@ class Builder:
         t = max(cycle, self.llr_cursor)
         for i, data in enumerate(words):
             e = t + i * spacing
+            if data_at is not None and i > 0:
+                e = data_at + i
             extra = slack if i == 0 or data_slack is None else data_slack
             self.stim.llr.append(Word(e, int(i == 0), data, e + extra + (0 if spacing else i)))
-        self.llr_cursor = t + len(words) * max(1, spacing) + 12
+        self.llr_cursor = max(t, data_at or 0) + len(words) * max(1, spacing) + 12
         return t
 
-    def hard_bits(self, cycle, user, tag, bits=None, slack=HB_SLACK, data_slack=None):
+    def llr_stray(self, cycle, words, slack=LLR_SLACK):
+        t = max(cycle, self.llr_cursor)
+        for i, data in enumerate(words):
+            self.stim.llr.append(Word(t, 0, data, t + slack + i))
+        self.llr_cursor = t + len(words) + 12
+        return t
+
+    def hard_bits(self, cycle, user, tag, bits=None, slack=HB_SLACK, data_slack=None, cut=None):
         bits = bits or [self.rng.getrandbits(32), self.rng.getrandbits(32),
                         self.rng.getrandbits(32)]
-        words = [user | tag << 4] + bits
+        words = ([user | tag << 4] + bits)[:cut]
         t = max(cycle, self.hb_cursor)
         for i, data in enumerate(words):
             extra = slack if i == 0 or data_slack is None else data_slack
@@ -230,6 +245,7 @@ class Builder:
         cfg = [len(samples), len(stim.est), len(stim.llr), len(stim.hb), len(stim.resets),
                len(m.checks), len(m.residual_words()), len(m.segments), stim.end_cycle,
                stim.noisy_reset, fig_first, fig_count, fig_users]
+        cfg += list(stim.fast or (0, 0, 0))
         dump("cfg.hex", cfg, 8)
         return folder
 
@@ -297,6 +313,24 @@ def workload(b):
     periods = 14
     b.samples(edge, SEGMENT * periods + 8, big=True)
     traffic(b, users, range(0, periods - 1))
+
+    # estimates and configuration sent again unchanged, so a commit meets its user's
+    # preload or burst without changing what the run sees
+    order = sorted(users, key=lambda u: (-u["d"], u["user"]))
+    for p, slot, user in ((4, 5, 7), (6, 11, 2), (8, 1, 12)):
+        u = order[slot]
+        b.channel(b.P(p) + SEGMENT * (slot - 1) + 40, u["user"], u["d"], u["delays"], u["est"],
+                  slack=400)
+        u = users[user]
+        b.user_config(b.P(p) + 200 + 64 * user - 2, user, thr=u["thr"], budget=u["budget"],
+                      hs_off=u["hs_off"], restart=0, reserved=u["reserved"], slack=400)
+    for k, p in enumerate(range(3, 12)):
+        # commits ending a few cycles either side of a preload start and a burst header
+        preload = (b.P(p) + SEGMENT * (3 + k) + 2 * k - 8, order[4 + k])
+        header = (b.P(p) + 200 + 64 * (12 - k) + 2 * k - 10, users[12 - k])
+        for target, u in sorted((preload, header), key=lambda x: x[0]):
+            b.user_config(target - 4, u["user"], thr=u["thr"], budget=u["budget"],
+                          hs_off=u["hs_off"], restart=0, reserved=u["reserved"], slack=400)
     for p in (3, 9, 12):
         b.check(b.P(p) + 1800)
     return b.finish(b.P(periods - 1) - 30, figure=(0, 5, 15))
@@ -306,7 +340,7 @@ def hardbits(b):
     users = [make_user(b, u, d, gains=[b.rng.randint(6, 20) for _ in range(4)])
              for u, d in ((0, 300), (1, 40), (2, 610), (3, 129))]
     edge = start(b, users)
-    periods = 11
+    periods = 12
     b.samples(edge, SEGMENT * periods + 8)
     for p in range(0, periods - 1):
         tag = b.fill_tag(p)
@@ -321,10 +355,20 @@ def hardbits(b):
             b.hard_bits(base + 60, 1, tag)
         if p in (2, 8):
             b.hard_bits(base + 80, 3, tag)
+        if p == 1:
+            # never used, so it expires; the same tag comes round again in period 9
+            b.hard_bits(base + 100, 2, tag)
+        if p == 7:
+            # a newer set cut short leaves the older one in place
+            b.hard_bits(base + 100, 1, tag, cut=2)
+            b.hard_bits(base + 140, 3, tag)
         t = b.P(p) + 900
         b.burst(t, 0, tag, crc=1, replay=p % 2)
         b.burst(t + 60, 1, tag, crc=1, replay=1)
-        b.burst(t + 120, 2, tag, crc=0, replay=int(p in (3, 4, 8)))
+        b.burst(t + 120, 2, tag, crc=int(p == 9), replay=int(p in (3, 4, 8)))
+        if p == 5:
+            # a replacement that follows its burst word for word
+            b.burst(b.llr_cursor - 11, 2, tag, mask=0x6)
         b.burst(t + 180, 3, tag, crc=int(p in (2, 5, 8)), mask=[0xF, 0x3, 0xC, 0x5][p % 4])
         if p == 8:
             b.burst(t + 240, 3, tag, crc=1, mask=0xF)
@@ -341,6 +385,13 @@ def hardbits(b):
     b.check(b.P(5) + 1750, 0xF)
     b.status_clear(b.P(6) + 1500)
     b.check(b.P(6) + 1750, 0xF)
+    b.check(b.P(7) + 1200, 0xF)
+    # the replacement of period 8 is dropped and leaves its window empty
+    b.status_clear(b.P(8) + 1500)
+    b.check(b.P(8) + 1750, 0xF)
+    b.check(b.P(9) + 500, 0xF)
+    b.status_clear(b.P(9) + 600)
+    b.check(b.P(9) + 800, 0xF)
     b.check(b.P(9) + 1750, 0xF)
     return b.finish(b.P(periods - 1) - 30)
 
@@ -394,10 +445,11 @@ def config(b):
 
 
 def delays(b):
-    ds = [0, 1, 127, 128, 255, 513, 638, 639, 639, 300, 301]
+    ds = [0, 1, 127, 128, 255, 513, 638, 639, 639, 300, 301, 64, 450, 200, 575]
     taps = [[0, 31, 0, 31, 5], [31, 31, 31, 31, 31], [0, 0, 0, 0, 0], [1, 30, 2, 29, 0],
             [31, 0, 17, 4, 9], [0, 31, 16, 15, 3], [31, 1, 0, 31, 22], [0, 0, 31, 31, 1],
-            [15, 16, 0, 31, 2], [2, 4, 6, 8, 10], [31, 29, 27, 25, 23]]
+            [15, 16, 0, 31, 2], [2, 4, 6, 8, 10], [31, 29, 27, 25, 23], [7, 0, 31, 3, 0],
+            [30, 31, 1, 0, 0], [16, 8, 4, 2, 1], [31, 0, 0, 31, 0]]
     users = []
     for u, d in enumerate(ds):
         users.append(make_user(b, u, d, delays=taps[u], gains=[b.rng.randint(4, 12) for _ in range(4)],
@@ -411,6 +463,36 @@ def delays(b):
     periods = 15
     b.samples(edge, SEGMENT * periods + 8, big=True)
     traffic(b, users, range(0, periods - 1), spacing=60)
+
+    # every D equal, then one to three samples lower, so the first run of a period reads
+    # words that the last run of the period before is still writing
+    current = {u["user"]: u["d"] for u in users}
+    snapshots = {}
+    for q, d in ((8, 40), (9, 38), (10, 35)):
+        snapshots[q] = dict(current)
+        snapshots.setdefault(q - 1, dict(current))
+        busy = {u: [] for u in current}
+        for p in (q, q + 1):
+            before = snapshots.get(p - 1, current)
+            order = sorted(current, key=lambda u: (-before[u], u))
+            for i, u in enumerate(order):
+                run = b.P(p) + SEGMENT * i
+                busy[u].append((run - SEGMENT - 30, run + SEGMENT + 30))
+        for u in current:
+            burst = b.P(q) + 200 + 60 * u
+            busy[u].append((burst - 30, burst + 284 + 30))
+        t = b.P(q) + 50
+        waiting = sorted(current)
+        while waiting:
+            free = [u for u in waiting if not any(lo < t + 46 and t < hi for lo, hi in busy[u])]
+            if not free or t < b.est_cursor:
+                t += 4
+                continue
+            assert t + 46 + 40 < b.P(q + 1), (q, waiting)
+            u = free[0]
+            waiting.remove(u)
+            b.channel(t, u, d, users[u]["delays"], users[u]["est"], slack=30)
+            current[u] = d
     b.check(b.P(10) + 1800)
     return b.finish(b.P(periods - 1) - 30)
 
@@ -489,7 +571,7 @@ def late(b):
     edge = start(b, users)
     periods = 12
     b.samples(edge, SEGMENT * periods + 8)
-    skip = {(4, 0), (6, 1), (7, 1), (9, 0)}
+    skip = {(3, 2), (4, 0), (6, 1), (7, 1), (9, 0)}
     for p in range(0, periods - 1):
         t = b.P(p) + 700
         tag = b.fill_tag(p)
@@ -507,6 +589,8 @@ def late(b):
             b.burst(b.P(p) + 400, 0, b.fill_tag(p - 1))
         if p == 3:
             b.burst(b.P(p) + 1000, 1, b.fill_tag(p - 4))
+            # the last word comes after the period's end
+            b.burst(b.P(p) + 1690, 2, tag, spacing=11, slack=60)
         if p == 6:
             b.burst(b.P(p) + 1450, 1, b.fill_tag(p + 1), data_slack=PERIOD)
         if p == 7:
@@ -518,59 +602,144 @@ def late(b):
         b.check(b.P(p) + 1300)
         b.status_clear(b.P(p) + 1500)
         b.check(b.P(p) + 1700)
+    b.check(b.P(4) + 1300)
     b.check(b.P(10) + 1300)
     return b.finish(b.P(periods - 1) - 30)
 
 
 def ring(b):
-    users = [make_user(b, u, d, tau=2, gains=[b.rng.randint(2, 4) for _ in range(4)],
+    # each user's tau puts a frame start at the sixth window of one alignment
+    users = [make_user(b, u, d, tau=tau, gains=[b.rng.randint(2, 4) for _ in range(4)],
                        budget=0xFFFF, thr=b.rng.randint(0, 3))
-             for u, d in ((0, 5), (1, 260), (2, 517))]
+             for u, d, tau in ((0, 5, 149), (1, 260, 10), (2, 517, 50))]
     edge = start(b, users)
+
+    def flags_around(error, clear_at=None, before=True):
+        if before:
+            b.check(error - 300)
+        b.check(error + 400)
+        clear_at = clear_at or error + 500
+        b.status_clear(clear_at)
+        b.check(clear_at + 200)
+
     # samples stop in the middle of segment 16
     b.samples(edge, SEGMENT * 16 + 64)
     traffic(b, users, range(0, 16), offset=700)
-    b.check(b.P(16) + 1700)
-    b.check(b.P(17) + 400)
-    b.status_clear(b.P(17) + 500)
-    b.check(b.P(17) + 700)
+    flags_around(b.P(17))
 
-    # the fronthaul comes back with a new slot, then sends a sync in mid-segment
+    # a new slot, and segment 10 comes late after a pause
     edge = b.edge_of_cycle(b.P(17) + 900)
     b.position = 0
     b.align(edge, fs0=40)
+    b.check(b.P(0) + 200)
+    edge = b.samples(edge, SEGMENT * 10 - 16)
+    edge = b.samples(edge + 200, 16 + 8)
+    traffic(b, users, range(0, 10), offset=700)
+    flags_around(b.P(10))
+
+    # a new slot, then a sync in mid-segment
+    edge = max(edge + 8, b.edge_of_cycle(b.P(10) + 900))
+    b.position = 0
+    b.align(edge, fs0=80)
     edge = b.samples(edge, SEGMENT * 2 + 77)
     wrong = b.cycle_of_edge(edge)
     b.position = 0
     edge = b.samples(edge, 10)
     traffic(b, users, range(0, 2), offset=700)
-    b.check(wrong + 200)
-    b.status_clear(wrong + 300)
-    b.check(wrong + 500)
+    flags_around(wrong + 100)
 
-    # a new slot again, then samples run fast in period 2
-    edge = b.edge_of_cycle(wrong + 700)
-    b.position = 0
-    b.align(edge, fs0=80)
-    edge = b.samples(edge, SEGMENT * 2 + 64)
-    edge = b.samples(edge, SEGMENT * 3, step=2)
-    traffic(b, users, range(0, 3), offset=700)
-    b.check(b.P(0) - 40)
-    b.check(b.P(0) + 200)
-    b.check(b.P(3) + 1700)
-    b.check(b.P(4) + 400)
-    b.status_clear(b.P(4) + 500)
-    b.check(b.P(4) + 700)
-
-    edge = b.edge_of_cycle(b.P(4) + 900)
+    # a new slot, then a sync on antenna 1 at a segment start
+    edge = max(edge + 8, b.edge_of_cycle(wrong + 900))
     b.position = 0
     b.align(edge, fs0=120)
+    edge = b.samples(edge, SEGMENT * 2)
+    b.stim.samples.append((edge, 0, 0, b.sample_value()))
+    b.stim.samples.append((edge + 2, 1, 1, b.sample_value()))
+    wrong = b.cycle_of_edge(edge + 2)
+    edge = b.samples(edge + 4, 10)
+    traffic(b, users, range(0, 2), offset=700)
+    flags_around(wrong + 100)
+
+    # a new slot, then samples on a clk_smp four times too fast, which fills the FIFO
+    edge = max(edge + 8, b.edge_of_cycle(wrong + 900))
+    b.position = 0
+    b.align(edge, fs0=160)
+    edge = b.samples(edge, SEGMENT * 2 + 34)
+    b.stim.fast = (edge, 2 * 240, 4)
+    edge = b.samples(edge, 240, step=2)
+    traffic(b, users, range(0, 2), offset=500, spacing=40)
+    b.check(b.P(1) + 1500)
+    flags_around(b.P(3), before=False)
+
+    # normal output again, until the samples stop
+    edge = max(edge + 8, b.edge_of_cycle(b.P(3) + 2200))
+    b.position = 0
+    b.align(edge, fs0=200)
     periods = 11
-    b.samples(edge, SEGMENT * periods + 8)
+    edge = b.samples(edge, SEGMENT * periods + 8)
     b.check(b.P(0) + 200)
     traffic(b, users, range(0, periods - 1), offset=700)
-    b.check(b.P(periods - 2) + 1700)
-    return b.finish(b.P(periods - 1) - 30)
+    flags_around(b.P(periods + 1))
+    error = b.P(periods + 1)
+
+    # a new slot each time, and a sync in mid-segment while the runs of period 1 are on,
+    # the first time with a burst that has only its header in before the error
+    for slot in range(6, 10):
+        edge = max(edge + 8, b.edge_of_cycle(error + 700))
+        b.position = 0
+        b.align(edge, fs0=40 * slot)
+        if slot == 6:
+            b.burst(b.P(1) + 40, 0, b.fill_tag(1), slack=60, data_at=b.P(1) + 500,
+                    data_slack=3500)
+        edge = b.samples(edge, SEGMENT + 10 + slot)
+        error = b.cycle_of_edge(edge)
+        b.position = 0
+        edge = b.samples(edge, 4)
+        b.check(error - 300, 0x5)
+        b.check(error + 400, 0x5)
+
+    # a user restarted for a frame start in period 6, whose run the error cuts at a
+    # different point each time
+    extra = make_user(b, 3, 100, gains=[3, 2, 4, 3], thr=1)
+    for slot in range(10, 14):
+        b.user_config(error + 300, 3, thr=extra["thr"], budget=extra["budget"],
+                      hs_off=extra["hs_off"], number=extra["number"], tau=10 * slot,
+                      gains=extra["gains"])
+        if slot == 10:
+            b.channel(error + 340, 3, extra["d"], extra["delays"], extra["est"])
+        edge = max(edge + 8, b.edge_of_cycle(error + 700))
+        b.position = 0
+        b.align(edge, fs0=40 * slot)
+        b.burst(b.P(5) + 700, 3, b.fill_tag(5))
+        edge = b.samples(edge, SEGMENT * 6 + 13 + 5 * (slot - 10))
+        error = b.cycle_of_edge(edge)
+        b.position = 0
+        edge = b.samples(edge, 4)
+        b.check(error - 300, 0x5)
+        b.check(error + 400, 0x5)
+    b.status_clear(error + 500)
+    b.check(error + 700)
+    b.user_config(error + 800, 3, enable=0, restart=0)
+
+    # the last slot of the frame, with no sync after the aligning one, so the frame
+    # segment wraps to 0 and the realignment after the samples stop starts at slot 0
+    edge = max(edge + 8, b.edge_of_cycle(error + 900))
+    b.position = 0
+    b.align(edge, fs0=560)
+    periods = 51
+    edge = b.samples(edge, SEGMENT * periods + 8, sync_every=1 << 30)
+    b.check(b.P(0) + 200)
+    traffic(b, users, range(0, periods - 1), offset=700)
+    flags_around(b.P(periods + 1))
+
+    edge = max(edge + 8, b.edge_of_cycle(b.P(periods + 1) + 900))
+    b.position = 0
+    b.align(edge, fs0=0)
+    periods = 3
+    b.samples(edge, SEGMENT * periods + 8)
+    traffic(b, users, range(0, periods - 1), offset=700)
+    b.check(b.P(periods - 1) + 1000)
+    return b.finish(b.P(periods - 1) + 1200)
 
 
 def budget(b):
@@ -611,7 +780,7 @@ def reset_phases(b):
         cursor = b.idle_samples(cursor, 3)
         b.stim.samples.append((cursor, 0, 1, b.sample_value()))
         b.stim.samples.append((cursor + 2, 1, 0, b.sample_value()))
-        assert_u = smp_time(cursor) + 7 * i + 1
+        assert_u = smp_time(cursor, b.stim.fast) + 7 * i + 1
         length = 4 * SMP_UNITS + 11 * i
         release = b.reset_units(assert_u, length)
         b.check(release + 2, 0xF)
@@ -646,8 +815,23 @@ def packets(b):
     edge = start(b, users)
     periods = 11
     b.samples(edge, SEGMENT * periods + 8)
-    traffic(b, users, range(0, periods - 1), offset=700)
     u1 = users[1]
+
+    # a burst for a user never configured is dropped without a flag, one for user 15
+    # sets stat_pkt_err
+    traffic(b, users, range(0, 2), offset=700)
+    b.burst(b.P(1) + 900, 9, b.fill_tag(1))
+    b.check(b.P(1) + 1200)
+    b.burst(b.P(1) + 1300, 15, b.fill_tag(1), slack=100)
+    b.check(b.P(1) + 1700)
+
+    # stray words after a complete burst, shaped like a header for user 0
+    traffic(b, users, range(2, 5), offset=700)
+    b.llr_stray(b.P(4) + 900, [0x1E00 | b.fill_tag(5) << 4, 0x3F])
+    b.check(b.P(4) + 1250)
+    traffic(b, users, range(5, 9), offset=700)
+    b.burst(b.P(8) + 1000, 0, b.fill_tag(4))
+    traffic(b, users, range(9, periods - 1), offset=700)
 
     def cut_channel(t):
         b.channel(t, 1, 20, u1["delays"], b.random_estimates())
@@ -672,6 +856,14 @@ def packets(b):
         b.check(b.P(p) + 1700)
         b.status_clear(b.P(p + 1) + 300, user=15 if p % 2 else 0, slack=40)
         b.check(b.P(p + 1) + 600)
+
+    # a STATUS_CLEAR that cuts a packet short, whose cut sets stat_pkt_err again
+    b.check(b.P(8) + 1300)
+    t = b.est(b.P(8) + 1360, [0x1 | 1 << 4, 0, 1])
+    b.status_clear(t + 3)
+    b.check(b.P(8) + 1700)
+    b.status_clear(b.P(9) + 300)
+    b.check(b.P(9) + 600)
     return b.finish(b.P(periods - 1) - 30)
 
 

@@ -110,6 +110,9 @@ module edch_sic_tb;
   int fig_first = 0;
   int fig_count = 0;
   int fig_users = 0;
+  int fast_first = 0;
+  int fast_count = 0;
+  int fast_half = 30;
 
   bit failed = 1'b0;
 
@@ -136,6 +139,9 @@ module edch_sic_tb;
     fig_first = cfg[10];
     fig_count = cfg[11];
     fig_users = cfg[12];
+    fast_first = cfg[13];
+    fast_count = cfg[14];
+    fast_half = cfg[15];
     if (end_cycle == 0) fail({"no test vectors in ", dir});
     if (n_smp > SMP_MAX || n_est > EST_MAX || n_llr > LLR_MAX || n_hb > HB_MAX
         || n_rst > RST_MAX || n_chk > CHK_MAX || n_res > RES_MAX || n_seg > SEG_MAX)
@@ -173,14 +179,22 @@ module edch_sic_tb;
     end
   end
 
+  // a test may run a stretch of clk_smp edges faster, to fill the sample FIFO
   initial begin
+    int edges;
+    real half;
     wait (loaded);
     #(3.0 * unit_ns);
+    edges = 0;
     forever begin
+      half = 30.0;
+      if (fast_count > 0 && edges >= fast_first && edges < fast_first + fast_count)
+        half = real'(fast_half);
       clk_smp = 1'b1;
-      #(30.0 * unit_ns);
+      #(half * unit_ns);
       clk_smp = 1'b0;
-      #(30.0 * unit_ns);
+      #(half * unit_ns);
+      edges++;
     end
   end
 
@@ -261,6 +275,7 @@ module edch_sic_tb;
   int quiet = 0;
   int reset_edges = 0;
   int misses = 0;
+  logic [3:0] trace_flags = 4'd0;
 
   function automatic string flags_text(input logic [3:0] f);
     return $sformatf("aligned %0d late %0d ring_err %0d pkt_err %0d", f[0], f[1], f[2], f[3]);
@@ -303,6 +318,10 @@ module edch_sic_tb;
       end
 
       // transfers at this edge
+      if (trace && {stat_pkt_err, stat_ring_err, stat_late, stat_aligned} != trace_flags)
+        $display("FLAGS %0d %s", cycle, flags_text({stat_pkt_err, stat_ring_err, stat_late,
+                                                     stat_aligned}));
+      trace_flags = {stat_pkt_err, stat_ring_err, stat_late, stat_aligned};
       if (trace && est_valid && est_ready) $display("EST %0d %0d %08h", cycle, est_idx, est_data);
       if (trace && llr_valid && llr_ready) $display("LLR %0d %0d %08h", cycle, llr_idx, llr_data);
       if (trace && hb_valid && hb_ready) $display("HB %0d %0d %08h", cycle, hb_idx, hb_data);
