@@ -349,9 +349,19 @@ Floorplan
 The outline is a landscape rectangle of aspect 1.5:1, sized for 52%
 utilization, counted as the cell area of the scan-inserted netlist (before
 the clock tree, repair and fill) plus the macro area, over the core area. The
-macros take 0.861 mm2. With about 0.54 mm2 of cells the core is
-``sqrt(1.5 x 1.40 mm2 / 0.52)``, about 2010 um by 1340 um. The die is sized by
-the floorplan script from the synthesized netlist at the chosen ``NUM_TAPS``.
+macros take 0.861 mm2. The plan expected about 0.54 mm2 of cells. The first
+synthesis at ``NUM_TAPS`` = 3 gave 44,407 cells and 0.754 mm2 once every flop
+is counted as its scan twin, so the core is ``sqrt(1.5 x 1.615 mm2 / 0.52)``,
+2158.56 um by 1440.18 um, and the die 2178.72 um by 1462.86 um
+(3,187,170 um2) with a 10 um margin. The die is sized by the floorplan script
+from the synthesized netlist, so it follows the netlist until the outline is
+frozen.
+
+The cell count is well above the estimate of 31,000 cells because the
+combiner's 2 x ``NUM_TAPS`` complex multipliers (12-bit estimates by 15-bit
+chips, four real products each) take about 7,300 cells per tap. ``NUM_TAPS``
+= 3 gives 44,407 cells, 4 gives 51,912 and 5 gives 59,188, so 3 is nearest
+the estimate and is the default.
 
 The residual banks form a sandwich in the south-east of the core. The even
 banks lie in a row on the south edge with their pins facing up (``FS``), and
