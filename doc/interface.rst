@@ -452,7 +452,11 @@ A burst whose last word is transferred less than 8 cycles before its period
 ends is dropped whole and sets ``stat_late``. A burst cut short by a new first word is
 dropped and sets ``stat_pkt_err``. A burst with ``crc`` = 1 whose hard bits
 are not stored (see Hard-bit stream) is dropped and sets ``stat_late``. A
-dropped burst changes no budget state and no gain set. A burst for a user
+burst for user 15, and words after a complete burst and before the next
+first word, are dropped and set ``stat_pkt_err``. The rest of a burst that
+was dropped for lateness is dropped without a further flag, and a burst cut
+off by a ring error is discarded without a flag. A dropped burst changes no
+budget state and no gain set. A burst for a user
 that has had no USER_CONFIG since reset is dropped without a flag. A burst for
 the same user and window as an earlier complete burst replaces it: the earlier
 burst is no longer staged from the replacement's header on, so a replacement
