@@ -112,3 +112,23 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
+
+include tools/sim.mk
+
+# sign-off's function checks on the sources
+signoff-function:
+	$(SIGNOFF) run signoff/edch_sic.toml --only lock,design,bench,mutants
+
+# the committed vectors are the model's
+vectors-check:
+	rm -rf $(BUILD_DIR)/vectors
+	$(PYTHON) model/edch_sic_model.py
+	$(PYTHON) model/scenarios.py --out $(BUILD_DIR)/vectors
+	diff -r -x README.rst tb/vectors $(BUILD_DIR)/vectors
+
+CI_STEPS := vectors-check signoff-function reset-x reset-x-fault synth floorplan place equivalence early \
+  check-floorplan check-floorplan-cases
+
+.PHONY: ci signoff-function vectors-check
+ci:
+	scripts/ci.sh $(CI_STEPS)

@@ -55,6 +55,12 @@ staging capture registers follow at 0.72 ns, on 6.4 ns of RAM clock-to-output.
      - 0.000
      - -0.579
 
+The first power grid had Metal5 straps in the core as well as over the SRAMs,
+and the grid generator could not join the Metal1 rails to TopMetal1 between
+them (``PDN-0179 Unable to repair all channels``). The core grid now has
+Metal1 rails and TopMetal1 straps only, and Metal5 straps lie in the SRAM
+grids alone, where they cross the Metal4 supply pins.
+
 The hold misses are all on SRAM data inputs, whose hold time at the slow
 corner is about 0.9 ns. They are left to hold repair after the clock tree,
 in the strips kept free beside the macros' pin sides.

@@ -25,3 +25,40 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# sample FIFO, sample domain to core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_input.wr_gray", "u_smp_input.overflow_toggle"]
+reason = "Gray write pointer and overflow toggle, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_input.g_word*"]
+reason = "FIFO words are read only under the synchronized write pointer"
+
+# sample FIFO, core domain to sample domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_input.rd_gray", "u_smp_input.read_live"]
+reason = "Gray read pointer for the full flag and the read side's out-of-reset flag, each through a two-stage synchronizer"
+
+# reset release, functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released by the two-stage reset synchronizer of each domain"
+
+# scan shift bypasses the reset synchronizers through test_mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode holds both internal resets inactive in shift, so rst_n reaches no flop"
