@@ -1,5 +1,5 @@
 module edch_sic #(
-  parameter int NUM_TAPS = 4
+  parameter int NUM_TAPS = 3
 ) (
   input  logic        clk,
   input  logic        clk_smp,

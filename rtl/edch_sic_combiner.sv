@@ -1,5 +1,5 @@
 module edch_sic_combiner #(
-  parameter int NUM_TAPS = 4
+  parameter int NUM_TAPS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -180,8 +180,8 @@ module edch_sic_combiner #(
 
   // tap select: chip (n - d) >> 1 sits (d + 1) >> 1 back for even n and d >> 1 for odd n
   logic [4:0]         offset [NUM_TAPS];
-  logic signed [14:0] sel_i [NUM_TAPS];
-  logic signed [14:0] sel_q [NUM_TAPS];
+  logic signed [14:0] sel_i [2][NUM_TAPS];
+  logic signed [14:0] sel_q [2][NUM_TAPS];
 
   always_comb begin
     for (int t = 0; t < NUM_TAPS; t++) begin
@@ -189,10 +189,14 @@ module edch_sic_combiner #(
     end
   end
 
+  // The selected chips are registered once per antenna, so each copy drives
+  // only the multipliers of its own antenna and the fanout is split at the flop.
   always_ff @(posedge clk) begin
-    for (int t = 0; t < NUM_TAPS; t++) begin
-      sel_i[t] <= line_i[offset[t]];
-      sel_q[t] <= line_q[offset[t]];
+    for (int a = 0; a < 2; a++) begin
+      for (int t = 0; t < NUM_TAPS; t++) begin
+        sel_i[a][t] <= line_i[offset[t]];
+        sel_q[a][t] <= line_q[offset[t]];
+      end
     end
   end
 
@@ -209,8 +213,8 @@ module edch_sic_combiner #(
         sum_q = '0;
         for (int k = 0; k < 2; k++) begin
           if (2 * g + k < NUM_TAPS) begin
-            sum_i = sum_i + 28'(est_i[a][2*g+k]) * 28'(sel_i[2*g+k]) - 28'(est_q[a][2*g+k]) * 28'(sel_q[2*g+k]);
-            sum_q = sum_q + 28'(est_i[a][2*g+k]) * 28'(sel_q[2*g+k]) + 28'(est_q[a][2*g+k]) * 28'(sel_i[2*g+k]);
+            sum_i = sum_i + 28'(est_i[a][2*g+k]) * 28'(sel_i[a][2*g+k]) - 28'(est_q[a][2*g+k]) * 28'(sel_q[a][2*g+k]);
+            sum_q = sum_q + 28'(est_i[a][2*g+k]) * 28'(sel_q[a][2*g+k]) + 28'(est_q[a][2*g+k]) * 28'(sel_i[a][2*g+k]);
           end
         end
         part_i[a][g] <= sum_i;

@@ -52,6 +52,8 @@ module edch_sic_hb_input (
   logic [2:0]  set_stored_tag [30];
   logic [2:0]  stored_distance [30];
   logic [29:0] set_expired;
+  logic [31:0] valid_of;
+  logic [2:0]  stored_tag_of [32];
   logic [2:0]  write_distance;
 
   logic [3:0]  header_user;
@@ -133,7 +135,7 @@ module edch_sic_hb_input (
   assign same_set    = (state != IDLE) & (set_slot == lookup_slot);
   assign lookup_ack  = lookup_req & ~lookup_active & ~same_set;
   assign lookup_slot = {lookup_user, lookup_tag[0]};
-  assign lookup_hit  = set_valid[lookup_slot] & (set_stored_tag[lookup_slot] == lookup_tag);
+  assign lookup_hit  = valid_of[lookup_slot] & (stored_tag_of[lookup_slot] == lookup_tag);
   assign lookup_read = (lookup_ack & lookup_hit) | lookup_active;
   assign write_issue = (state == WRITE) & ~lookup_read;
   assign write_last  = write_issue & (write_index == 3'd5);
@@ -263,6 +265,17 @@ module edch_sic_hb_input (
 
   assign write_distance = set_tag - tb_fill_tag;
 
+  // slots 30 and 31 (user 15) read as empty
+  assign valid_of = {2'b00, set_valid};
+
+  always_comb begin
+    for (int slot = 0; slot < 30; slot++) begin
+      stored_tag_of[slot] = set_stored_tag[slot];
+    end
+    stored_tag_of[30] = 3'd0;
+    stored_tag_of[31] = 3'd0;
+  end
+
   // stored sets by user and tag parity
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,7 +284,7 @@ module edch_sic_hb_input (
       set_valid <= '0;
     end else begin
       set_valid <= set_valid & ~set_expired;
-      if (consume && set_stored_tag[consume_slot] == consume_tag) begin
+      if (consume && stored_tag_of[consume_slot] == consume_tag) begin
         set_valid[consume_slot] <= 1'b0;
       end
       if (write_last) begin

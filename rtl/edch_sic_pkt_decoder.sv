@@ -1,5 +1,5 @@
 module edch_sic_pkt_decoder #(
-  parameter int NUM_TAPS = 4
+  parameter int NUM_TAPS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,7 +32,6 @@ module edch_sic_pkt_decoder #(
 );
 
   localparam int SLOTS = (NUM_TAPS + 1 > 3) ? NUM_TAPS + 1 : 3;
-  localparam int SLOT_BITS = (SLOTS > 4) ? 3 : 2;
 
   localparam logic [3:0] USER_CONFIG  = 4'd1;
   localparam logic [3:0] GAINS        = 4'd2;
@@ -89,6 +88,8 @@ module edch_sic_pkt_decoder #(
   logic [4:0]  tap_index;
   logic        tap_antenna;
   logic [47:0] delays;
+
+  logic [15:0] busy_of;
 
   logic [14:0] user_bit;
   logic [14:0] done_bit;
@@ -294,7 +295,8 @@ module edch_sic_pkt_decoder #(
   // The claim is raised for a cycle before the first write and dropped if
   // the preload or a burst of the same user began in that cycle, because
   // both sides decide from each other's registered flags.
-  assign conflict = (ctxb_lock & (ctxb_lock_user == packet_user)) | symbol_busy_users[packet_user];
+  assign busy_of  = {1'b0, symbol_busy_users};
+  assign conflict = (ctxb_lock & (ctxb_lock_user == packet_user)) | busy_of[packet_user];
   assign cmt_hold = (state == CLAIM) | (state == CONFIRM) | (state == WRITE);
   assign cmt_busy = (state == CONFIRM) | (state == WRITE);
   assign cmt_user = packet_user;
@@ -318,8 +320,16 @@ module edch_sic_pkt_decoder #(
 
   assign ctx_req     = (state == WRITE);
   assign ctx_addr    = {packet_user, context_word};
-  assign ctx_wdata   = {slot_high[write_index[SLOT_BITS-1:0]], slot_low[write_index[SLOT_BITS-1:0]]};
   assign commit_done = ctx_gnt & (write_index == last_write);
+
+  always_comb begin
+    ctx_wdata = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (write_index == 3'(slot)) begin
+        ctx_wdata = {slot_high[slot], slot_low[slot]};
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -388,11 +398,18 @@ module edch_sic_pkt_decoder #(
     end
   end
 
+  // Each user's field is written under its own compare, not at a variable
+  // offset, because a variable offset reads back as a shift of d_held from a
+  // negative start, which simulators of the elaborated netlist disagree on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       usr_d <= '0;
     end else if (commit_done && packet_type == CHANNEL) begin
-      usr_d[10*packet_user +: 10] <= d_held;
+      for (int user = 0; user < 15; user++) begin
+        if (user_bit[user]) begin
+          usr_d[10*user +: 10] <= d_held;
+        end
+      end
     end
   end
 

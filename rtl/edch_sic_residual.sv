@@ -75,6 +75,9 @@ module edch_sic_residual (
   logic       seq_load;
   logic [9:0] seq_pos;
 
+  logic [15:0] staged_of;
+
+  assign staged_of = {1'b0, stg_flags};
   assign seq_load = (start_count == 4'd1);
   assign seq_pos = seq_base + {3'd0, seq_index};
 
@@ -89,7 +92,7 @@ module edch_sic_residual (
       seq_on      <= 1'b0;
     end else begin
       if (run_start) begin
-        run_armed   <= run_valid && stg_flags[run_user];
+        run_armed   <= run_valid && staged_of[run_user];
         start_count <= READ_DELAY;
       end else if (start_count != 4'd0) begin
         start_count <= start_count - 4'd1;

@@ -1,5 +1,5 @@
 module edch_sic_spreader #(
-  parameter int NUM_TAPS = 4
+  parameter int NUM_TAPS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -175,7 +175,7 @@ module edch_sic_spreader #(
         cur_ok     <= start_ok;
         cur_cont   <= pl_ready && pl_cont;
         cur_fp0    <= pl_fp0;
-        cur_cancel <= restart_of[run_user];
+        cur_cancel <= run_valid && restart_of[run_user];
       end else begin
         if (restart_of[cur_user]) begin
           cur_cancel <= 1'b1;

@@ -108,6 +108,8 @@ module edch_sic_symbol_unit (
   logic [2:0]  header_tag;
   logic [2:0]  distance;
   logic [15:0] configured;
+  logic [15:0] pending_of;
+  logic [15:0] budget_valid_of;
   logic        header_wait;
   logic        start;
   logic        header_pop;
@@ -145,7 +147,7 @@ module edch_sic_symbol_unit (
   logic [19:0] gains_pending;
   logic [7:0]  tau;
   logic [15:0] hard_bits [6];
-  logic [95:0] hard_bit_vector;
+  logic [127:0] hard_bit_vector;
 
   // frame position and budget
   logic signed [11:0] frame_raw;
@@ -246,11 +248,13 @@ module edch_sic_symbol_unit (
   // header checks
   // A header waits while its user has a commit under way or a burst still
   // in write-back, so each burst sees a packet whole and its own budget.
-  assign header_user = head_data[3:0];
-  assign header_tag  = head_data[6:4];
-  assign distance    = header_tag - tb_fill_tag;
-  assign configured  = {1'b0, usr_configured};
-  assign header_wait = (cmt_hold & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
+  assign header_user     = head_data[3:0];
+  assign header_tag      = head_data[6:4];
+  assign distance        = header_tag - tb_fill_tag;
+  assign configured      = {1'b0, usr_configured};
+  assign pending_of      = {1'b0, usr_pending};
+  assign budget_valid_of = {1'b0, usr_budget_valid};
+  assign header_wait     = (cmt_hold & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
 
   always_comb begin
     start        = 1'b0;
@@ -288,8 +292,8 @@ module edch_sic_symbol_unit (
       replay       <= head_data[8];
       mask         <= head_data[12:9];
       fill_fs      <= tb_fill_fs;
-      pending      <= usr_pending[header_user];
-      budget_valid <= usr_budget_valid[header_user];
+      pending      <= pending_of[header_user];
+      budget_valid <= budget_valid_of[header_user];
     end
   end
 
@@ -628,7 +632,8 @@ module edch_sic_symbol_unit (
     s5_hard_bits <= s4_hard_bits;
   end
 
-  assign hard_bit_vector = {hard_bits[5], hard_bits[4], hard_bits[3], hard_bits[2], hard_bits[1], hard_bits[0]};
+  // zero above the hard bits, for the side word's slot 24 and the unused slots
+  assign hard_bit_vector = {32'd0, hard_bits[5], hard_bits[4], hard_bits[3], hard_bits[2], hard_bits[1], hard_bits[0]};
   assign energy          = {s3_energy[3], s3_energy[2], s3_energy[1], s3_energy[0]};
 
   edch_sic_gate u_gate (
