@@ -80,14 +80,15 @@ Plan review
      - medium
      - ``llr_first``, ``hb_first`` and ``est_first`` mark the first word, and
        after a reset each stream drops words until one.
-     - ``+test=reset``: a reset at every word position of a packet
+     - ``+test=reset_words``: a reset after every word of a packet;
+       ``+test=reset_traffic``: a burst cut by a reset
    * - R9
      - A late or missing burst leaves stale staging data to be subtracted.
      - medium
      - A staged flag per user and buffer, set by a complete burst. A run
        without one contributes nothing and sets ``stat_late``. Late bursts
        are dropped. The same holds for hard bits.
-     - ``+test=late``; four-state reset simulation (planned)
+     - ``+test=late``, ``+test=hardbits``; four-state reset check (``make reset-x``)
 
 Specification review
 --------------------
@@ -126,7 +127,8 @@ Specification review
      - The burst header carries the code mask. The gain set in force is
        stored with each staged burst and with the saved tail, and the spreader
        uses those.
-     - ``+test=updates``: mask change between windows, GAINS switch
+     - ``+test=config``: mask change between windows, GAINS switch;
+       ``+test=hardbits``: a new mask in every period
    * - S4
      - A run after a missing burst saved the stale buffer's last chips as the
        next tail, and after reset the first run primed from random context.
@@ -135,7 +137,8 @@ Specification review
        burst). Tail-valid and scrambling-valid flags are cleared by reset,
        restart and disable. A user is active only after a USER_CONFIG and a
        CHANNEL packet.
-     - ``+test=late``; ``+test=reset``
+     - ``+test=late``; ``+test=reset_traffic``; ``+test=config``: restart
+       and disable
    * - S5
      - A burst for period ``p`` that arrives early in period ``p-1`` was
        staged into the buffer of period ``p``, 64 chips late, and bursts
@@ -151,12 +154,12 @@ Specification review
      - medium
      - A commit for a user and a burst of that user never overlap. The commit
        waits while the burst is in progress.
-     - ``+test=updates``
+     - ``+test=workload``: commits ending either side of a burst header
    * - S7
      - A CHANNEL commit during a run's preload could be seen partly.
      - medium
      - The preload and commits for one user exclude each other.
-     - ``+test=updates``
+     - ``+test=workload``: commits ending either side of a preload start
    * - S8
      - With saturation, two runs of one period that cover one sample give a
        result that depends on their order.
@@ -186,5 +189,5 @@ Specification review
      - The residual unit forwards its last three writes to reads of the same
        word and suppresses a read that meets a write to that word in one
        cycle. The pending-write assertion covers reads within a period.
-     - unit test with ``D`` falling by 1 to 3 between periods (assertion
-       fires without forwarding); ``+test=delays`` (planned to include it)
+     - ``+test=delays``: every ``D`` equal, then one to three samples
+       lower in the next period; RTL assertion on a read with a write pending

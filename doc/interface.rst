@@ -155,7 +155,9 @@ Sample stream
 The sample stream has no ready. A sample is taken in every ``clk_smp`` cycle
 with ``smp_valid`` = 1. Per sample position the fronthaul sends antenna 0 and
 then antenna 1 (``smp_ant``), two samples per chip and antenna, so in steady
-state ``smp_valid`` is 1 in every second cycle of ``clk_smp``. ``smp_sync`` is
+state ``smp_valid`` is 1 in every second cycle of ``clk_smp``. The sample
+FIFO holds eight samples, so the fronthaul may send up to four samples in
+consecutive cycles of ``clk_smp`` beyond the average rate. ``smp_sync`` is
 1 with antenna 0's first sample of each slot (2560 chips, 5120 sample
 positions) and 0 otherwise.
 
@@ -178,7 +180,8 @@ positions), a slot 40 segments, an HS-DPCCH subframe 120 segments and a frame
 segment arrives.
 
 After reset the time base is not aligned. It aligns on the first sample with
-``smp_sync`` = 1 and ``smp_ant`` = 0. That sample starts segment 0 of the
+``smp_sync`` = 1 and ``smp_ant`` = 0; a sync on antenna 1 is ignored while
+the time base is not aligned. That sample starts segment 0 of the
 block frame (frame segment ``fs`` = 0). Period 0 begins 70 cycles after the
 sample leaves the sample FIFO, which is between 70 and 84 cycles of ``clk``
 after the sample was captured at the port (77 in the RTL). Period ``p`` then begins
@@ -479,7 +482,8 @@ of the same user and tag has used it or the block stores a newer set for the
 same user and tag parity, and it is discarded at the start of the first
 period in which its ``r`` is above 1. A set cut short by a new first word sets
 ``stat_pkt_err`` and leaves the older set of that user and parity in place.
-An LLR burst with ``crc`` = 1 uses the set of the same user and tag.
+An LLR burst with ``crc`` = 1 uses the set of the same user and tag whose
+last word was transferred before the burst's header.
 
 Symbol unit
 -----------

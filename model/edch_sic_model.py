@@ -6,6 +6,7 @@ FRAME = 600
 SLOT = 40
 SUBFRAME = 120
 USERS = 15
+NUM_TAPS = 3
 
 CLK_UNITS = 16
 SMP_UNITS = 60
@@ -18,6 +19,11 @@ SYNC_TO_PERIOD_TOL = 9
 SMP_TO_WRITE = 13
 RESET_RELEASE_CLK = 3
 RESET_RELEASE_SMP = 3
+
+# the sample writer is taken to need at most four cycles a sample and the FIFO to hold at
+# least four samples, so only a larger backlog may fill it
+SMP_DRAIN = 4
+SMP_FIFO_MIN = 4
 
 SOFT = [0, 8, 15, 23, 29, 35, 40, 44, 48, 51, 53, 55, 57, 58, 59, 60, 61]
 SOFT += [61] + [62] * 5 + [63] * 10
@@ -210,6 +216,7 @@ class Stimulus:
     end_cycle: int = 0
     noisy_reset: int = 0          # random input while the first reset is held
     fast: tuple = None            # clk_smp edges run faster: (first edge, edges, half period)
+    deadline_tol: int = None      # margin around the burst completion deadline
 
 
 def smp_time(edge, fast=None):
@@ -292,7 +299,7 @@ class UserState:
 
 
 class Model:
-    def __init__(self, stimulus, num_taps=5, margin=150):
+    def __init__(self, stimulus, num_taps=NUM_TAPS, margin=150):
         self.stim = stimulus
         self.num_taps = num_taps
         self.margin = margin
@@ -402,6 +409,7 @@ class Model:
                     return
 
         last_time = None
+        backlog = 0.0
         for cycle, _, kind, payload in events:
             if alive(cycle):
                 period_checks(cycle)
@@ -416,12 +424,16 @@ class Model:
                 elif alive(cycle):
                     close(cycle, "reset")
                 state.update(epoch=None, fresh=True, slot=0)
+                backlog = 0.0
                 continue
             units, ant, sync, data = payload
             edge = units // SMP_UNITS
             # a sample FIFO that fills is a ring error at a time the manual leaves open
-            dense = last_time is not None and units - last_time < 2 * SMP_UNITS
+            if last_time is not None:
+                backlog = max(0.0, backlog - (units - last_time) / (CLK_UNITS * SMP_DRAIN))
+            backlog += 1
             last_time = units
+            dense = backlog > SMP_FIFO_MIN
             if dense and not alive(cycle):
                 self.ambiguous(f"samples faster than real time at {units} while unaligned")
             if dense and alive(cycle) and state["epoch"].end_lo is None:
@@ -839,7 +851,7 @@ class Model:
         u = self.users[user]
         period_end = e.period_start(p + 1)
         deadline = period_end - 8
-        tol = SYNC_TO_PERIOD_TOL + 6
+        tol = self.stim.deadline_tol or SYNC_TO_PERIOD_TOL + 6
         lo, hi = self.window_of(burst)
         last = burst[-1]
         last_hi = max(last.deadline, last.taken)
@@ -854,8 +866,6 @@ class Model:
                     self.ambiguous(f"burst word at {w.taken} near the ring error at {e.end}")
             if crc:
                 self.forget_hard(user, tag)
-            self.flag("late", "x", head.earliest, last_hi + 8)
-            self.flag("pkt_err", "x", head.earliest, last_hi + 8)
             self.stats["killed"] += 1
             self.burst_log.append((t, user, "killed"))
             return
@@ -907,7 +917,8 @@ class Model:
             if stored[1] is None:
                 self.ambiguous(f"burst of user {user} at {head.taken} needs a set of open state")
                 return
-            if stored[2] > head.earliest - 30:
+            # a set is used by a burst whose header comes after the set's last word
+            if stored[2] >= head.taken - 1:
                 self.ambiguous(f"hard bits of user {user} stored during its burst")
             hard = stored[1]
             u.hard[tag & 1] = None

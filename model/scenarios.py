@@ -6,10 +6,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from edch_sic_model import (  # noqa: E402
-    CODE_SYMBOLS, CODE_WORDS, PERIOD, SEGMENT, SMP_UNITS, SYNC_TO_PERIOD, Model, Stimulus,
-    Word, clk_edge_at_or_after, clk_edge_at_or_before, pack_iq, smp_time)
-
-NUM_TAPS = 4
+    CODE_SYMBOLS, CODE_WORDS, NUM_TAPS, PERIOD, SEGMENT, SMP_UNITS, SYNC_TO_PERIOD, Model,
+    Stimulus, Word, clk_edge_at_or_after, clk_edge_at_or_before, pack_iq, smp_time)
 
 EST_SLACK = 120
 LLR_SLACK = 260
@@ -195,7 +193,7 @@ class Builder:
     def finish(self, end_cycle, figure=None):
         self.stim.end_cycle = end_cycle
         self.figure = figure
-        model = Model(self.stim, num_taps=NUM_TAPS).run()
+        model = Model(self.stim).run()
         if model.problems:
             for text in model.problems[:20]:
                 print(f"{self.name}: {text}", file=sys.stderr)
@@ -365,7 +363,13 @@ def hardbits(b):
         t = b.P(p) + 900
         b.burst(t, 0, tag, crc=1, replay=p % 2)
         b.burst(t + 60, 1, tag, crc=1, replay=1)
-        b.burst(t + 120, 2, tag, crc=int(p == 9), replay=int(p in (3, 4, 8)))
+        if p == 10:
+            # the burst follows its hard bits so closely that it looks them up while they
+            # are still being stored
+            first = b.hard_bits(b.P(p) + 1300, 2, tag)
+            b.burst(first + 5, 2, tag, crc=1)
+        else:
+            b.burst(t + 120, 2, tag, crc=int(p == 9), replay=int(p in (3, 4, 8)))
         if p == 5:
             # a replacement that follows its burst word for word
             b.burst(b.llr_cursor - 11, 2, tag, mask=0x6)
@@ -393,18 +397,20 @@ def hardbits(b):
     b.status_clear(b.P(9) + 600)
     b.check(b.P(9) + 800, 0xF)
     b.check(b.P(9) + 1750, 0xF)
+    b.status_clear(b.P(10) + 1200)
+    b.check(b.P(10) + 1500, 0xF)
     return b.finish(b.P(periods - 1) - 30)
 
 
 def config(b):
     users = [make_user(b, 0, 200, hs_off=1), make_user(b, 1, 201, hs_off=2),
              make_user(b, 2, 50, hs_off=1), make_user(b, 3, 420),
-             make_user(b, 4, 639, tau=0)]
-    edge = start(b, users[:4])
+             make_user(b, 4, 639, tau=0), make_user(b, 5, 30, tau=1, hs_off=29)]
+    edge = start(b, users[:4] + users[5:])
     periods = 13
     b.samples(edge, SEGMENT * periods + 8)
     by_user = {u["user"]: u for u in users}
-    active = [users[0], users[1], users[2], users[3]]
+    active = [users[0], users[1], users[2], users[3], users[5]]
     for p in range(0, periods - 1):
         t = b.P(p) + 800
         for i, u in enumerate(sorted(active, key=lambda u: u["user"])):
@@ -423,6 +429,9 @@ def config(b):
             b.gains_packet(est + 20, 1, [5, 6, 7, 8])
             b.user_config(est + 40, 3, thr=9, budget=5000, hs_off=7, restart=0,
                           number=0x55AA55, tau=3, gains=[1, 1, 1, 1])
+            # user 5's subframe starts at frame position 596, so the new gains serve the
+            # frame start of period 9
+            b.gains_packet(est + 120, 5, [2, 27, 5, 30])
         if p == 3:
             b.channel(est, 1, 330, [3, 9, 31, 0, 12], b.random_estimates())
             b.user_config(est + 40, 2, thr=12, budget=0xFFFF, hs_off=1, restart=0)
@@ -450,6 +459,8 @@ def delays(b):
             [31, 0, 17, 4, 9], [0, 31, 16, 15, 3], [31, 1, 0, 31, 22], [0, 0, 31, 31, 1],
             [15, 16, 0, 31, 2], [2, 4, 6, 8, 10], [31, 29, 27, 25, 23], [7, 0, 31, 3, 0],
             [30, 31, 1, 0, 0], [16, 8, 4, 2, 1], [31, 0, 0, 31, 0]]
+    for tap in range(NUM_TAPS):
+        assert {0, 31} <= {row[tap] for row in taps}, tap
     users = []
     for u, d in enumerate(ds):
         users.append(make_user(b, u, d, delays=taps[u], gains=[b.rng.randint(4, 12) for _ in range(4)],
@@ -568,8 +579,14 @@ def reset_traffic(b):
 
 def late(b):
     users = [make_user(b, u, d, delays=[0, 2, 4, 6, 8]) for u, d in ((0, 90), (1, 91), (2, 400))]
-    edge = start(b, users)
-    periods = 12
+    # no frame start in reach, so its runs never set stat_late
+    quiet = make_user(b, 3, 200, tau=100)
+    edge = start(b, users + [quiet])
+    # period 0 begins 77 cycles after the aligning sync is captured, and with the bench's
+    # fixed clocks every period end is known to a cycle, so the completion deadline is
+    # tested to within three cycles
+    b.stim.deadline_tol = 3
+    periods = 18
     b.samples(edge, SEGMENT * periods + 8)
     skip = {(3, 2), (4, 0), (6, 1), (7, 1), (9, 0)}
     for p in range(0, periods - 1):
@@ -598,12 +615,22 @@ def late(b):
         if p == 9:
             # cut off by the end of the period
             b.burst(b.P(p) + 1750, 2, tag, cut=10, slack=40)
+        if 11 <= p <= 15:
+            # the header waits for its data words, the last of which is taken 2 to 12
+            # cycles before the period ends
+            ahead = {11: 2, 12: 4, 13: 5, 14: 3, 15: 12}[p]
+            last = b.P(p + 1) - ahead
+            b.burst(b.P(p) + 1600, 3, tag, spacing=1, data_at=last - 24, data_slack=1)
     for p in (3, 5, 7, 9):
         b.check(b.P(p) + 1300)
         b.status_clear(b.P(p) + 1500)
         b.check(b.P(p) + 1700)
     b.check(b.P(4) + 1300)
     b.check(b.P(10) + 1300)
+    for p in range(11, 16):
+        b.status_clear(b.P(p) + 1400)
+        b.check(b.P(p) + 1560)
+        b.check(b.P(p + 1) + 400)
     return b.finish(b.P(periods - 1) - 30)
 
 
@@ -611,7 +638,7 @@ def ring(b):
     # each user's tau puts a frame start at the sixth window of one alignment
     users = [make_user(b, u, d, tau=tau, gains=[b.rng.randint(2, 4) for _ in range(4)],
                        budget=0xFFFF, thr=b.rng.randint(0, 3))
-             for u, d, tau in ((0, 5, 149), (1, 260, 10), (2, 517, 50))]
+             for u, d, tau in ((0, 5, 149), (1, 260, 50), (2, 517, 10))]
     edge = start(b, users)
 
     def flags_around(error, clear_at=None, before=True):
@@ -622,19 +649,24 @@ def ring(b):
         b.status_clear(clear_at)
         b.check(clear_at + 200)
 
-    # samples stop in the middle of segment 16
+    # samples stop in the middle of segment 16, with user 0's hard bits for period 16 stored
     b.samples(edge, SEGMENT * 16 + 64)
     traffic(b, users, range(0, 16), offset=700)
+    stale = b.fill_tag(16)
+    b.hard_bits(b.P(16) + 700, 0, stale)
     flags_around(b.P(17))
 
-    # a new slot, and segment 10 comes late after a pause
+    # a new slot, and segment 10 comes late after a pause; the fill tag of period 0 is the
+    # tag of the discarded hard bits, so user 0's burst finds none
     edge = b.edge_of_cycle(b.P(17) + 900)
     b.position = 0
     b.align(edge, fs0=40)
+    assert b.fill_tag(0) == stale
     b.check(b.P(0) + 200)
     edge = b.samples(edge, SEGMENT * 10 - 16)
     edge = b.samples(edge + 200, 16 + 8)
-    traffic(b, users, range(0, 10), offset=700)
+    b.burst(b.P(0) + 700, 0, stale, crc=1)
+    traffic(b, users, range(0, 10), offset=700, skip={(0, 0)})
     flags_around(b.P(10))
 
     # a new slot, then a sync in mid-segment
@@ -671,16 +703,16 @@ def ring(b):
     b.check(b.P(1) + 1500)
     flags_around(b.P(3), before=False)
 
-    # normal output again, until the samples stop
+    # normal output again for a whole slot, until the samples stop at its end
     edge = max(edge + 8, b.edge_of_cycle(b.P(3) + 2200))
     b.position = 0
     b.align(edge, fs0=200)
-    periods = 11
-    edge = b.samples(edge, SEGMENT * periods + 8)
+    periods = 40
+    edge = b.samples(edge, SEGMENT * periods)
     b.check(b.P(0) + 200)
     traffic(b, users, range(0, periods - 1), offset=700)
-    flags_around(b.P(periods + 1))
-    error = b.P(periods + 1)
+    flags_around(b.P(periods))
+    error = b.P(periods)
 
     # a new slot each time, and a sync in mid-segment while the runs of period 1 are on,
     # the first time with a burst that has only its header in before the error
@@ -692,11 +724,15 @@ def ring(b):
             b.burst(b.P(1) + 40, 0, b.fill_tag(1), slack=60, data_at=b.P(1) + 500,
                     data_slack=3500)
         edge = b.samples(edge, SEGMENT + 10 + slot)
+        if slot == 6:
+            # the first window after the realignment follows the last one before it, whose
+            # scrambling state must not carry over: period 0 has no runs
+            b.check(b.P(0) + 1000)
         error = b.cycle_of_edge(edge)
         b.position = 0
         edge = b.samples(edge, 4)
-        b.check(error - 300, 0x5)
-        b.check(error + 400, 0x5)
+        b.check(error - 300)
+        b.check(error + 400)
 
     # a user restarted for a frame start in period 6, whose run the error cuts at a
     # different point each time
@@ -765,6 +801,21 @@ def budget(b):
             # a new budget mid-slot only counts from the next slot on
             b.user_config(b.P(p) + 1400, 0, thr=0, budget=30000, hs_off=0, restart=0)
     b.check(b.P(periods - 2) + 1700)
+
+    # the samples stop early in segment 44, after the sync of slot 1, so the time base
+    # aligns again at slot 2, where user 2's frame start falls in the run of period 2
+    extra = make_user(b, 2, 60, tau=19)
+    t = b.user_config(b.P(periods - 1) + 200, 2, thr=extra["thr"], budget=extra["budget"],
+                      hs_off=extra["hs_off"], number=extra["number"], tau=extra["tau"],
+                      gains=extra["gains"]) + 20
+    b.channel(t, 2, extra["d"], extra["delays"], extra["est"])
+    edge = b.edge_of_cycle(b.P(periods + 1) + 900)
+    b.position = 0
+    b.align(edge, fs0=80)
+    periods = 9
+    b.samples(edge, SEGMENT * periods + 8)
+    traffic(b, [extra], range(0, periods - 1), offset=700)
+    b.check(b.P(periods - 1) - 200)
     return b.finish(b.P(periods - 1) - 30)
 
 
@@ -814,7 +865,15 @@ def packets(b):
     users = [make_user(b, 0, 250), make_user(b, 1, 20, hs_off=1)]
     edge = start(b, users)
     periods = 11
-    b.samples(edge, SEGMENT * periods + 8)
+    # five samples one clk period apart on clk_smp cycles cut short, so they meet in the
+    # sample FIFO: a sync on antenna 1, which an unaligned time base ignores, then the
+    # aligning sync and its antenna 1 sample, which must wait while the sync is written
+    b.stim.fast = (edge, 5, 8)
+    for k, (ant, sync) in enumerate(((1, 1), (0, 0), (1, 0), (0, 1), (1, 0))):
+        b.stim.samples.append((edge + k, ant, sync, b.sample_value()))
+    b.align(edge + 3)
+    b.position = 1
+    b.samples(edge + 7, SEGMENT * periods + 7)
     u1 = users[1]
 
     # a burst for a user never configured is dropped without a flag, one for user 15
