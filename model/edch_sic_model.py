@@ -20,10 +20,10 @@ SMP_TO_WRITE = 13
 RESET_RELEASE_CLK = 3
 RESET_RELEASE_SMP = 3
 
-# the sample writer is taken to need at most four cycles a sample and the FIFO to hold at
-# least four samples, so only a larger backlog may fill it
+# the sample FIFO holds eight samples; its reader is taken to need one to four cycles a
+# sample, and a read reaches the write side two to four cycles and two clk_smp edges later
+SMP_FIFO = 8
 SMP_DRAIN = 4
-SMP_FIFO_MIN = 4
 
 SOFT = [0, 8, 15, 23, 29, 35, 40, 44, 48, 51, 53, 55, 57, 58, 59, 60, 61]
 SOFT += [61] + [62] * 5 + [63] * 10
@@ -215,17 +215,30 @@ class Stimulus:
     checkpoints: list = field(default_factory=list)  # (cycle, flag mask)
     end_cycle: int = 0
     noisy_reset: int = 0          # random input while the first reset is held
-    fast: tuple = None            # clk_smp edges run faster: (first edge, edges, half period)
+    fast: list = field(default_factory=list)   # faster clk_smp: (first edge, edges, half period)
     deadline_tol: int = None      # margin around the burst completion deadline
 
 
-def smp_time(edge, fast=None):
-    """Rising edge of clk_smp; fast = (first edge, edges, half period) of a faster stretch."""
+def smp_time(edge, fast=()):
+    """Rising edge of clk_smp; fast lists stretches (first edge, edges, half period)."""
     t = SMP_UNITS * edge + SMP_PHASE
-    if fast is not None and edge > fast[0]:
-        first, count, half = fast
-        t -= (min(edge, first + count) - first) * (SMP_UNITS - 2 * half)
+    for first, count, half in fast:
+        if edge > first:
+            t -= (min(edge, first + count) - first) * (SMP_UNITS - 2 * half)
     return t
+
+
+def smp_edge_after(units, fast=(), inclusive=False):
+    """First clk_smp edge after units (at or after with inclusive)."""
+    lo, hi = 0, max(1, units)
+    while lo < hi:
+        mid = (lo + hi) // 2
+        t = smp_time(mid, fast)
+        if t > units or (inclusive and t == units):
+            hi = mid
+        else:
+            lo = mid + 1
+    return lo
 
 
 def clk_edge_at_or_before(units):
@@ -234,6 +247,44 @@ def clk_edge_at_or_before(units):
 
 def clk_edge_at_or_after(units):
     return -((CLK_PHASE - units) // CLK_UNITS)
+
+
+class SampleFifo:
+    """Bounds on what the FIFO's write side sees: a sample is stored, dropped or open."""
+
+    def __init__(self, fast):
+        self.fast = fast
+        self.clear()
+
+    def clear(self):
+        self.sure = []        # clk_smp times from which stored samples are seen read, earliest
+        self.maybe = []       # the same for every sample that may be stored, latest
+        self.pop_early = -1 << 40
+        self.pop_late = -1 << 40
+
+    def seen(self, pop, inclusive):
+        edge = smp_edge_after(pop, self.fast, inclusive)
+        return smp_time(edge + 1, self.fast)
+
+    def push(self, edge):
+        push = smp_time(edge + 1, self.fast)
+        self.sure = [t for t in self.sure if t > push]
+        self.maybe = [t for t in self.maybe if t >= push]
+        if len(self.maybe) < SMP_FIFO:
+            outcome = "stored"
+        elif len(self.sure) >= SMP_FIFO:
+            return "dropped"
+        else:
+            outcome = "open"
+        # the write pointer reaches the reader after two or three clk edges
+        clk_early = CLK_UNITS * clk_edge_at_or_after(push) + CLK_PHASE
+        clk_late = CLK_UNITS * clk_edge_at_or_after(push + 1) + CLK_PHASE
+        self.pop_late = max(clk_late + 4 * CLK_UNITS, self.pop_late + SMP_DRAIN * CLK_UNITS)
+        self.maybe.append(self.seen(self.pop_late, False))
+        if outcome == "stored":
+            self.pop_early = max(clk_early + 2 * CLK_UNITS, self.pop_early + CLK_UNITS)
+            self.sure.append(self.seen(self.pop_early, True))
+        return outcome
 
 
 @dataclass
@@ -367,11 +418,12 @@ class Model:
             if sync and any(abs(t - start) < SMP_UNITS or abs(t - smp_end) < 3 * SMP_UNITS
                             for _, _, start, smp_end in self.resets):
                 self.ambiguous(f"sync at smp edge {edge} near a reset edge")
-            events.append((clk_edge_at_or_before(t), 1, "sample", (t, ant, sync, data)))
-        events.sort(key=lambda e: (e[0], e[1]))
+            events.append((clk_edge_at_or_before(t), 1, "sample", (edge, t, ant, sync, data)))
+        events.sort(key=lambda e: (e[0], e[1], e[3][0] if e[3] else 0))
 
         self.epochs = []
-        state = {"epoch": None, "fresh": True, "slot": 0, "index": 0, "next": 0}
+        self.ring_holds = []
+        state = {"epoch": None, "fresh": True, "slot": 0, "index": 0, "next": 0, "ring_lo": None}
         tol = SYNC_TO_PERIOD_TOL + 8
 
         def alive(cycle):
@@ -388,6 +440,7 @@ class Model:
             if kind == "ring":
                 self.flag("ring_err", 1, lo - tol, cycle + 60)
                 self.flag("aligned", 0, lo - tol, cycle + 60)
+                state["ring_lo"] = lo - tol
 
         def period_checks(upto):
             e = state["epoch"]
@@ -408,8 +461,7 @@ class Model:
                     close(start, "ring")
                     return
 
-        last_time = None
-        backlog = 0.0
+        fifo = SampleFifo(self.stim.fast)
         for cycle, _, kind, payload in events:
             if alive(cycle):
                 period_checks(cycle)
@@ -423,21 +475,27 @@ class Model:
                     self.flag_events["aligned"].pop()
                 elif alive(cycle):
                     close(cycle, "reset")
-                state.update(epoch=None, fresh=True, slot=0)
-                backlog = 0.0
+                state.update(epoch=None, fresh=True, slot=0, ring_lo=None)
+                fifo.clear()
                 continue
-            units, ant, sync, data = payload
-            edge = units // SMP_UNITS
-            # a sample FIFO that fills is a ring error at a time the manual leaves open
-            if last_time is not None:
-                backlog = max(0.0, backlog - (units - last_time) / (CLK_UNITS * SMP_DRAIN))
-            backlog += 1
-            last_time = units
-            dense = backlog > SMP_FIFO_MIN
-            if dense and not alive(cycle):
-                self.ambiguous(f"samples faster than real time at {units} while unaligned")
-            if dense and alive(cycle) and state["epoch"].end_lo is None:
+            edge, units, ant, sync, data = payload
+            # a full sample FIFO drops the sample and is a ring error; where the FIFO may
+            # be full, the error's time is left open
+            outcome = fifo.push(edge)
+            if outcome != "stored" and not alive(cycle):
+                if sync and ant == 0:
+                    self.ambiguous(f"sync at smp edge {edge} may meet a full FIFO while unaligned")
+                if outcome == "open" and state["ring_lo"] is None:
+                    self.ambiguous(f"samples faster than real time at {units} while unaligned")
+                self.flag("ring_err", 1, cycle - tol, cycle + 60)
+                if state["ring_lo"] is not None:
+                    self.ring_holds.append((state["ring_lo"], cycle + 60))
+                continue
+            if outcome == "open" and state["epoch"].end_lo is None:
                 state["epoch"].end_lo = cycle
+            if outcome == "dropped":
+                close(cycle, "ring")
+                continue
             if not alive(cycle):
                 if not (sync and ant == 0):
                     continue
@@ -470,6 +528,14 @@ class Model:
             if e.end > self.stim.end_cycle:
                 e.end = self.stim.end_cycle + 1
                 e.end_kind = e.end_kind or "end"
+
+    def check_ring_holds(self):
+        """A FIFO that may fill while unaligned is harmless only while stat_ring_err stays set."""
+        for lo, hi in self.ring_holds:
+            for elo, ehi, value, _ in self.flag_events["ring_err"]:
+                if value == 0 and ehi >= lo and elo <= hi + 20:
+                    self.ambiguous(f"stat_ring_err cleared at {elo}..{ehi} while the sample FIFO "
+                                   f"may still overflow ({lo}..{hi})")
 
     def epoch_at(self, cycle):
         for e in self.epochs:
@@ -706,6 +772,7 @@ class Model:
             getattr(self, "on_" + kind)(t, payload)
 
         self.check_commits()
+        self.check_ring_holds()
         self.evaluate_checkpoints()
         return self
 

@@ -27,6 +27,7 @@ class Builder:
         self.llr_cursor = 0
         self.hb_cursor = 0
         self.position = 0
+        self.next_ant = 0
         self.fs0 = 0
         self.period0 = None
         self.figure = None
@@ -72,6 +73,7 @@ class Builder:
 
     def samples(self, edge, positions, sync_every=5120, big=False, step=4):
         """Positions from edge on, antenna 1 half a step after antenna 0; returns the next edge."""
+        assert self.next_ant == 0
         for k in range(positions):
             sync = int(self.position % sync_every == 0)
             for ant in range(2):
@@ -80,6 +82,14 @@ class Builder:
             edge += step
             self.position += 1
         return edge
+
+    def stream(self, edges, sync_every=5120):
+        """The next samples of the stream, one at each of the edges."""
+        for edge in edges:
+            sync = int(self.next_ant == 0 and self.position % sync_every == 0)
+            self.stim.samples.append((edge, self.next_ant, sync, self.sample_value()))
+            self.position += self.next_ant
+            self.next_ant ^= 1
 
     def idle_samples(self, edge, positions):
         """Samples without a sync, ahead of the aligning one."""
@@ -243,8 +253,13 @@ class Builder:
         cfg = [len(samples), len(stim.est), len(stim.llr), len(stim.hb), len(stim.resets),
                len(m.checks), len(m.residual_words()), len(m.segments), stim.end_cycle,
                stim.noisy_reset, fig_first, fig_count, fig_users]
-        cfg += list(stim.fast or (0, 0, 0))
+        cfg.append(len(stim.fast))
         dump("cfg.hex", cfg, 8)
+        last = 0
+        for first, count, half in sorted(stim.fast):
+            assert first >= last and 1 <= half < SMP_UNITS // 2, (self.name, first, count, half)
+            last = first + count
+        dump("fast.hex", [first << 32 | count << 16 | half for first, count, half in sorted(stim.fast)], 16)
         return folder
 
     def summary(self):
@@ -697,18 +712,38 @@ def ring(b):
     b.position = 0
     b.align(edge, fs0=160)
     edge = b.samples(edge, SEGMENT * 2 + 34)
-    b.stim.fast = (edge, 2 * 240, 4)
+    b.stim.fast.append((edge, 2 * 240, 4))
     edge = b.samples(edge, 240, step=2)
     traffic(b, users, range(0, 2), offset=500, spacing=40)
     b.check(b.P(1) + 1500)
     flags_around(b.P(3), before=False)
 
-    # normal output again for a whole slot, until the samples stop at its end
+    # normal output again for a whole slot, until the samples stop at its end; bursts of eight
+    # samples in consecutive clk_smp cycles, four beyond the average rate, from either antenna
     edge = max(edge + 8, b.edge_of_cycle(b.P(3) + 2200))
     b.position = 0
     b.align(edge, fs0=200)
     periods = 40
-    edge = b.samples(edge, SEGMENT * periods)
+    edge = b.samples(edge, SEGMENT * 3 + 20)
+    for _ in range(2):
+        for _ in range(32):
+            b.stream(range(edge, edge + 8))
+            edge += 16
+        b.stream([edge])
+        edge += 2
+    b.check(b.cycle_of_edge(edge) + 100)
+
+    # then four bursts of eight samples, all written before the FIFO can read the first, so
+    # they fill it exactly; 33 samples apart, they start at every read pointer phase modulo
+    # four, and the edges that each burst saves are made up after it
+    for _ in range(4):
+        b.stream(range(edge, edge + 50, 2))
+        edge += 54
+        b.stim.fast.append((edge, 8, 1))
+        b.stream(range(edge, edge + 8))
+        edge += 20
+    b.check(b.cycle_of_edge(edge) + 100)
+    edge = b.samples(edge, SEGMENT * periods - b.position)
     b.check(b.P(0) + 200)
     traffic(b, users, range(0, periods - 1), offset=700)
     flags_around(b.P(periods))
@@ -772,10 +807,17 @@ def ring(b):
     b.position = 0
     b.align(edge, fs0=0)
     periods = 3
-    b.samples(edge, SEGMENT * periods + 8)
+    edge = b.samples(edge, SEGMENT * (periods - 1) + 20)
     traffic(b, users, range(0, periods - 1), offset=700)
-    b.check(b.P(periods - 1) + 1000)
-    return b.finish(b.P(periods - 1) + 1200)
+
+    # nine samples before the FIFO can read the first: the ninth finds it full
+    edge += 4
+    b.stim.fast.append((edge, 9, 1))
+    b.stream(range(edge, edge + 9))
+    overflow = b.cycle_of_edge(edge + 9)
+    b.check(overflow - 300)
+    b.check(overflow + 400)
+    return b.finish(overflow + 600)
 
 
 def budget(b):
@@ -868,7 +910,7 @@ def packets(b):
     # five samples one clk period apart on clk_smp cycles cut short, so they meet in the
     # sample FIFO: a sync on antenna 1, which an unaligned time base ignores, then the
     # aligning sync and its antenna 1 sample, which must wait while the sync is written
-    b.stim.fast = (edge, 5, 8)
+    b.stim.fast.append((edge, 5, 8))
     for k, (ant, sync) in enumerate(((1, 1), (0, 0), (1, 0), (0, 1), (1, 0))):
         b.stim.samples.append((edge + k, ant, sync, b.sample_value()))
     b.align(edge + 3)

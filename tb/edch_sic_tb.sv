@@ -11,6 +11,7 @@ module edch_sic_tb;
   localparam int RES_MAX = 32768;
   localparam int SEG_MAX = 128;
   localparam int CFG_MAX = 16;
+  localparam int FAST_MAX = 16;
 
   // ports
   logic        clk = 1'b0;
@@ -89,6 +90,7 @@ module edch_sic_tb;
   logic [31:0] chk_mem [0:CHK_MAX-1];
   logic [33:0] res_mem [0:RES_MAX-1];
   logic [51:0] seg_mem [0:SEG_MAX-1];
+  logic [63:0] fast_mem [0:FAST_MAX-1];
 
   string test = "workload";
   bit trace = 1'b0;
@@ -110,9 +112,7 @@ module edch_sic_tb;
   int fig_first = 0;
   int fig_count = 0;
   int fig_users = 0;
-  int fast_first = 0;
-  int fast_count = 0;
-  int fast_half = 30;
+  int n_fast = 0;
 
   bit failed = 1'b0;
 
@@ -139,12 +139,11 @@ module edch_sic_tb;
     fig_first = cfg[10];
     fig_count = cfg[11];
     fig_users = cfg[12];
-    fast_first = cfg[13];
-    fast_count = cfg[14];
-    fast_half = cfg[15];
+    n_fast = cfg[13];
     if (end_cycle == 0) fail({"no test vectors in ", dir});
     if (n_smp > SMP_MAX || n_est > EST_MAX || n_llr > LLR_MAX || n_hb > HB_MAX
-        || n_rst > RST_MAX || n_chk > CHK_MAX || n_res > RES_MAX || n_seg > SEG_MAX)
+        || n_rst > RST_MAX || n_chk > CHK_MAX || n_res > RES_MAX || n_seg > SEG_MAX
+        || n_fast > FAST_MAX)
       fail("test vectors exceed the bench memories");
     if (n_rst == 0) fail("test has no reset");
     if (n_smp > 0) $readmemh({dir, "smp.hex"}, smp_mem);
@@ -155,6 +154,7 @@ module edch_sic_tb;
     if (n_chk > 0) $readmemh({dir, "chk.hex"}, chk_mem);
     if (n_res > 0) $readmemh({dir, "res.hex"}, res_mem);
     if (n_seg > 0) $readmemh({dir, "seg.hex"}, seg_mem);
+    if (n_fast > 0) $readmemh({dir, "fast.hex"}, fast_mem);
   endtask
 
   initial begin
@@ -179,17 +179,21 @@ module edch_sic_tb;
     end
   end
 
-  // a test may run a stretch of clk_smp edges faster, to fill the sample FIFO
+  // a test may run stretches of clk_smp edges faster, to fill the sample FIFO
   initial begin
     int edges;
+    int stretch;
     real half;
     wait (loaded);
     #(3.0 * unit_ns);
     edges = 0;
+    stretch = 0;
     forever begin
       half = 30.0;
-      if (fast_count > 0 && edges >= fast_first && edges < fast_first + fast_count)
-        half = real'(fast_half);
+      if (stretch < n_fast && edges >= int'(fast_mem[stretch][63:32]) + int'(fast_mem[stretch][31:16]))
+        stretch++;
+      if (stretch < n_fast && edges >= int'(fast_mem[stretch][63:32]))
+        half = real'(fast_mem[stretch][15:0]);
       clk_smp = 1'b1;
       #(half * unit_ns);
       clk_smp = 1'b0;
