@@ -52,3 +52,58 @@ reset-x-fault:
 	cat $(RESET_X_DIR)/fault/reset_x.log
 	grep -q '^RESET-X FAIL.* est_ready' $(RESET_X_DIR)/fault/reset_x.log
 	! grep -q 'RESET-X PASS' $(RESET_X_DIR)/fault/reset_x.log
+
+# scan shift through every chain of a netlist, on the kit's cell models
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(BUILD_DIR)/place/edch_sic.v
+SCAN_STITCH_LOG ?= $(LAYOUT_DIR)/logs/ihp-sg13g2/edch_sic/base/3_1_place_gp_skip_io.log
+SCAN_TB = tests/scan/edch_sic_scan_tb.sv
+SCAN_FAULT_CHAINS = 1 2
+
+# file list: kit models, netlist $(1), bench
+scan_files = { \
+	for model in $(RESET_X_MODELS); do echo $$model; done && \
+	echo "-v $(KIT_CELL_VERILOG)/sg13g2_stdcell.v" && \
+	echo $(1) && \
+	echo $(SCAN_TB); }
+
+# netlist simulation of file list $(1) with chain lengths $(2) into log $(3)
+scan_run = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify \
+	--timescale 1ns/1ps -f $(1) -f $(2) --top edch_sic_scan_tb > $(3) 2>&1; \
+	echo "exit status $$?" >> $(3)
+
+.PHONY: scan-shift scan-shift-fault
+
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	test -s $(SCAN_NETLIST)
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --report $(SCAN_STITCH_LOG) \
+	  --plusargs $(SCAN_DIR)/lengths.f | tee $(SCAN_DIR)/chains.txt; test $${PIPESTATUS[0]} -eq 0
+	$(call scan_files,$(SCAN_NETLIST)) > $(SCAN_DIR)/files.f
+	for file in $$(sed 's/^-v //' $(SCAN_DIR)/files.f); do \
+	  test -f $$file || { echo "missing $$file"; exit 1; }; done
+	$(call scan_run,$(SCAN_DIR)/files.f,$(SCAN_DIR)/lengths.f,$(SCAN_DIR)/scan_shift.log)
+	cat $(SCAN_DIR)/scan_shift.log
+	grep -qx 'exit status 0' $(SCAN_DIR)/scan_shift.log
+	test $$(grep -c '^SCAN PASS chain' $(SCAN_DIR)/scan_shift.log) -eq $(SCAN_CHAINS)
+	! grep -q 'SCAN FAIL' $(SCAN_DIR)/scan_shift.log
+
+# two chains trading one flop must fail both in the trace and in the simulation
+scan-shift-fault:
+	rm -rf $(SCAN_DIR)/fault
+	mkdir -p $(SCAN_DIR)/fault
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --plusargs $(SCAN_DIR)/fault/lengths.f
+	python3 tests/scan/swap_scan.py $(SCAN_NETLIST) $(SCAN_DIR)/fault/edch_sic.v --chains $(SCAN_CHAINS) \
+	  --first $(word 1,$(SCAN_FAULT_CHAINS)) --second $(word 2,$(SCAN_FAULT_CHAINS))
+	! python3 tests/scan/scan_chains.py $(SCAN_DIR)/fault/edch_sic.v --chains $(SCAN_CHAINS) \
+	  > $(SCAN_DIR)/fault/chains.txt
+	cat $(SCAN_DIR)/fault/chains.txt
+	grep -q 'chain $(word 1,$(SCAN_FAULT_CHAINS)): ends at scan_out' $(SCAN_DIR)/fault/chains.txt
+	$(call scan_files,$(SCAN_DIR)/fault/edch_sic.v) > $(SCAN_DIR)/fault/files.f
+	$(call scan_run,$(SCAN_DIR)/fault/files.f,$(SCAN_DIR)/fault/lengths.f,$(SCAN_DIR)/fault/scan_shift.log)
+	cat $(SCAN_DIR)/fault/scan_shift.log
+	! grep -qx 'exit status 0' $(SCAN_DIR)/fault/scan_shift.log
+	for chain in $(SCAN_FAULT_CHAINS); do \
+	  grep -q "^SCAN FAIL chain $$chain:" $(SCAN_DIR)/fault/scan_shift.log; done
+	test $$(grep -c '^SCAN PASS chain' $(SCAN_DIR)/fault/scan_shift.log) -eq $$(($(SCAN_CHAINS) - 2))
