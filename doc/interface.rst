@@ -772,6 +772,10 @@ Test modes
      - 1
      - 1
 
+In ``shift`` the tester holds ``rst_n`` at 1, because the reset
+synchronizers' own flip-flops are on the chains and are reset directly by
+``rst_n``.
+
 Every flip-flop is on one of eight scan chains. Chains 0 to 6 hold the
 ``clk`` flip-flops and chain 7 the ``clk_smp`` flip-flops, so no chain
 crosses a clock domain. In ``shift`` a bit entering ``scan_in[c]`` leaves

@@ -61,4 +61,4 @@ reason = "rst_n asserts asynchronously and is released by the two-stage reset sy
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode holds both internal resets inactive in shift, so rst_n reaches no flop"
+reason = "test_mode holds both internal resets inactive in shift and the tester holds rst_n at 1, so the reset reaches only the synchronizers own flops, which shift as chain flops"
