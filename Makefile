@@ -14,13 +14,14 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 LAYOUT_DIR := $(BUILD_DIR)/orfs
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/edch_sic/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/edch_sic/base
 LAYOUT := $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_DIR)
 FLOOR_HOOKS := flow/config.mk flow/floorplan.py flow/macros.tcl flow/macro_place.tcl flow/scan_swap.tcl \
                flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACE_HOOKS := flow/pins.tcl flow/scan_stitch.tcl flow/gate_density.tcl flow/place_report.tcl
 SIGNOFF ?= signoff
 
-.PHONY: synth floorplan place picture equivalence early check-floorplan check-floorplan-cases ci-flow FORCE
+.PHONY: synth floorplan place cts grt route final route-pictures clock-report clock-report-cases signoff picture equivalence early check-floorplan check-floorplan-cases ci-flow FORCE
 
 # synthesis
 synth: $(BUILD_DIR)/synth/edch_sic.v
@@ -66,6 +67,62 @@ $(BUILD_DIR)/place/edch_sic.def: $(BUILD_DIR)/floorplan/edch_sic.def $(PLACE_HOO
 	  $(LAYOUT_SHELL) flow/place_report.tcl 2>&1 | tee $(BUILD_DIR)/place/place_report.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
+# timing of a layout stage at both corners, and its DEF
+STAGE_REPORT = $(LAYOUT_SHELL) flow/stage_report.tcl 2>&1 | tee $(1)/stage_report.log; test $${PIPESTATUS[0]} -eq 0
+STAGE_ENV = FUNC_SDC=$(abspath flow/edch_sic_func.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" ADDITIONAL_FAST_LIBS="$(ADDITIONAL_FAST_LIBS)"
+
+# clock tree, then setup and hold repair at both corners
+cts: $(BUILD_DIR)/cts/edch_sic.def
+
+$(BUILD_DIR)/cts/edch_sic.def: $(BUILD_DIR)/place/edch_sic.def flow/cts_repair.tcl flow/stage_report.tcl
+	rm -rf $(BUILD_DIR)/cts
+	mkdir -p $(BUILD_DIR)/cts
+	$(LAYOUT) clean_cts
+	$(LAYOUT) do-cts
+	$(STAGE_ENV) STAGE_ODB=$(LAYOUT_RESULTS)/4_cts.odb STAGE_DEF=$@.tmp STAGE_PARASITICS=placement \
+	  REPORT_DIR=$(BUILD_DIR)/cts $(call STAGE_REPORT,$(BUILD_DIR)/cts)
+	mv $@.tmp $@
+
+# global route with repair and antenna diodes; no overflow is accepted
+grt: $(BUILD_DIR)/grt/edch_sic.def
+
+$(BUILD_DIR)/grt/edch_sic.def: $(BUILD_DIR)/cts/edch_sic.def flow/global_route.tcl flow/macro_antennas.tcl flow/stage_report.tcl
+	rm -rf $(BUILD_DIR)/grt
+	mkdir -p $(BUILD_DIR)/grt
+	$(LAYOUT) clean_route
+	$(LAYOUT) do-grt
+	if [ -f $(LAYOUT_REPORTS)/congestion.rpt ]; then cp $(LAYOUT_REPORTS)/congestion.rpt $(BUILD_DIR)/grt/; fi
+	awk '/^global_route /{ routes++ } /^Total /{ totals++; if ($$NF > most) most = $$NF } \
+	  /GRT-9010/{ if ($$3 > most) most = $$3 } END { if (!routes || !totals) exit 1; print "overflow", most + 0; exit most > 0 }' \
+	  $(LAYOUT_DIR)/logs/ihp-sg13g2/edch_sic/base/5_1_grt.log | tee $(BUILD_DIR)/grt/overflow.rpt; test $${PIPESTATUS[0]} -eq 0
+	$(STAGE_ENV) STAGE_ODB=$(LAYOUT_RESULTS)/5_1_grt.odb STAGE_DEF=$@.tmp STAGE_PARASITICS=global_routing \
+	  REPORT_DIR=$(BUILD_DIR)/grt $(call STAGE_REPORT,$(BUILD_DIR)/grt)
+	mv $@.tmp $@
+
+# detailed route and fill cells
+route: $(BUILD_DIR)/route/edch_sic.def
+
+$(BUILD_DIR)/route/edch_sic.def: $(BUILD_DIR)/grt/edch_sic.def flow/stage_report.tcl
+	rm -rf $(BUILD_DIR)/route
+	mkdir -p $(BUILD_DIR)/route
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE_ENV) STAGE_ODB=$(LAYOUT_RESULTS)/5_route.odb STAGE_DEF=$@.tmp STAGE_PARASITICS=extraction \
+	  REPORT_DIR=$(BUILD_DIR)/route $(call STAGE_REPORT,$(BUILD_DIR)/route)
+	mv $@.tmp $@
+
+# final report and the GDS merge, streamed beside the flow's own DEF
+final: $(BUILD_DIR)/final/edch_sic.gds
+
+$(BUILD_DIR)/final/edch_sic.gds: $(BUILD_DIR)/route/edch_sic.def
+	rm -rf $(BUILD_DIR)/final
+	mkdir -p $(BUILD_DIR)/final
+	$(LAYOUT) do-finish
+	$(LAYOUT) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $(BUILD_DIR)/final/edch_sic.def
+	cp $(LAYOUT_RESULTS)/6_final.v $(BUILD_DIR)/final/edch_sic.v
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
 # picture of the placed layout
 OPENROAD ?= openroad
 picture: $(BUILD_DIR)/place/edch_sic.png
@@ -73,6 +130,47 @@ picture: $(BUILD_DIR)/place/edch_sic.png
 $(BUILD_DIR)/place/edch_sic.png: $(BUILD_DIR)/place/edch_sic.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=3.4 $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# pictures of the routed layout and of the global route's congestion
+route-pictures: $(BUILD_DIR)/final/edch_sic.png $(BUILD_DIR)/grt/congestion.png
+
+$(BUILD_DIR)/final/edch_sic.png: $(BUILD_DIR)/final/edch_sic.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(BUILD_DIR)/final/edch_sic.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=3.4 $(OPENROAD) -exit -no_init flow/picture.tcl
+
+$(BUILD_DIR)/grt/congestion.png: $(BUILD_DIR)/grt/edch_sic.def flow/congestion_picture.tcl flow/fastroute.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=4.5 $(OPENROAD) -exit -no_init -threads $(THREADS) flow/congestion_picture.tcl
+
+# clock tree and utilization of the routed layout, and the check seen to fail on its own cases
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sinks $(BUILD_DIR)/final/clock_sinks.tsv \
+  --def $(BUILD_DIR)/final/edch_sic.def --config flow/config.mk --floorplan $(BUILD_DIR)/floorplan/floorplan.mk \
+  --netlist $(BUILD_DIR)/synth/edch_sic.v --liberty $(SLOW_LIBERTY) \
+  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+$(BUILD_DIR)/final/clock_sinks.tsv: $(BUILD_DIR)/final/edch_sic.gds flow/clock_measure.tcl
+	FUNC_SDC=$(abspath flow/edch_sic_func.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" MEASURE_ODB=$(LAYOUT_RESULTS)/6_final.odb MEASURE_TSV=$@.tmp \
+	  $(LAYOUT_SHELL) flow/clock_measure.tcl 2>&1 | tee $(BUILD_DIR)/final/clock_measure.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+clock-report: $(BUILD_DIR)/final/clock_sinks.tsv
+	$(CLOCK_REPORT) | tee $(BUILD_DIR)/final/clock_report.txt; test $${PIPESTATUS[0]} -eq 0
+
+clock-report-cases: $(BUILD_DIR)/final/clock_sinks.tsv
+	set -eo pipefail; for case in tests/cases/clock_*; do $(CLOCK_REPORT) --case $$case; done
+
+# the whole sign-off of the layout, then the project's own checks of it; every
+# step runs, and the target fails if any of them does. Because the recipe calls
+# make, even make -n runs it in full.
+SIGNOFF_OUT ?= build/signoff/full
+signoff: $(BUILD_DIR)/final/edch_sic.gds
+	status=0; \
+	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) clock-report clock-report-cases || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final/edch_sic.v SCAN_DIR=$(BUILD_DIR)/final/scan || status=1; \
+	exit $$status
 
 # equivalence of the placed netlist with the RTL, in the real folder
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence

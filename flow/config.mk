@@ -43,6 +43,11 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# repairs keep a fifth of the slew and load limits in hand for the sign-off
+# extraction, which reads wires about 11% heavier at the slow corner
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
@@ -55,9 +60,26 @@ export GATE_LOOP_PADDING = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gate_density.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/gate_density.tcl
 
-# clock tree leaves keep room for two more sinks under the fanout limit of 8
-export CTS_CLUSTER_SIZE = 6
+# clock tree: leaves keep room for two more sinks under the fanout limit of 8,
+# and the skew bound leaves a reserve for routing below the 0.6 ns limit. The
+# tree is built without timing, because a timed tree clocks the SRAMs about
+# 0.3 ns ahead of the registers to favour their read paths.
+export CTS_ARGS = -sink_clustering_size 6 -max_skew 0.4 -no_timing
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(FLOW_DIR)/edch_sic_func.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# timing repair at both corners; the SRAM inputs need a hold margin, and the
+# extracted wires take about 0.08 ns of it from the global route's estimate
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MACRO_DIODE = sg13g2_antennanp
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# fill cells only, because decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

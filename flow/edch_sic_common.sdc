@@ -24,8 +24,3 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk]
 # same one-period bound on its bit skew.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_smp]
-
-# rst_n asserts asynchronously and every release is retimed by the two-stage
-# reset synchronizer of its domain, so only a bound on its spread is needed.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

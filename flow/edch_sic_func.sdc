@@ -8,6 +8,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] edch_sic_common.sdc]
 
+# rst_n asserts asynchronously and every release is retimed by the two-stage
+# reset synchronizer of its domain, so only a bound on its spread is needed.
+set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -8,6 +8,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] edch_sic_common.sdc]
 
+# rst_n is held at 1 in shift, where it reaches only the reset synchronizers
+# on the chains, so one shift period bounds it.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -1,0 +1,60 @@
+# clock arrival at every sink of both clocks, slow corner, extracted wires
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(MEASURE_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# a sink is gated when a clock gate lies between it and the port
+proc gated {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set net [$input getNet]
+      }
+    }
+  }
+  expr {$net eq "NULL" ? -1 : 0}
+}
+
+set block [ord::get_db_block]
+set out [open $::env(MEASURE_TSV) w]
+puts $out "clock\tpin\tkind\tgated\tearly_ns\tlate_ns"
+foreach clock {clk clk_smp} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "clock measure: no rising arrival of $clock at $name"
+    }
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "clock measure: no instance $inst_name"
+    }
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    puts $out "$clock\t$name\t$kind\t[gated [$inst findITerm $pin_name]]\t$early\t$late"
+  }
+}
+close $out
