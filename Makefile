@@ -215,7 +215,7 @@ include tools/sim.mk
 
 # sign-off's function checks on the sources
 signoff-function:
-	$(SIGNOFF) run signoff/edch_sic.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/edch_sic.toml --only lock,design,bench,mutants,coverage
 
 # the committed vectors are the model's
 vectors-check:

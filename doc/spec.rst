@@ -390,6 +390,23 @@ supply bands (``VDD!`` near the pin edge, ``VDDARRAY!`` over the array), and
 the block's supply pins on TopMetal1. TopMetal2 is left to the top level.
 Static IR drop is held within 2% on each rail.
 
+Clock tree and hold
+-------------------
+
+The tree of ``clk`` is built for balance alone, without timing, with leaf
+clusters of at most six sinks, so that every leaf keeps room below the kit's
+fanout limit of eight (the gate loop's leaves included). A tree built with
+timing clocked the SRAMs 0.29 ns ahead of the register mean, because an early
+macro clock shortens their read paths, and that would use up half of the skew
+limit. Built for balance, the routed tree has 1.68 ns of insertion delay at
+most and 0.19 ns of skew over 6,004 sinks at the slow corner, with the twelve
+macro clock pins 0.06 ns ahead of the register mean.
+
+Hold repair keeps 0.15 ns in hand at both corners and places about 1,200
+delay cells, most of them on the SRAM address and data pins in the 10 um
+strips beside the halos, against the planned 800. ``scan_en`` is left free
+during repair, so the shift paths are repaired too.
+
 Late change
 -----------
 

@@ -5,12 +5,12 @@ synth-taps5,ca58b42,synth,0.12,,,,,1682881,,,,
 place-taps3-first,cf83157,place,-0.269,-1.337,-0.596,,,1654899,,,,
 place-taps3,ca58b42,place,0.311,0.000,-0.579,0.0977,,1655362,,,,
 place-b2e344c,b2e344c,place,0.849,0.000,-0.584,0.0997,,1660683,,,,
-cts-taps3,,cts,0.602,0.000,0.101,,,1692584,,,,
-grt-taps3,,grt,0.519,0.000,0.109,0,,1703398,,,,
-route-taps3,,route,0.687,0.000,0.082,0,0,1703458,,,,
-signoff-first-func-slow,,signoff,0.954,0.000,0.276,0,0,1703458,1.680,0.194,0.052,38.55
-signoff-first-func-typ,,signoff,2.385,0.000,0.167,0,0,1703458,,,,
-signoff-first-func-fast,,signoff,3.035,0.000,0.078,0,0,1703458,,,,
-signoff-first-shift-slow,,signoff,5.663,0.000,0.276,0,0,1703458,,,,
-signoff-first-shift-typ,,signoff,6.950,0.000,0.167,0,0,1703458,,,,
-signoff-first-shift-fast,,signoff,7.630,0.000,0.078,0,0,1703458,,,,
+cts-taps3,567426f,cts,0.602,0.000,0.101,,,1692584,,,,
+grt-taps3,567426f,grt,0.519,0.000,0.109,0,,1703398,,,,
+route-taps3,567426f,route,0.687,0.000,0.082,0,0,1703458,,,,
+signoff-first-func-slow,567426f,signoff,0.954,0.000,0.276,0,0,1703458,1.680,0.194,0.052,38.55
+signoff-first-func-typ,567426f,signoff,2.385,0.000,0.167,0,0,1703458,,,,
+signoff-first-func-fast,567426f,signoff,3.035,0.000,0.078,0,0,1703458,,,,
+signoff-first-shift-slow,567426f,signoff,5.663,0.000,0.276,0,0,1703458,,,,
+signoff-first-shift-typ,567426f,signoff,6.950,0.000,0.167,0,0,1703458,,,,
+signoff-first-shift-fast,567426f,signoff,7.630,0.000,0.078,0,0,1703458,,,,
