@@ -62,3 +62,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode holds both internal resets inactive in shift and the tester holds rst_n at 1, so the reset reaches only the synchronizers own flops, which shift as chain flops"
+
+[[allow]]
+what = "unread_input"
+names = ["llr_data[24]", "llr_data[25]", "llr_data[26]", "llr_data[27]", "llr_data[28]", "llr_data[29]", "llr_data[30]", "llr_data[31]"]
+reason = "bits 31 to 24 of an LLR data word carry no LLR and are zero by the interface; the block ignores them"
