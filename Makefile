@@ -30,7 +30,7 @@ $(BUILD_DIR)/parameters: FORCE
 	mkdir -p $(BUILD_DIR)
 	echo "NUM_TAPS=$(NUM_TAPS)" | cmp -s - $@ || echo "NUM_TAPS=$(NUM_TAPS)" > $@
 
-$(BUILD_DIR)/synth/edch_sic.v: $(RTL) $(SDC) tools/synth.tcl design.json $(BUILD_DIR)/parameters
+$(BUILD_DIR)/synth/edch_sic.v: $(RTL) flow/edch_sic_func.sdc flow/edch_sic_common.sdc tools/synth.tcl design.json $(BUILD_DIR)/parameters
 	rm -rf $(BUILD_DIR)/synth
 	mkdir -p $(BUILD_DIR)/synth
 	$(SYNTHESIZE) $(BUILD_DIR)/synth $(NUM_TAPS) flow/edch_sic_func.sdc $(RTL) 2>&1 | tee $(BUILD_DIR)/synth/synth.log; \
@@ -171,6 +171,86 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) clock-report clock-report-cases || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final/edch_sic.v SCAN_DIR=$(BUILD_DIR)/final/scan || status=1; \
 	exit $$status
+
+# hand-off views of the routed block: abstract, timing models and parasitics by
+# corner, constraints by mode
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LIBERTY_slow_1p08V_125C = $(SLOW_LIBERTY)
+HANDOFF_LIBERTY_typ_1p20V_25C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+HANDOFF_LIBERTY_fast_1p32V_m40C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
+HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_DEF=$(BUILD_DIR)/final/edch_sic.def
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/edch_sic,.gds .v .lef _func.sdc _shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: handoff handoff-cases
+handoff: $(HANDOFF_DIR)/check.txt
+
+$(HANDOFF_DIR)/edch_sic.gds: $(BUILD_DIR)/final/edch_sic.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/edch_sic.v: $(BUILD_DIR)/final/edch_sic.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/final/edch_sic.v $@
+
+$(HANDOFF_DIR)/edch_sic.lef: $(BUILD_DIR)/final/edch_sic.gds flow/handoff_layout.tcl flow/handoff_lef.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_LIBERTY="" HANDOFF_LEF=$@.tmp \
+	  $(LAYOUT_SHELL) flow/handoff_lef.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1
+	mv $@.tmp $@
+
+# sign-off's parasitics when they are of this layout, else the platform's extraction,
+# which has one set of rules for every corner
+$(HANDOFF_DIR)/edch_sic_%.spef: $(BUILD_DIR)/final/edch_sic.gds flow/handoff_layout.tcl flow/handoff_spef.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	if [ $(SIGNOFF_PARASITICS)/$*.spef -nt $(BUILD_DIR)/final/edch_sic.def ]; then \
+	  echo "parasitics from $(SIGNOFF_PARASITICS)/$*.spef" > $(HANDOFF_DIR)/logs/$*_spef.log; \
+	  cp $(SIGNOFF_PARASITICS)/$*.spef $@.tmp; \
+	else \
+	  $(HANDOFF_ENV) HANDOFF_LIBERTY="" HANDOFF_SPEF=$@.tmp \
+	    $(LAYOUT_SHELL) flow/handoff_spef.tcl > $(HANDOFF_DIR)/logs/$*_spef.log 2>&1; \
+	fi
+	mv $@.tmp $@
+
+# The models are timed without the board's driving cell, because the model
+# would carry that cell's delay into every arc.
+$(HANDOFF_DIR)/model/edch_sic_func.sdc: $(SDC)
+	mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' flow/edch_sic_common.sdc > $(dir $@)edch_sic_common.sdc
+	! grep -q set_driving_cell $(dir $@)edch_sic_common.sdc
+	cp flow/edch_sic_func.sdc $@
+
+$(HANDOFF_DIR)/edch_sic_%.lib: $(HANDOFF_DIR)/edch_sic_%.spef $(HANDOFF_DIR)/model/edch_sic_func.sdc \
+  flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_readback.tcl
+	$(HANDOFF_ENV) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" HANDOFF_SPEF=$< HANDOFF_CORNER=$* \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/model/edch_sic_func.sdc HANDOFF_MODEL=$@.tmp \
+	  $(LAYOUT_SHELL) flow/handoff_model.tcl > $(HANDOFF_DIR)/logs/$*_model.log 2>&1
+	HANDOFF_MODEL=$@.tmp HANDOFF_PINS=$(HANDOFF_DIR)/model/$*.pins \
+	  $(OPENROAD) -exit -no_init -no_splash flow/handoff_readback.tcl > $(HANDOFF_DIR)/logs/$*_readback.log 2>&1
+	mv $@.tmp $@
+
+# constraints by mode, with the port budgets tied to the routed tree
+$(HANDOFF_DIR)/edch_sic_%.sdc: flow/edch_sic_%.sdc $(SDC) $(HANDOFF_DIR)/edch_sic_slow_1p08V_125C.spef \
+  flow/handoff_layout.tcl flow/handoff_sdc.tcl
+	$(HANDOFF_ENV) HANDOFF_LIBERTY="$(SLOW_LIBERTY)" HANDOFF_SPEF=$(HANDOFF_DIR)/edch_sic_slow_1p08V_125C.spef \
+	  HANDOFF_MODE_SDC=$< HANDOFF_OUT_SDC=$@.tmp \
+	  $(LAYOUT_SHELL) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*_sdc.log 2>&1
+	mv $@.tmp $@
+
+CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --netlist $(HANDOFF_DIR)/edch_sic.v \
+  --def $(BUILD_DIR)/final/edch_sic.def --lef $(HANDOFF_DIR)/edch_sic.lef \
+  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edch_sic_$(corner).lib) \
+  --readback $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model/$(corner).pins)
+
+$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	$(CHECK_HANDOFF) | tee $@.tmp; test $${PIPESTATUS[0]} -eq 0
+	cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) >> $(notdir $@).tmp
+	mv $@.tmp $@
+
+handoff-cases: $(HANDOFF_DIR)/check.txt
+	set -eo pipefail; for case in tests/cases/handoff_*; do $(CHECK_HANDOFF) --case $$case; done
 
 # equivalence of the placed netlist with the RTL, in the real folder
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence

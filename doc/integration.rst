@@ -64,8 +64,18 @@ level's share of the drop comes on top of that.
 Hand-off
 --------
 
-The layout flow writes the GDS, the routed DEF and the netlist into
-``build/edch_sic/final``, and the constraints by mode are ``flow/``'s SDC
-files. The sign-off run extracts the parasitics of each corner. The block's
-LEF and Liberty abstracts and a ``make`` target for the hand-off set are not
-written yet.
+``make handoff`` writes the block's views into ``build/edch_sic/handoff``.
+The GDS and netlist are those of the routed layout. The LEF abstract has the
+block's outline, its 200 signal pins on the edges and the supply straps,
+with Metal1 to TopMetal1 blocked over the whole block. The Liberty timing
+models and SPEF files are given for the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C) corners, and the SDC files for the
+functional and the shift mode.
+
+Each model is written with only its own corner loaded and without the
+board's driving cell, so the top level adds its own input drive. The
+clock-to-output time of ``res_data[0]`` is 2.65 ns at the slow corner,
+1.68 ns at the typical and 1.12 ns at the fast one. The models leave out the
+one-period bounds on the clock crossings. In the SDC files the port
+budgets refer to the clock pin of one register at the mean arrival, and
+the clocks are propagated.

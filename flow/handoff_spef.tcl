@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] handoff_layout.tcl]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(HANDOFF_SPEF)
