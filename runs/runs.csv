@@ -14,3 +14,4 @@ signoff-first-func-fast,567426f,signoff,3.035,0.000,0.078,0,0,1703458,,,,
 signoff-first-shift-slow,567426f,signoff,5.663,0.000,0.276,0,0,1703458,,,,
 signoff-first-shift-typ,567426f,signoff,6.950,0.000,0.167,0,0,1703458,,,,
 signoff-first-shift-fast,567426f,signoff,7.630,0.000,0.078,0,0,1703458,,,,
+signoff-clean,567426f,signoff,0.954,0.000,0.078,0,0,1703458,1.680,0.194,0.052,38.55
