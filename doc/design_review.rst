@@ -34,7 +34,8 @@ Plan review
      - Only the residual unit and the hold cells stay in the channel. The
        combiner sits in the centre band above the odd banks, and its two
        contributions pass down an 80 um gap between the columns.
-     - placement run: channel density and layout picture
+     - ``runs/place-b2e344c.rst`` and ``runs/route-taps3.png``: the channel
+       holds the residual unit and hold cells only
    * - R3
      - Eight multipliers cannot serve ``NUM_TAPS`` = 5, which needs ten tap
        products a cycle (800 user-samples per 1000 cycles).
@@ -57,8 +58,9 @@ Plan review
      - Macros are clocked at the register mean within about 0.1 ns. About
        0.85 ns of delay cells sit on each macro data and address pin, outside
        the halos.
-     - clock tree run (planned): insertion delay and skew script, hold slack
-       at both corners in every mode
+     - ``runs/signoff-clean.rst``: macros 0.064 ns before the register mean,
+       skew 0.194 ns by the clock report, hold met at both corners in both
+       modes
    * - R6
      - Unused ECO hooks (a spare flag and flop) would be removed by synthesis,
        and the ECO would exceed 100 gates.
