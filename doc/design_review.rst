@@ -34,8 +34,8 @@ Plan review
      - Only the residual unit and the hold cells stay in the channel. The
        combiner sits in the centre band above the odd banks, and its two
        contributions pass down an 80 um gap between the columns.
-     - ``runs/place-b2e344c.rst`` and ``runs/route-taps3.png``: the channel
-       holds the residual unit and hold cells only
+     - ``runs/place-b2e344c.rst`` and ``runs/route-taps3.png`` show the channel;
+       which units' cells lie in it is not measured
    * - R3
      - Eight multipliers cannot serve ``NUM_TAPS`` = 5, which needs ten tap
        products a cycle (800 user-samples per 1000 cycles).
