@@ -43,7 +43,7 @@ floorplan: $(BUILD_DIR)/floorplan/edch_sic.def
 $(BUILD_DIR)/floorplan/floorplan.mk: $(BUILD_DIR)/synth/edch_sic.v flow/floorplan.py flow/config.mk
 	mkdir -p $(dir $@)
 	$(PYTHON) flow/floorplan.py $< --liberty $(SLOW_LIBERTY) --macros $(MACROS) --twins $(SCAN_TWINS) \
-	  --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --margin $(FLOORPLAN_MARGIN) --out $@
+	  --core $(FLOORPLAN_CORE) --margin $(FLOORPLAN_MARGIN) --out $@
 
 $(BUILD_DIR)/floorplan/edch_sic.def: $(BUILD_DIR)/floorplan/floorplan.mk $(FLOOR_HOOKS) $(SDC)
 	rm -rf $(LAYOUT_DIR)

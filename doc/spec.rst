@@ -349,13 +349,14 @@ Floorplan
 The outline is a landscape rectangle of aspect 1.5:1, sized for 52%
 utilization, counted as the cell area of the scan-inserted netlist (before
 the clock tree, repair and fill) plus the macro area, over the core area. The
-macros take 0.861 mm2. The plan expected about 0.54 mm2 of cells. The first
-synthesis at ``NUM_TAPS`` = 3 gave 44,407 cells and 0.754 mm2 once every flop
-is counted as its scan twin, so the core is ``sqrt(1.5 x 1.615 mm2 / 0.52)``,
-2158.56 um by 1440.18 um, and the die 2178.72 um by 1462.86 um
-(3,187,170 um2) with a 10 um margin. The die is sized by the floorplan script
-from the synthesized netlist, so it follows the netlist until the outline is
-frozen.
+macros take 0.861 mm2. The plan expected about 0.54 mm2 of cells. The netlist
+at RTL freeze has 44,474 cells and 0.759 mm2 once every flop is counted as its
+scan twin, so the core is ``sqrt(1.5 x 1.620 mm2 / 0.52)`` on the site grid,
+2161.92 um by 1440.18 um, and the die 2182.08 um by 1462.86 um
+(3,192,078 um2) with a margin of 10.08 um by 11.34 um. The outline is frozen
+there. The floorplan script takes the die and core as given and reports the
+starting utilization of the netlist that it is given, so a later RTL fix
+cannot move the outline.
 
 The cell count is well above the estimate of 31,000 cells because the
 combiner's 2 x ``NUM_TAPS`` complex multipliers (12-bit estimates by 15-bit

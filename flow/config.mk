@@ -22,6 +22,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20
 export CORNERS = slow fast
 
 # floorplan
+# The outline was frozen at RTL freeze, where 1.5:1 and 52% starting
+# utilization of the netlist gave this core. The checkers still hold the
+# starting utilization to 52% within a point.
+export FLOORPLAN_CORE = 2161.92 1440.18
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 10.08 11.34

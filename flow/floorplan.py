@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Size the die of edch_sic from the synthesized netlist, with every flop counted as its scan twin."""
+"""Write the frozen outline of edch_sic and the starting utilization of a synthesized netlist,
+with every flop counted as its scan twin."""
 
 import argparse
 import collections
-import math
 import re
 import sys
 
@@ -57,8 +57,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--twins", nargs="+", required=True, help="plain:scan cell pairs")
-    parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--core", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--margin", type=float, nargs=2, required=True, metavar=("X", "Y"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -69,9 +68,9 @@ def main():
     if not macros:
         sys.exit("floorplan: the netlist holds none of the macros")
 
-    core_area = (cells + macros) / args.utilization
-    width = snap(math.sqrt(core_area * args.aspect), SITE_WIDTH)
-    height = snap(width / args.aspect, ROW_HEIGHT)
+    width, height = args.core
+    if snap(width, SITE_WIDTH) != width or snap(height, ROW_HEIGHT) != height:
+        sys.exit(f"floorplan: core {width} x {height} um is off the site grid")
     margin_x, margin_y = args.margin
     die = (0, 0, snap(width + 2 * margin_x, GRID), snap(height + 2 * margin_y, GRID))
     core = (margin_x, margin_y, snap(margin_x + width, GRID), snap(margin_y + height, GRID))

@@ -104,3 +104,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_user_samples_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 1.5:1 and 52% starting utilization of the frozen
+# netlist give a die of 2182.08 x 1462.86 um
+[[goal]]
+figure = "die_area_um2"
+min = 3185000
+max = 3192100
