@@ -60,7 +60,9 @@ $(BUILD_DIR)/place/edch_sic.def: $(BUILD_DIR)/floorplan/edch_sic.def $(PLACE_HOO
 	rm -rf $(BUILD_DIR)/place
 	mkdir -p $(BUILD_DIR)/place
 	$(LAYOUT) clean_place
+	rm -f $(LAYOUT_RESULTS)/edch_sic.scan_chains
 	$(LAYOUT) do-place
+	cp $(LAYOUT_RESULTS)/edch_sic.scan_chains $(BUILD_DIR)/place/
 	PLACED_ODB=$(LAYOUT_RESULTS)/3_place.odb PLACED_DEF=$@.tmp PLACED_NETLIST=$(BUILD_DIR)/place/edch_sic.v \
 	  FLOW_SDC=$(abspath flow/edch_sic_func.sdc) REPORT_DIR=$(BUILD_DIR)/place \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" \
@@ -121,6 +123,9 @@ $(BUILD_DIR)/final/edch_sic.gds: $(BUILD_DIR)/route/edch_sic.def
 	$(LAYOUT) do-gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(BUILD_DIR)/final/edch_sic.def
 	cp $(LAYOUT_RESULTS)/6_final.v $(BUILD_DIR)/final/edch_sic.v
+	cp $(LAYOUT_RESULTS)/edch_sic.scan_chains $(BUILD_DIR)/final/
+	$(PYTHON) tests/scan/scan_chains.py $(BUILD_DIR)/final/edch_sic.v --chains $(SCAN_CHAINS) \
+	  --order $(BUILD_DIR)/final/edch_sic.scan_chains
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
 # picture of the placed layout
@@ -181,7 +186,7 @@ HANDOFF_LIBERTY_typ_1p20V_25C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p2
 HANDOFF_LIBERTY_fast_1p32V_m40C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_DEF=$(BUILD_DIR)/final/edch_sic.def
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/edch_sic,.gds .v .lef _func.sdc _shift.sdc \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/edch_sic,.gds .v .lef .scan_chains _func.sdc _shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 .PHONY: handoff handoff-cases
@@ -194,6 +199,12 @@ $(HANDOFF_DIR)/edch_sic.gds: $(BUILD_DIR)/final/edch_sic.gds
 $(HANDOFF_DIR)/edch_sic.v: $(BUILD_DIR)/final/edch_sic.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/final/edch_sic.v $@
+
+# scan chain order, traced again on the netlist handed off
+$(HANDOFF_DIR)/edch_sic.scan_chains: $(HANDOFF_DIR)/edch_sic.v tests/scan/scan_chains.py flow/scan_order.py
+	cp $(BUILD_DIR)/final/edch_sic.scan_chains $@.tmp
+	$(PYTHON) tests/scan/scan_chains.py $< --chains $(SCAN_CHAINS) --order $@.tmp
+	mv $@.tmp $@
 
 $(HANDOFF_DIR)/edch_sic.lef: $(BUILD_DIR)/final/edch_sic.gds flow/handoff_layout.tcl flow/handoff_lef.tcl
 	mkdir -p $(HANDOFF_DIR)/logs

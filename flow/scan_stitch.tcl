@@ -1,4 +1,8 @@
-# scan chains by location: chains 0 to 6 on clk, the last on clk_smp
+# scan chains by location: chains 0 to 6 on clk, the last on clk_smp. The order
+# goes to $DESIGN_NAME.scan_chains in the results, where every chain has a line
+# "chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH" and then LENGTH lines of flop
+# instance names as the netlist writes them, from scan_in to scan_out. Lines
+# starting with # are comments. flow/scan_order.py reads and rewrites it.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -133,3 +137,19 @@ foreach members $order {
   puts "scan: chain $index of [llength $members] flops"
   incr index
 }
+
+# chain order
+set path $::env(RESULTS_DIR)/$::env(DESIGN_NAME).scan_chains
+set file [open $path w]
+puts $file "# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH, then the flops from scan_in to scan_out"
+set index 0
+foreach members $order {
+  set clock [expr {$index < $chains - 1 ? "clk" : "clk_smp"}]
+  puts $file "chain $index scan_in\[$index\] scan_out\[$index\] $clock [llength $members]"
+  foreach inst $members {
+    puts $file [regsub -all {\\(.)} [$inst getName] {\1}]
+  }
+  incr index
+}
+close $file
+puts "scan: order written to $path"

@@ -3,8 +3,6 @@
 module edch_sic_scan_tb;
 
   localparam int CHAINS = 8;
-  localparam int EXTRA = 200;
-  localparam int MAX_LENGTH = 4096;
 
   logic clk = 1'b0;
   logic clk_smp = 1'b0;
@@ -61,53 +59,72 @@ module edch_sic_scan_tb;
     .res_data(res_data)
   );
 
-  int length [CHAINS];
-  bit inverted [CHAINS];
-  bit pattern [CHAINS][MAX_LENGTH + EXTRA];
+  `include "scan_order.svh"
+
+  // The flops are read on 31 cycles in a row. The sequences come from a
+  // maximal-length 31-bit shift register, in which no two 31-bit windows are
+  // equal, so two flops that trade places differ in at least one read.
+  localparam int WINDOW = 31;
+  localparam int EXTRA = 32;
+  localparam int CYCLES = 2 * ORDER_LONGEST + WINDOW + EXTRA;
+  localparam int REPORTED = 8;
+
+  bit pattern [CHAINS][CYCLES];
   int errors [CHAINS];
   logic first_wrong [CHAINS];
   int first_cycle [CHAINS];
+  int misplaced [CHAINS];
+  bit flop_failed [CHAINS][ORDER_LONGEST];
 
   // a different sequence on every chain, so crossed chains show
-  function automatic void make_pattern(int chain, int count);
+  function automatic void make_pattern(int chain);
     logic [30:0] state = 31'h1234_5678 ^ (31'h0bad_c0de * (chain + 1));
-    for (int bit_index = 0; bit_index < count; bit_index++) begin
+    for (int bit_index = 0; bit_index < CYCLES; bit_index++) begin
       pattern[chain][bit_index] = state[0];
       state = {state[29:0], state[30] ^ state[27]};
     end
   endfunction
 
-  initial begin
-    int cycles;
-    int failed;
-    bit ready;
-
-    ready = 1'b1;
-    cycles = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain])
-          || !$value$plusargs($sformatf("chain_inverted_%0d=%%d", chain), inverted[chain])
-          || length[chain] < 1 || length[chain] > MAX_LENGTH) begin
-        $display("SCAN FAIL chain %0d: no length given", chain);
-        ready = 1'b0;
+  // at a falling edge, position p holds the bit driven p + 1 cycles before
+  function automatic void check_flops(int cycle);
+    read_flops();
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < ORDER_LENGTH[chain]; position++) begin
+        logic expected;
+        expected = pattern[chain][cycle - 1 - position] ^ flop_inverted[chain][position];
+        if (flop_state[chain][position] !== expected && !flop_failed[chain][position]) begin
+          flop_failed[chain][position] = 1'b1;
+          if (misplaced[chain] < REPORTED)
+            $display("SCAN FAIL chain %0d position %0d %s: %b in cycle %0d, %b expected", chain, position,
+                     flop_name[chain][position], flop_state[chain][position], cycle, expected);
+          misplaced[chain]++;
+        end
       end
-      if (length[chain] + EXTRA > cycles)
-        cycles = length[chain] + EXTRA;
+  endfunction
+
+  initial begin
+    int failed;
+
+    if (ORDER_CHAINS != CHAINS)
+      $fatal(1, "scan shift not run: the order has %0d chains", ORDER_CHAINS);
+    name_flops();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      make_pattern(chain);
       errors[chain] = 0;
+      misplaced[chain] = 0;
       first_cycle[chain] = -1;
     end
-    if (!ready)
-      $fatal(1, "scan shift not run");
-    for (int chain = 0; chain < CHAINS; chain++)
-      make_pattern(chain, cycles);
 
-    // drive on the falling edge, compare what the last rising edge shifted out
-    for (int cycle = 0; cycle < cycles; cycle++) begin
+    // drive on the falling edge, compare what the last rising edge shifted out;
+    // once every chain is full, read the flops, then shift all of it out
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      if (cycle >= ORDER_LONGEST && cycle < ORDER_LONGEST + WINDOW)
+        check_flops(cycle);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= length[chain]) begin
+        if (cycle >= ORDER_LENGTH[chain]) begin
           logic expected;
-          expected = pattern[chain][cycle - length[chain]] ^ inverted[chain];
+          expected = pattern[chain][cycle - ORDER_LENGTH[chain]] ^ ORDER_INVERTED[chain];
           if (scan_out[chain] !== expected) begin
             if (errors[chain] == 0) begin
               first_cycle[chain] = cycle;
@@ -122,13 +139,14 @@ module edch_sic_scan_tb;
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (errors[chain] == 0) begin
-        $display("SCAN PASS chain %0d: %0d flip-flops, %0d bits compared", chain, length[chain],
-                 cycles - length[chain]);
+      if (errors[chain] == 0 && misplaced[chain] == 0) begin
+        $display("SCAN PASS chain %0d: %0d flip-flops in order, read %0d times, %0d bits compared", chain,
+                 ORDER_LENGTH[chain], WINDOW, CYCLES - ORDER_LENGTH[chain]);
       end else begin
-        $display("SCAN FAIL chain %0d: %0d flip-flops, %0d of %0d bits wrong, first in cycle %0d (%b)",
-                 chain, length[chain], errors[chain], cycles - length[chain], first_cycle[chain],
-                 first_wrong[chain]);
+        string first;
+        first = errors[chain] == 0 ? "" : $sformatf(", first in cycle %0d (%b)", first_cycle[chain], first_wrong[chain]);
+        $display("SCAN FAIL chain %0d: %0d flip-flops, %0d not as ordered, %0d of %0d bits wrong%s", chain,
+                 ORDER_LENGTH[chain], misplaced[chain], errors[chain], CYCLES - ORDER_LENGTH[chain], first);
         failed++;
       end
     end
