@@ -175,7 +175,34 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-report clock-report-cases || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final/edch_sic.v SCAN_DIR=$(BUILD_DIR)/final/scan || status=1; \
+	$(MAKE) ir-report || status=1; \
 	exit $$status
+
+# feed points of the supply: the top level's TopMetal2 straps, 10 um wide,
+# each net every 100 um, cross the block's TopMetal1 straps of the same net
+SUPPLY_PLAN = --pitch 100 --width 10 --offset 45 95 --height $(word 4,$(DIE_AREA))
+SUPPLY_POINTS = $(PYTHON) scripts/supply_points.py $(BUILD_DIR)/floorplan/edch_sic.def $(SUPPLY_PLAN)
+
+.PHONY: supply-points supply-check ir-report ir-report-cases
+supply-points: $(BUILD_DIR)/floorplan/edch_sic.def
+	$(SUPPLY_POINTS) --out signoff/edch_sic_supply.toml
+
+supply-check: $(BUILD_DIR)/floorplan/edch_sic.def
+	$(SUPPLY_POINTS) --out $(BUILD_DIR)/floorplan/supply.toml
+	diff signoff/edch_sic_supply.toml $(BUILD_DIR)/floorplan/supply.toml
+
+# drop per rail with its worst place, and a map, from the sign-off run
+IR_REPORT = $(PYTHON) scripts/ir_report.py --supply 1.2 --limit 2 --size $(wordlist 3,4,$(DIE_AREA))
+ir-report:
+	mkdir -p $(BUILD_DIR)/ir
+	$(IR_REPORT) $(SIGNOFF_OUT)/ir --out $(BUILD_DIR)/ir/edch_sic_ir | tee $(BUILD_DIR)/ir/ir_report.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+ir-report-cases:
+	mkdir -p $(BUILD_DIR)/ir/cases
+	set -e; for case in tests/cases/ir_*; do \
+	  if $(IR_REPORT) $$case --out $(BUILD_DIR)/ir/cases/$$(basename $$case); then \
+	    echo "$$case passed"; exit 1; fi; done
 
 # hand-off views of the routed block: abstract, timing models and parasitics by
 # corner, constraints by mode
@@ -315,8 +342,8 @@ vectors-check:
 	$(PYTHON) model/scenarios.py --out $(BUILD_DIR)/vectors
 	diff -r -x README.rst tb/vectors $(BUILD_DIR)/vectors
 
-CI_STEPS := vectors-check signoff-function reset-x reset-x-fault synth floorplan place equivalence early \
-  check-floorplan check-floorplan-cases
+CI_STEPS := vectors-check signoff-function reset-x reset-x-fault synth floorplan supply-check place equivalence early \
+  check-floorplan check-floorplan-cases ir-report-cases
 
 .PHONY: ci signoff-function vectors-check
 ci:

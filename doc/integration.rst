@@ -56,10 +56,44 @@ on ``clk_smp`` (chain 7).
 Power
 -----
 
-The block drew 38.5 mW at the typical corner on the bench's workload (15
-users, every code). Its static IR drop is 0.05% of the supply when fed over
-every TopMetal1 strap, against the specification's 2% per rail; the top
-level's share of the drop comes on top of that.
+The block's supply pins ``VDD`` and ``VSS`` are its TopMetal1 straps: 36 of
+each net, 4 um wide and vertical, each net every 60 um (``VSS`` from
+x = 30.08 um, ``VDD`` from x = 60.08 um), over the whole height of the core.
+Metal1 rails under them are joined by via stacks at every crossing, and the
+SRAMs by Metal5 straps over their Metal4 supply pins.
+
+The top level supplies each copy by its own grid on TopMetal2, which the
+block leaves free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement on the top level
+   * - straps
+     - TopMetal2, horizontal, 10 um wide, across the whole block
+   * - pitch
+     - each net every 100 um, ``VDD`` and ``VSS`` alternating 50 um apart
+   * - offset
+     - first ``VDD`` strap centred 45 um and first ``VSS`` strap 95 um above
+       the block's bottom edge, so 15 ``VDD`` and 14 ``VSS`` straps cross it
+   * - joins
+     - a TopVia2 array at every crossing with a block strap of the same net,
+       2 x 5 cuts (0.9 um cuts at 1.96 um pitch, 0.5 um enclosure) in the
+       4 um by 10 um overlap: 540 arrays on ``VDD`` and 504 on ``VSS``
+
+The sign-off run feeds the block at the centre of each of these joins
+(``signoff/edch_sic_supply.toml``, written by ``make supply-points`` from the
+floorplan's straps and the figures above). The specification allows 2% of
+static drop per rail. The block keeps 0.5% of it, and leaves 1.5% for the
+top's TopMetal2 grid, bumps or pads, and the vias above the joins. The block
+drew 38.5 mW at the typical corner on the bench's sustained workload (15
+users, every code), about 32 mA, so six copies draw about 0.2 A.
+
+Its drop per rail, with its worst place, is written by ``make ir-report``
+from the sign-off run, with a map of the worst drop per 25 um tile. The
+figures of the current layout are in the README. Density fill is left to the
+top level (see Hand-off).
 
 Hand-off
 --------

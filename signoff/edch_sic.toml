@@ -1,4 +1,4 @@
-include = "signoff/edch_sic.limits.toml"
+include = ["signoff/edch_sic.limits.toml", "signoff/edch_sic_supply.toml"]
 design = "design.json"
 
 [files]
