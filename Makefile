@@ -254,19 +254,36 @@ $(HANDOFF_DIR)/edch_sic_%.spef: $(BUILD_DIR)/final/edch_sic.gds flow/handoff_lay
 
 # The models are timed without the board's driving cell, because the model
 # would carry that cell's delay into every arc.
-$(HANDOFF_DIR)/model/edch_sic_func.sdc: $(SDC)
+$(HANDOFF_DIR)/model/edch_sic_common.sdc: flow/edch_sic_common.sdc
 	mkdir -p $(dir $@)
-	sed '/^set_driving_cell/d' flow/edch_sic_common.sdc > $(dir $@)edch_sic_common.sdc
-	! grep -q set_driving_cell $(dir $@)edch_sic_common.sdc
-	cp flow/edch_sic_func.sdc $@
+	sed '/^set_driving_cell/d' $< > $@.tmp
+	! grep -q set_driving_cell $@.tmp
+	mv $@.tmp $@
 
-$(HANDOFF_DIR)/edch_sic_%.lib: $(HANDOFF_DIR)/edch_sic_%.spef $(HANDOFF_DIR)/model/edch_sic_func.sdc \
-  flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_readback.tcl
-	$(HANDOFF_ENV) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" HANDOFF_SPEF=$< HANDOFF_CORNER=$* \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/model/edch_sic_func.sdc HANDOFF_MODEL=$@.tmp \
-	  $(LAYOUT_SHELL) flow/handoff_model.tcl > $(HANDOFF_DIR)/logs/$*_model.log 2>&1
+$(HANDOFF_DIR)/model/edch_sic_%.sdc: flow/edch_sic_%.sdc $(HANDOFF_DIR)/model/edch_sic_common.sdc
+	cp $< $@
+
+# a model and the block's own port timing for each corner and mode, each in a
+# session of its own with only that corner's Liberty
+HANDOFF_MODE_OF = $(lastword $(subst _, ,$(1)))
+HANDOFF_CORNER_OF = $(patsubst %_$(call HANDOFF_MODE_OF,$(1)),%,$(1))
+$(foreach pair,$(HANDOFF_PAIRS),$(eval $(HANDOFF_DIR)/edch_sic_$(pair).lib $(HANDOFF_DIR)/model/$(pair).ports: \
+  $(HANDOFF_DIR)/edch_sic_$(call HANDOFF_CORNER_OF,$(pair)).spef \
+  $(HANDOFF_DIR)/model/edch_sic_$(call HANDOFF_MODE_OF,$(pair)).sdc))
+HANDOFF_SESSION = $(HANDOFF_ENV) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(call HANDOFF_CORNER_OF,$*))" \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/edch_sic_$(call HANDOFF_CORNER_OF,$*).spef \
+  HANDOFF_SDC=$(HANDOFF_DIR)/model/edch_sic_$(call HANDOFF_MODE_OF,$*).sdc
+
+$(HANDOFF_DIR)/edch_sic_%.lib: flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_readback.tcl
+	TIMEFORMAT='model written in %R s'; { time $(HANDOFF_SESSION) HANDOFF_LIBRARY=edch_sic_$* HANDOFF_MODEL=$@.tmp \
+	  $(LAYOUT_SHELL) flow/handoff_model.tcl > $(HANDOFF_DIR)/logs/$*_model.log 2>&1; } 2> $(HANDOFF_DIR)/logs/$*_model.time
 	HANDOFF_MODEL=$@.tmp HANDOFF_PINS=$(HANDOFF_DIR)/model/$*.pins \
 	  $(OPENROAD) -exit -no_init -no_splash flow/handoff_readback.tcl > $(HANDOFF_DIR)/logs/$*_readback.log 2>&1
+	mv $@.tmp $@
+
+$(HANDOFF_DIR)/model/%.ports: flow/handoff_layout.tcl flow/handoff_ports.tcl
+	TIMEFORMAT='port timing read in %R s'; { time $(HANDOFF_SESSION) HANDOFF_PORTS=$@.tmp \
+	  $(LAYOUT_SHELL) flow/handoff_ports.tcl > $(HANDOFF_DIR)/logs/$*_ports.log 2>&1; } 2> $(HANDOFF_DIR)/logs/$*_ports.time
 	mv $@.tmp $@
 
 # constraints by mode, with the port budgets tied to the routed tree
@@ -279,8 +296,9 @@ $(HANDOFF_DIR)/edch_sic_%.sdc: flow/edch_sic_%.sdc $(SDC) $(HANDOFF_DIR)/edch_si
 
 CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --netlist $(HANDOFF_DIR)/edch_sic.v \
   --def $(BUILD_DIR)/final/edch_sic.def --lef $(HANDOFF_DIR)/edch_sic.lef \
-  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edch_sic_$(corner).lib) \
-  --readback $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model/$(corner).pins)
+  $(foreach mode,$(HANDOFF_MODES), \
+    --liberty $(mode) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edch_sic_$(corner)_$(mode).lib) \
+    --readback $(mode) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model/$(corner)_$(mode).pins))
 
 $(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) scripts/check_handoff.py
 	$(CHECK_HANDOFF) | tee $@.tmp; test $${PIPESTATUS[0]} -eq 0
@@ -289,6 +307,21 @@ $(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) scripts/check_handoff.py
 
 handoff-cases: $(HANDOFF_DIR)/check.txt
 	set -eo pipefail; for case in tests/cases/handoff_*; do $(CHECK_HANDOFF) --case $$case; done
+
+# each model's port arcs against the block's own timing at its corner and mode,
+# and the check seen to fail on its own cases
+CHECK_MODELS = $(PYTHON) scripts/check_timing_models.py --sdc $(HANDOFF_DIR)/model/edch_sic_common.sdc \
+  $(foreach pair,$(HANDOFF_PAIRS),--model $(pair) $(HANDOFF_DIR)/edch_sic_$(pair).lib $(HANDOFF_DIR)/model/$(pair).ports)
+
+$(HANDOFF_DIR)/models_check.txt: $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/edch_sic_$(pair).lib \
+  $(HANDOFF_DIR)/model/$(pair).ports) scripts/check_timing_models.py
+	$(CHECK_MODELS) | tee $@.tmp; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+handoff-models-check: $(HANDOFF_DIR)/models_check.txt
+
+handoff-models-cases: $(HANDOFF_DIR)/models_check.txt
+	set -eo pipefail; for case in tests/cases/model_*; do $(CHECK_MODELS) --case $$case; done
 
 # equivalence of the placed netlist with the RTL, in the real folder
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence

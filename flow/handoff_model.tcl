@@ -11,5 +11,4 @@ report_worst_slack -min -digits 3
 
 # Only this corner's Liberty is loaded, because with several the model takes
 # the slow delays for every corner.
-set corner $::env(HANDOFF_CORNER)
-write_timing_model -library_name edch_sic_$corner -cell_name edch_sic $::env(HANDOFF_MODEL)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name edch_sic $::env(HANDOFF_MODEL)

@@ -108,17 +108,21 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs=3, required=True, metavar=CORNERS)
-    parser.add_argument("--readback", nargs=3, required=True, metavar=CORNERS)
+    parser.add_argument("--liberty", nargs=4, action="append", required=True, metavar=("MODE",) + CORNERS)
+    parser.add_argument("--readback", nargs=4, action="append", required=True, metavar=("MODE",) + CORNERS)
     parser.add_argument("--probe", default="res_data[0]")
     parser.add_argument("--case", help="a folder with case.json, whose change must make the checks fail")
     args = parser.parse_args()
 
     ports = netlist_ports(args.netlist)
+    modes = [group[0] for group in args.liberty]
+    if modes != [group[0] for group in args.readback] or len(set(modes)) != len(modes):
+        raise SystemExit("FAIL arguments: --liberty and --readback name different modes")
     views = {"lef": Path(args.lef).read_text()}
-    for corner, liberty, readback in zip(CORNERS, args.liberty, args.readback):
-        views[f"liberty:{corner}"] = Path(liberty).read_text()
-        views[f"readback:{corner}"] = Path(readback).read_text()
+    for liberty, readback in zip(args.liberty, args.readback):
+        for corner, liberty_path, readback_path in zip(CORNERS, liberty[1:], readback[1:]):
+            views[f"liberty:{liberty[0]}:{corner}"] = Path(liberty_path).read_text()
+            views[f"readback:{liberty[0]}:{corner}"] = Path(readback_path).read_text()
     case = None
     if args.case:
         case = json.loads((Path(args.case) / "case.json").read_text())
@@ -152,26 +156,29 @@ def main():
                      f"({', '.join(f'{edge} {count}' for edge, count in sorted(edges.items()))}), "
                      f"supplies {' '.join(supplies)}")
 
-    # timing models read back alone
-    delays = {}
-    for corner in CORNERS:
-        read = readback_pins_text(views[f"readback:{corner}"])
-        bits = {name: direction for name, direction in read.items() if name in ports or "[" in name}
-        missing = sorted(set(ports) - set(bits))
-        turned = sorted(name for name in set(ports) & set(bits) if bits[name] != ports[name])
-        extra = sorted(set(bits) - set(ports))
-        if missing or turned or extra:
-            lines.append(f"FAIL liberty {corner} pins: {len(missing)} missing, {len(turned)} turned, "
-                         f"{len(extra)} unknown ({' '.join((missing + turned + extra)[:8])})")
-        else:
-            lines.append(f"PASS liberty {corner} pins: {len(ports)} ports read back")
-        delays[corner] = clock_to_output(views[f"liberty:{corner}"], args.probe, "clk")
+    for mode in modes:
+        # timing models read back alone
+        delays = {}
+        for corner in CORNERS:
+            read = readback_pins_text(views[f"readback:{mode}:{corner}"])
+            bits = {name: direction for name, direction in read.items() if name in ports or "[" in name}
+            missing = sorted(set(ports) - set(bits))
+            turned = sorted(name for name in set(ports) & set(bits) if bits[name] != ports[name])
+            extra = sorted(set(bits) - set(ports))
+            if missing or turned or extra:
+                lines.append(f"FAIL liberty {mode} {corner} pins: {len(missing)} missing, {len(turned)} turned, "
+                             f"{len(extra)} unknown ({' '.join((missing + turned + extra)[:8])})")
+            else:
+                lines.append(f"PASS liberty {mode} {corner} pins: {len(ports)} ports read back")
+            delays[corner] = clock_to_output(views[f"liberty:{mode}:{corner}"], args.probe, "clk")
 
-    # clock-to-output falls from the slow to the fast corner
-    figures = ", ".join(f"{corner} {delays[corner]['late']:.3f} ({delays[corner]['early']:.3f})" for corner in CORNERS)
-    ordered = all(delays["fast"][arc] < delays["typ"][arc] < delays["slow"][arc] for arc in ("early", "late"))
-    verdict = "PASS" if ordered else "FAIL"
-    lines.append(f"{verdict} clock-to-output {args.probe}: late (early) ns at zero clock slew and least load, {figures}")
+        # clock-to-output falls from the slow to the fast corner
+        figures = ", ".join(f"{corner} {delays[corner]['late']:.3f} ({delays[corner]['early']:.3f})"
+                            for corner in CORNERS)
+        ordered = all(delays["fast"][arc] < delays["typ"][arc] < delays["slow"][arc] for arc in ("early", "late"))
+        verdict = "PASS" if ordered else "FAIL"
+        lines.append(f"{verdict} clock-to-output {mode} {args.probe}: late (early) ns at zero clock slew and least "
+                     f"load, {figures}")
 
     if case is not None:
         expected = [line for line in lines if re.search(case["expect"], line)]
