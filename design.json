@@ -31,7 +31,7 @@
     {"port": "clk_smp", "period_ns": 32.55, "target_ns": 32.55}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "edch_sic_tb", "files": ["tb/edch_sic_tb.sv"], "inc": [], "data": ["tb/vectors"], "seconds": 3, "plusargs": ["+test=workload", "+test=hardbits", "+test=config", "+test=delays", "+test=reset_words", "+test=reset_traffic", "+test=late", "+test=ring", "+test=budget", "+test=reset_phases", "+test=packets"], "timescale": "1ns/1ps"},
+  "bench": {"top": "edch_sic_tb", "files": ["tb/edch_sic_tb.sv"], "inc": [], "data": ["tb/vectors"], "seconds": 3, "plusargs": ["+test=workload", "+test=hardbits", "+test=config", "+test=delays", "+test=reset_words", "+test=reset_traffic", "+test=late", "+test=ring", "+test=budget", "+test=reset_phases", "+test=packets", "+test=review"], "timescale": "1ns/1ps"},
   "spec": "doc/spec.rst",
   "model": "model/edch_sic_model.py",
   "macros": [

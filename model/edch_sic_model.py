@@ -334,6 +334,7 @@ class UserState:
     budget_valid: bool = False
     budget_left: int = 0
     budget_slot: int = 0
+    gains_subframe: int = None     # subframe of the last staged burst, None after a restart
     d: int = 0
     delays: list = None
     estimates: list = None
@@ -499,11 +500,18 @@ class Model:
             if not alive(cycle):
                 if not (sync and ant == 0):
                     continue
-                if state["fresh"]:
-                    state["slot"] = 0
-                else:
-                    state["slot"] = (state["slot"] + 1) % 15
-                e = Epoch(fs0=SLOT * state["slot"], start=cycle + SYNC_TO_PERIOD)
+                start = cycle + SYNC_TO_PERIOD
+                slot = 0
+                last = state["epoch"]
+                if not state["fresh"] and last is not None:
+                    # the time base runs on after a ring error: the frame segment of the
+                    # period that the sync starts, rounded to the nearest slot start
+                    ahead = start - last.start + PERIOD // 2
+                    if min(ahead % PERIOD, PERIOD - ahead % PERIOD) < 2 * tol:
+                        self.ambiguous(f"sync at smp edge {edge} halfway between two periods")
+                    fs = (last.fs0 + ahead // PERIOD) % FRAME
+                    slot = (fs + SLOT // 2) // SLOT % 15
+                e = Epoch(fs0=SLOT * slot, start=start)
                 self.epochs.append(e)
                 self.flag("aligned", 1, e.start - SYNC_TO_PERIOD_TOL, e.start + SYNC_TO_PERIOD_TOL + 4)
                 state.update(epoch=e, fresh=False, index=0, next=0)
@@ -517,7 +525,6 @@ class Model:
                 if position % SEGMENT or ant or fs % SLOT:
                     close(cycle, "ring")
                     continue
-                state["slot"] = (fs // SLOT) % 15
             write = cycle + SMP_TO_WRITE
             e.first_write.setdefault(position >> 7, write)
             e.samples.setdefault(position, [None, None])[ant] = data
@@ -833,6 +840,7 @@ class Model:
                 u.gains = gains_of(w3)
                 u.pending = None
                 u.budget_valid = False
+                u.gains_subframe = None
                 u.code = None
                 u.tail = None
             if not u.enabled:
@@ -880,6 +888,7 @@ class Model:
             self.ambiguous(f"llr header at {head.taken} near a period start")
         self.burst_windows[user].append(self.window_of(burst))
         head.late = r >= 4
+        head.replacing = False
         if user == 15:
             # the status table counts user 15 among the faults of a dropped burst
             self.flag("pkt_err", 1, head.earliest, self.window_of(burst)[1] + 8)
@@ -895,6 +904,7 @@ class Model:
             return
         # a burst for a window already staged takes its place from the header on
         if r == 0 and self.staged.get((id(e), p), {}).pop(user, None) is not None:
+            head.replacing = True
             self.stats["replaced"] += 1
             self.burst_log.append((t, user, "replacing", p))
 
@@ -992,7 +1002,11 @@ class Model:
         fp = (e.fs(p) - 5 - 4 * u.tau) % FRAME
         slot = fp // SLOT
         sp = (fp - 4 * u.hs_off) % SUBFRAME
-        if sp == 0 and u.pending is not None:
+        subframe = ((fp - 4 * u.hs_off) % FRAME) // SUBFRAME
+        # a pending set is taken in a later subframe than the last staged burst, never by
+        # a replacement, which keeps the set of the burst it replaces
+        later = sp == 0 or (u.gains_subframe is not None and subframe != u.gains_subframe)
+        if later and u.pending is not None and not head.replacing:
             u.gains = u.pending
             u.pending = None
             self.stats["gain_switches"] += 1
@@ -1019,6 +1033,7 @@ class Model:
         u.budget_valid = True
         u.budget_left = left
         u.budget_slot = slot
+        u.gains_subframe = subframe
         v = staged_values(q, hard, crc, replay, mask)
         self.staged.setdefault((id(e), p), {})[user] = (v, gains, mask)
         self.burst_log.append((t, user, "staged", p, fp, gains, remaining, left))
@@ -1128,7 +1143,12 @@ class Model:
             u.code = None
             self.stats["lost_codes"] += 1
         valid = u.code is not None
-        contributes = valid and staged is not None and u.active
+        # the delays keep to the D of their own packet, which may not be the run's yet
+        delays = None
+        if u.delays is not None:
+            delays = [x + u.d - d if t < self.num_taps else 0 for t, x in enumerate(u.delays)]
+        aligned = delays is not None and all(0 <= x <= 31 for x in delays)
+        contributes = valid and staged is not None and u.active and aligned
         if valid and staged is None:
             self.stats["late_runs"] += 1
             self.flag("late", 1, start - SEGMENT - 20, start + SEGMENT + 60)
@@ -1150,7 +1170,7 @@ class Model:
             self.ambiguous(f"run of user {user} at {start} meets a tail cut by a ring error")
         if u.tail_fs != previous_fs and any(x != (0, 0) for x in tail):
             self.ambiguous(f"run of user {user} at {start} meets the tail of another window")
-        c = combine(chips, tail, u.delays, u.estimates, self.num_taps)
+        c = combine(chips, tail, delays, u.estimates, self.num_taps)
         base = SEGMENT * (p - 6) + d
         for n in range(SEGMENT):
             cell = e.samples.get(base + n) if base + n >= 0 else None

@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from edch_sic_model import (  # noqa: E402
-    CODE_SYMBOLS, CODE_WORDS, NUM_TAPS, PERIOD, SEGMENT, SMP_UNITS, SYNC_TO_PERIOD, Model,
+    CODE_SYMBOLS, CODE_WORDS, NUM_TAPS, PERIOD, SEGMENT, SLOT, SMP_UNITS, SYNC_TO_PERIOD, Model,
     Stimulus, Word, clk_edge_at_or_after, clk_edge_at_or_before, pack_iq, smp_time)
 
 EST_SLACK = 120
@@ -97,6 +97,19 @@ class Builder:
             for ant in range(2):
                 self.stim.samples.append((edge + 2 * ant, ant, 0, self.sample_value()))
             edge += 4
+        return edge
+
+    def realign(self, edge, fs0):
+        """Sync edge from edge on that starts fs0 on the time base running since the last alignment."""
+        cycle = self.cycle_of_edge(edge) + SYNC_TO_PERIOD
+        k = -(-(cycle - self.period0) // PERIOD)
+        while ((self.fs0 + k) % 600 + 20) // 40 % 15 * 40 != fs0:
+            k += 1
+        target = self.period0 + PERIOD * k - SYNC_TO_PERIOD
+        edge = max(edge, self.edge_of_cycle(target) - 1)
+        while self.cycle_of_edge(edge) < target:
+            edge += 1
+        self.align(edge, fs0)
         return edge
 
     def align(self, edge, fs0=0):
@@ -275,10 +288,10 @@ class Builder:
 
 # common set-up
 
-def start(b, users, first_cycle=80, reset_cycles=40, sync_edge=None, pre_positions=6):
-    """Reset, users configured, samples from an aligning sync; returns the sample edge."""
-    b.reset(0, cycles=reset_cycles)
-    t = first_cycle
+def start(b, users, first_cycle=80, reset_cycles=40, sync_edge=None, pre_positions=6, at=0):
+    """Reset at cycle at, users configured, samples from an aligning sync; returns the sample edge."""
+    b.reset(at, cycles=reset_cycles)
+    t = at + first_cycle
     for u in users:
         t = b.user_config(t, u["user"], thr=u.get("thr", 0), budget=u.get("budget", 0xFFFF),
                           hs_off=u.get("hs_off", 0), number=u["number"], tau=u["tau"],
@@ -486,15 +499,15 @@ def delays(b):
     users[4]["est"][0][0] = (-2048, 2047)
     users[4]["est"][1][3] = (2047, -2048)
     edge = start(b, users)
-    periods = 15
+    periods = 16
     b.samples(edge, SEGMENT * periods + 8, big=True)
     traffic(b, users, range(0, periods - 1), spacing=60)
 
-    # every D equal, then one to three samples lower, so the first run of a period reads
-    # words that the last run of the period before is still writing
+    # every D equal, then two, three and one samples lower, so the first run of a period
+    # reads words that the last run of the period before is still writing
     current = {u["user"]: u["d"] for u in users}
     snapshots = {}
-    for q, d in ((8, 40), (9, 38), (10, 35)):
+    for q, d in ((8, 40), (9, 38), (10, 35), (11, 34)):
         snapshots[q] = dict(current)
         snapshots.setdefault(q - 1, dict(current))
         busy = {u: [] for u in current}
@@ -517,7 +530,9 @@ def delays(b):
             assert t + 46 + 40 < b.P(q + 1), (q, waiting)
             u = free[0]
             waiting.remove(u)
-            b.channel(t, u, d, users[u]["delays"], users[u]["est"], slack=30)
+            # the taps move with D, as for a path that stays put
+            moved = [min(31, x + 40 - d) for x in users[u]["delays"]]
+            b.channel(t, u, d, moved, users[u]["est"], slack=30)
             current[u] = d
     b.check(b.P(10) + 1800)
     return b.finish(b.P(periods - 1) - 30)
@@ -673,9 +688,8 @@ def ring(b):
 
     # a new slot, and segment 10 comes late after a pause; the fill tag of period 0 is the
     # tag of the discarded hard bits, so user 0's burst finds none
-    edge = b.edge_of_cycle(b.P(17) + 900)
     b.position = 0
-    b.align(edge, fs0=40)
+    edge = b.realign(b.edge_of_cycle(b.P(17) + 900), 40)
     assert b.fill_tag(0) == stale
     b.check(b.P(0) + 200)
     edge = b.samples(edge, SEGMENT * 10 - 16)
@@ -685,9 +699,8 @@ def ring(b):
     flags_around(b.P(10))
 
     # a new slot, then a sync in mid-segment
-    edge = max(edge + 8, b.edge_of_cycle(b.P(10) + 900))
     b.position = 0
-    b.align(edge, fs0=80)
+    edge = b.realign(max(edge + 8, b.edge_of_cycle(b.P(10) + 900)), 80)
     edge = b.samples(edge, SEGMENT * 2 + 77)
     wrong = b.cycle_of_edge(edge)
     b.position = 0
@@ -696,9 +709,8 @@ def ring(b):
     flags_around(wrong + 100)
 
     # a new slot, then a sync on antenna 1 at a segment start
-    edge = max(edge + 8, b.edge_of_cycle(wrong + 900))
     b.position = 0
-    b.align(edge, fs0=120)
+    edge = b.realign(max(edge + 8, b.edge_of_cycle(wrong + 900)), 120)
     edge = b.samples(edge, SEGMENT * 2)
     b.stim.samples.append((edge, 0, 0, b.sample_value()))
     b.stim.samples.append((edge + 2, 1, 1, b.sample_value()))
@@ -708,9 +720,8 @@ def ring(b):
     flags_around(wrong + 100)
 
     # a new slot, then samples on a clk_smp four times too fast, which fills the FIFO
-    edge = max(edge + 8, b.edge_of_cycle(wrong + 900))
     b.position = 0
-    b.align(edge, fs0=160)
+    edge = b.realign(max(edge + 8, b.edge_of_cycle(wrong + 900)), 160)
     edge = b.samples(edge, SEGMENT * 2 + 34)
     b.stim.fast.append((edge, 2 * 240, 4))
     edge = b.samples(edge, 240, step=2)
@@ -720,9 +731,8 @@ def ring(b):
 
     # normal output again for a whole slot, until the samples stop at its end; bursts of eight
     # samples in consecutive clk_smp cycles, four beyond the average rate, from either antenna
-    edge = max(edge + 8, b.edge_of_cycle(b.P(3) + 2200))
     b.position = 0
-    b.align(edge, fs0=200)
+    edge = b.realign(max(edge + 8, b.edge_of_cycle(b.P(3) + 2200)), 200)
     periods = 40
     edge = b.samples(edge, SEGMENT * 3 + 20)
     for _ in range(2):
@@ -752,12 +762,11 @@ def ring(b):
     # a new slot each time, and a sync in mid-segment while the runs of period 1 are on,
     # the first time with a burst that has only its header in before the error
     for slot in range(6, 10):
-        edge = max(edge + 8, b.edge_of_cycle(error + 700))
         b.position = 0
-        b.align(edge, fs0=40 * slot)
+        edge = b.realign(max(edge + 8, b.edge_of_cycle(error + 700)), 40 * slot)
         if slot == 6:
             b.burst(b.P(1) + 40, 0, b.fill_tag(1), slack=60, data_at=b.P(1) + 500,
-                    data_slack=3500)
+                    data_slack=SLOT * PERIOD + 3500)
         edge = b.samples(edge, SEGMENT + 10 + slot)
         if slot == 6:
             # the first window after the realignment follows the last one before it, whose
@@ -778,9 +787,8 @@ def ring(b):
                       gains=extra["gains"])
         if slot == 10:
             b.channel(error + 340, 3, extra["d"], extra["delays"], extra["est"])
-        edge = max(edge + 8, b.edge_of_cycle(error + 700))
         b.position = 0
-        b.align(edge, fs0=40 * slot)
+        edge = b.realign(max(edge + 8, b.edge_of_cycle(error + 700)), 40 * slot)
         b.burst(b.P(5) + 700, 3, b.fill_tag(5))
         edge = b.samples(edge, SEGMENT * 6 + 13 + 5 * (slot - 10))
         error = b.cycle_of_edge(edge)
@@ -794,18 +802,16 @@ def ring(b):
 
     # the last slot of the frame, with no sync after the aligning one, so the frame
     # segment wraps to 0 and the realignment after the samples stop starts at slot 0
-    edge = max(edge + 8, b.edge_of_cycle(error + 900))
     b.position = 0
-    b.align(edge, fs0=560)
+    edge = b.realign(max(edge + 8, b.edge_of_cycle(error + 900)), 560)
     periods = 51
     edge = b.samples(edge, SEGMENT * periods + 8, sync_every=1 << 30)
     b.check(b.P(0) + 200)
     traffic(b, users, range(0, periods - 1), offset=700)
     flags_around(b.P(periods + 1))
 
-    edge = max(edge + 8, b.edge_of_cycle(b.P(periods + 1) + 900))
     b.position = 0
-    b.align(edge, fs0=0)
+    edge = b.realign(max(edge + 8, b.edge_of_cycle(b.P(periods + 1) + 900)), 0)
     periods = 3
     edge = b.samples(edge, SEGMENT * (periods - 1) + 20)
     traffic(b, users, range(0, periods - 1), offset=700)
@@ -851,9 +857,8 @@ def budget(b):
                       hs_off=extra["hs_off"], number=extra["number"], tau=extra["tau"],
                       gains=extra["gains"]) + 20
     b.channel(t, 2, extra["d"], extra["delays"], extra["est"])
-    edge = b.edge_of_cycle(b.P(periods + 1) + 900)
     b.position = 0
-    b.align(edge, fs0=80)
+    edge = b.realign(b.edge_of_cycle(b.P(periods + 1) + 900), 80)
     periods = 9
     b.samples(edge, SEGMENT * periods + 8)
     traffic(b, [extra], range(0, periods - 1), offset=700)
@@ -968,13 +973,126 @@ def packets(b):
     return b.finish(b.P(periods - 1) - 30)
 
 
+def last_first(b, at):
+    # user 0 runs last in one period and first in the next, whose preload falls in its
+    # own run; the second time its last run has no burst
+    users = [make_user(b, u, 299 if u == 0 else 300, tau=149) for u in range(15)]
+    users[0]["delays"] = [3, 10, 27, 5, 9]
+    edge = start(b, users, at=at)
+    periods = 17
+    b.samples(edge, SEGMENT * periods + 8, big=True)
+    traffic(b, users, range(0, periods - 1), spacing=60, skip={(11, 0)})
+    u0 = users[0]
+    for p, d in ((5, 301), (8, 299), (11, 301)):
+        b.channel(b.P(p) + 1200, 0, d, u0["delays"], u0["est"])
+    for p in (7, 13):
+        b.check(b.P(p) + 1000, 0x1)
+    return b.P(periods - 1) - 30
+
+
+def gain_drop(b, at):
+    # each user's window of fill period 9 is the first of a subframe (sp = 0), with a new
+    # gain set pending; user 1's burst for it is late, user 2's has no hard bits, user 3's
+    # is cut short, user 4's is staged, and user 5's set comes a window after that
+    users = [make_user(b, u, d, tau=149, hs_off=2) for u, d in ((1, 500), (2, 380), (3, 260),
+                                                                  (4, 140), (5, 20))]
+    edge = start(b, users, at=at)
+    periods = 18
+    b.samples(edge, SEGMENT * periods + 8)
+    for p in range(0, periods - 1):
+        t = b.P(p) + 700
+        for i, u in enumerate(users):
+            user = u["user"]
+            if p == 9 and user == 1:
+                continue
+            if p == 9 and user == 3:
+                b.burst(t + 64 * i, 3, b.fill_tag(p), cut=12)
+            b.burst(t + 64 * i, user, b.fill_tag(p), crc=int(p == 9 and user == 2))
+        if p == 4:
+            for i, user in enumerate((1, 2, 3, 4)):
+                b.gains_packet(b.P(p) + 1400 + 40 * i, user, [31 - 3 * user, 2 + user, 20, 9])
+        if p == 9:
+            b.gains_packet(b.P(p) + 1400, 5, [30, 1, 2, 29])
+        if p == 10:
+            b.burst(b.P(p) + 1100, 1, b.fill_tag(p - 1))
+    b.check(b.P(11) + 600)
+    return b.P(periods - 1) - 30
+
+
+def replace(b, at):
+    # user 2's burst for the first window of a subframe takes its pending set, a newer set
+    # then comes, and a replacement for the same window keeps the set of the first burst;
+    # user 1's replacement is charged from the budget that the first burst left
+    users = [make_user(b, 1, 430, tau=149, hs_off=2, budget=6000, thr=0),
+             make_user(b, 2, 77, tau=149, hs_off=2)]
+    edge = start(b, users, at=at)
+    periods = 14
+    b.samples(edge, SEGMENT * periods + 8)
+    for p in range(0, periods - 1):
+        traffic(b, users, [p], offset=700)
+        if p == 4:
+            b.gains_packet(b.P(p) + 1400, 2, [25, 3, 11, 17])
+        if p == 9:
+            b.gains_packet(b.P(p) + 1100, 2, [2, 30, 4, 28])
+            b.burst(b.P(p) + 1300, 2, b.fill_tag(p))
+            b.burst(b.P(p) + 1380, 1, b.fill_tag(p))
+    return b.P(periods - 1) - 30
+
+
+def realign(b, at):
+    # the sync of slot 1 is missing and the samples stop in that slot; they come back in
+    # real time at the start of slot 2, and after a second stop at the start of slot 4,
+    # where users 0 and 1 have their frame starts
+    users = [make_user(b, 0, 100, tau=20), make_user(b, 1, 300, tau=40),
+             make_user(b, 2, 500, tau=149)]
+    edge = start(b, users, at=at)
+    edge = b.samples(edge, 5 * SEGMENT * 8)
+    edge = b.samples(edge, SEGMENT * 41 + 64 - b.position, sync_every=1 << 30)
+    traffic(b, users, range(0, 41), offset=700)
+    for fs0, count in ((80, 14), (160, 17)):
+        b.position = 0
+        edge = b.realign(edge + 8, fs0)
+        b.check(b.P(2), 0x1)
+        edge = b.samples(edge, SEGMENT * count + 64)
+        traffic(b, users, range(0, count), offset=700)
+    return b.P(count) - 30
+
+
+def d_change(b, at):
+    # CHANNEL packets that move D and the taps together, committed after D was sampled
+    # for the next period; user 5's taps would leave 0 to 31 on the old D
+    users = [make_user(b, 3, 100, delays=[20, 22, 25, 0, 0]),
+             make_user(b, 4, 300, delays=[0, 3, 6, 0, 0]),
+             make_user(b, 5, 200, delays=[2, 5, 8, 0, 0])]
+    edge = start(b, users, at=at)
+    periods = 16
+    b.samples(edge, SEGMENT * periods + 8)
+    moves = {5: [(3, 116, [4, 6, 9]), (4, 296, [4, 7, 10])], 7: [(5, 150, [31, 31, 31])],
+             9: [(3, 100, [20, 22, 25]), (5, 200, [2, 5, 8])]}
+    for p in range(0, periods - 1):
+        traffic(b, users, [p], offset=700)
+        for i, (user, d, delays) in enumerate(moves.get(p, [])):
+            est = next(u for u in users if u["user"] == user)["est"]
+            b.channel(b.P(p) + 1200 + 150 * i, user, d, delays + [0, 0], est)
+    return b.P(periods - 1) - 30
+
+
+def review(b):
+    # the cases one after another, each from a reset after the samples of the one before
+    # have stopped and its last segment has been streamed
+    end = 0
+    for case in (last_first, d_change, realign, gain_drop, replace):
+        end = case(b, end + 2 * PERIOD + 600 if end else 0)
+    return b.finish(end)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tb/vectors")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     tests = [workload, hardbits, config, delays, reset_words, reset_traffic, late, ring,
-             budget, reset_phases, packets]
+             budget, reset_phases, packets, review]
     names = args.names or [t.__name__ for t in tests]
     for i, test in enumerate(tests):
         if test.__name__ not in names:

@@ -84,6 +84,7 @@ module edch_sic #(
   logic         stg_clear;
   logic [3:0]   stg_clear_user;
   logic [14:0]  stg_flags;
+  logic [14:0]  stg_fill_flags;
   logic         stgr_req;
   logic [8:0]   stgr_addr;
   logic [31:0]  stgr_rdata;
@@ -151,6 +152,7 @@ module edch_sic #(
     .stg_user       (stg_user),
     .stg_clear      (stg_clear),
     .stg_clear_user (stg_clear_user),
+    .stg_fill_flags (stg_fill_flags),
     .ctxb_req       (ctxb_req),
     .ctxb_we        (ctxb_we),
     .ctxb_addr      (ctxb_addr),
@@ -236,6 +238,7 @@ module edch_sic #(
   logic [9:0] run_pos;
   logic       next_valid;
   logic [3:0] next_user;
+  logic [9:0] next_d;
   logic [9:0] next_fs;
   logic       next_buf;
   logic       stream_en;
@@ -269,6 +272,7 @@ module edch_sic #(
     .run_pos        (run_pos),
     .next_valid     (next_valid),
     .next_user      (next_user),
+    .next_d         (next_d),
     .next_fs        (next_fs),
     .next_buf       (next_buf),
     .stream_en      (stream_en),
@@ -307,6 +311,7 @@ module edch_sic #(
     .stgr_addr      (stgr_addr),
     .stgr_rdata     (stgr_rdata),
     .stg_flags      (stg_flags),
+    .stg_fill_flags (stg_fill_flags),
     .ram0_men       (stage0_men),
     .ram0_wen       (stage0_wen),
     .ram0_ren       (stage0_ren),
@@ -368,6 +373,7 @@ module edch_sic #(
     .run_buf        (run_buf),
     .next_valid     (next_valid),
     .next_user      (next_user),
+    .next_d         (next_d),
     .next_fs        (next_fs),
     .next_buf       (next_buf),
     .run_late       (run_late),

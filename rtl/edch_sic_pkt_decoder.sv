@@ -199,7 +199,7 @@ module edch_sic_pkt_decoder #(
             low_write[0]  = 1'b1;
             high_write[0] = 1'b1;
             low_value     = delays[23:0];
-            high_value    = delays[47:24];
+            high_value    = delays[47:24] | {13'd0, d_held, 1'b0};
           end else if (word_count >= 4'd2 && tap_index < 5'(NUM_TAPS)) begin
             low_write[1 + tap_index]  = ~tap_antenna;
             high_write[1 + tap_index] = tap_antenna;

@@ -30,6 +30,7 @@ module edch_sic_scheduler (
   output logic [9:0]   run_pos,
   output logic         next_valid,
   output logic [3:0]   next_user,
+  output logic [9:0]   next_d,
   output logic [9:0]   next_fs,
   output logic         next_buf,
 
@@ -58,7 +59,6 @@ module edch_sic_scheduler (
   logic [9:0]  fs_run;
   logic [6:0]  pos_index;
   logic [5:0]  pos_segment;
-  logic [3:0]  pos_slot;
   logic [2:0]  last_segment;
 
   // sample position and sync checks
@@ -68,7 +68,8 @@ module edch_sic_scheduler (
   logic       period_error;
   logic       error;
   logic       period_end;
-  logic [3:0] sync_slot;
+  logic [9:0] fs_sync;
+  logic [9:0] fs_now_next;
   logic [3:0] realign_slot;
   logic [9:0] fs_start;
   logic       index_wrap;
@@ -84,8 +85,23 @@ module edch_sic_scheduler (
   assign smp_write = smp_take && !error && (state != UNALIGNED || align_now);
   assign smp_pos = (state == UNALIGNED) ? 10'd0 : {pos_segment[2:0], pos_index};
 
-  // after a ring error the next sync takes the slot after the last one seen
-  assign realign_slot = !counted ? 4'd0 : (sync_slot == 4'd14) ? 4'd0 : sync_slot + 4'd1;
+  // The time base runs on after a ring error, because the sample clock keeps to
+  // the same reference. A sync taken in the second half of a period starts the
+  // next segment, and the new alignment takes the slot start nearest to it.
+  assign fs_sync = (cycle < 11'd891) ? fs_now : fs_now_next;
+
+  always_comb begin
+    realign_slot = 4'd0;
+    for (int k = 1; k < 15; k++) begin
+      if (fs_sync >= 10'(40 * k - 20)) begin
+        realign_slot = 4'(k);
+      end
+    end
+    if (!counted || fs_sync >= 10'd580) begin
+      realign_slot = 4'd0;
+    end
+  end
+
   assign fs_start = {realign_slot, 5'd0} + {2'd0, realign_slot, 3'd0};
   assign index_wrap = (pos_index == 7'd127);
   assign segment_wrap = (pos_segment == 6'd39);
@@ -93,37 +109,26 @@ module edch_sic_scheduler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counted      <= 1'b0;
-      sync_slot    <= '0;
       pos_index    <= '0;
       pos_segment  <= '0;
-      pos_slot     <= '0;
       last_segment <= '0;
     end else if (align_now) begin
       counted      <= 1'b1;
-      sync_slot    <= realign_slot;
       pos_index    <= '0;
       pos_segment  <= '0;
-      pos_slot     <= realign_slot;
       last_segment <= '0;
     end else if (smp_take && state != UNALIGNED && !error) begin
       last_segment <= pos_segment[2:0];
-      if (sync_taken) begin
-        sync_slot <= pos_slot;
-      end
       if (smp_ant) begin
         pos_index <= pos_index + 7'd1;
         if (index_wrap) begin
           pos_segment <= segment_wrap ? 6'd0 : pos_segment + 6'd1;
-          if (segment_wrap) begin
-            pos_slot <= (pos_slot == 4'd14) ? 4'd0 : pos_slot + 4'd1;
-          end
         end
       end
     end
   end
 
   // time base
-  logic [9:0] fs_now_next;
   logic [9:0] fs_fill_next;
   logic [9:0] fs_run_next;
 
@@ -149,12 +154,14 @@ module edch_sic_scheduler (
       tb_realign      <= 1'b0;
       ring_err        <= error;
       run_stop        <= 1'b0;
-      if (error) begin
-        if (state != UNALIGNED) begin
+      if (error || (state == UNALIGNED && !align_now)) begin
+        if (error && state != UNALIGNED) begin
           tb_realign <= 1'b1;
           run_stop   <= 1'b1;
         end
-        state <= UNALIGNED;
+        state  <= UNALIGNED;
+        cycle  <= (cycle == LAST_CYCLE) ? 11'd0 : cycle + 11'd1;
+        fs_now <= (cycle == LAST_CYCLE) ? fs_now_next : fs_now;
       end else if (align_now) begin
         state   <= ARMING;
         cycle   <= ARM_CYCLE;
@@ -285,7 +292,7 @@ module edch_sic_scheduler (
   logic [3:0]  next_slot;
   logic        slot_start;
   logic [14:0] run_entry;
-  logic [4:0]  next_entry;
+  logic [14:0] next_entry;
 
   logic        buf_next;
 
@@ -295,10 +302,10 @@ module edch_sic_scheduler (
 
   always_comb begin
     run_entry = order_entry[0];
-    next_entry = {order_entry[1][14], order_entry[1][3:0]};
+    next_entry = order_entry[1];
     if (period_end) begin
       run_entry = sort_entry[0] & {sort_ready, 14'h3fff};
-      next_entry = {sort_entry[1][14], sort_entry[1][3:0]} & {sort_ready, 4'hf};
+      next_entry = sort_entry[1] & {sort_ready, 14'h3fff};
     end else begin
       for (int i = 1; i < USERS; i++) begin
         if (next_slot == 4'(i)) begin
@@ -307,11 +314,11 @@ module edch_sic_scheduler (
       end
       for (int i = 1; i < USERS - 1; i++) begin
         if (next_slot == 4'(i)) begin
-          next_entry = {order_entry[i + 1][14], order_entry[i + 1][3:0]};
+          next_entry = order_entry[i + 1];
         end
       end
       if (next_slot == 4'd14) begin
-        next_entry = {sort_entry[0][14], sort_entry[0][3:0]} & {sort_ready, 4'hf};
+        next_entry = sort_entry[0] & {sort_ready, 14'h3fff};
       end
     end
   end
@@ -329,7 +336,7 @@ module edch_sic_scheduler (
       end else if (slot_start) begin
         run_start  <= 1'b1;
         run_valid  <= run_entry[14];
-        next_valid <= next_entry[4];
+        next_valid <= next_entry[14];
       end
     end
   end
@@ -341,6 +348,7 @@ module edch_sic_scheduler (
       run_buf   <= period_end ? buf_next : period[0];
       run_pos   <= {(period_end ? fs_run_next[2:0] : fs_run[2:0]), 7'd0} + run_entry[13:4];
       next_user <= next_entry[3:0];
+      next_d    <= next_entry[13:4];
       if (next_slot == 4'd14) begin
         next_fs  <= fs_run_next;
         next_buf <= ~period[0];

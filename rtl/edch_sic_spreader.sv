@@ -13,6 +13,7 @@ module edch_sic_spreader #(
   input  logic                run_buf,
   input  logic                next_valid,
   input  logic [3:0]          next_user,
+  input  logic [9:0]          next_d,
   input  logic [9:0]          next_fs,
   input  logic                next_buf,
   output logic                run_late,
@@ -136,6 +137,8 @@ module edch_sic_spreader #(
   logic       pl_state_ok;
   logic [3:0] pl_user;
   logic [9:0] pl_fs;
+  logic [9:0] pl_d;
+  logic       pl_skewed;
   logic       start_ok;
 
   assign start_ok = run_valid && pl_ready && pl_user == run_user && (pl_fp0 || pl_state_ok)
@@ -148,6 +151,7 @@ module edch_sic_spreader #(
   logic       cur_fp0;
   logic       cur_cancel;
   logic       cur_contrib;
+  logic       cur_skewed;
   logic [3:0] cur_user;
   logic [9:0] cur_fs;
   logic       staged;
@@ -162,6 +166,7 @@ module edch_sic_spreader #(
       cur_fp0     <= 1'b0;
       cur_cancel  <= 1'b0;
       cur_contrib <= 1'b0;
+      cur_skewed  <= 1'b0;
       run_late    <= 1'b0;
     end else begin
       run_late <= 1'b0;
@@ -176,12 +181,13 @@ module edch_sic_spreader #(
         cur_cont   <= pl_ready && pl_cont;
         cur_fp0    <= pl_fp0;
         cur_cancel <= run_valid && restart_of[run_user];
+        cur_skewed <= pl_ready && pl_skewed;
       end else begin
         if (restart_of[cur_user]) begin
           cur_cancel <= 1'b1;
         end
         if (running && pos == LOAD_SIDE) begin
-          cur_contrib <= cur_ok && staged;
+          cur_contrib <= cur_ok && staged && !cur_skewed;
           run_late    <= cur_ok && !staged;
         end
       end
@@ -322,8 +328,8 @@ module edch_sic_spreader #(
 
   always_ff @(posedge clk) begin
     if (running && pos == LOAD_SIDE) begin
-      gains   <= (cur_ok && staged) ? stgr_rdata[19:0] : '0;
-      enables <= (cur_ok && staged) ? stgr_rdata[23:20] : '0;
+      gains   <= (cur_ok && staged && !cur_skewed) ? stgr_rdata[19:0] : '0;
+      enables <= (cur_ok && staged && !cur_skewed) ? stgr_rdata[23:20] : '0;
     end
   end
 
@@ -536,7 +542,28 @@ module edch_sic_spreader #(
     tag_word[2] <= tag_word[1];
   end
 
-  assign coef_data = ctxb_rdata;
+  // The delays are stored with the D of their packet, which the run's window
+  // start may not have taken yet. Each tap moves by the difference, and a run
+  // whose taps then leave 0 to 31 contributes nothing.
+  logic signed [10:0] skew;
+  logic signed [11:0] skewed_delay [NUM_TAPS];
+  logic [5*NUM_TAPS-1:0] delays_moved;
+  logic               delays_outside;
+
+  assign skew = signed'({1'b0, ctxb_rdata[34:25]}) - signed'({1'b0, pl_d});
+
+  always_comb begin
+    delays_outside = 1'b0;
+    for (int t = 0; t < NUM_TAPS; t++) begin
+      skewed_delay[t] = 12'(signed'({1'b0, ctxb_rdata[5*t +: 5]})) + 12'(skew);
+      delays_moved[5*t +: 5] = skewed_delay[t][4:0];
+      if (skewed_delay[t] < 0 || skewed_delay[t] > 12'sd31) begin
+        delays_outside = 1'b1;
+      end
+    end
+  end
+
+  assign coef_data = (rd_back_word == WORD_DELAY) ? {ctxb_rdata[47:5*NUM_TAPS], delays_moved} : ctxb_rdata;
   assign coef_delay_load = rd_back && rd_back_word == WORD_DELAY;
 
   always_comb begin
@@ -644,6 +671,10 @@ module edch_sic_spreader #(
     if (pl_state == PL_IDLE) begin
       pl_user <= next_user;
       pl_fs   <= next_fs;
+      pl_d    <= next_d;
+    end
+    if (coef_delay_load) begin
+      pl_skewed <= delays_outside;
     end
     if (pl_go) begin
       tail_word <= WORD_STATE_X;

@@ -19,6 +19,7 @@ module edch_sic_stage_ctrl (
   input  logic [8:0]  stgr_addr,
   output logic [31:0] stgr_rdata,
   output logic [14:0] stg_flags,
+  output logic [14:0] stg_fill_flags,
 
   output logic        ram0_men,
   output logic        ram0_wen,
@@ -131,5 +132,6 @@ module edch_sic_stage_ctrl (
   end
 
   assign stg_flags = tb_fill_buf ? flags0 : flags1;
+  assign stg_fill_flags = tb_fill_buf ? flags1 : flags0;
 
 endmodule

@@ -14,6 +14,7 @@ module edch_sic_symbol_unit (
   input  logic [14:0] usr_configured,
   input  logic [14:0] usr_pending,
   input  logic [14:0] usr_budget_valid,
+  input  logic [14:0] stg_fill_flags,
   input  logic        cmt_hold,
   input  logic [3:0]  cmt_user,
   output logic [14:0] busy_users,
@@ -26,7 +27,7 @@ module edch_sic_symbol_unit (
   output logic [47:0] ctx_wdata,
   input  logic        ctx_gnt,
   input  logic        ctx_rvalid,
-  input  logic [40:0] ctx_rdata,
+  input  logic [44:0] ctx_rdata,
   output logic        lookup_req,
   output logic [3:0]  lookup_user,
   output logic [2:0]  lookup_tag,
@@ -110,6 +111,7 @@ module edch_sic_symbol_unit (
   logic [15:0] configured;
   logic [15:0] pending_of;
   logic [15:0] budget_valid_of;
+  logic [15:0] staged_of;
   logic        header_wait;
   logic        start;
   logic        header_pop;
@@ -123,6 +125,7 @@ module edch_sic_symbol_unit (
   logic [3:0]  mask;
   logic [9:0]  fill_fs;
   logic        pending;
+  logic        replacing;
   logic        budget_valid;
 
   // fetch
@@ -145,6 +148,8 @@ module edch_sic_symbol_unit (
   logic [3:0]  stored_slot;
   logic        stored_valid;
   logic [19:0] gains_pending;
+  logic [2:0]  gains_subframe;
+  logic        gains_dated;
   logic [7:0]  tau;
   logic [15:0] hard_bits [6];
   logic [127:0] hard_bit_vector;
@@ -156,6 +161,8 @@ module edch_sic_symbol_unit (
   logic [3:0]  slot_next;
   logic signed [11:0] subframe_raw;
   logic        subframe_start;
+  logic [2:0]  subframe_next;
+  logic [2:0]  subframe;
   logic        switch_next;
   logic        load;
   logic [15:0] initial_budget;
@@ -254,6 +261,7 @@ module edch_sic_symbol_unit (
   assign configured      = {1'b0, usr_configured};
   assign pending_of      = {1'b0, usr_pending};
   assign budget_valid_of = {1'b0, usr_budget_valid};
+  assign staged_of       = {1'b0, stg_fill_flags & ~{15{tb_period_start}}};
   assign header_wait     = (cmt_hold & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
 
   always_comb begin
@@ -293,6 +301,7 @@ module edch_sic_symbol_unit (
       mask         <= head_data[12:9];
       fill_fs      <= tb_fill_fs;
       pending      <= pending_of[header_user];
+      replacing    <= staged_of[header_user];
       budget_valid <= budget_valid_of[header_user];
     end
   end
@@ -427,7 +436,7 @@ module edch_sic_symbol_unit (
     ctx_req   = 1'b0;
     ctx_we    = 1'b0;
     ctx_addr  = {user, 2'b00, issued[1:0] + 2'd3};
-    ctx_wdata = {7'd0, 1'b1, slot, remaining, gains};
+    ctx_wdata = {3'd0, 1'b1, subframe, 1'b1, slot, remaining, gains};
     if (retire == WRITE_BACK) begin
       ctx_req  = 1'b1;
       ctx_we   = 1'b1;
@@ -494,6 +503,8 @@ module edch_sic_symbol_unit (
           stored_remaining <= ctx_rdata[35:20];
           stored_slot      <= ctx_rdata[39:36];
           stored_valid     <= ctx_rdata[40];
+          gains_subframe   <= ctx_rdata[43:41];
+          gains_dated      <= ctx_rdata[44];
         end
         default: begin
           gains_pending <= ctx_rdata[19:0];
@@ -534,7 +545,27 @@ module edch_sic_symbol_unit (
   assign subframe_raw   = signed'({2'b00, frame_position}) - signed'({5'd0, hs_off, 2'b00});
   assign subframe_start = (subframe_raw == -12'sd120) | (subframe_raw == 12'sd0) | (subframe_raw == 12'sd120)
                         | (subframe_raw == 12'sd240) | (subframe_raw == 12'sd360) | (subframe_raw == 12'sd480);
-  assign switch_next    = subframe_start & pending;
+
+  // subframe of the frame position, the last one of the frame below zero
+  always_comb begin
+    if (subframe_raw < 0 || subframe_raw >= 12'sd480) begin
+      subframe_next = 3'd4;
+    end else if (subframe_raw >= 12'sd360) begin
+      subframe_next = 3'd3;
+    end else if (subframe_raw >= 12'sd240) begin
+      subframe_next = 3'd2;
+    end else if (subframe_raw >= 12'sd120) begin
+      subframe_next = 3'd1;
+    end else begin
+      subframe_next = 3'd0;
+    end
+  end
+
+  // A pending set is taken by the first staged burst of another subframe, so a
+  // dropped burst at sp = 0 does not defer it a whole subframe. A replacement
+  // keeps the set of the burst that it replaces.
+  assign switch_next = pending & ~replacing
+                     & (subframe_start | (gains_dated & (subframe_next != gains_subframe)));
 
   // budget load
   // The load waits for the write-back of the burst before, which still needs
@@ -547,6 +578,7 @@ module edch_sic_symbol_unit (
       slot        <= slot_next;
       gains       <= switch_next ? gains_pending : gains_in_force;
       switch_held <= switch_next;
+      subframe    <= subframe_next;
     end
   end
 

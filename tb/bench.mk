@@ -1,7 +1,7 @@
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 3
 BENCH_TESTS ?= workload hardbits config delays reset_words reset_traffic late ring budget \
-	reset_phases packets
+	reset_phases packets review
 BENCH_PERIOD_NS ?= 8.68
 
 SRAM_VERILOG ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
