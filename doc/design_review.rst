@@ -193,3 +193,165 @@ Specification review
        cycle. The pending-write assertion covers reads within a period.
      - ``+test=delays``: every ``D`` equal, then one to three samples
        lower in the next period; RTL assertion on a read with a write pending
+
+Revised schedule review
+-----------------------
+
+The schedule of the first revision (``D`` up to 639, six periods of
+cancellation, tags, replays and stored gain sets) was reviewed against the
+specification and the interface manual. Each case below was built as a
+bench case and run on the RTL of the first revision, unless the row says
+otherwise. ``+test=review`` holds the directed cases one after another, each
+from its own reset, because the sign-off allows at most twelve bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - With 15 users, user 0 runs in slot 14 of one period and in slot 0 of
+       the next, so the preload of its second run falls in the first, which
+       stores its tail and scrambling state only at its end.
+     - high
+     - None in the design. The preload of such a run continues the running
+       delay line, code generator, gain set and mask, and reads no tail. The
+       specification and the interface manual now state it.
+     - ``+test=review``, first case: user 0 goes from the smallest ``D`` to
+       the largest twice, the second time with no burst in its last-slot
+       window. It passed on the first revision's RTL and model.
+   * - V2
+     - A CHANNEL packet moves ``D`` from 100 to 116 and tap 0 from 20 to 4
+       after ``D`` was sampled. The next run placed its window with
+       ``D`` = 100 and took tap 0 at 4, 16 samples early.
+     - high
+     - The decoder stores the packet's ``D`` with the delays (context word
+       4), and the preload moves every tap by the difference to the run's
+       sorted ``D``. A run whose taps would then leave 0 to 31 contributes
+       nothing, sets no flag and keeps its scrambling state.
+     - ``+test=review``, second case: three moves, one of them out of range.
+       The first revision's RTL fails at the first moved window.
+       ``+test=delays`` moves the taps with ``D``.
+   * - V3
+     - The sync of slot 1 is missing and the samples stop in slot 1. When
+       they return in time at slot 2 (segment 80), the block realigned to
+       segment 40, so every frame position and scrambling phase stayed 40
+       segments off and no later sync showed it.
+     - high
+     - The period counter runs on through a ring error, and the realigning
+       sync takes the slot start nearest to the running count. A misplaced
+       sync is itself the error, and the sync after it realigns.
+     - ``+test=review``, third case: the missing sync, then an outage over
+       all of slot 3, with frame starts at segments 80 and 160. The first
+       revision's RTL fails at the first segment after the realignment.
+       ``+test=ring`` and ``+test=budget`` realign on the running count.
+   * - V4
+     - A new gain set is pending and the burst for the window at ``sp`` = 0
+       is late, or has ``crc`` = 1 and no hard bits. The set then waited for
+       the next subframe, and 119 windows were spread with the old gains.
+     - high
+     - A pending set is taken by the first staged burst in another subframe
+       than the user's last staged burst, whose subframe is kept in context
+       word 1 ``[44:41]``. After a restart the first switch waits for
+       ``sp`` = 0. The manual gives the sender's window for a GAINS packet.
+     - ``+test=review``, fourth case: a late burst, a burst without hard
+       bits, a cut burst, a staged one and a set that comes mid-subframe.
+       The first revision's RTL fails. The test of ``sp`` = 0 now matters
+       only for the first staged burst after a restart, and a mutant of its
+       compare at ``fp - 4 hs_off`` = 480 survives, because a case needs
+       about 480 windows after the restart.
+   * - V5
+     - A replacement for the window at ``sp`` = 0 comes after a newer GAINS
+       packet and took that set for its whole subframe. A replacement also
+       starts from the budget that the replaced burst left.
+     - medium to high
+     - A replacement takes no pending set, from the staged flag of the fill
+       buffer. The budget use is kept and stated in the manual: the replaced
+       burst's energy stays charged to the slot, which costs at most one
+       burst's budget and subtracts nothing wrong.
+     - ``+test=review``, fifth case: user 2's gain set and user 1's budget.
+       The first revision's RTL fails on the gain set.
+   * - V6
+     - With the largest ``D`` of a period three below the smallest of the
+       one before, a read and a write meet on one word in one cycle. The
+       documents spoke of forwarding the last three writes and of every
+       ``D`` falling.
+     - medium
+     - None in the design. The residual unit already suppresses that read
+       and takes the newest matching write at the subtraction. The
+       documents now describe this and the trigger.
+     - ``+test=delays``: drops of two, three and one sample with 15 users;
+       RTL assertion on a read with a write pending
+   * - V7
+     - An early burst with ``crc`` = 1 and ``r`` = 2 could find no hard bits,
+       because its set is stored only in the next period.
+     - medium
+     - None in the design. The set is looked up when the burst's processing
+       starts, in the period in which ``r`` becomes 0. The manual now says so
+       and that an early set holds ``hb_ready`` at 0.
+     - read from the RTL, not run: the model leaves a set stored after its
+       burst's header open, so no bench case sends one
+   * - V8
+     - An early burst holds ``llr_ready`` at 0, so the in-time bursts of
+       other users behind it become late, and ``stg_clear`` read as issued
+       at the early header.
+     - medium
+     - Sender rule in the manual: no early burst while bursts for the
+       current fill tag remain. The blocked bursts are dropped as late with
+       ``stat_late``. ``stg_clear`` comes when processing starts, as the
+       specification now says.
+     - ``+test=late`` and ``+test=budget`` hold the stream with early bursts
+   * - V9
+     - A burst eight periods late has ``r`` = 0 and is spread with the code
+       of a window eight segments later.
+     - medium
+     - Open. A wider tag changes the burst and hard-bit header formats and
+       needs the decoder. The manual bounds the sender's lateness to four
+       periods, beyond which the result is wrong.
+     - none
+   * - V10
+     - A run with a valid tail and no staged burst contributes nothing, so
+       the first ``d_t`` samples of its window keep the echo of the window
+       before.
+     - medium
+     - Open. The run would have to subtract its tail chips alone. The loss
+       is at most 31 samples of one window's echo and subtracts nothing
+       wrong. The manual states it.
+     - ``+test=late`` (runs without bursts)
+   * - V11
+     - A preload held by a commit that itself waits for a burst could end
+       after its run has started, with no defined outcome.
+     - medium
+     - None in the design. A commit that waits for a burst has not claimed
+       the context RAM, and a preload waits only for the writes of a commit
+       that has, at most six. The manual defines when a commit has begun.
+     - ``+test=workload``: commits ending either side of a preload start and
+       a burst header
+   * - V12
+     - Whether a run without a valid scrambling state stores a tail was
+       ambiguous.
+     - low
+     - None in the design. Such a run stores nothing, and a tail serves only
+       the window that directly follows it. The manual now says so.
+     - ``+test=config``: restart and disable; ``+test=ring``: runs cut by a
+       ring error
+   * - V13
+     - A replay reproduces the earlier pass only when the same bursts are
+       gated in the same order with the same gain sets.
+     - low
+     - Sender rule in the manual: every burst of the slot is replayed in
+       order.
+     - ``+test=hardbits``: replay with and without a CRC pass
+   * - V14
+     - Three wordings: windows that start in segment ``p-6``, two figures for
+       the start of period 0, and a segment being streamed at a ring error.
+     - low
+     - Reworded. The windows of segment ``p-6`` lie in segments ``p-6`` to
+       ``p-1``, period 0 begins 70 to 84 cycles after the sync's capture,
+       and a segment being streamed at a ring error is cut off.
+     - ``+test=ring`` (``stat_aligned`` checkpoints); the cut stream is read
+       from the RTL, not run

@@ -183,8 +183,9 @@ After reset the time base is not aligned. It aligns on the first sample with
 ``smp_sync`` = 1 and ``smp_ant`` = 0; a sync on antenna 1 is ignored while
 the time base is not aligned. That sample starts segment 0 of the
 block frame (frame segment ``fs`` = 0). Period 0 begins 70 cycles after the
-sample leaves the sample FIFO, which is between 70 and 84 cycles of ``clk``
-after the sample was captured at the port (77 in the RTL). Period ``p`` then begins
+sample leaves the sample FIFO. Depending on the phase of the two clocks and the
+synchronizers, that is 70 to 84 cycles of ``clk`` after the sample was captured
+at the port, and ``stat_aligned`` rises within that range. Period ``p`` then begins
 ``1920 p`` cycles after period 0, and the segment with frame segment
 ``fs(p) = (fs0 + p) mod 600`` is the one whose first sample arrives just
 before period ``p`` begins (``fs0`` is the frame segment of the aligning
@@ -199,8 +200,8 @@ The ring holds eight segments per antenna. Ring slot ``fs mod 8`` holds the
 segment with frame segment ``fs``. In period ``p``:
 
 * segment ``p`` arrives and is written into the ring;
-* the runs of period ``p`` process windows that start in segment ``p-6`` and
-  may reach into segments ``p-5`` to ``p-1``;
+* the runs of period ``p`` process the windows of segment ``p-6``, which lie in
+  segments ``p-6`` to ``p-1``;
 * segment ``p-7`` is streamed out on the residual port.
 
 Segment ``s`` is therefore complete after the runs of period ``s+6``, and
@@ -322,8 +323,8 @@ USER_CONFIG for a user after reset must have restart = 1, because the
 context RAM is not cleared.
 
 GAINS payload word 0, ``[19:0]``: the next gain set, in the layout above. It
-becomes the set in force at the user's next window with ``sp = 0`` that the
-symbol unit stages (see Gain sets).
+becomes the set in force with the user's first staged burst in a later
+subframe (see Gain sets).
 
 CHANNEL payload:
 
@@ -362,11 +363,20 @@ When configuration takes effect
   begun. A burst therefore sees all of a packet or none of it, and sees every
   packet committed before its header was transferred.
 * ``D`` and the active flag are sampled at the start of each period ``p`` and
-  used by the runs of period ``p+1``.
+  used by the runs of period ``p+1``. The sampled ``D`` places the run's
+  window. The path delays are stored with the ``D`` of their own CHANNEL
+  packet, and a run whose window ``D`` differs from it moves every tap to
+  ``d_t + D_packet - D``, so that the taps keep the alignment of the packet.
+  A run in which a tap below ``NUM_TAPS`` then falls outside 0 to 31
+  contributes nothing and sets no flag. It stores its scrambling state and a
+  zero tail like a run without a burst.
 * A run reads ``tau``, the scrambling code, the path delays and the channel
   estimates in its preload, during the 128 cycles before it starts. A commit
   for the user waits while the preload is in progress, and the preload waits
   for a commit that has begun, so a run sees all of a packet or none of it.
+  A commit has begun once it has claimed the context RAM for its writes. A
+  commit that waits for a burst of its user has not begun, so a preload waits
+  for at most the six writes of one commit and always ends before its run.
   Whether a packet that commits during those 128 cycles is seen by that run is
   free; it is seen by every later run.
 
@@ -463,7 +473,17 @@ budget state and no gain set. A burst for a user
 that has had no USER_CONFIG since reset is dropped without a flag. A burst for
 the same user and window as an earlier complete burst replaces it: the earlier
 burst is no longer staged from the replacement's header on, so a replacement
-that is then dropped leaves the window without a burst.
+that is then dropped leaves the window without a burst. A replacement keeps
+the gain set of the burst that it replaces and takes no pending set. Its
+remaining budget starts from the state that the replaced burst stored, so the
+energy accepted by the replaced burst stays charged to the slot.
+
+The tag has three bits, so a burst sent five to eight periods after its fill
+period cannot be told from an early or in-time one and would be spread with
+the code of another window. The decoder must send every burst and hard-bit
+set at most four periods after its fill period, where it is still seen as
+late. An early burst holds the stream, so it must not be sent while bursts
+for the current fill tag remain to be sent, because those would then be late.
 
 Hard-bit stream
 ---------------
@@ -482,8 +502,11 @@ of the same user and tag has used it or the block stores a newer set for the
 same user and tag parity, and it is discarded at the start of the first
 period in which its ``r`` is above 1. A set cut short by a new first word sets
 ``stat_pkt_err`` and leaves the older set of that user and parity in place.
-An LLR burst with ``crc`` = 1 uses the set of the same user and tag whose
-last word was transferred before the burst's header.
+An early set is held by ``hb_ready`` = 0 until the period in which its ``r``
+is 1. An LLR burst with ``crc`` = 1 uses the set of the same user and tag
+that is stored when its processing starts, which is at its header for a burst
+in time and at the start of the period in which ``r`` becomes 0 for an early
+one.
 
 Symbol unit
 -----------
@@ -540,12 +563,21 @@ Gain sets
 ~~~~~~~~~
 
 Each user has a gain set in force (``g1`` to ``g4``, 5-bit unsigned, one per
-code) and at most one pending set from a GAINS packet. At the start of a burst
-whose window has ``sp = 0``, a pending set becomes the set in force and is no
-longer pending. The pending flag is sampled and cleared in the same cycle, and
-a GAINS packet committed later is pending again. The set in force after this
-step is the burst's gain set: it weights the burst's energies and is used by
-the spreader for every chip formed from the burst.
+code) and at most one pending set from a GAINS packet. The subframe of a
+window is ``(fp - 4 hs_off) mod 600 div 120``, and the subframe of every
+staged burst is stored with the set in force. At the start of a burst, a
+pending set becomes the set in force when the burst's window has ``sp = 0``
+or lies in another subframe than the user's last staged burst. After a
+restart the first switch waits for a window with ``sp = 0``. The pending set
+stays pending until a staged burst has taken it, so a dropped burst at
+``sp = 0`` defers the switch only to the next staged burst. A replacement
+takes no pending set. A GAINS packet committed later is pending again. The
+set in force after this step is the burst's gain set: it weights the burst's
+energies and is used by the spreader for every chip formed from the burst.
+
+A GAINS packet must commit in the subframe before the one it is meant for,
+after the user's first staged burst of that subframe. A set committed before
+that burst is taken by it when the window at ``sp = 0`` had no staged burst.
 
 Gate
 ~~~~
@@ -597,8 +629,12 @@ Each symbol stages an 8-bit signed value ``v``. With ``h`` the hard symbol
      - ``h - q``
 
 The gate runs the same way in all four cases, so the budget use and the soft
-mean removed in an earlier pass are reproduced exactly. Symbols of codes that
-the burst's mask disables have ``v = 0``.
+mean removed in an earlier pass are reproduced exactly, provided that the
+earlier pass (the decoder's first pass, outside the block) gated the same
+bursts of the slot in the same order with the same gain sets. The decoder
+must therefore replay every burst of the slot in order, and a replay that is
+dropped changes the budget of the bursts after it. Symbols of codes that the
+burst's mask disables have ``v = 0``.
 
 Spreader
 --------
@@ -645,12 +681,25 @@ start. A run whose scrambling state is not valid contributes nothing.
 Delay-line tail
 ~~~~~~~~~~~~~~~
 
-The combiner needs the 16 chips before a window. At the end of every run the
-staged values of the window's last 16 chips (as used by that run: zero where
-the run had no burst), the burst's gain set and mask, and the scrambling
-state at chip 48 are stored as the user's tail, and the tail becomes valid.
-Before the next run the tail chips are formed again from them. The chips of
-an invalid tail are 0. Chip ``j`` below 0 of a window is tail chip ``j + 16``.
+The combiner needs the 16 chips before a window. At the end of every run
+with a valid scrambling state, the staged values of the window's last 16
+chips (as used by that run: zero where the run had no burst or did not
+contribute), the burst's gain set and mask, and the scrambling state at chip
+48 are stored as the user's tail (context words 10 to 15), and the tail
+becomes valid. A run without a valid scrambling state stores nothing. Before
+the next run the tail chips are formed again from them, and only the run of
+the window that directly follows the stored one uses them. The chips of an
+invalid tail are 0. Chip ``j`` below 0 of a window is tail chip ``j + 16``.
+
+A user that runs in the last slot of one period and in the first slot of the
+next runs two windows in a row, and the preload of the second falls in the
+first. The second run then goes on with the delay line, the scrambling code,
+the gain set and the mask of the first, and reads no tail from the context
+RAM, which the first run stores only at its end.
+
+A run with a valid tail and no staged burst contributes nothing, its tail
+chips included, so up to ``d_t`` samples at the start of its window keep the
+echo of the window before.
 
 Combiner
 --------
@@ -692,9 +741,12 @@ part of the function: the saturation makes it visible. A run writes each word
 three cycles after reading it. Within a period the order by decreasing ``D``
 keeps every read behind the previous run's writes. Across a period boundary
 the next period's largest ``D`` may lie one to three samples below this
-period's smallest, and the first run then reads words still being written.
-The residual unit forwards its last three writes to such reads, so every run
-sees the result of every earlier run.
+period's smallest (whatever the other values), and the first run then reads
+words still being written. The residual unit compares every read with the
+writes of the same cycle and the two cycles before, suppresses a read that
+meets a write in its own cycle, and takes the newest matching write in place
+of the read word at the subtraction, so every run sees the result of every
+earlier run.
 
 Status
 ------
@@ -722,11 +774,17 @@ Status
        above 639) and stray words after a packet
      - STATUS_CLEAR, reset
 
-After a ring error the time base is no longer aligned. Runs and the residual
-stream stop, staged bursts and hard-bit sets are discarded, and the time base
-aligns again at the next sample with ``smp_sync`` = 1, as after reset, except
-that the frame segment goes on counting: the new ``fs0`` is 40 times the slot
-after the slot of the last accepted sync, modulo 600. Configuration and channel estimates
+After a ring error the time base is no longer aligned. Runs stop, a segment
+that is being streamed is cut off, staged bursts and hard-bit sets are
+discarded, and the time base aligns again at the next sample with
+``smp_sync`` = 1, as after reset. A sync in the wrong place is itself the
+error, so the sync after it realigns. The frame segment goes on counting,
+because the period counter runs on through the error and the two clocks share
+one reference. The segment that the sync starts is the one whose period on
+the running count begins nearest to the new period 0, and the new ``fs0`` is
+the multiple of 40 nearest to it, modulo 600. A missing sync or an outage of
+any length therefore resumes on the right slot, as long as the sync comes back
+within 20 segments of its place in time. Configuration and channel estimates
 are kept. A stored scrambling state is of no use to a window that does not
 follow it (see Long scrambling code), so each user resumes at its next frame
 start.

@@ -23,13 +23,19 @@ cycles, one per user slot. In each cycle a run handles one sample position for
 both antennas, which is one user-sample per antenna per cycle and therefore
 real time at 15 users. Runs follow each other without an idle cycle, so every
 per-run setup (channel estimates, scrambling state, delay-line tail) is loaded
-during the run before.
+during the run before. A user that runs last in one period and first in the
+next has its preload inside its own run, whose tail is not stored yet, so the
+second run continues the delay line and code generator of the first.
 
 A user's timing is a multiple of 256 chips (``tau``) plus a sample offset
 ``D`` of 0 to 639 samples (320 chips, about 12 km of round trip), and a run
 covers the user's own 128-sample window from ``D`` samples after a segment
-start. The windows of period ``p`` start in segment ``p-6`` and reach at most
-into segment ``p-1``, which is complete by then. Segment ``s`` is finished by
+start. The runs of period ``p`` take the windows of segment ``p-6``, which lie
+in segments ``p-6`` to ``p-1``, and segment ``p-1`` is complete by then. The
+path delays are stored with the ``D`` of their own packet, and the preload
+moves them by the difference to the sorted ``D`` of the run, so a CHANNEL
+packet that changes both keeps its alignment from the first run that reads
+it. Segment ``s`` is finished by
 the runs of period ``s+6`` and streamed out in period ``s+7``. The ring of
 eight segments is exactly enough: one segment arriving, six being cancelled
 and one streaming out.
@@ -39,17 +45,21 @@ runs could collide only if the second window started at least 125 samples
 after the first, so the scheduler orders each period's runs by decreasing
 ``D``, and an assertion in the residual unit checks that no run of a period
 reads a word with a write pending. At a period boundary the order alone is
-not enough: when every ``D`` falls by one to three samples between periods,
-the next period's first window starts 125 to 127 samples after the last
-window of this one. The residual unit therefore forwards its last three
-writes to a read of the same word.
+not enough: when the largest ``D`` of the next period lies one to three
+samples below the smallest of this one, the next period's first window starts
+125 to 127 samples after the last window of this one. The residual unit
+therefore compares every read with the writes of the same cycle and the two
+before, suppresses the read that meets a write in its own cycle, and takes the
+newest matching write at the subtraction.
 
 The core clock and the sample clock come from the same fronthaul-recovered
 reference, so their ratio is exactly 3.75 on average. Period 0 begins 70
 cycles after the aligning sync sample leaves the sample FIFO, which leaves the
 last sample of segment ``p-1`` about 60 cycles of margin before the first run
 of period ``p`` may need it. A segment that is late, or a ring that overflows,
-sets ``stat_ring_err``, and the time base aligns again at the next slot start.
+sets ``stat_ring_err``. The period counter runs on through the error, and the
+time base aligns again at the next sync, on the slot start nearest to the
+running count.
 
 Units
 -----
@@ -144,6 +154,9 @@ between them:
    * - ``tb_realign``
      - scheduler
      - pulse on a ring error: staged bursts and hard-bit sets are discarded
+   * - ``next_d[9:0]``
+     - scheduler
+     - sorted ``D`` of the next run, for the preload's tap move
    * - ``usr_active[14:0]``
      - decoder
      - per-user active flag
@@ -161,8 +174,12 @@ between them:
      - a complete burst: staged flag of the fill buffer set
    * - ``stg_clear``, ``stg_clear_user[3:0]``
      - symbol unit
-     - a burst's header taken: staged flag of the fill buffer cleared, so a
-       burst that it replaces is no longer staged
+     - a burst's processing started (its header in time, or the period start
+       for an early burst): staged flag of the fill buffer cleared, so a burst
+       that it replaces is no longer staged
+   * - ``stg_fill_flags[14:0]``
+     - staging control
+     - staged flags of the fill buffer, so a replacement keeps its gain set
    * - ``ctxb_*``
      - run preload
      - the back end's port on the context arbiter (below)
@@ -207,7 +224,8 @@ Each instance is a wrapper (``edch_sic_ram_res``, ``edch_sic_ram_stage``,
 ``u_macro``. The BIST ports are tied inactive, ``A_DLY`` and ``B_DLY`` are
 tied to 1, and the bit masks are tied high, because every port writes whole
 words. A read and a write never address the same word of a two-port bank in
-one cycle, because the macro has no conflict handling.
+one cycle, because the macro has no conflict handling. At a period boundary
+the residual unit suppresses such a read and uses the write's data instead.
 
 The ring word of antenna ``a`` at sample position ``k`` is in bank ``k mod 2``
 (even or odd) at address ``(k >> 1) mod 512``. A run reads and writes each
@@ -237,7 +255,8 @@ Context RAM, user ``u`` at ``16u + w``:
      - decoder
    * - 1
      - gain set in force ``[19:0]``, remaining budget ``[35:20]``, slot in
-       frame ``[39:36]``, budget state valid ``[40]``
+       frame ``[39:36]``, budget state valid ``[40]``, subframe of the last
+       staged burst ``[43:41]`` and its valid bit ``[44]``
      - decoder (restart), symbol unit
    * - 2
      - pending gain set ``[19:0]``
@@ -246,7 +265,8 @@ Context RAM, user ``u`` at ``16u + w``:
      - scrambling code ``[23:0]``, ``tau [31:24]``
      - decoder (restart)
    * - 4
-     - path delays, tap ``t`` at ``[5t+4:5t]``
+     - path delays, tap ``t`` at ``[5t+4:5t]``, and the packet's ``D`` at
+       ``[34:25]``
      - decoder
    * - 5 to 9
      - tap ``w - 5``: antenna 0 ``hI [11:0]``, ``hQ [23:12]``, antenna 1
