@@ -204,20 +204,75 @@ ir-report-cases:
 	  if $(IR_REPORT) $$case --out $(BUILD_DIR)/ir/cases/$$(basename $$case); then \
 	    echo "$$case passed"; exit 1; fi; done
 
+# the kit's antenna deck, made stricter, and its density deck on the routed GDS
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KLAYOUT ?= klayout
+ANTENNA_DIR := $(BUILD_DIR)/antenna
+DENSITY_DIR := $(BUILD_DIR)/density
+ANTENNA_REPORT = $(PYTHON) scripts/antenna_report.py --def $(BUILD_DIR)/final/edch_sic.def \
+  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+.PHONY: antenna-strict antenna-strict-cases density density-cases
+
+# The kit's deck takes a gate as protected when any diffusion is on its net,
+# even one that only a higher metal joins. The copy counts a layer's metal while
+# no diffusion is joined up to that layer, and holds every gate to the limit
+# without a diode.
+$(ANTENNA_DIR)/antenna.drc: $(KIT_DECKS)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.tmp
+	test $$(grep -c -e "put('has_diode', 0)" -e '{ "d" => diode, var =>' -e 'area(d) > 0.16 ? 0 : area(#' \
+	  -e "^script_dir = '" $@.tmp) -eq 4
+	mv $@.tmp $@
+
+$(ANTENNA_DIR)/edch_sic.lyrdb: $(BUILD_DIR)/final/edch_sic.gds $(ANTENNA_DIR)/antenna.drc
+	rm -f $@ $@.tmp
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/antenna.drc -rd input=$< -rd topcell=edch_sic -rd report=$@.tmp \
+	  -rd log=$(ANTENNA_DIR)/antenna.log -rd threads=$(THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 \
+	  || { tail -5 $(ANTENNA_DIR)/klayout.log; exit 1; }
+	mv $@.tmp $@
+
+antenna-strict: $(ANTENNA_DIR)/edch_sic.lyrdb scripts/antenna_report.py
+	$(ANTENNA_REPORT) --report $< | tee $(ANTENNA_DIR)/antenna.txt; test $${PIPESTATUS[0]} -eq 0
+
+antenna-strict-cases: $(BUILD_DIR)/final/edch_sic.gds scripts/antenna_report.py
+	set -eo pipefail; for case in tests/cases/antenna_*; do $(ANTENNA_REPORT) --case $$case; done
+
+# The block gets its fill at the top level, so a layer under its minimum is
+# listed for the top, not failed.
+$(DENSITY_DIR)/density.log: $(BUILD_DIR)/final/edch_sic.gds $(KIT_DECKS)/density.drc
+	mkdir -p $(dir $@)
+	rm -f $@ $(DENSITY_DIR)/edch_sic.lyrdb
+	$(KLAYOUT) -b -r $(KIT_DECKS)/density.drc -rd input=$< -rd topcell=edch_sic \
+	  -rd report=$(DENSITY_DIR)/edch_sic.lyrdb -rd log=$@.tmp -rd threads=$(THREADS) > $(DENSITY_DIR)/klayout.log 2>&1 \
+	  || { tail -5 $(DENSITY_DIR)/klayout.log; exit 1; }
+	mv $@.tmp $@
+
+density: $(DENSITY_DIR)/density.log scripts/density_table.py
+	$(PYTHON) scripts/density_table.py $< --report $(DENSITY_DIR)/edch_sic.lyrdb | tee $(DENSITY_DIR)/density.txt.tmp; \
+	  test $${PIPESTATUS[0]} -eq 0
+	mv $(DENSITY_DIR)/density.txt.tmp $(DENSITY_DIR)/density.txt
+
+density-cases: scripts/density_table.py
+	set -eo pipefail; for case in tests/cases/density_*; do $(PYTHON) scripts/density_table.py --case $$case; done
+
 # hand-off views of the routed block: abstract, timing models and parasitics by
 # corner, constraints by mode
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
+HANDOFF_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(corner)_,$(HANDOFF_MODES)))
 HANDOFF_LIBERTY_slow_1p08V_125C = $(SLOW_LIBERTY)
 HANDOFF_LIBERTY_typ_1p20V_25C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 HANDOFF_LIBERTY_fast_1p32V_m40C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_DEF=$(BUILD_DIR)/final/edch_sic.def
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/edch_sic,.gds .v .lef .scan_chains _func.sdc _shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach pair,$(HANDOFF_PAIRS),_$(pair).lib))
 
-.PHONY: handoff handoff-cases
-handoff: $(HANDOFF_DIR)/check.txt
+.PHONY: handoff handoff-cases handoff-models-check handoff-models-cases
+handoff: $(HANDOFF_DIR)/check.txt $(HANDOFF_DIR)/models_check.txt
 
 $(HANDOFF_DIR)/edch_sic.gds: $(BUILD_DIR)/final/edch_sic.gds
 	mkdir -p $(HANDOFF_DIR)
