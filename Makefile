@@ -21,6 +21,10 @@ FLOOR_HOOKS := flow/config.mk flow/floorplan.py flow/macros.tcl flow/macro_place
 PLACE_HOOKS := flow/pins.tcl flow/scan_stitch.tcl flow/gate_density.tcl flow/place_report.tcl
 SIGNOFF ?= signoff
 
+.PHONY: overflow-cases
+overflow-cases:
+	set -e; for case in $(OVERFLOW_CASES); do if $(OVERFLOW_CHECK) $$case; then echo "$$case passed"; exit 1; fi; done
+
 .PHONY: synth floorplan place cts grt route final route-pictures clock-report clock-report-cases signoff picture equivalence early check-floorplan check-floorplan-cases ci-flow FORCE
 
 # synthesis
@@ -95,9 +99,8 @@ $(BUILD_DIR)/grt/edch_sic.def: $(BUILD_DIR)/cts/edch_sic.def flow/global_route.t
 	$(LAYOUT) clean_route
 	$(LAYOUT) do-grt
 	if [ -f $(LAYOUT_REPORTS)/congestion.rpt ]; then cp $(LAYOUT_REPORTS)/congestion.rpt $(BUILD_DIR)/grt/; fi
-	awk '/^global_route /{ routes++ } /^Total /{ totals++; if ($$NF > most) most = $$NF } \
-	  /GRT-9010/{ if ($$3 > most) most = $$3 } END { if (!routes || !totals) exit 1; print "overflow", most + 0; exit most > 0 }' \
-	  $(LAYOUT_DIR)/logs/ihp-sg13g2/edch_sic/base/5_1_grt.log | tee $(BUILD_DIR)/grt/overflow.rpt; test $${PIPESTATUS[0]} -eq 0
+	$(OVERFLOW_CHECK) $(LAYOUT_DIR)/logs/ihp-sg13g2/edch_sic/base/5_1_grt.log | tee $(BUILD_DIR)/grt/overflow.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0
 	$(STAGE_ENV) STAGE_ODB=$(LAYOUT_RESULTS)/5_1_grt.odb STAGE_DEF=$@.tmp STAGE_PARASITICS=global_routing \
 	  REPORT_DIR=$(BUILD_DIR)/grt $(call STAGE_REPORT,$(BUILD_DIR)/grt)
 	mv $@.tmp $@

@@ -37,6 +37,14 @@ export MACRO_PIN_KEEPOUT = 10
 export RESIDUAL_CHANNEL = 260
 export RESIDUAL_COLUMN_GAP = 80
 export SAMPLE_REGION_HEIGHT = 400
+# from 150 um inside the context RAM's east edge to 230 um beyond it, and
+# 250 um down from its halo, at 45%
+export CONTEXT_BUS_UNDER = 150
+export CONTEXT_BUS_EAST = 230
+export CONTEXT_BUS_HEIGHT = 250
+export CONTEXT_BUS_DENSITY = 45
+# the west mouths of the residual channels, 160 um wide about the banks' edge
+export CHANNEL_MOUTH_WIDTH = 160
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export REMOVE_ABC_BUFFERS = 1
@@ -83,6 +91,10 @@ export MAX_ROUTING_LAYER = Metal5
 export MACRO_DIODE = sg13g2_antennanp
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Global routing may end with two gcell edges one track over the adjusted
+# capacity, where the router still reports free tracks; detailed routing then
+# must end without a violation. An edge short of real tracks always fails.
+export GRT_ALLOWED_EDGES = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # fill cells only, because decap cells break Metal1 spacing

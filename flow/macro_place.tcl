@@ -83,6 +83,30 @@ foreach placement $placements {
   puts "macro placement: [$inst getName] at [format {%.3f %.3f} $x $y] $orient"
 }
 
+# The context RAM's data pins span its whole bottom edge, and its buses run
+# from them east towards the arbiter and the units that it serves. Cells
+# below the RAM's east end and east of it are held to a lower density so
+# that those wires find their horizontal tracks.
+set context_box [[find_macro $block u_context RM_IHPSG13_1P_256x48_c2_bm_bist] getBBox]
+set bus_x0 [expr {[$context_box xMax] - round($::env(CONTEXT_BUS_UNDER) * $dbu)}]
+set bus_x1 [expr {[$context_box xMax] + round($::env(CONTEXT_BUS_EAST) * $dbu)}]
+set bus_y1 [expr {[$context_box yMin] - $halo * $dbu}]
+set bus_y0 [expr {$bus_y1 - round($::env(CONTEXT_BUS_HEIGHT) * $dbu)}]
+set bus [odb::dbBlockage_create $block $bus_x0 $bus_y0 $bus_x1 $bus_y1]
+$bus setMaxDensity $::env(CONTEXT_BUS_DENSITY)
+puts "macro placement: bus area of the context RAM held to $::env(CONTEXT_BUS_DENSITY)% density"
+
+# The residual channels take their wires in at their west mouths, so cells
+# there are held to the same lower density.
+foreach column [list $column_0 $column_1] {
+  set mouth_x0 [expr {round(($column - $::env(CHANNEL_MOUTH_WIDTH) / 2.0) * $dbu)}]
+  set mouth_x1 [expr {round(($column + $::env(CHANNEL_MOUTH_WIDTH) / 2.0) * $dbu)}]
+  set mouth_y0 [expr {round(($core_y0 + $bank_height + $halo) * $dbu)}]
+  set mouth_y1 [expr {round(($odd_y - $halo) * $dbu)}]
+  set mouth [odb::dbBlockage_create $block $mouth_x0 $mouth_y0 $mouth_x1 $mouth_y1]
+  $mouth setMaxDensity $::env(CONTEXT_BUS_DENSITY)
+}
+
 # sample input in the south-west corner beside the sample pins
 set sample_x1 [expr {round(($column_0 - $halo) * $dbu)}]
 set sample_y1 [expr {round(($core_y0 + $::env(SAMPLE_REGION_HEIGHT)) * $dbu)}]
