@@ -17,3 +17,7 @@ LAYOUT_SHELL = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS)
 # equivalence job, run in its own folder
 EQUIVALENCE = $(EQUIV_TOOL) --config
 EQUIVALENCE_JOB = tools/eqcheck.yaml
+
+# overflow of the router's global route, from its log; cases of its own
+OVERFLOW_CHECK = awk -v allowed_edges=$(GRT_ALLOWED_EDGES) -f tools/overflow.awk
+OVERFLOW_CASES = tools/cases/overflow_*.log
