@@ -21,3 +21,6 @@ EQUIVALENCE_JOB = tools/eqcheck.yaml
 # overflow of the router's global route, from its log; cases of its own
 OVERFLOW_CHECK = awk -v allowed_edges=$(GRT_ALLOWED_EDGES) -f tools/overflow.awk
 OVERFLOW_CASES = tools/cases/overflow_*.log
+
+# one module of the late change, mapped on its own: OUT_DIR TOP SDC SOURCES..
+SYNTHESIZE_CHANGE = $(SYNTH_TOOL) tools/synth_change.tcl
