@@ -294,7 +294,9 @@ USER_CONFIG payload:
      - ``hs_off`` (0 to 29)
    * - 0
      - ``[26]``
-     - reserved, stored in the context RAM and unused in revision 1
+     - ``ack_scale`` in revision 2 (see ACK/NACK half-slot budget); reserved
+       in revision 1, where it is stored in the context RAM and unused, and
+       should be written 0 by software that may meet either revision
    * - 1
      - ``[0]``
      - enable
@@ -312,7 +314,7 @@ USER_CONFIG payload:
      - gain set (``g1`` at ``[4:0]``, ``g2`` at ``[9:5]``, ``g3`` at
        ``[14:10]``, ``g4`` at ``[19:15]``)
 
-At commit, ``thr``, ``budget``, ``hs_off`` and the reserved bit are always
+At commit, ``thr``, ``budget``, ``hs_off`` and bit ``[26]`` are always
 taken, and so is the enable bit. With restart = 1 the scrambling code,
 ``tau`` and the gain set are taken as well: the gain set becomes the set in
 force, any pending gain set is cancelled, the stored budget state is marked
@@ -602,6 +604,72 @@ window's slot in frame.
 The stored state holds the slot in frame only, so a user whose bursts stop
 for a whole number of frames resumes with the remaining budget of the last
 burst, not a fresh one.
+
+ACK/NACK half-slot budget (revision 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the second revision of the block, bit ``[26]`` of USER_CONFIG word 0 is
+``ack_scale``. It is taken at every commit, like ``thr``, ``budget`` and
+``hs_off``, and the burst uses the value read with its other context.
+
+The HS-DPCCH sends the HARQ-ACK field at the start of each of its subframes.
+The ACK/NACK half-slot is the first 1280 chips of a subframe, which are the
+user's windows with ``sp`` = 0 to 19. A window lies wholly inside or wholly
+outside it, because windows and half-slots both start on segment
+boundaries. With ``hs_off`` = 6, for example, the half-slots are the windows
+with ``fp`` = 24 to 43, 144 to 163 and so on, so the first one covers the
+last 16 windows of slot 0 and the first 4 of slot 1.
+
+For a burst whose window lies in the ACK/NACK half-slot and whose
+``ack_scale`` is 1, the remaining budget loaded at the start of the burst is
+limited to three quarters of the budget:
+
+``R0 = min(R_load, C)``, with ``C = budget - floor(budget / 4)``
+
+where ``R_load`` is the value that the first revision loads (``budget``, or
+the stored remaining budget of the same slot) and ``budget`` is the one read
+with the burst. ``C`` rounds three quarters up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``budget``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 1000
+     - 65535
+   * - ``C``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 3
+     - 4
+     - 5
+     - 750
+     - 49152
+
+Everything else is as in the first revision. The final ``R`` of the burst is
+stored as it is, so the part of the budget that the limit removed is not
+given back later in the slot. With ``hs_off`` = 6, a budget of 1000 and 60
+accepted per window, the window at ``fp`` = 40 starts from 750, the windows
+at ``fp`` = 40 to 43 use 240, and the windows at ``fp`` = 44 to 79, which lie
+outside the half-slot, share the 510 that is left. The limit is idempotent,
+so several bursts in one half-slot never compound it, and a burst with no
+data words in the half-slot still stores the limited budget. A dropped burst
+changes no budget state, as before.
+
+The second revision behaves exactly as the first for a slot in which every
+burst read ``ack_scale`` = 0. A USER_CONFIG that clears the bit in the middle
+of a slot leaves a limited remaining budget in place until the slot ends. A
+USER_CONFIG that changes ``budget`` in the middle of a slot limits the stored
+remaining budget with the new budget's ``C`` at the next burst in the
+half-slot.
 
 Staged values
 ~~~~~~~~~~~~~
