@@ -439,3 +439,97 @@ CI_STEPS := vectors-check signoff-function reset-x reset-x-fault synth floorplan
 .PHONY: ci signoff-function vectors-check
 ci:
 	scripts/ci.sh $(CI_STEPS)
+
+# second revision: a copy of the sources with the late change of eco/ applied, its
+# design.json naming the copy's files, and its vectors made by the patched model
+REV2_DIR := build/rev2
+REV2_SOURCES := design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.mk tb/vectors/README.rst eco/*)
+REV2_BENCH = $(MAKE) -f $(REV2_DIR)/tb/bench.mk BENCH_DIR=$(REV2_DIR)/bench BENCH_DESIGN=$(REV2_DIR)/design.json \
+  BENCH_TB=$(REV2_DIR)/tb/edch_sic_tb.sv BENCH_ARGS=+vectors=$(REV2_DIR)/tb/vectors
+
+.PHONY: rev2 rev2-bench rev2-signoff-function
+rev2: $(REV2_DIR)/design.json
+
+$(REV2_DIR)/design.json: $(REV2_SOURCES)
+	rm -rf $(REV2_DIR)/next
+	mkdir -p $(REV2_DIR)/next
+	cp -r rtl model tb design.json $(REV2_DIR)/next/
+	find $(REV2_DIR)/next/tb/vectors -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
+	patch -p1 -s --no-backup-if-mismatch -d $(REV2_DIR)/next < eco/rev2.patch
+	cd $(REV2_DIR)/next && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/edch_sic_model.py
+	cd $(REV2_DIR)/next && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/scenarios.py --out tb/vectors
+	$(PYTHON) eco/copy_design.py $(REV2_DIR)/next/design.json $(REV2_DIR)
+	rm -rf $(REV2_DIR)/rtl $(REV2_DIR)/model $(REV2_DIR)/tb
+	mv $(REV2_DIR)/next/rtl $(REV2_DIR)/next/model $(REV2_DIR)/next/tb $(REV2_DIR)/
+	mv $(REV2_DIR)/next/design.json $@
+	rmdir $(REV2_DIR)/next
+
+rev2-bench: $(REV2_DIR)/design.json
+	$(REV2_BENCH) bench
+
+# sign-off's function checks on the second revision
+rev2-signoff-function: $(REV2_DIR)/design.json
+	$(SIGNOFF) run signoff/edch_sic_eco.toml --only lock,design,bench,mutants,coverage
+
+# second revision's layout: the change's module mapped on its own, the ECO on
+# the first revision's routed database, then the final report and GDS as a
+# variant of the first revision's layout
+REV2_BUILD := $(PROJECT_DIR)/$(REV2_DIR)
+REV2_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/edch_sic/rev2
+REV2_CHANGE := edch_sic_ack_budget
+REV2_RTL = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(REV2_DIR)/design.json'))['files']))")
+
+.PHONY: rev2-synth rev2-eco
+rev2-synth: $(REV2_DIR)/synth/edch_sic.v
+
+$(REV2_DIR)/synth/edch_sic.v: $(REV2_DIR)/design.json flow/edch_sic_func.sdc flow/edch_sic_common.sdc tools/synth.tcl \
+  $(BUILD_DIR)/parameters
+	rm -rf $(REV2_DIR)/synth
+	mkdir -p $(REV2_DIR)/synth
+	$(SYNTHESIZE) $(REV2_BUILD)/synth $(NUM_TAPS) flow/edch_sic_func.sdc $(REV2_RTL) 2>&1 | tee $(REV2_DIR)/synth/synth.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	test -s $@
+
+$(REV2_DIR)/change/change.tcl: $(REV2_DIR)/design.json tools/synth_change.tcl flow/eco_change.py flow/change.sdc
+	rm -rf $(REV2_DIR)/change
+	mkdir -p $(REV2_DIR)/change
+	$(SYNTHESIZE_CHANGE) $(REV2_BUILD)/change $(REV2_CHANGE) flow/change.sdc $(REV2_DIR)/rtl/$(REV2_CHANGE).sv \
+	  > $(REV2_DIR)/change/synth.log 2>&1 || (tail -20 $(REV2_DIR)/change/synth.log; false)
+	$(PYTHON) flow/eco_change.py $(REV2_DIR)/change/$(REV2_CHANGE).v --module $(REV2_CHANGE) --out $@
+
+rev2-eco: $(REV2_DIR)/final/edch_sic.gds
+
+$(REV2_DIR)/final/edch_sic.gds: $(BUILD_DIR)/final/edch_sic.gds $(REV2_DIR)/change/change.tcl $(REV2_DIR)/synth/edch_sic.v \
+  flow/eco.tcl flow/scan_splice.py flow/edch_sic_rev2.sdc
+	rm -rf $(REV2_RESULTS) $(REV2_DIR)/eco $(REV2_DIR)/final
+	mkdir -p $(REV2_RESULTS) $(REV2_DIR)/eco $(REV2_DIR)/final
+	flop=$$(grep -o -m 1 'u_front\.u_symbol\.ack_scale\$$_[A-Z_]*' $(REV2_DIR)/synth/edch_sic.v); test -n "$$flop"; \
+	ECO_LIBERTY="$(SLOW_LIBERTY)" ECO_START_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC=$(abspath flow/edch_sic_func.sdc) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_CHANGE=$(REV2_DIR)/change/change.tcl ECO_FLOP="$$flop" \
+	  ECO_SPLICE=$(REV2_DIR)/eco/splice.txt ECO_REPORT_DIR=$(REV2_DIR)/eco ECO_OUT_ODB=$(REV2_RESULTS)/6_1_fill.odb \
+	  FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_SHELL) flow/eco.tcl 2>&1 | tee $(REV2_DIR)/eco/eco.log; test $${PIPESTATUS[0]} -eq 0
+	for sdc in 5_route.sdc 6_1_fill.sdc; do \
+	  { cat $(LAYOUT_RESULTS)/$$sdc; echo "source $(abspath flow/edch_sic_rev2.sdc)"; } > $(REV2_RESULTS)/$$sdc; done
+	$(LAYOUT) FLOW_VARIANT=rev2 do-6_final.sdc do-6_report
+	$(LAYOUT) FLOW_VARIANT=rev2 do-gds
+	cp $(REV2_RESULTS)/6_final.def $(REV2_DIR)/final/edch_sic.def
+	cp $(REV2_RESULTS)/6_final.v $(REV2_DIR)/final/edch_sic.v
+	$(PYTHON) flow/scan_splice.py $(BUILD_DIR)/final/edch_sic.scan_chains $(REV2_DIR)/eco/splice.txt \
+	  --out $(REV2_DIR)/final/edch_sic.scan_chains
+	$(PYTHON) tests/scan/scan_chains.py $(REV2_DIR)/final/edch_sic.v --chains $(SCAN_CHAINS) \
+	  --order $(REV2_DIR)/final/edch_sic.scan_chains
+	cp $(REV2_RESULTS)/6_final.gds $@
+
+# the assertion behind the second revision's multicycle path, seen to fail on a
+# load that comes while its operands are still being written
+.PHONY: rev2-mcp-fault
+rev2-mcp-fault: $(REV2_DIR)/design.json
+	rm -rf $(REV2_DIR)/fault
+	mkdir -p $(REV2_DIR)/fault
+	cp -r $(REV2_DIR)/rtl $(REV2_DIR)/tb $(REV2_DIR)/fault/
+	patch -p1 -s -d $(REV2_DIR)/fault < eco/faults/early_load.patch
+	sed 's#$(REV2_DIR)/#$(REV2_DIR)/fault/#g; s#$(REV2_DIR)/fault/tb/vectors#$(REV2_DIR)/tb/vectors#g' $(REV2_DIR)/design.json \
+	  > $(REV2_DIR)/fault/design.json
+	! $(MAKE) -f $(REV2_DIR)/tb/bench.mk bench BENCH_DIR=$(REV2_DIR)/fault/bench BENCH_DESIGN=$(REV2_DIR)/fault/design.json \
+	  BENCH_TB=$(REV2_DIR)/tb/edch_sic_tb.sv BENCH_ARGS=+vectors=$(REV2_DIR)/tb/vectors BENCH_TESTS=budget
+	grep -q 'budget operands changed in the cycle before the load' $(REV2_DIR)/fault/bench/budget.log

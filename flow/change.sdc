@@ -1,0 +1,1 @@
+create_clock -name virtual -period 8.68

@@ -1,0 +1,386 @@
+# late change on the routed database of the first revision
+foreach lib $::env(ECO_LIBERTY) {
+  read_liberty $lib
+}
+read_db $::env(ECO_START_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_CHANGE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set unit u_front.u_symbol
+
+# registers keep their RTL names, with the cell kind after a dollar sign
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[regexp {^(.*)\$_[A-Z_]+?_(_\d+)?$} [$inst getName] -> stem]} {
+    dict set flops [string map {\\ {}} $stem] $inst
+  }
+}
+proc flop {name} {
+  if {![dict exists $::flops $name]} {
+    error "eco: no register $name"
+  }
+  dict get $::flops $name
+}
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc new_inst {master name} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no cell $master"
+  }
+  set inst [odb::dbInst_create $::block $cell $name]
+  lappend ::added $inst
+  return $inst
+}
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  lappend ::touched $net
+  return $net
+}
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend ::touched [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::touched $net
+}
+set added {}
+set touched {}
+
+# Incremental global routing follows every edit from here on.
+remove_fillers
+global_route -start_incremental
+
+# new register, captured with hs_off from the same context word
+set neighbour [flop $unit.hs_off\[0\]]
+set partner [flop $unit.hs_off\[4\]]
+set register [new_inst sg13g2_sdfrbpq_1 $::env(ECO_FLOP)]
+set register_q [new_net "$unit.ack_scale"]
+attach $register Q $register_q
+
+# The capture logic of hs_off[0] is copied: bit 26 of the arbiter's read
+# data takes the place of bit 21, and the new register's output that of hs_off[0]. Repair
+# may have buffered the load enables apart, so inputs are compared behind
+# their buffers and inverter pairs.
+proc source_net {net} {
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set net [pin_net $inst A]
+      continue
+    }
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set before [driver_of [pin_net $inst A]]
+    if {$before eq "NULL" || ![string match sg13g2_inv_* [[[$before getInst] getMaster] getName]]} {
+      break
+    }
+    set net [pin_net [$before getInst] A]
+  }
+  return $net
+}
+proc capture_cell {register} {
+  set inverter [[driver_of [pin_net $register D]] getInst]
+  if {[[$inverter getMaster] getName] ni {sg13g2_inv_1 sg13g2_inv_2}} {
+    error "eco: [$register getName] is loaded through [[$inverter getMaster] getName], not an inverter"
+  }
+  return [list $inverter [[driver_of [pin_net $inverter A]] getInst]]
+}
+lassign [capture_cell $neighbour] d_inverter select_cell
+lassign [capture_cell $partner] partner_inverter partner_select
+set shared {}
+foreach iterm [$partner_select getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend shared [[source_net [$iterm getNet]] getName]
+  }
+}
+set bit_21 [pin_net [flop u_front.u_context_arbiter.read_data\[21\]] Q]
+set bit_26 [pin_net [flop u_front.u_context_arbiter.read_data\[26\]] Q]
+set copy_select [new_inst [[$select_cell getMaster] getName] eco_ack_scale_select]
+set copy_inverter [new_inst [[$d_inverter getMaster] getName] eco_ack_scale_load]
+foreach iterm [$select_cell getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set net [$iterm getNet]
+  set pin [[$iterm getMTerm] getName]
+  if {$net eq [pin_net $neighbour Q]} {
+    attach $copy_select $pin $register_q
+  } elseif {[source_net $net] eq $bit_21} {
+    attach $copy_select $pin $bit_26
+  } elseif {[[source_net $net] getName] in $shared} {
+    attach $copy_select $pin $net
+  } else {
+    error "eco: input $pin of the capture of hs_off\[0\] is neither its output, bit 21 nor a load enable"
+  }
+}
+set select [$select_cell findITerm Y]
+set select_out [new_net eco_ack_scale_select]
+attach $copy_select [[$select getMTerm] getName] $select_out
+attach $copy_inverter A $select_out
+set load_net [new_net eco_ack_scale_load]
+attach $copy_inverter Y $load_net
+attach $register D $load_net
+
+# clock from the neighbour's leaf, which keeps room under the fanout limit of 8
+set leaf [pin_net $neighbour CLK]
+set sinks [expr {[llength [$leaf getITerms]] - 1}]
+if {$sinks >= 8} {
+  error "eco: leaf [$leaf getName] already drives $sinks sinks"
+}
+attach $register CLK $leaf
+puts "eco: [$register getName] on clock leaf [$leaf getName], [expr {$sinks + 1}] sinks"
+attach $register RESET_B [pin_net $neighbour RESET_B]
+attach $register SCE [pin_net $neighbour SCE]
+
+# scan: spliced into the neighbour's chain right after it. The path to the
+# next scan input may run through hold buffers that drive nothing else; the
+# new register then drives the first of them.
+proc scan_path {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list $iterm $inst]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set out [pin_net $inst X]
+      if {[llength [$out getITerms]] == 2} {
+        set found [scan_path $out]
+        if {[llength $found]} {
+          return [list $iterm [lindex $found 1]]
+        }
+      }
+    }
+  }
+  return {}
+}
+set found [scan_path [pin_net $neighbour Q]]
+if {![llength $found]} {
+  error "eco: no scan path leaves hs_off\[0\]"
+}
+lassign $found scan_head successor
+attach $register SCD [pin_net $neighbour Q]
+attach [$scan_head getInst] [[$scan_head getMTerm] getName] $register_q
+set successor [$successor findITerm SCD]
+set splice [open $::env(ECO_SPLICE) w]
+puts $splice "[$neighbour getName] [$register getName] [[$successor getInst] getName]"
+close $splice
+puts "eco: scan chain [$neighbour getName] -> [$register getName] -> [[$successor getInst] getName]"
+
+# the change's cells, with the module's ports bound to register outputs
+proc port_register {port} {
+  regexp {^([a-z_]+)(\[\d+\])?$} $port -> base index
+  return "$::unit.$base$index"
+}
+set port_nets {}
+foreach {port direction} $change_ports {
+  if {$direction eq "input"} {
+    if {$port eq "ack_scale"} {
+      dict set port_nets $port $register_q
+    } else {
+      dict set port_nets $port [pin_net [flop [port_register $port]] Q]
+    }
+  } else {
+    dict set port_nets $port [new_net "$unit.[string map {[ \\[ ] \\]} $port]"]
+  }
+}
+set local_nets {}
+foreach cell $change_cells {
+  lassign $cell name master pins
+  set inst [new_inst $master "eco_ack_budget_[string trim $name _]"]
+  foreach {pin net} $pins {
+    if {[dict exists $port_nets $net]} {
+      set target [dict get $port_nets $net]
+    } elseif {[dict exists $local_nets $net]} {
+      set target [dict get $local_nets $net]
+    } else {
+      set target [new_net "eco_ack_budget_net_[string trim $net _]"]
+      dict set local_nets $net $target
+    }
+    attach $inst $pin $target
+  }
+}
+
+# Each operand takes over the loads of the register that it replaces, except
+# the scan path, the register's own load enable and the change's inputs. A
+# buffer is followed to its loads: one that drives only scan inputs is left,
+# one that drives only logic moves with it.
+proc load_kind {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return scan
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+    return logic
+  }
+  set kinds {}
+  foreach next [[pin_net $inst X] getITerms] {
+    if {![$next isOutputSignal]} {
+      lappend kinds [load_kind $next]
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  if {[llength $kinds] != 1} {
+    return mixed
+  }
+  return $kinds
+}
+proc input_cone {net depth} {
+  set cells {}
+  set driver [driver_of $net]
+  if {$depth == 0 || $driver eq "NULL"} {
+    return $cells
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+    return $cells
+  }
+  lappend cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend cells {*}[input_cone [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $cells
+}
+set moved_loads 0
+foreach {port direction} $change_ports {
+  if {$direction ne "output"} {
+    continue
+  }
+  regexp {^([a-z_]+)_operand(\[\d+\])?$} $port -> base index
+  set replaced [flop "$unit.$base$index"]
+  set source [pin_net $replaced Q]
+  # the register's own load enable holds it through its output
+  set own [input_cone [pin_net $replaced D] 3]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] in $added || [$iterm getInst] in $own} {
+      continue
+    }
+    switch [load_kind $iterm] {
+      scan {
+        continue
+      }
+      mixed {
+        error "eco: [[$iterm getInst] getName] drives both logic and the scan path of $base$index"
+      }
+    }
+    attach [$iterm getInst] [[$iterm getMTerm] getName] [dict get $port_nets $port]
+    incr moved_loads
+  }
+}
+puts "eco: [llength $added] cells added, $moved_loads loads moved to the new operands"
+
+# places: the register and its capture beside hs_off[0], each other cell at
+# the mean of the placed cells that it connects to
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+lassign [$neighbour getLocation] x y
+foreach inst [list $register $copy_select $copy_inverter] {
+  place_at $inst $x $y
+}
+set pending [lrange $added 3 end]
+for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
+  set left {}
+  foreach inst $pending {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && [$peer isPlaced]} {
+          lassign [$peer getLocation] px py
+          set sum_x [expr {$sum_x + $px}]
+          set sum_y [expr {$sum_y + $py}]
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      place_at $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    } else {
+      lappend left $inst
+    }
+  }
+  set pending $left
+}
+if {[llength $pending]} {
+  error "eco: [llength $pending] cells have no placed neighbour"
+}
+
+# Only the new cells are legalized: every other cell is locked in place.
+global_connect
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# every touched net is routed anew, the rest keep their wires
+set rerouted {}
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
+global_route -end_incremental
+puts "eco: [llength $rerouted] nets to route"
+
+# detailed routing of those nets, then antennas as in the flow
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(ECO_REPORT_DIR)/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# fill, supplies, and the database for the final report
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+puts "eco: [llength $added] cells added, [llength $rerouted] nets rerouted"
+write_db $::env(ECO_OUT_ODB)
