@@ -2,6 +2,7 @@
 SIM_TOOL ?= poppy
 SIM_THREADS ?= 3
 RESET_X_DIR ?= $(if $(BUILD_DIR),$(BUILD_DIR),build)/reset_x
+RESET_X_DESIGN ?= design.json
 RESET_X_TB = tests/reset_x/edch_sic_reset_x_tb.sv
 RESET_X_FAULT = tests/reset_x/ready_without_reset.patch
 
@@ -16,9 +17,9 @@ RESET_X_MODELS = \
 	$(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_CELL_VERILOG)/sg13g2_udp.v
 
-# file list: RTL of design.json under root $(1), kit models, bench
+# file list: RTL of $(RESET_X_DESIGN) under root $(1), kit models, bench
 reset_x_files = { \
-	python3 -c "import json; print('\n'.join('$(1)/' + f for f in json.load(open('design.json'))['files']))" && \
+	python3 -c "import json; print('\n'.join('$(1)/' + f for f in json.load(open('$(RESET_X_DESIGN)'))['files']))" && \
 	for model in $(RESET_X_MODELS); do echo $$model; done && \
 	echo "-v $(KIT_CELL_VERILOG)/sg13g2_stdcell.v" && \
 	echo $(RESET_X_TB); }
@@ -83,7 +84,7 @@ scan-shift:
 	rm -f $(SCAN_DIR)/scan_order.svh
 	test -s $(SCAN_NETLIST)
 	test -s $(SCAN_ORDER)
-	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --report $(SCAN_STITCH_LOG) \
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(if $(SCAN_STITCH_LOG),--report $(SCAN_STITCH_LOG)) \
 	  --order $(SCAN_ORDER) --include $(SCAN_DIR)/scan_order.svh | tee $(SCAN_DIR)/chains.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(call scan_files,$(SCAN_NETLIST),$(abspath $(SCAN_DIR))) > $(SCAN_DIR)/files.f
