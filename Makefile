@@ -172,13 +172,17 @@ clock-report-cases: $(BUILD_DIR)/final/clock_sinks.tsv
 # step runs, and the target fails if any of them does. Because the recipe calls
 # make, even make -n runs it in full.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT_REV2 ?= build/signoff/rev2
 signoff: $(BUILD_DIR)/final/edch_sic.gds
+	$(MAKE) rev2-eco
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-report clock-report-cases || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final/edch_sic.v SCAN_DIR=$(BUILD_DIR)/final/scan || status=1; \
 	$(MAKE) ir-report || status=1; \
+	$(SIGNOFF) run signoff/edch_sic_eco.toml --out $(SIGNOFF_OUT_REV2) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) rev2-checks || status=1; \
 	exit $$status
 
 # feed points of the supply: the top level's TopMetal2 straps, 10 um wide,
@@ -196,9 +200,10 @@ supply-check: $(BUILD_DIR)/floorplan/edch_sic.def
 
 # drop per rail with its worst place, and a map, from the sign-off run
 IR_REPORT = $(PYTHON) scripts/ir_report.py --supply 1.2 --limit 2 --size $(wordlist 3,4,$(DIE_AREA))
+IR_DIR ?= $(BUILD_DIR)/ir
 ir-report:
-	mkdir -p $(BUILD_DIR)/ir
-	$(IR_REPORT) $(SIGNOFF_OUT)/ir --out $(BUILD_DIR)/ir/edch_sic_ir | tee $(BUILD_DIR)/ir/ir_report.txt; \
+	mkdir -p $(IR_DIR)
+	$(IR_REPORT) $(SIGNOFF_OUT)/ir --out $(IR_DIR)/edch_sic_ir | tee $(IR_DIR)/ir_report.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 ir-report-cases:
@@ -533,3 +538,35 @@ rev2-mcp-fault: $(REV2_DIR)/design.json
 	! $(MAKE) -f $(REV2_DIR)/tb/bench.mk bench BENCH_DIR=$(REV2_DIR)/fault/bench BENCH_DESIGN=$(REV2_DIR)/fault/design.json \
 	  BENCH_TB=$(REV2_DIR)/tb/edch_sic_tb.sv BENCH_ARGS=+vectors=$(REV2_DIR)/tb/vectors BENCH_TESTS=budget
 	grep -q 'budget operands changed in the cycle before the load' $(REV2_DIR)/fault/bench/budget.log
+
+# the project's own checks on the second revision: four-state reset on its RTL,
+# clock tree and utilization with the new sink, scan shift through the new
+# chain lengths, drop per rail, and the change's gates and flops
+CLOCK_REPORT_REV2 = $(PYTHON) scripts/clock_report.py --sinks $(REV2_DIR)/final/clock_sinks.tsv \
+  --def $(REV2_DIR)/final/edch_sic.def --config flow/config.mk --floorplan $(BUILD_DIR)/floorplan/floorplan.mk \
+  --netlist $(REV2_DIR)/synth/edch_sic.v --liberty $(SLOW_LIBERTY) \
+  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+ECO_COUNT = $(PYTHON) scripts/eco_count.py $(BUILD_DIR)/final/edch_sic.v $(REV2_DIR)/final/edch_sic.v \
+  --max-gates 100 --max-flops 2
+
+$(REV2_DIR)/final/clock_sinks.tsv: $(REV2_DIR)/final/edch_sic.gds flow/clock_measure.tcl
+	FUNC_SDC=$(abspath flow/edch_sic_func.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" MEASURE_ODB=$(REV2_RESULTS)/6_final.odb MEASURE_TSV=$@.tmp \
+	  $(LAYOUT_SHELL) flow/clock_measure.tcl 2>&1 | tee $(REV2_DIR)/final/clock_measure.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+.PHONY: rev2-checks rev2-clock-report rev2-eco-count
+rev2-clock-report: $(REV2_DIR)/final/clock_sinks.tsv
+	$(CLOCK_REPORT_REV2) | tee $(REV2_DIR)/final/clock_report.txt; test $${PIPESTATUS[0]} -eq 0
+
+rev2-eco-count: $(REV2_DIR)/final/edch_sic.gds
+	$(ECO_COUNT) | tee $(REV2_DIR)/final/eco_count.txt; test $${PIPESTATUS[0]} -eq 0
+
+rev2-checks: $(REV2_DIR)/final/edch_sic.gds
+	status=0; \
+	$(MAKE) reset-x RESET_X_DESIGN=$(REV2_DIR)/design.json RESET_X_DIR=$(REV2_DIR)/reset_x || status=1; \
+	$(MAKE) rev2-clock-report || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(REV2_DIR)/final/edch_sic.v SCAN_DIR=$(REV2_DIR)/final/scan SCAN_STITCH_LOG= || status=1; \
+	$(MAKE) ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV2) IR_DIR=$(REV2_DIR)/ir || status=1; \
+	$(MAKE) rev2-eco-count || status=1; \
+	exit $$status
