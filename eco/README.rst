@@ -54,7 +54,12 @@ the load mux of the first revision two operands:
   takes ``budget_operand``.
 
 The three-quarter value is never above ``budget``, so this gives the rule for
-a fresh and for a stored budget. The half-slot flag is formed in groups of
+a fresh and for a stored budget. The operands are written at least two
+cycles before the load takes them, and an assertion beside the module
+checks that none of them (nor ``budget_valid``) changed in the cycle before a
+load. ``flow/edch_sic_rev2.sdc`` times those paths over two cycles on that
+ground, and ``faults/early_load.patch`` (a load while context word 2 is
+captured) makes the assertion fail in ``make rev2-mcp-fault``. The half-slot flag is formed in groups of
 four segments, ``(fp div 4 - hs_off) mod 30 < 5``, which equals ``sp < 20``
 because the two low bits of ``fp`` add at most 3.
 
@@ -92,4 +97,6 @@ here changes.
 ``make rev2-signoff-function`` runs sign-off's lock, design, bench, mutant
 and coverage checks with ``signoff/edch_sic_eco.toml``. That configuration
 names the netlist and layout of the second revision under ``build/rev2/``,
-which the change on the routed layout is to write.
+which ``make rev2-eco`` writes: the patched RTL synthesized whole (for
+equivalence), the module mapped on its own, and the ECO on the first
+revision's routed database (``flow/eco.tcl``).

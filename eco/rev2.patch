@@ -334,8 +334,8 @@
 +
 +  // The load takes its operands at least two cycles after they were written,
 +  // and the second revision's constraints time those paths over two cycles.
-+  assert property (@(posedge clk) load |-> $stable({budget, stored_remaining, stored_valid, hs_off, frame_position,
-+                                                    ack_scale}))
++  assert property (@(posedge clk) load |-> $stable({budget, budget_valid, stored_remaining, stored_valid, hs_off,
++                                                    frame_position, ack_scale}))
 +    else $error("budget operands changed in the cycle before the load");
 +
    // budget load

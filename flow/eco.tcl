@@ -70,6 +70,10 @@ set touched {}
 
 # Incremental global routing follows every edit from here on.
 remove_fillers
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 global_route -start_incremental
 
 # new register, captured with hs_off from the same context word
@@ -137,10 +141,10 @@ foreach iterm [$select_cell getITerms] {
   }
 }
 set select [$select_cell findITerm Y]
-set select_out [new_net eco_ack_scale_select]
+set select_out [new_net eco_ack_scale_select_y]
 attach $copy_select [[$select getMTerm] getName] $select_out
 attach $copy_inverter A $select_out
-set load_net [new_net eco_ack_scale_load]
+set load_net [new_net eco_ack_scale_d]
 attach $copy_inverter Y $load_net
 attach $register D $load_net
 
@@ -226,6 +230,43 @@ foreach cell $change_cells {
     attach $inst $pin $target
   }
 }
+
+# A register output that the change loads past the fanout limit of 8 feeds
+# the change's inputs through one buffer.
+set buffers 0
+foreach {port direction} $change_ports {
+  if {$direction ne "input"} {
+    continue
+  }
+  set net [dict get $port_nets $port]
+  if {[llength [$net getITerms]] - 1 <= 8} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] in $added} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [new_inst sg13g2_buf_2 eco_ack_budget_buffer_$buffers]
+  set buffered [new_net eco_ack_budget_buffered_$buffers]
+  foreach iterm $loads {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $buffered
+  }
+  attach $buffer A $net
+  attach $buffer X $buffered
+  # a register that already had eight loads hands one of its own to the buffer
+  foreach iterm [$net getITerms] {
+    if {[llength [$net getITerms]] - 1 <= 8} {
+      break
+    }
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer && [[$iterm getMTerm] getName] ne "SCD"} {
+      attach [$iterm getInst] [[$iterm getMTerm] getName] $buffered
+    }
+  }
+  incr buffers
+}
+puts "eco: $buffers register outputs buffered for the change"
 
 # Each operand takes over the loads of the register that it replaces, except
 # the scan path, the register's own load enable and the change's inputs. A
@@ -356,6 +397,16 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]] && $inst ni $added} {
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
 
 # every touched net is routed anew, the rest keep their wires
 set rerouted {}
