@@ -355,3 +355,120 @@ from its own reset, because the sign-off allows at most twelve bench runs.
        and a segment being streamed at a ring error is cut off.
      - ``+test=ring`` (``stat_aligned`` checkpoints); the cut stream is read
        from the RTL, not run
+
+Late change review
+------------------
+
+The plan for the second revision (the ACK/NACK half-slot budget) was
+reviewed against the requirements and the specification before its RTL was
+written. The rule kept is the one in the interface manual, *ACK/NACK
+half-slot budget (revision 2)*. The bench cases are in ``+test=budget`` of
+the patched copy, after a reset, because the sign-off allows at most twelve
+bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan's estimate of 60 to 100 cells does not hold. The limit
+       ``budget - floor(budget / 4)`` is a 16-bit borrow chain, the compare
+       with the stored budget another, the half-slot test a subtraction and a
+       range test, and the select 16 bits wide.
+     - medium
+     - Measured, not met. The change's module maps to 180 cells on its own
+       (half-slot 46, limit 56, compare 47, select 36), and the ECO adds 185
+       gates and one flop. Seven structures of the same rule were tried:
+       the plan's operands (215 cells), a stored budget above the limit
+       falling back to the fresh operand (180, kept), a gated subtrahend
+       (180), ripple chains written out (178), ``sp`` from a 10-bit modulo
+       (185) and an area goal (180). Only rules that differ from the
+       requirement came under 100. The miss is listed in the README.
+     - ``make rev2-eco-count`` (part of ``make signoff``), which fails on it
+   * - L2
+     - The limited remaining budget is stored, so the quarter that the limit
+       removed is not given back after the half-slot: with ``hs_off`` = 6
+       and a budget of 1000, the windows at ``fp`` = 44 to 79 share 510
+       instead of 760. A burst with no data words in the half-slot still
+       stores the limit.
+     - medium
+     - None in the design. A reserve that is given back needs a second
+       flop, a saturating subtraction and an adder on the store path, which
+       adds to L1. The manual states the rule with this case.
+     - ``+test=budget``: a half-slot across the slot boundary
+       (``hs_off`` = 6), stored budgets above and below the limit
+   * - L3
+     - "With the bit at 0 the second revision is the first" fails after a
+       USER_CONFIG clears the bit in the middle of a slot, because the
+       limited budget stays stored.
+     - medium
+     - The manual states the exact condition: every burst of the slot read
+       ``ack_scale`` = 0.
+     - ``+test=budget``: the bit set and cleared between two bursts of one
+       slot (users 4 and 9)
+   * - L4
+     - "The half-slot carrying the ACK/NACK" can be read as the first half of
+       the HS-DPCCH's ACK slot, the whole ACK slot, or the E-DPDCH half-slot
+       in which the ACK field starts.
+     - low
+     - The requirement names a half-slot. The manual defines it as the first
+       1280 chips of the HS-DPCCH subframe (``sp`` = 0 to 19) and works
+       ``hs_off`` = 6 through.
+     - ``+test=budget``: ``sp`` = 19 and 20, 0 and 119, ``hs_off`` = 29
+       across the frame start
+   * - L5
+     - The plan's "an odd budget rounds up" is wrong: every budget that is
+       not a multiple of four rounds up, and budgets 1 to 3 are never
+       reduced.
+     - low
+     - The manual gives the formula and a table (0, 1, 2, 3, 4, 5, 6, 1000
+       and 65535).
+     - model self-checks; ``+test=budget``: budgets 5, 1, 3 and 65535
+   * - L6
+     - After a mid-slot change of ``budget`` the limit uses the new budget,
+       while the first revision keeps using the stored remaining budget.
+     - low
+     - The manual states that the limit uses the budget read with the burst.
+     - the model's rule only; no bench case changes the budget inside a slot
+   * - L7
+     - Software written for the first revision may set bit 26, which turns
+       the limit on in the second.
+     - low
+     - The manual says that bit 26 should be written 0 by software that may
+       meet either revision. The block has no revision register.
+     - not testable in the block
+   * - L8
+     - The first revision might have dropped bit 26 of the context word, so
+       that a second flop beside the context RAM would be needed.
+     - open in the plan
+     - The arbiter's read-data register keeps bit 26 in the first revision,
+       so one new flop in the symbol unit serves.
+     - the ECO's log and the sign-off's equivalence of the second revision
+   * - L9
+     - The limit adds up to 10 ns to the load path at the slow corner, more
+       than the cycle leaves.
+     - open in the plan
+     - The operands settle at least two cycles before the load. An assertion
+       in the symbol unit checks it, and ``flow/edch_sic_rev2.sdc`` times the
+       operands' paths into the loop register over two cycles. The one-cycle
+       loop itself is unchanged.
+     - ``make rev2-mcp-fault`` (the assertion fails on a load that meets a
+       context read); sign-off timing of the second revision
+   * - L10
+     - About 1,500 um2 of new cells beside the gate loop could push loop
+       cells aside.
+     - open in the plan
+     - Each new cell is placed at the mean of the cells it connects to, on
+       the load path, and only new cells are legalized, so no cell of the
+       first revision moves.
+     - sign-off of the second revision: ``cells_moved``
+   * - L11
+     - "Two flops" may mean fewer than two.
+     - low
+     - The change has one flop, which meets either reading.
+     - ``make rev2-eco-count``

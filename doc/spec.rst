@@ -433,12 +433,42 @@ Late change
 
 After netlist freeze a functional ECO makes the gate use three quarters of
 the user's budget in the half-slot that carries the HS-DPCCH ACK/NACK, when
-the reserved bit of context word 0 enables it. The first revision is shaped
-so that the change stays small. The symbol unit reads the word that holds the
-threshold, the budget, the HS-DPCCH offset and the reserved bit once per
-burst, and it already forms the live subframe position ``sp`` for the gain
-set, so the ACK/NACK half-slot flag is a short compare on ``sp``. The loop's
-budget operand is the single point where ``R`` is loaded at the start of a
-burst, so the three-quarter limit enters there, outside the one-cycle loop.
-The gate loop is placed at moderate density, and the clock leaves around it
-keep spare fanout below the kit's limit of eight.
+bit 26 of context word 0 (``ack_scale``) enables it. The rule of this second
+revision is given in the interface manual, *ACK/NACK half-slot budget
+(revision 2)*. The first revision's RTL, scripts and layout stay as they are,
+and the change is kept as a patch (``eco/rev2.patch``) that make applies to a
+copy of the sources.
+
+The first revision is shaped so that the change stays small. The symbol unit
+reads the word that holds the threshold, the budget, the HS-DPCCH offset and
+bit 26 once per burst, and the arbiter's read-data register already holds
+bit 26. The loop's budget operand is the single point where ``R`` is loaded
+at the start of a burst, so the limit enters there, outside the one-cycle
+loop. The gate loop is placed at moderate density, and the clock leaves
+around it keep spare fanout below the kit's limit of eight.
+
+The change adds one register, ``ack_scale``, loaded with ``hs_off``, and the
+module ``edch_sic_ack_budget`` ahead of the unchanged load mux. The module
+forms the half-slot flag from the registered frame position and ``hs_off``
+(``sp < 20`` is ``((fp div 4) - hs_off) mod 30 < 5``), the limit
+``budget - floor(budget / 4)``, and two operands: the fresh budget operand is
+the limit when the flag is set, and a stored remaining budget above the limit
+is refused, so that the mux falls back to the fresh operand. The operands are
+written at least two cycles before the load takes them. An assertion in the
+symbol unit checks this, and the second revision's constraints time those
+paths over two cycles.
+
+The requirements ask for under 100 gates and two flops. The module maps to
+180 cells on its own, and the ECO adds 185 gates and one flop, so the gate
+count is missed. The design review lists the structures tried (L1).
+
+The ECO is a script on the first revision's routed database
+(``flow/eco.tcl``). It finds every object by query. The new register copies
+the load logic of ``hs_off[0]`` with bit 26 of the arbiter's read data,
+takes ``hs_off[0]``'s clock leaf, reset tie and scan enable, and is spliced
+into the scan chain right after it. The module's cells, as synthesis maps
+it alone, take over the loads of ``budget`` and ``stored_valid`` except
+their own load logic and the scan path. Every other cell is locked while the
+new cells are legalized, the touched nets are routed again incrementally,
+and fill is placed. The final report and GDS are made by the flow as a
+variant of the first revision's layout.
