@@ -215,9 +215,11 @@ ir-report-cases:
 # the kit's antenna deck, made stricter, and its density deck on the routed GDS
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KLAYOUT ?= klayout
-ANTENNA_DIR := $(BUILD_DIR)/antenna
-DENSITY_DIR := $(BUILD_DIR)/density
-ANTENNA_REPORT = $(PYTHON) scripts/antenna_report.py --def $(BUILD_DIR)/final/edch_sic.def \
+# DECK_BUILD names the revision's build folder (the second one's is $(REV2_DIR))
+DECK_BUILD ?= $(BUILD_DIR)
+ANTENNA_DIR := $(DECK_BUILD)/antenna
+DENSITY_DIR := $(DECK_BUILD)/density
+ANTENNA_REPORT = $(PYTHON) scripts/antenna_report.py --def $(DECK_BUILD)/final/edch_sic.def \
   --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 .PHONY: antenna-strict antenna-strict-cases density density-cases
@@ -234,7 +236,7 @@ $(ANTENNA_DIR)/antenna.drc: $(KIT_DECKS)/antenna.drc
 	  -e "^script_dir = '" $@.tmp) -eq 4
 	mv $@.tmp $@
 
-$(ANTENNA_DIR)/edch_sic.lyrdb: $(BUILD_DIR)/final/edch_sic.gds $(ANTENNA_DIR)/antenna.drc
+$(ANTENNA_DIR)/edch_sic.lyrdb: $(DECK_BUILD)/final/edch_sic.gds $(ANTENNA_DIR)/antenna.drc
 	rm -f $@ $@.tmp
 	$(KLAYOUT) -b -r $(ANTENNA_DIR)/antenna.drc -rd input=$< -rd topcell=edch_sic -rd report=$@.tmp \
 	  -rd log=$(ANTENNA_DIR)/antenna.log -rd threads=$(THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 \
@@ -244,12 +246,14 @@ $(ANTENNA_DIR)/edch_sic.lyrdb: $(BUILD_DIR)/final/edch_sic.gds $(ANTENNA_DIR)/an
 antenna-strict: $(ANTENNA_DIR)/edch_sic.lyrdb scripts/antenna_report.py
 	$(ANTENNA_REPORT) --report $< | tee $(ANTENNA_DIR)/antenna.txt; test $${PIPESTATUS[0]} -eq 0
 
-antenna-strict-cases: $(BUILD_DIR)/final/edch_sic.gds scripts/antenna_report.py
-	set -eo pipefail; for case in tests/cases/antenna_*; do $(ANTENNA_REPORT) --case $$case; done
+# the cases need only the placed layout, for the SRAM pins' places
+antenna-strict-cases: $(BUILD_DIR)/place/edch_sic.def scripts/antenna_report.py
+	set -eo pipefail; for case in tests/cases/antenna_*; do \
+	  $(subst $(DECK_BUILD)/final/,$(BUILD_DIR)/place/,$(ANTENNA_REPORT)) --case $$case; done
 
 # The block gets its fill at the top level, so a layer under its minimum is
 # listed for the top, not failed.
-$(DENSITY_DIR)/density.log: $(BUILD_DIR)/final/edch_sic.gds $(KIT_DECKS)/density.drc
+$(DENSITY_DIR)/density.log: $(DECK_BUILD)/final/edch_sic.gds $(KIT_DECKS)/density.drc
 	mkdir -p $(dir $@)
 	rm -f $@ $(DENSITY_DIR)/edch_sic.lyrdb
 	$(KLAYOUT) -b -r $(KIT_DECKS)/density.drc -rd input=$< -rd topcell=edch_sic \
@@ -267,7 +271,11 @@ density-cases: scripts/density_table.py
 
 # hand-off views of the routed block: abstract, timing models and parasitics by
 # corner, constraints by mode
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# HANDOFF_BUILD names the revision's build folder, HANDOFF_FUNC_EXTRA the
+# constraints that its functional mode adds
+HANDOFF_BUILD ?= $(BUILD_DIR)
+HANDOFF_FUNC_EXTRA ?=
+HANDOFF_DIR := $(HANDOFF_BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(corner)_,$(HANDOFF_MODES)))
@@ -275,28 +283,39 @@ HANDOFF_LIBERTY_slow_1p08V_125C = $(SLOW_LIBERTY)
 HANDOFF_LIBERTY_typ_1p20V_25C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 HANDOFF_LIBERTY_fast_1p32V_m40C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
-HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_DEF=$(BUILD_DIR)/final/edch_sic.def
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/edch_sic,.gds .v .lef .scan_chains _func.sdc _shift.sdc \
+HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_DEF=$(HANDOFF_BUILD)/final/edch_sic.def
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/edch_sic,.gds .v .lef .scan_chains _func.sdc _shift.sdc _ir.txt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach pair,$(HANDOFF_PAIRS),_$(pair).lib))
 
-.PHONY: handoff handoff-cases handoff-models-check handoff-models-cases
-handoff: $(HANDOFF_DIR)/check.txt $(HANDOFF_DIR)/models_check.txt
+.PHONY: handoff handoff-revision handoff-cases handoff-models-check handoff-models-cases
+handoff:
+	$(MAKE) handoff-revision
+	$(MAKE) handoff-revision HANDOFF_BUILD=$(REV2_BUILD) HANDOFF_FUNC_EXTRA=$(abspath flow/edch_sic_rev2.sdc) \
+	  SIGNOFF_PARASITICS=$(SIGNOFF_OUT_REV2)/parasitics -o $(REV2_DIR)/final/edch_sic.gds
 
-$(HANDOFF_DIR)/edch_sic.gds: $(BUILD_DIR)/final/edch_sic.gds
+handoff-revision: $(HANDOFF_DIR)/check.txt $(HANDOFF_DIR)/models_check.txt
+
+# drop per rail with its worst place, and the tile map, from the sign-off run
+$(HANDOFF_DIR)/edch_sic_ir.txt: $(HANDOFF_BUILD)/ir/ir_report.txt
+	mkdir -p $(HANDOFF_DIR)
+	cat $< $(HANDOFF_BUILD)/ir/edch_sic_ir.txt > $@
+	cp $(HANDOFF_BUILD)/ir/edch_sic_ir_VDD.png $(HANDOFF_BUILD)/ir/edch_sic_ir_VSS.png $(HANDOFF_DIR)/
+
+$(HANDOFF_DIR)/edch_sic.gds: $(HANDOFF_BUILD)/final/edch_sic.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/edch_sic.v: $(BUILD_DIR)/final/edch_sic.gds
+$(HANDOFF_DIR)/edch_sic.v: $(HANDOFF_BUILD)/final/edch_sic.gds
 	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/final/edch_sic.v $@
+	cp $(HANDOFF_BUILD)/final/edch_sic.v $@
 
 # scan chain order, traced again on the netlist handed off
 $(HANDOFF_DIR)/edch_sic.scan_chains: $(HANDOFF_DIR)/edch_sic.v tests/scan/scan_chains.py flow/scan_order.py
-	cp $(BUILD_DIR)/final/edch_sic.scan_chains $@.tmp
+	cp $(HANDOFF_BUILD)/final/edch_sic.scan_chains $@.tmp
 	$(PYTHON) tests/scan/scan_chains.py $< --chains $(SCAN_CHAINS) --order $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF_DIR)/edch_sic.lef: $(BUILD_DIR)/final/edch_sic.gds flow/handoff_layout.tcl flow/handoff_lef.tcl
+$(HANDOFF_DIR)/edch_sic.lef: $(HANDOFF_BUILD)/final/edch_sic.gds flow/handoff_layout.tcl flow/handoff_lef.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_LIBERTY="" HANDOFF_LEF=$@.tmp \
 	  $(LAYOUT_SHELL) flow/handoff_lef.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1
@@ -304,9 +323,9 @@ $(HANDOFF_DIR)/edch_sic.lef: $(BUILD_DIR)/final/edch_sic.gds flow/handoff_layout
 
 # sign-off's parasitics when they are of this layout, else the platform's extraction,
 # which has one set of rules for every corner
-$(HANDOFF_DIR)/edch_sic_%.spef: $(BUILD_DIR)/final/edch_sic.gds flow/handoff_layout.tcl flow/handoff_spef.tcl
+$(HANDOFF_DIR)/edch_sic_%.spef: $(HANDOFF_BUILD)/final/edch_sic.gds flow/handoff_layout.tcl flow/handoff_spef.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
-	if [ $(SIGNOFF_PARASITICS)/$*.spef -nt $(BUILD_DIR)/final/edch_sic.def ]; then \
+	if [ $(SIGNOFF_PARASITICS)/$*.spef -nt $(HANDOFF_BUILD)/final/edch_sic.def ]; then \
 	  echo "parasitics from $(SIGNOFF_PARASITICS)/$*.spef" > $(HANDOFF_DIR)/logs/$*_spef.log; \
 	  cp $(SIGNOFF_PARASITICS)/$*.spef $@.tmp; \
 	else \
@@ -325,6 +344,13 @@ $(HANDOFF_DIR)/model/edch_sic_common.sdc: flow/edch_sic_common.sdc
 
 $(HANDOFF_DIR)/model/edch_sic_%.sdc: flow/edch_sic_%.sdc $(HANDOFF_DIR)/model/edch_sic_common.sdc
 	cp $< $@
+	$(if $(HANDOFF_FUNC_EXTRA),if [ $* = func ]; then echo "source $(HANDOFF_FUNC_EXTRA)" >> $@; fi)
+
+# the mode's constraints as the sign-off reads them
+$(HANDOFF_DIR)/mode/edch_sic_%.sdc: flow/edch_sic_%.sdc $(SDC)
+	mkdir -p $(dir $@)
+	echo "source $(abspath $<)" > $@
+	$(if $(HANDOFF_FUNC_EXTRA),if [ $* = func ]; then echo "source $(HANDOFF_FUNC_EXTRA)" >> $@; fi)
 
 # a model and the block's own port timing for each corner and mode, each in a
 # session of its own with only that corner's Liberty
@@ -350,7 +376,7 @@ $(HANDOFF_DIR)/model/%.ports: flow/handoff_layout.tcl flow/handoff_ports.tcl
 	mv $@.tmp $@
 
 # constraints by mode, with the port budgets tied to the routed tree
-$(HANDOFF_DIR)/edch_sic_%.sdc: flow/edch_sic_%.sdc $(SDC) $(HANDOFF_DIR)/edch_sic_slow_1p08V_125C.spef \
+$(HANDOFF_DIR)/edch_sic_%.sdc: $(HANDOFF_DIR)/mode/edch_sic_%.sdc $(HANDOFF_DIR)/edch_sic_slow_1p08V_125C.spef \
   flow/handoff_layout.tcl flow/handoff_sdc.tcl
 	$(HANDOFF_ENV) HANDOFF_LIBERTY="$(SLOW_LIBERTY)" HANDOFF_SPEF=$(HANDOFF_DIR)/edch_sic_slow_1p08V_125C.spef \
 	  HANDOFF_MODE_SDC=$< HANDOFF_OUT_SDC=$@.tmp \
@@ -358,7 +384,7 @@ $(HANDOFF_DIR)/edch_sic_%.sdc: flow/edch_sic_%.sdc $(SDC) $(HANDOFF_DIR)/edch_si
 	mv $@.tmp $@
 
 CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --netlist $(HANDOFF_DIR)/edch_sic.v \
-  --def $(BUILD_DIR)/final/edch_sic.def --lef $(HANDOFF_DIR)/edch_sic.lef \
+  --def $(HANDOFF_BUILD)/final/edch_sic.def --lef $(HANDOFF_DIR)/edch_sic.lef \
   $(foreach mode,$(HANDOFF_MODES), \
     --liberty $(mode) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edch_sic_$(corner)_$(mode).lib) \
     --readback $(mode) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model/$(corner)_$(mode).pins))
@@ -438,8 +464,9 @@ vectors-check:
 	$(PYTHON) model/scenarios.py --out $(BUILD_DIR)/vectors
 	diff -r -x README.rst tb/vectors $(BUILD_DIR)/vectors
 
-CI_STEPS := vectors-check signoff-function reset-x reset-x-fault synth floorplan supply-check place equivalence early \
-  check-floorplan check-floorplan-cases ir-report-cases
+CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x-fault rev2-mcp-fault synth \
+  floorplan supply-check overflow-cases place equivalence early check-floorplan check-floorplan-cases \
+  scan-order-fault ir-report-cases antenna-strict-cases density-cases eco-count-cases
 
 .PHONY: ci signoff-function vectors-check
 ci:
@@ -555,7 +582,12 @@ $(REV2_DIR)/final/clock_sinks.tsv: $(REV2_DIR)/final/edch_sic.gds flow/clock_mea
 	  $(LAYOUT_SHELL) flow/clock_measure.tcl 2>&1 | tee $(REV2_DIR)/final/clock_measure.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
-.PHONY: rev2-checks rev2-clock-report rev2-eco-count
+.PHONY: rev2-checks rev2-clock-report rev2-eco-count eco-count-cases
+eco-count-cases:
+	set -e; for case in tests/cases/eco_count_*; do \
+	  if $(PYTHON) scripts/eco_count.py $$case/before.v $$case/after.v --max-gates 100 --max-flops 2; then \
+	    echo "$$case passed"; exit 1; fi; done
+
 rev2-clock-report: $(REV2_DIR)/final/clock_sinks.tsv
 	$(CLOCK_REPORT_REV2) | tee $(REV2_DIR)/final/clock_report.txt; test $${PIPESTATUS[0]} -eq 0
 
