@@ -2,10 +2,42 @@ Integration notes
 =================
 
 ``edch_sic`` is placed six times on the chip, once per sector-carrier. Each
-copy is a flat hard block of 2182.08 um by 1462.86 um (RTL at 567426f; the
-outline follows the netlist until it is frozen as a limit). This page lists
-what the top level must provide and what it can rely on. The ports and their
+copy is a flat hard block of 2182.08 um by 1462.86 um. This page lists what
+the top level must provide and what it can rely on. The ports and their
 protocols are defined in the interface manual (*Interface of edch_sic*).
+
+Two revisions are handed off. The second is the first with the late change
+(the ACK/NACK half-slot budget), made by an ECO on the first revision's
+routed layout. Both have the same outline, pins, pin order, supply grid and
+clock tree, so either can be placed in the same slot of the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1
+     - revision 2
+   * - function
+     - as specified, USER_CONFIG word 0 bit 26 unused
+     - bit 26 is ``ack_scale`` (interface manual, *ACK/NACK half-slot
+       budget*)
+   * - netlist
+     - as synthesized and laid out
+     - one register and 188 gates added beside the symbol unit, no cell of
+       the first revision moved or removed
+   * - clock tree
+     - as built
+     - one more sink on one leaf of the symbol unit's gated clock
+   * - scan chains
+     - chain 2 has 860 flip-flops
+     - chain 2 has 861 (``ack_scale`` after ``hs_off[0]``)
+   * - constraints
+     - ``func`` and ``shift``
+     - ``func`` adds a two-cycle path from the context registers into the
+       gate's budget register, inside the block
+   * - views
+     - ``build/edch_sic/handoff``
+     - ``build/rev2/handoff``
 
 Pins and layers
 ---------------
@@ -35,8 +67,9 @@ Clocks and timing
 
 Every port is registered inside the block. The port budgets of the
 specification count from the mean clock arrival at the block's registers,
-which the routed layout puts at 1.746 ns after ``clk`` at the slow corner
-(sign-off's figure). The top level balances its own port registers on
+which the routed layout puts at 1.737 ns after ``clk`` at the slow corner,
+1.108 ns at the typical and 0.745 ns at the fast one (sign-off's figures,
+the same in both revisions). The top level balances its own port registers on
 ``clk`` to that arrival. ``clk_smp`` is asynchronous to ``clk`` and enters
 only the sample FIFO's write side.
 
@@ -44,14 +77,31 @@ The decoder, despreader and DSP ports are flopped at the top on ``clk``. The
 residual stream has no backpressure: the despreader must accept a word in any
 cycle in which ``res_valid`` is 1.
 
+The one-period bounds between ``clk`` and ``clk_smp`` in the block's
+constraints hold the sample FIFO's Gray pointers and held sample words,
+which start and end on registers inside the block. They are met in the
+block's own sign-off, so the timing models need none of them and carry none.
+Each arc of a model is related to one clock. Only ``rst_n`` has arcs on both,
+because it is synchronized in each domain. At the top level, ``clk`` and
+``clk_smp`` must be declared asynchronous to each other (for example
+``set_clock_groups -asynchronous -group clk -group clk_smp``), so that no
+path between them is timed there. The decoder, estimate, residual and status
+ports, ``scan_in[0]`` to ``scan_in[6]`` and ``scan_out[0]`` to
+``scan_out[6]`` are timed on ``clk``, and the sample ports with
+``scan_in[7]`` and ``scan_out[7]`` on ``clk_smp``, so the sample ports must be
+launched at the top from registers on ``clk_smp``.
+
 Reset and test
 --------------
 
 ``rst_n`` must be low for at least four cycles of ``clk_smp`` (130 ns), with
 both clocks running, and is synchronized inside the block. During scan shift
 the tester holds ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` at 1. The
-eight scan chains have 856 flip-flops each on ``clk`` (chains 0 to 6) and 328
-on ``clk_smp`` (chain 7).
+eight scan chains have 860 or 861 flip-flops on ``clk`` (chains 0 to 6; 861
+on chain 3, and on chain 2 in the second revision) and 328 on ``clk_smp``
+(chain 7). Each revision's order is handed off as ``edch_sic.scan_chains``:
+a line per chain with its ports, clock and length, then its flip-flops from
+``scan_in`` to ``scan_out``, named as in the netlist.
 
 Power
 -----
@@ -95,21 +145,59 @@ from the sign-off run, with a map of the worst drop per 25 um tile. The
 figures of the current layout are in the README. Density fill is left to the
 top level (see Hand-off).
 
+Fill and antennas
+-----------------
+
+The block has fill cells in its rows but no metal or active fill. Fill is
+left to the top level, which must bring every layer to the kit's density
+rules over the whole chip. ``make density`` runs the kit's density deck on a
+revision's GDS and lists each layer's density against its minimum. In the
+block every metal layer and Activ lies under its minimum and none over its
+maximum, so the top's fill must add metal on Metal1 to TopMetal2 and Activ
+over the block; the figures are in the README.
+
+Antenna diodes protect the SRAM inputs and the nets that the router found
+over the ratio. ``make antenna-strict`` runs a stricter copy of the kit's
+antenna deck, which counts a layer's metal until the diode is joined on that
+layer, on the block's GDS. The block's edge pins are inputs to registers
+inside it, so the top's wires to them add their own area to those gates: the
+top must run the same deck on the chip.
+
 Hand-off
 --------
 
-``make handoff`` writes the block's views into ``build/edch_sic/handoff``.
-The GDS and netlist are those of the routed layout. The LEF abstract has the
-block's outline, its 200 signal pins on the edges and the supply straps,
-with Metal1 to TopMetal1 blocked over the whole block. The Liberty timing
-models and SPEF files are given for the slow (1.08 V, 125 C), typical
-(1.20 V, 25 C) and fast (1.32 V, -40 C) corners, and the SDC files for the
-functional and the shift mode.
+``make handoff`` writes each revision's views into its build folder
+(``build/edch_sic/handoff`` and ``build/rev2/handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``edch_sic.gds``, ``edch_sic.v``
+     - the routed layout and its netlist
+   * - ``edch_sic.lef``
+     - abstract: outline, the 200 signal pins on the edges, the supply straps
+       on TopMetal1, Metal1 to TopMetal1 blocked over the whole block
+   * - ``edch_sic_CORNER_MODE.lib``
+     - timing models for the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C) corners, in ``func`` and in ``shift``
+   * - ``edch_sic_CORNER.spef``
+     - the sign-off run's parasitics at each corner
+   * - ``edch_sic_func.sdc``, ``edch_sic_shift.sdc``
+     - constraints by mode, with the port budgets tied to the routed tree
+   * - ``edch_sic.scan_chains``
+     - the order of every scan chain, traced again on the netlist handed off
+   * - ``edch_sic_ir.txt``, ``edch_sic_ir_VDD.png``, ``edch_sic_ir_VSS.png``
+     - static drop per rail with its worst place, a table of the worst drop
+       per 25 um tile, and its map
 
 Each model is written with only its own corner loaded and without the
-board's driving cell, so the top level adds its own input drive. The
-clock-to-output time of ``res_data[0]`` is 2.65 ns at the slow corner,
-1.68 ns at the typical and 1.12 ns at the fast one. The models leave out the
-one-period bounds on the clock crossings. In the SDC files the port
-budgets refer to the clock pin of one register at the mean arrival, and
-the clocks are propagated.
+board's driving cell, so the top level adds its own input drive. The models'
+setup and hold arcs include the block's 5% derates, and their clock-to-output
+arcs do not, so the top applies its own. ``make handoff`` compares every
+model's port arcs with the block's own extracted timing at its corner and
+mode. ``scan_en`` and ``test_mode`` are held by case analysis in both modes,
+so the models carry no arc on them. In the SDC files the port budgets refer
+to the clock pin of one register at the mean arrival, and the clocks are
+propagated.
