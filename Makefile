@@ -602,3 +602,18 @@ rev2-checks: $(REV2_DIR)/final/edch_sic.gds
 	$(MAKE) ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV2) IR_DIR=$(REV2_DIR)/ir || status=1; \
 	$(MAKE) rev2-eco-count || status=1; \
 	exit $$status
+
+.PHONY: rev2-pictures
+# pictures of the second revision's routed layout, whole and around the change (the
+# change's cells lie between x = 1031 and 1384 um and y = 764 and 1187 um)
+REV2_PICTURE_AREA ?= 1000 740 1420 1210
+rev2-pictures: $(REV2_DIR)/final/edch_sic.png $(REV2_DIR)/final/change.png
+
+$(REV2_DIR)/final/edch_sic.png: $(REV2_DIR)/final/edch_sic.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(REV2_DIR)/final/edch_sic.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=3.4 $(OPENROAD) -exit -no_init flow/picture.tcl
+
+$(REV2_DIR)/final/change.png: $(REV2_DIR)/final/edch_sic.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(REV2_DIR)/final/edch_sic.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 PICTURE_AREA="$(REV2_PICTURE_AREA)" PICTURE_HIGHLIGHT="eco_*" \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl
