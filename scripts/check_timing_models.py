@@ -325,7 +325,9 @@ def compare(name, model, block, derates):
                 value, bound = lookup(pin["arcs"][key], points)
             except KeyError as missing:
                 raise Unreadable(f"{port} {kind} table has the variable {missing}, which this check does not read")
-            difference = value * scale - actual
+            # compared at 1e-9 ns, so that a difference of exactly the tolerance
+            # is not lost to binary fractions
+            difference = round(value * scale - actual, 9)
             tolerance = ROUNDING_NS + bound * scale
             wider = PESSIMISM * abs(actual) if kind in ("late", "early") else 0.0
             low, high = -tolerance - (wider if kind == "early" else 0.0), tolerance + (wider if kind == "late" else 0.0)
