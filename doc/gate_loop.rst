@@ -63,13 +63,17 @@ constraints at the slow corner (``flow/gate_loop_report.tcl``).
      - budget load slack, slow corner
      - run
    * - 1
-     - +0.914 ns (budget[2] to budget[14])
-     - +4.929 ns over one cycle (from ``stored_valid``)
-     - signoff-rev1
+     - +0.914 ns (``budget[2]`` to ``budget[14]``)
+     - +4.929 ns in one cycle (from ``stored_valid``)
+     - release 1.0, commit 565fb83
    * - 2
-     - see the table of the README
-     - two cycles, with the assertion in the symbol unit
-     - signoff-rev2
+     - +0.890 ns (``budget[2]`` to ``budget[14]``)
+     - +2.969 ns in two cycles (from the context ``budget[2]``)
+     - release 1.0, commit 565fb83
+
+The loop is within 0.08 ns of the block's worst setup path in both
+revisions, which runs from the core reset synchronizer into the spreader
+(+0.836 ns at the slow corner).
 
 In the second revision the limit on the budget lies on the load path, ahead
 of the unchanged load mux, and adds up to 10 ns there. The operands of that
