@@ -69,7 +69,9 @@ Plan review
        HS-DPCCH offset and a reserved bit. The symbol unit tracks the live
        subframe position for the gain set, and the budget enters the loop at
        one operand.
-     - trial synthesis of the patched RTL at netlist freeze (planned)
+     - The fix held for the hooks but not for the count: the change's module
+       maps to 183 cells on its own and the ECO adds 188 gates and one flop,
+       over the limit (late change review, L1; ``runs/eco-rev2.rst``)
    * - R7
      - For sample ``2c`` with delay 31, the chip ``c - 16`` has already left a
        16-entry delay line.
