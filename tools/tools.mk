@@ -24,3 +24,8 @@ OVERFLOW_CASES = tools/cases/overflow_*.log
 
 # one module of the late change, mapped on its own: OUT_DIR TOP SDC SOURCES..
 SYNTHESIZE_CHANGE = $(SYNTH_TOOL) tools/synth_change.tcl
+
+# register names as synthesis writes them: RTL name to cell name in a netlist,
+# $(call REGISTER_CELL,RTL_NAME,NETLIST), and the reverse for layout scripts
+REGISTER_CELL = grep -o -m 1 '$(subst .,\.,$(1))\$$_[A-Z_]*' $(2)
+REGISTER_NAMES = $(abspath tools/register_names.tcl)
