@@ -115,22 +115,21 @@
                  f"{s['dropped_hard']} without hard bits")
  
  
-@@ -863,7 +864,13 @@
-     b.samples(edge, SEGMENT * periods + 8)
+@@ -864,9 +865,11 @@
      traffic(b, [extra], range(0, periods - 1), offset=700)
      b.check(b.P(periods - 1) - 200)
--    return b.finish(b.P(periods - 1) - 30)
-+
-+    # then the ACK/NACK half-slot limit, each part from a reset after the samples of the
-+    # part before have stopped
-+    end = b.P(periods - 1) - 30
+ 
+-    # then the end of a frame, from a reset after the samples of the part before have stopped
++    # then the ACK/NACK half-slot limit and the end of a frame, each from a reset after the
++    # samples of the part before have stopped
+     end = b.P(periods - 1) - 30
+-    end = frame_ends(b, end + 2 * PERIOD + 600)
 +    for part in (ack_budget, frame_ends):
 +        end = part(b, end + 2 * PERIOD + 600)
-+    return b.finish(end)
+     return b.finish(end)
  
  
- def reset_phases(b):
-@@ -1077,6 +1084,111 @@
+@@ -1081,16 +1084,109 @@
      return b.P(periods - 1) - 30
  
  
@@ -214,12 +213,14 @@
 +    return b.P(periods - 1) - 30
 +
 +
-+def frame_ends(b, at):
-+    # With hs_off = 29, the half-slot around a frame start has fp - 4 hs_off below 0 from
-+    # fp = 0 to 15. A half-slot of the last subframe has fp - 4 hs_off of 480 or more, so
-+    # it comes 480 windows after the frame start at the earliest: user 0's first burst, at
-+    # sp = 119, is not limited there and its second, at sp = 0, is. User 1 has had no burst
-+    # since its restart, so only sp = 0 takes its pending set.
+ def frame_ends(b, at):
+     # The last subframe starts at fp - 4 hs_off = 480, so its sp = 0 comes 480 windows after
+     # the frame start. User 1 has had no staged burst since its restart, so no subframe is
+     # known to compare with and only that sp = 0 can take its pending set.
+-    users = [make_user(b, 1, 420, tau=149, hs_off=0, thr=0, gains=[4, 4, 4, 4])]
++    # The ACK/NACK half-slots at both ends of a frame: with hs_off = 29 (user 2), fp - 4 hs_off
++    # is below 0 from fp = 0 to 15, and user 0's first burst of the last subframe, at
++    # sp = 119, is not limited while its second, at sp = 0, is.
 +    users = [make_user(b, 0, 200, tau=149, hs_off=0, budget=5001, thr=0,
 +                       gains=[12, 10, 14, 9]),
 +             make_user(b, 1, 420, tau=149, hs_off=0, thr=0, gains=[4, 4, 4, 4]),
@@ -227,47 +228,42 @@
 +                       gains=[11, 13, 9, 15])]
 +    users[0]["reserved"] = 1
 +    users[2]["reserved"] = 1
-+    edge = start(b, users, at=at)
-+    periods = 488
-+    b.samples(edge, SEGMENT * periods + 8)
+     edge = start(b, users, at=at)
+     periods = 488
+     b.samples(edge, SEGMENT * periods + 8)
 +    b.burst(b.P(1) + 700, 2, b.fill_tag(1))
-+    b.gains_packet(b.P(2) + 1400, 1, [20, 9, 27, 13])
+     b.gains_packet(b.P(2) + 1400, 1, [20, 9, 27, 13])
+-    b.burst(b.P(481) + 800, 1, b.fill_tag(481))
 +    for p in (480, 481, 482):
 +        b.burst(b.P(p) + 700, 0, b.fill_tag(p))
 +        if p == 481:
 +            b.burst(b.P(p) + 800, 1, b.fill_tag(p))
-+    return b.P(periods - 1) - 30
-+
-+
- def review(b):
-     # the cases one after another, each from a reset after the samples of the one before
-     # have stopped and its last segment has been streamed
+     return b.P(periods - 1) - 30
+ 
+ 
 --- a/rtl/edch_sic_ack_budget.sv
 +++ b/rtl/edch_sic_ack_budget.sv
-@@ -0,0 +1,44 @@
+@@ -0,0 +1,41 @@
 +module edch_sic_ack_budget (
-+  input  logic        ack_scale,
-+  input  logic [9:0]  frame_position,
-+  input  logic [4:0]  hs_off,
-+  input  logic [15:0] budget,
-+  input  logic [15:0] stored_remaining,
-+  input  logic        stored_valid,
-+  output logic [15:0] budget_operand,
-+  output logic        stored_valid_operand
++  input  logic              ack_scale,
++  input  logic signed [8:0] group,
++  input  logic [15:0]       budget,
++  input  logic [15:0]       stored_remaining,
++  input  logic              stored_valid,
++  output logic [15:0]       budget_operand,
++  output logic              stored_valid_operand
 +);
 +
-+  logic signed [8:0] group;
 +  logic        half_slot;
 +  logic        limit;
 +  logic [15:0] three_quarter;
 +  logic        above;
 +
 +  // ACK/NACK half-slot
-+  // sp = (fp - 4 hs_off) mod 120 is below 20 exactly when the same
-+  // difference in groups of four segments is below 5 modulo 30, because
-+  // the two low bits of fp add at most 3.
-+  assign group = signed'({1'b0, frame_position[9:2]}) - signed'({4'd0, hs_off});
-+
++  // group is floor((fp - 4 hs_off) / 4), bits 10 to 2 of the symbol unit's
++  // subframe difference. sp = (fp - 4 hs_off) mod 120 is below 20 exactly
++  // when group is below 5 modulo 30, because the two low bits of fp add at
++  // most 3.
 +  always_comb begin
 +    half_slot = 1'b0;
 +    for (int start = -30; start <= 120; start += 30) begin
@@ -316,15 +312,14 @@
          end
          2'd2: begin
            gains_in_force   <= ctx_rdata[19:0];
-@@ -567,11 +571,30 @@
+@@ -567,11 +571,29 @@
    assign switch_next = pending & ~replacing
                       & (subframe_start | (gains_dated & (subframe_next != gains_subframe)));
  
 +  // three-quarter budget in the ACK/NACK half-slot
 +  edch_sic_ack_budget u_ack_budget (
 +    .ack_scale           (ack_scale),
-+    .frame_position      (frame_position),
-+    .hs_off              (hs_off),
++    .group               (subframe_raw[10:2]),
 +    .budget              (budget),
 +    .stored_remaining    (stored_remaining),
 +    .stored_valid        (stored_valid),
@@ -373,24 +368,6 @@
  	    && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
 --- a/tb/edch_sic_tb.sv
 +++ b/tb/edch_sic_tb.sv
-@@ -2,14 +2,14 @@
- 
- module edch_sic_tb;
- 
--  localparam int SMP_MAX = 65536;
-+  localparam int SMP_MAX = 262144;
-   localparam int EST_MAX = 4096;
-   localparam int LLR_MAX = 32768;
-   localparam int HB_MAX = 4096;
-   localparam int RST_MAX = 64;
-   localparam int CHK_MAX = 512;
--  localparam int RES_MAX = 32768;
--  localparam int SEG_MAX = 128;
-+  localparam int RES_MAX = 262144;
-+  localparam int SEG_MAX = 1024;
-   localparam int CFG_MAX = 16;
-   localparam int FAST_MAX = 16;
- 
 @@ -93,6 +93,7 @@
    logic [63:0] fast_mem [0:FAST_MAX-1];
  

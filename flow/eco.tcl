@@ -11,14 +11,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set unit u_front.u_symbol
 
-# registers keep their RTL names, with the cell kind after a dollar sign
+# registers by their RTL names
+source $::env(ECO_REGISTER_NAMES)
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
     continue
   }
-  if {[regexp {^(.*)\$_[A-Z_]+?_(_\d+)?$} [$inst getName] -> stem]} {
-    dict set flops [string map {\\ {}} $stem] $inst
+  set name [register_rtl_name [$inst getName]]
+  if {$name ne ""} {
+    dict set flops $name $inst
   }
 }
 proc flop {name} {
@@ -197,7 +199,39 @@ puts $splice "[$neighbour getName] [$register getName] [[$successor getInst] get
 close $splice
 puts "eco: scan chain [$neighbour getName] -> [$register getName] -> [[$successor getInst] getName]"
 
-# the change's cells, with the module's ports bound to register outputs
+# The group difference is taken from the subframe logic of the first
+# revision, on the nets that the taps file names; an inverted tap gets an
+# inverter of its own.
+set taps {}
+set tap_file [open $::env(ECO_TAPS)]
+foreach line [split [read $tap_file] \n] {
+  if {[string trim $line] eq "" || [string match #* $line]} {
+    continue
+  }
+  lassign $line port name polarity
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name for $port"
+  }
+  if {$polarity eq "inverted"} {
+    regexp {\[(\d+)\]} $port -> bit
+    set inverter [new_inst sg13g2_inv_1 eco_ack_budget_tap_$bit]
+    set inverted [new_net eco_ack_budget_tap_${bit}_y]
+    attach $inverter A $net
+    attach $inverter Y $inverted
+    set net $inverted
+  } elseif {$polarity ne "true"} {
+    error "eco: tap $port has polarity $polarity"
+  }
+  dict set taps $port $net
+}
+close $tap_file
+puts "eco: [dict size $taps] taps of the group difference"
+
+# the change's cells, with the module's ports bound to register outputs and taps
 proc port_register {port} {
   regexp {^([a-z_]+)(\[\d+\])?$} $port -> base index
   return "$::unit.$base$index"
@@ -207,6 +241,11 @@ foreach {port direction} $change_ports {
   if {$direction eq "input"} {
     if {$port eq "ack_scale"} {
       dict set port_nets $port $register_q
+    } elseif {[string match group* $port]} {
+      if {![dict exists $taps $port]} {
+        error "eco: no tap for $port"
+      }
+      dict set port_nets $port [dict get $taps $port]
     } else {
       dict set port_nets $port [pin_net [flop [port_register $port]] Q]
     }
@@ -231,8 +270,8 @@ foreach cell $change_cells {
   }
 }
 
-# A register output that the change loads past the fanout limit of 8 feeds
-# the change's inputs through one buffer.
+# A register output or tap that the change loads past the fanout limit of 8
+# feeds the change's inputs through one buffer.
 set buffers 0
 foreach {port direction} $change_ports {
   if {$direction ne "input"} {

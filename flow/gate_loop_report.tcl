@@ -11,9 +11,10 @@ foreach sdc $::env(LOOP_SDC) {
 read_spef $::env(LOOP_SPEF)
 set_propagated_clock [all_clocks]
 
-set loop [get_cells {u_front.u_symbol.u_gate.budget\[*\]$_*}]
-set operands [get_cells {u_front.u_symbol.budget\[*\]$_* u_front.u_symbol.stored_remaining\[*\]$_*
-  u_front.u_symbol.stored_valid$_*}]
+# registers among the cells of these RTL names, by their clock pins
+set loop [get_cells -of_objects [get_pins -filter "is_register_clock == 1" {u_front.u_symbol.u_gate.budget\[*\]*/*}]]
+set operands [get_cells -of_objects [get_pins -filter "is_register_clock == 1" {u_front.u_symbol.budget\[*\]*/*
+  u_front.u_symbol.stored_remaining\[*\]*/* u_front.u_symbol.stored_valid*/*}]]
 puts "gate loop, [llength $loop] registers"
 report_checks -path_delay max -from $loop -to $loop -format full_clock_expanded -digits 3
 puts "budget load"

@@ -863,7 +863,11 @@ def budget(b):
     b.samples(edge, SEGMENT * periods + 8)
     traffic(b, [extra], range(0, periods - 1), offset=700)
     b.check(b.P(periods - 1) - 200)
-    return b.finish(b.P(periods - 1) - 30)
+
+    # then the end of a frame, from a reset after the samples of the part before have stopped
+    end = b.P(periods - 1) - 30
+    end = frame_ends(b, end + 2 * PERIOD + 600)
+    return b.finish(end)
 
 
 def reset_phases(b):
@@ -1074,6 +1078,19 @@ def d_change(b, at):
         for i, (user, d, delays) in enumerate(moves.get(p, [])):
             est = next(u for u in users if u["user"] == user)["est"]
             b.channel(b.P(p) + 1200 + 150 * i, user, d, delays + [0, 0], est)
+    return b.P(periods - 1) - 30
+
+
+def frame_ends(b, at):
+    # The last subframe starts at fp - 4 hs_off = 480, so its sp = 0 comes 480 windows after
+    # the frame start. User 1 has had no staged burst since its restart, so no subframe is
+    # known to compare with and only that sp = 0 can take its pending set.
+    users = [make_user(b, 1, 420, tau=149, hs_off=0, thr=0, gains=[4, 4, 4, 4])]
+    edge = start(b, users, at=at)
+    periods = 488
+    b.samples(edge, SEGMENT * periods + 8)
+    b.gains_packet(b.P(2) + 1400, 1, [20, 9, 27, 13])
+    b.burst(b.P(481) + 800, 1, b.fill_tag(481))
     return b.P(periods - 1) - 30
 
 

@@ -74,7 +74,7 @@ reason = "bits 31 to 24 of an LLR data word carry no LLR and are zero by the int
 [frozen]
 start = "build/edch_sic/final/edch_sic.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_front.u_symbol.ack_scale$_DFFE_PP_"]
+except = ["u_front.u_symbol.ack_scale*"]
 reason = "the new ack_scale register joins an existing leaf of the symbol unit's gated clock, which adds one sink to that leaf; no clock cell is added, moved or removed"
 
 # the ECO may move at most 300 cells of the first revision

@@ -2,14 +2,14 @@
 
 module edch_sic_tb;
 
-  localparam int SMP_MAX = 65536;
+  localparam int SMP_MAX = 262144;
   localparam int EST_MAX = 4096;
   localparam int LLR_MAX = 32768;
   localparam int HB_MAX = 4096;
   localparam int RST_MAX = 64;
   localparam int CHK_MAX = 512;
-  localparam int RES_MAX = 32768;
-  localparam int SEG_MAX = 128;
+  localparam int RES_MAX = 262144;
+  localparam int SEG_MAX = 1024;
   localparam int CFG_MAX = 16;
   localparam int FAST_MAX = 16;
 
