@@ -150,6 +150,17 @@ $(BUILD_DIR)/grt/congestion.png: $(BUILD_DIR)/grt/edch_sic.def flow/congestion_p
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=4.5 $(OPENROAD) -exit -no_init -threads $(THREADS) flow/congestion_picture.tcl
 
+# picture of the units, macros and pins of a routed layout, with its legend (no dependency on
+# the layout, so that the target never starts a route)
+.PHONY: unit-picture
+UNIT_LAYOUT ?= $(BUILD_DIR)/final
+UNIT_PICTURE ?= $(UNIT_LAYOUT)/units.png
+unit-picture:
+	mkdir -p $(dir $(UNIT_PICTURE))
+	$(PYTHON) flow/unit_picture.py --def $(UNIT_LAYOUT)/edch_sic.def --netlist $(UNIT_LAYOUT)/edch_sic.v \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --png $(UNIT_PICTURE) --legend $(UNIT_PICTURE:.png=.rst)
+
 # clock tree and utilization of the routed layout, and the check seen to fail on its own cases
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sinks $(BUILD_DIR)/final/clock_sinks.tsv \
   --def $(BUILD_DIR)/final/edch_sic.def --config flow/config.mk --floorplan $(BUILD_DIR)/floorplan/floorplan.mk \
@@ -177,13 +188,128 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev2-eco
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) reset-x || status=1; \
-	$(MAKE) clock-report clock-report-cases || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final/edch_sic.v SCAN_DIR=$(BUILD_DIR)/final/scan || status=1; \
-	$(MAKE) ir-report || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --out $(SIGNOFF_OUT_REV2) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) rev2-checks || status=1; \
+	$(MAKE) project-checks || status=1; \
 	exit $$status
+
+# The project's own checks of both revisions, after the sign-off runs, whose
+# parasitics and drop they read. Each outcome goes to CHECKS_LOG under its key,
+# and a failed check must stand under that key in signoff/pending.
+CHECKS_LOG ?= build/signoff/checks.txt
+PENDING_ARGS ?=
+project_check = if $(2); then echo "$(1) PASS" >> $(CHECKS_LOG); else echo "$(1) FAIL" >> $(CHECKS_LOG); fi
+
+.PHONY: project-checks project-checks-layout project-checks-signoff pending-check decks
+project-checks:
+	mkdir -p $(dir $(CHECKS_LOG))
+	rm -f $(CHECKS_LOG)
+	$(MAKE) project-checks-layout
+	$(MAKE) project-checks-signoff
+	$(MAKE) pending-check
+
+# the checks that need only the layouts
+project-checks-layout:
+	mkdir -p $(dir $(CHECKS_LOG))
+	$(call project_check,supply-check,$(MAKE) supply-check)
+	$(call project_check,check-floorplan,$(MAKE) check-floorplan)
+	$(call project_check,reset-x,$(MAKE) reset-x)
+	$(call project_check,clock-report,$(MAKE) clock-report clock-report-cases)
+	$(call project_check,scan-shift,$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final/edch_sic.v SCAN_DIR=$(BUILD_DIR)/final/scan)
+	$(call project_check,equivalence-final,$(MAKE) equivalence-final)
+	$(call project_check,rev2-reset-x,$(MAKE) reset-x RESET_X_DESIGN=$(REV2_DIR)/design.json RESET_X_DIR=$(REV2_DIR)/reset_x)
+	$(call project_check,rev2-clock-report,$(MAKE) rev2-clock-report)
+	$(call project_check,rev2-scan-shift,$(MAKE) scan-shift SCAN_NETLIST=$(REV2_DIR)/final/edch_sic.v SCAN_DIR=$(REV2_DIR)/final/scan SCAN_STITCH_LOG=)
+	$(call project_check,rev2-eco-count,$(MAKE) rev2-eco-count)
+	$(call project_check,rev2-equivalence-final,$(MAKE) rev2-equivalence-final)
+	$(call project_check,rev2-mcp-fault,$(MAKE) rev2-mcp-fault)
+	$(call project_check,decks,$(MAKE) decks)
+
+# the drop per rail, from each sign-off run
+project-checks-signoff:
+	mkdir -p $(dir $(CHECKS_LOG))
+	$(call project_check,ir-report,$(MAKE) ir-report)
+	$(call project_check,rev2-ir-report,$(MAKE) ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV2) IR_DIR=$(REV2_DIR)/ir)
+
+pending-check:
+	$(PYTHON) scripts/pending_check.py $(CHECKS_LOG) signoff/pending $(PENDING_ARGS) | tee $(CHECKS_LOG:.txt=_pending.txt); \
+	  test $${PIPESTATUS[0]} -eq 0
+
+pending-check-cases:
+	set -e; for case in tests/cases/pending_*; do \
+	  if $(PYTHON) scripts/pending_check.py $$case/checks.txt $$case/pending $$(cat $$case/args 2>/dev/null); then \
+	    echo "$$case passed"; exit 1; fi; done
+
+# the strict antenna deck and the density deck on both GDS, each on one core
+decks:
+	$(MAKE) -j 4 antenna-strict density antenna-strict@rev2 density@rev2
+
+%@rev2:
+	$(MAKE) $* DECK_BUILD=$(REV2_DIR)
+
+# slack of the gate loop and of its budget load at the slow corner, from each
+# revision's sign-off run
+.PHONY: gate-loop-report
+gate-loop-report:
+	LOOP_LIBERTY="$(SLOW_LIBERTY)" LOOP_NETLIST=$(BUILD_DIR)/final/edch_sic.v LOOP_SDC=$(abspath flow/edch_sic_func.sdc) \
+	  LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  $(LAYOUT_SHELL) flow/gate_loop_report.tcl > $(BUILD_DIR)/final/gate_loop.txt 2>&1
+	LOOP_LIBERTY="$(SLOW_LIBERTY)" LOOP_NETLIST=$(REV2_DIR)/final/edch_sic.v \
+	  LOOP_SDC="$(abspath flow/edch_sic_func.sdc flow/edch_sic_rev2.sdc)" \
+	  LOOP_SPEF=$(SIGNOFF_OUT_REV2)/parasitics/slow_1p08V_125C.spef \
+	  $(LAYOUT_SHELL) flow/gate_loop_report.tcl > $(REV2_DIR)/final/gate_loop.txt 2>&1
+	grep -h -A1 'gate loop\|budget load\|slack' $(BUILD_DIR)/final/gate_loop.txt $(REV2_DIR)/final/gate_loop.txt | grep -i 'loop\|load\|slack'
+
+# Release: a clean clone of the committed checkout beside it rebuilds both
+# revisions, records and then signs off each configuration with the release bars
+# on that build, runs the project's checks and writes the hand-off views.
+RELEASE_CLONE ?= $(abspath $(PROJECT_DIR)/../edch_sic-release)
+RELEASE_THREADS ?= 5
+
+.PHONY: release release-run release-pictures release-signoff release-signoff-rev1 release-signoff-rev2
+release:
+	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
+	rm -rf $(RELEASE_CLONE)
+	git clone -q $(PROJECT_DIR) $(RELEASE_CLONE)
+	$(MAKE) -C $(RELEASE_CLONE) release-run
+
+release-run:
+	rm -rf build/release $(CHECKS_LOG)
+	mkdir -p build/release $(dir $(CHECKS_LOG))
+	git rev-parse HEAD > build/release/commit
+	$(MAKE) $(BUILD_DIR)/final/edch_sic.gds
+	$(MAKE) rev2-eco
+	status=0; \
+	$(MAKE) -j 2 release-signoff project-checks-layout || status=1; \
+	$(MAKE) project-checks-signoff || status=1; \
+	$(MAKE) pending-check PENDING_ARGS=--release || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) release-pictures || status=1; \
+	$(MAKE) gate-loop-report || status=1; \
+	for log in build/release/*.log; do echo "$$log: $$(grep '^SIGNOFF' $$log)"; done | tee build/release/verdicts.txt; \
+	test ! -e build/release/failed || { cat build/release/failed; status=1; }; \
+	exit $$status
+
+release-pictures:
+	$(MAKE) route-pictures rev2-pictures
+	$(MAKE) unit-picture
+	$(MAKE) unit-picture UNIT_LAYOUT=$(REV2_DIR)/final
+
+# The record runs write runs/signoff.csv one after the other, since both
+# rewrite it; each release run follows its own record run.
+release-signoff:
+	$(SIGNOFF) run signoff/edch_sic.toml --record --out build/signoff/record -j $(RELEASE_THREADS) \
+	  > build/release/record_rev1.log 2>&1 || echo "record run of edch_sic failed" >> build/release/failed
+	$(MAKE) -j 2 release-signoff-rev1 release-signoff-rev2
+
+release-signoff-rev1:
+	$(SIGNOFF) run signoff/edch_sic.toml --release --out $(SIGNOFF_OUT) -j $(RELEASE_THREADS) \
+	  > build/release/release_rev1.log 2>&1
+
+release-signoff-rev2:
+	$(SIGNOFF) run signoff/edch_sic_eco.toml --record --out build/signoff/record_rev2 -j $(RELEASE_THREADS) \
+	  > build/release/record_rev2.log 2>&1 || echo "record run of edch_sic_eco failed" >> build/release/failed
+	$(SIGNOFF) run signoff/edch_sic_eco.toml --release --out $(SIGNOFF_OUT_REV2) -j $(RELEASE_THREADS) \
+	  > build/release/release_rev2.log 2>&1
 
 # feed points of the supply: the top level's TopMetal2 straps, 10 um wide,
 # each net every 100 um, cross the block's TopMetal1 straps of the same net
@@ -412,15 +538,33 @@ handoff-models-check: $(HANDOFF_DIR)/models_check.txt
 handoff-models-cases: $(HANDOFF_DIR)/models_check.txt
 	set -eo pipefail; for case in tests/cases/model_*; do $(CHECK_MODELS) --case $$case; done
 
-# equivalence of the placed netlist with the RTL, in the real folder
-EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence
+# equivalence of a netlist with the RTL, in the real folder: the placed netlist
+# in CI, and each revision's final netlist in the sign-off
+EQUIV_NETLIST ?= $(BUILD_DIR)/place/edch_sic.v
+EQUIV_DESIGN ?= design.json
+EQUIV_STAGES ?= $(BUILD_DIR)/synth/stages
+EQUIV_DIR ?= $(realpath $(BUILD_DIR))/equivalence
+EQUIV_RTL = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))")
+
+.PHONY: equivalence-run equivalence-final rev2-equivalence-final
 equivalence: $(BUILD_DIR)/place/edch_sic.def
+	$(MAKE) equivalence-run
+
+equivalence-final:
+	$(MAKE) equivalence-run EQUIV_NETLIST=$(BUILD_DIR)/final/edch_sic.v EQUIV_DIR=$(realpath $(BUILD_DIR))/equivalence_final
+
+rev2-equivalence-final:
+	$(MAKE) equivalence-run EQUIV_NETLIST=$(REV2_DIR)/final/edch_sic.v EQUIV_DESIGN=$(REV2_DIR)/design.json \
+	  EQUIV_STAGES=$(REV2_DIR)/synth/stages EQUIV_DIR=$(REV2_BUILD)/equivalence_final
+
+equivalence-run:
+	test -s $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(REFERENCE) --lib $(firstword $(SLOW_LIBERTY)) $(foreach lib,$(ADDITIONAL_SLOW_LIBS),--lib $(lib)) \
-	  -G NUM_TAPS=$(NUM_TAPS) -o $(EQUIV_DIR)/in/reference.v $(RTL)
-	$(PYTHON) flow/drop_ports.py $(BUILD_DIR)/place/edch_sic.v $(EQUIV_DIR)/in/edch_sic.v scan_out
-	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	  -G NUM_TAPS=$(NUM_TAPS) -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
+	$(PYTHON) flow/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/edch_sic.v scan_out
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBERTY)))|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e 's|@BUDGET@|600|' $(EQUIVALENCE_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) job.yaml
@@ -466,7 +610,8 @@ vectors-check:
 
 CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x-fault rev2-mcp-fault synth \
   floorplan supply-check overflow-cases place equivalence early check-floorplan check-floorplan-cases \
-  scan-order-fault ir-report-cases antenna-strict-cases density-cases eco-count-cases
+  scan-order-fault ir-report-cases antenna-strict-cases density-cases eco-count-cases pending-check-cases \
+  eco-taps-cases
 
 .PHONY: ci signoff-function vectors-check
 ci:
@@ -531,13 +676,31 @@ $(REV2_DIR)/change/change.tcl: $(REV2_DIR)/design.json tools/synth_change.tcl fl
 
 rev2-eco: $(REV2_DIR)/final/edch_sic.gds
 
+# nets of the first revision's routed netlist that carry the change's group
+# difference, and the script seen to fail on a netlist that lacks some of them
+ECO_TAPS = $(PYTHON) flow/eco_taps.py --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(REV2_DIR)/taps/taps.txt: $(BUILD_DIR)/final/edch_sic.gds flow/eco_taps.py
+	mkdir -p $(dir $@)
+	$(ECO_TAPS) --out $@.tmp $(BUILD_DIR)/final/edch_sic.v | tee $(REV2_DIR)/taps/taps.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+.PHONY: eco-taps-cases
+eco-taps-cases:
+	mkdir -p $(REV2_DIR)/taps/cases
+	set -e; for case in tests/cases/eco_taps_*; do \
+	  if $(ECO_TAPS) --out $(REV2_DIR)/taps/cases/$$(basename $$case).txt $$case/netlist.v \
+	    > $(REV2_DIR)/taps/cases/$$(basename $$case).log 2>&1; then echo "$$case passed"; exit 1; fi; \
+	  grep 'carried by no net' $(REV2_DIR)/taps/cases/$$(basename $$case).log; done
+
 $(REV2_DIR)/final/edch_sic.gds: $(BUILD_DIR)/final/edch_sic.gds $(REV2_DIR)/change/change.tcl $(REV2_DIR)/synth/edch_sic.v \
-  flow/eco.tcl flow/scan_splice.py flow/edch_sic_rev2.sdc
+  $(REV2_DIR)/taps/taps.txt flow/eco.tcl flow/scan_splice.py flow/edch_sic_rev2.sdc tools/register_names.tcl
 	rm -rf $(REV2_RESULTS) $(REV2_DIR)/eco $(REV2_DIR)/final
 	mkdir -p $(REV2_RESULTS) $(REV2_DIR)/eco $(REV2_DIR)/final
-	flop=$$(grep -o -m 1 'u_front\.u_symbol\.ack_scale\$$_[A-Z_]*' $(REV2_DIR)/synth/edch_sic.v); test -n "$$flop"; \
+	flop=$$($(call REGISTER_CELL,u_front.u_symbol.ack_scale,$(REV2_DIR)/synth/edch_sic.v)); test -n "$$flop"; \
 	ECO_LIBERTY="$(SLOW_LIBERTY)" ECO_START_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC=$(abspath flow/edch_sic_func.sdc) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_CHANGE=$(REV2_DIR)/change/change.tcl ECO_FLOP="$$flop" \
+	  ECO_TAPS=$(REV2_DIR)/taps/taps.txt ECO_REGISTER_NAMES=$(REGISTER_NAMES) \
 	  ECO_SPLICE=$(REV2_DIR)/eco/splice.txt ECO_REPORT_DIR=$(REV2_DIR)/eco ECO_OUT_ODB=$(REV2_RESULTS)/6_1_fill.odb \
 	  FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_SHELL) flow/eco.tcl 2>&1 | tee $(REV2_DIR)/eco/eco.log; test $${PIPESTATUS[0]} -eq 0
 	for sdc in 5_route.sdc 6_1_fill.sdc; do \
@@ -573,8 +736,10 @@ CLOCK_REPORT_REV2 = $(PYTHON) scripts/clock_report.py --sinks $(REV2_DIR)/final/
   --def $(REV2_DIR)/final/edch_sic.def --config flow/config.mk --floorplan $(BUILD_DIR)/floorplan/floorplan.mk \
   --netlist $(REV2_DIR)/synth/edch_sic.v --liberty $(SLOW_LIBERTY) \
   --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-ECO_COUNT = $(PYTHON) scripts/eco_count.py $(BUILD_DIR)/final/edch_sic.v $(REV2_DIR)/final/edch_sic.v \
-  --max-gates 100 --max-flops 2
+# The change is held to twice its planned size of under 100 gates (specification,
+# Late change), and the count is printed against the plan.
+ECO_LIMITS = --estimate-gates 100 --max-gates 200 --max-flops 2
+ECO_COUNT = $(PYTHON) scripts/eco_count.py $(BUILD_DIR)/final/edch_sic.v $(REV2_DIR)/final/edch_sic.v $(ECO_LIMITS)
 
 $(REV2_DIR)/final/clock_sinks.tsv: $(REV2_DIR)/final/edch_sic.gds flow/clock_measure.tcl
 	FUNC_SDC=$(abspath flow/edch_sic_func.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -582,10 +747,10 @@ $(REV2_DIR)/final/clock_sinks.tsv: $(REV2_DIR)/final/edch_sic.gds flow/clock_mea
 	  $(LAYOUT_SHELL) flow/clock_measure.tcl 2>&1 | tee $(REV2_DIR)/final/clock_measure.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
-.PHONY: rev2-checks rev2-clock-report rev2-eco-count eco-count-cases
+.PHONY: rev2-clock-report rev2-eco-count eco-count-cases
 eco-count-cases:
 	set -e; for case in tests/cases/eco_count_*; do \
-	  if $(PYTHON) scripts/eco_count.py $$case/before.v $$case/after.v --max-gates 100 --max-flops 2; then \
+	  if $(PYTHON) scripts/eco_count.py $$case/before.v $$case/after.v $(ECO_LIMITS); then \
 	    echo "$$case passed"; exit 1; fi; done
 
 rev2-clock-report: $(REV2_DIR)/final/clock_sinks.tsv
@@ -593,15 +758,6 @@ rev2-clock-report: $(REV2_DIR)/final/clock_sinks.tsv
 
 rev2-eco-count: $(REV2_DIR)/final/edch_sic.gds
 	$(ECO_COUNT) | tee $(REV2_DIR)/final/eco_count.txt; test $${PIPESTATUS[0]} -eq 0
-
-rev2-checks: $(REV2_DIR)/final/edch_sic.gds
-	status=0; \
-	$(MAKE) reset-x RESET_X_DESIGN=$(REV2_DIR)/design.json RESET_X_DIR=$(REV2_DIR)/reset_x || status=1; \
-	$(MAKE) rev2-clock-report || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(REV2_DIR)/final/edch_sic.v SCAN_DIR=$(REV2_DIR)/final/scan SCAN_STITCH_LOG= || status=1; \
-	$(MAKE) ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV2) IR_DIR=$(REV2_DIR)/ir || status=1; \
-	$(MAKE) rev2-eco-count || status=1; \
-	exit $$status
 
 .PHONY: rev2-pictures
 # pictures of the second revision's routed layout, whole and around the change (the

@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
     parser.add_argument("after")
+    parser.add_argument("--estimate-gates", type=int, help="the planned size, printed against the count")
     parser.add_argument("--max-gates", type=int, required=True, help="gates must stay below this")
     parser.add_argument("--max-flops", type=int, required=True, help="flops may reach this")
     args = parser.parse_args()
@@ -56,12 +57,16 @@ def main():
         print(f"flop: {name} ({added[name]})")
     print(f"removed: {len(removed)} cells; resized: {len(changed)} cells")
 
+    if args.estimate_gates:
+        over = "over" if gates >= args.estimate_gates else "within"
+        print(f"estimate: {gates} gates against the planned under {args.estimate_gates}, "
+              f"{gates / args.estimate_gates:.2f} times, {over} it")
     failed = False
     if gates >= args.max_gates:
-        print(f"FAIL gates: {gates}, limit under {args.max_gates}")
+        print(f"FAIL gates: {gates}, ceiling under {args.max_gates}")
         failed = True
     else:
-        print(f"PASS gates: {gates}, limit under {args.max_gates}")
+        print(f"PASS gates: {gates}, ceiling under {args.max_gates}")
     if len(flops) > args.max_flops:
         print(f"FAIL flops: {len(flops)}, limit {args.max_flops}")
         failed = True
