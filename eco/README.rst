@@ -36,16 +36,16 @@ the start of the burst is the smaller of the first revision's value and
    * - ``model/scenarios.py``
      - the ``budget`` run goes on with the cases of the change
    * - ``tb/edch_sic_tb.sv``
-     - the vectors' folder as ``+vectors=``, and memories for a run of
-       1.2 million cycles
+     - the vectors' folder as ``+vectors=``
    * - ``tb/bench.mk``
      - a bench of another copy, from its own ``design.json``
    * - ``design.json``
      - the new module in the file list
 
-The module reads register outputs alone (``ack_scale``, ``frame_position``,
-``hs_off``, ``budget``, ``stored_remaining`` and ``stored_valid``) and gives
-the load mux of the first revision two operands:
+The module reads register outputs (``ack_scale``, ``budget``,
+``stored_remaining`` and ``stored_valid``) and the symbol unit's subframe
+difference ``fp - 4 hs_off``, whose bits 10 to 2 are the difference in groups
+of four segments. It gives the load mux of the first revision two operands:
 
 * ``budget_operand`` is the three-quarter value in the half-slot and
   ``budget`` elsewhere;
@@ -59,15 +59,23 @@ cycles before the load takes them, and an assertion beside the module
 checks that none of them (nor ``budget_valid``) changed in the cycle before a
 load. ``flow/edch_sic_rev2.sdc`` times those paths over two cycles on that
 ground, and ``faults/early_load.patch`` (a load while context word 2 is
-captured) makes the assertion fail in ``make rev2-mcp-fault``. The half-slot flag is formed in groups of
-four segments, ``(fp div 4 - hs_off) mod 30 < 5``, which equals ``sp < 20``
-because the two low bits of ``fp`` add at most 3.
+captured) makes the assertion fail in ``make rev2-mcp-fault``.
+
+The half-slot flag is formed in groups of four segments,
+``(fp div 4 - hs_off) mod 30 < 5``, which equals ``sp < 20`` because the two
+low bits of ``fp`` add at most 3. The group difference is not formed again:
+the first revision already forms ``fp - 4 hs_off`` for its subframe start,
+and the ECO takes the nets that carry its bits in the routed netlist
+(``flow/eco_taps.py`` finds them by evaluating the logic of the
+``frame_position`` and ``hs_off`` registers over all their values). This
+saves 24 of the module's 183 cells for 6 inverters on taps that carry a bit
+inverted.
 
 Tests
 -----
 
-The bench allows twelve runs, so the cases of the change follow the first
-revision's cases in the ``budget`` run, each part from a reset:
+The bench allows twelve runs, so the cases of the change go into the
+``budget`` run, each part from a reset:
 
 * 15 users, all in their half-slot in fill periods 40 to 44, with the
   windows at ``sp`` = 119, 0, 19 and 20, fresh and stored budgets above and
@@ -75,13 +83,14 @@ revision's cases in the ``budget`` run, each part from a reset:
   3, 5 and 65535, and the bit set and cleared between two bursts of one slot;
 * the half-slots at the ends of a frame: one that starts before the frame
   start (``hs_off`` = 29), and one of the last subframe, 480 windows after
-  the frame start, where a gain set that only ``sp`` = 0 can take is also
-  taken.
+  the frame start. Two users with bit 26 set join the first revision's last
+  part of the run, which takes a gain set there that only ``sp`` = 0 can
+  take.
 
 The workload run sets bit 26 for its odd users, so its vectors differ between
 the revisions, and four of its bursts are limited in the second. Every other
-run keeps bit 26 at 0 and has the first revision's vectors, ``budget`` as its
-first part.
+run keeps bit 26 at 0 and has the first revision's vectors, and ``budget``
+starts with the first revision's first part.
 
 Building
 --------
