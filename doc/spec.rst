@@ -392,17 +392,18 @@ aligned. Antenna 0 takes the west column and antenna 1 the east, with an
 80 um gap between the columns. Only the residual unit (read capture,
 subtraction and write registers) and the macros' hold cells live in that
 channel, and the residual output registers sit at its east end beside the
-residual pins. The combiner sits in the centre band directly above the odd
-banks, around the column gap, through which its two contributions pass down
-into the channel.
+residual pins.
 
 Along the north edge, from west to east, lie the context RAM, staging 0, the
 hard-bit RAM and staging 1, with their pins facing south, and the decoder
-stream pins in the gaps between them. The symbol unit sits below the staging
-and hard-bit RAMs, the packet decoder at the west edge below the context RAM,
-and the sample input in the south-west corner beside the sample pins. The
-scheduler and the spreader take the rest of the centre band, west of the
-combiner. Macros keep a halo of at least 40 um, and their pin sides carry a
+stream pins in the gaps between them. The units are placed without fences.
+In the routed layout the combiner, the largest unit, takes the west half of
+the core below the context RAM and west of the residual banks, and its
+contributions reach the channels from the west. The spreader lies east of
+it in the centre band, the symbol unit below the staging and hard-bit RAMs,
+the hard-bit input below staging 1, the packet decoder and the scheduler in
+the centre and east band above the odd banks, and the sample input in the
+south-west corner beside the sample pins. Macros keep a halo of at least 40 um, and their pin sides carry a
 placement blockage of about 10 um for the hold buffers and capture flops.
 
 Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
