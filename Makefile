@@ -244,7 +244,7 @@ decks:
 	$(MAKE) -j 4 antenna-strict density antenna-strict@rev2 density@rev2
 
 %@rev2:
-	$(MAKE) $* DECK_BUILD=$(REV2_DIR)
+	$(MAKE) $* DECK_BUILD=$(REV2_BUILD)
 
 # slack of the gate loop and of its budget load at the slow corner, from each
 # revision's sign-off run
