@@ -13,12 +13,11 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
     {gui::set_display_controls "Instances/Physical/*" visible false} \
     "select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0" \
     "save_image -area {$::env(PICTURE_AREA)} -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)"] "\n"] false
-  return
-}
-
-foreach net [[ord::get_db_block] getNets] {
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
+} else {
+  foreach net [[ord::get_db_block] getNets] {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
   }
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
