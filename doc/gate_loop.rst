@@ -53,7 +53,8 @@ Slack
 
 The figures below are the worst setup path from a loop register to a loop
 register, timed with the sign-off run's netlist, extracted parasitics and
-constraints at the slow corner (``flow/gate_loop_report.tcl``).
+constraints at the slow corner (``make gate-loop-report``, which runs
+``flow/gate_loop_report.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -64,12 +65,12 @@ constraints at the slow corner (``flow/gate_loop_report.tcl``).
      - run
    * - 1
      - +0.914 ns (``budget[2]`` to ``budget[14]``)
-     - +4.929 ns in one cycle (from ``stored_valid``)
-     - release 1.0, commit 565fb83
+     - +4.928 ns in one cycle (from ``stored_valid``)
+     - release 1.0.1, commit a6c94fe
    * - 2
-     - +0.890 ns (``budget[2]`` to ``budget[14]``)
-     - +2.969 ns in two cycles (from the context ``budget[2]``)
-     - release 1.0, commit 565fb83
+     - +0.893 ns (``budget[1]`` to ``budget[14]``)
+     - +4.416 ns in two cycles (from the context ``budget[3]``)
+     - release 1.0.1, commit a6c94fe
 
 The loop is within 0.08 ns of the block's worst setup path in both
 revisions, which runs from the core reset synchronizer into the spreader

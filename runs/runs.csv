@@ -18,3 +18,5 @@ signoff-clean,567426f,signoff,0.954,0.000,0.078,0,0,1703458,1.680,0.194,0.052,38
 route-rev1,b549b61,route,0.649,0.000,0.044,1,0,1706067,,,,
 release-1.0-rev1,565fb83,signoff,0.836,0.000,0.063,1,0,1706067,1.693,0.186,0.039,38.94
 release-1.0-rev2,565fb83,signoff,0.836,0.000,0.063,1,0,1707845,1.693,0.185,0.039,38.85
+release-1.0.1-rev1,a6c94fe,signoff,0.836,0.000,0.063,1,0,1706067,1.693,0.186,0.039,38.94
+release-1.0.1-rev2,a6c94fe,signoff,0.836,0.000,0.063,1,0,1707583,1.693,0.186,0.039,38.85

@@ -14,17 +14,17 @@ edch_sic,synth_cells,44885
 edch_sic,timed_endpoints,27036
 edch_sic,wire_length_um,3.11222e+06
 edch_sic_eco,bench_user_samples_per_kcycle,1000
-edch_sic_eco,cell_area_um2,846828
+edch_sic_eco,cell_area_um2,846566
 edch_sic_eco,core_area_um2,3.11355e+06
 edch_sic_eco,die_area_um2,3.19208e+06
 edch_sic_eco,excepted_endpoints,236
 edch_sic_eco,exceptions,14
-edch_sic_eco,hold_slack_ns,0.062526
+edch_sic_eco,hold_slack_ns,0.062683
 edch_sic_eco,max_delays_ns,48.68
 edch_sic_eco,multicycles,3
 edch_sic_eco,period_ns,8.68
-edch_sic_eco,power_mw,38.8458
-edch_sic_eco,setup_slack_ns,0.835953
+edch_sic_eco,power_mw,38.8468
+edch_sic_eco,setup_slack_ns,0.835952
 edch_sic_eco,synth_cells,45080
 edch_sic_eco,timed_endpoints,27040
-edch_sic_eco,wire_length_um,3.1299e+06
+edch_sic_eco,wire_length_um,3.13153e+06
