@@ -23,7 +23,7 @@ clock tree, so either can be placed in the same slot of the top level.
        budget*)
    * - netlist
      - as synthesized and laid out
-     - one register and 188 gates added beside the symbol unit, no cell of
+     - one register and 167 gates added beside the symbol unit, no cell of
        the first revision moved or removed
    * - clock tree
      - as built
