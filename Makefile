@@ -194,8 +194,9 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 
 # The project's own checks of both revisions, after the sign-off runs, whose
 # parasitics and drop they read. Each outcome goes to CHECKS_LOG under its key,
-# and a failed check must stand under that key in signoff/pending.
+# and a failed check must stand under that key in tb/pending.
 CHECKS_LOG ?= build/signoff/checks.txt
+PENDING_LIST := tb/pending
 PENDING_ARGS ?=
 project_check = if $(2); then echo "$(1) PASS" >> $(CHECKS_LOG); else echo "$(1) FAIL" >> $(CHECKS_LOG); fi
 
@@ -231,7 +232,7 @@ project-checks-signoff:
 	$(call project_check,rev2-ir-report,$(MAKE) ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV2) IR_DIR=$(REV2_DIR)/ir)
 
 pending-check:
-	$(PYTHON) scripts/pending_check.py $(CHECKS_LOG) signoff/pending $(PENDING_ARGS) | tee $(CHECKS_LOG:.txt=_pending.txt); \
+	$(PYTHON) scripts/pending_check.py $(CHECKS_LOG) $(PENDING_LIST) $(PENDING_ARGS) | tee $(CHECKS_LOG:.txt=_pending.txt); \
 	  test $${PIPESTATUS[0]} -eq 0
 
 pending-check-cases:
