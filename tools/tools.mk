@@ -29,3 +29,10 @@ SYNTHESIZE_CHANGE = $(SYNTH_TOOL) tools/synth_change.tcl
 # $(call REGISTER_CELL,RTL_NAME,NETLIST), and the reverse for layout scripts
 REGISTER_CELL = grep -o -m 1 '$(subst .,\.,$(1))\$$_[A-Z_]*' $(2)
 REGISTER_NAMES = $(abspath tools/register_names.tcl)
+
+# the cell kind that synthesis appends to a register's RTL name, as a regular
+# expression for the power reports (budget[3]$_DFFE_PP_)
+REGISTER_SUFFIX = \$$_[A-Z0-9_]+$$
+
+# the simulator for the hold share of register groups, with the bench's options
+HOLD_SHARE_SIM = poppy verilate
