@@ -36,3 +36,6 @@ REGISTER_SUFFIX = \$$_[A-Z0-9_]+$$
 
 # the simulator for the hold share of register groups, with the bench's options
 HOLD_SHARE_SIM = poppy verilate
+
+# the cell kinds of a register with a load enable, as a regular expression
+REGISTER_ENABLE = \$$_DFFE_
