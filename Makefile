@@ -4,19 +4,21 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include tb/bench.mk
-include flow/config.mk
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
 
 PYTHON ?= python3
 NUM_TAPS ?= 3
-RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SDC := flow/edch_sic_func.sdc flow/edch_sic_shift.sdc flow/edch_sic_common.sdc
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 LAYOUT_DIR := $(BUILD_DIR)/orfs
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/edch_sic/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/edch_sic/base
-LAYOUT := $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_DIR)
-FLOOR_HOOKS := flow/config.mk flow/floorplan.py flow/macros.tcl flow/macro_place.tcl flow/scan_swap.tcl \
+LAYOUT := $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(LAYOUT_DIR)
+FLOOR_HOOKS := flow/config.mk $(FLOW_CONFIG) flow/floorplan.py flow/macros.tcl flow/macro_place.tcl flow/scan_swap.tcl \
                flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACE_HOOKS := flow/pins.tcl flow/scan_stitch.tcl flow/gate_density.tcl flow/place_report.tcl
 SIGNOFF ?= signoff
@@ -34,7 +36,8 @@ $(BUILD_DIR)/parameters: FORCE
 	mkdir -p $(BUILD_DIR)
 	echo "NUM_TAPS=$(NUM_TAPS)" | cmp -s - $@ || echo "NUM_TAPS=$(NUM_TAPS)" > $@
 
-$(BUILD_DIR)/synth/edch_sic.v: $(RTL) flow/edch_sic_func.sdc flow/edch_sic_common.sdc tools/synth.tcl design.json $(BUILD_DIR)/parameters
+$(BUILD_DIR)/synth/edch_sic.v: $(RTL) flow/edch_sic_func.sdc flow/edch_sic_common.sdc tools/synth.tcl $(DESIGN_JSON) \
+  $(BUILD_DIR)/parameters
 	rm -rf $(BUILD_DIR)/synth
 	mkdir -p $(BUILD_DIR)/synth
 	$(SYNTHESIZE) $(BUILD_DIR)/synth $(NUM_TAPS) flow/edch_sic_func.sdc $(RTL) 2>&1 | tee $(BUILD_DIR)/synth/synth.log; \
@@ -44,7 +47,7 @@ $(BUILD_DIR)/synth/edch_sic.v: $(RTL) flow/edch_sic_func.sdc flow/edch_sic_commo
 # floorplan, scan swap and power grid
 floorplan: $(BUILD_DIR)/floorplan/edch_sic.def
 
-$(BUILD_DIR)/floorplan/floorplan.mk: $(BUILD_DIR)/synth/edch_sic.v flow/floorplan.py flow/config.mk
+$(BUILD_DIR)/floorplan/floorplan.mk: $(BUILD_DIR)/synth/edch_sic.v flow/floorplan.py flow/config.mk $(FLOW_CONFIG)
 	mkdir -p $(dir $@)
 	$(PYTHON) flow/floorplan.py $< --liberty $(SLOW_LIBERTY) --macros $(MACROS) --twins $(SCAN_TWINS) \
 	  --core $(FLOORPLAN_CORE) --margin $(FLOORPLAN_MARGIN) --out $@
@@ -53,7 +56,7 @@ $(BUILD_DIR)/floorplan/edch_sic.def: $(BUILD_DIR)/floorplan/floorplan.mk $(FLOOR
 	rm -rf $(LAYOUT_DIR)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(BUILD_DIR)/synth/edch_sic.v $(LAYOUT_RESULTS)/1_2_yosys.v
-	echo "source $(abspath flow/edch_sic_func.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	echo "source $(FUNC_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) do-1_synth do-floorplan
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(LAYOUT_SHELL) flow/write_def.tcl
 
@@ -68,14 +71,14 @@ $(BUILD_DIR)/place/edch_sic.def: $(BUILD_DIR)/floorplan/edch_sic.def $(PLACE_HOO
 	$(LAYOUT) do-place
 	cp $(LAYOUT_RESULTS)/edch_sic.scan_chains $(BUILD_DIR)/place/
 	PLACED_ODB=$(LAYOUT_RESULTS)/3_place.odb PLACED_DEF=$@.tmp PLACED_NETLIST=$(BUILD_DIR)/place/edch_sic.v \
-	  FLOW_SDC=$(abspath flow/edch_sic_func.sdc) REPORT_DIR=$(BUILD_DIR)/place \
+	  FLOW_SDC=$(FUNC_SDC) REPORT_DIR=$(BUILD_DIR)/place \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" \
 	  $(LAYOUT_SHELL) flow/place_report.tcl 2>&1 | tee $(BUILD_DIR)/place/place_report.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
 # timing of a layout stage at both corners, and its DEF
 STAGE_REPORT = $(LAYOUT_SHELL) flow/stage_report.tcl 2>&1 | tee $(1)/stage_report.log; test $${PIPESTATUS[0]} -eq 0
-STAGE_ENV = FUNC_SDC=$(abspath flow/edch_sic_func.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+STAGE_ENV = FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" ADDITIONAL_FAST_LIBS="$(ADDITIONAL_FAST_LIBS)"
 
 # clock tree, then setup and hold repair at both corners
@@ -168,7 +171,7 @@ CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sinks $(BUILD_DIR)/final/cloc
   --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 $(BUILD_DIR)/final/clock_sinks.tsv: $(BUILD_DIR)/final/edch_sic.gds flow/clock_measure.tcl
-	FUNC_SDC=$(abspath flow/edch_sic_func.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" MEASURE_ODB=$(LAYOUT_RESULTS)/6_final.odb MEASURE_TSV=$@.tmp \
 	  $(LAYOUT_SHELL) flow/clock_measure.tcl 2>&1 | tee $(BUILD_DIR)/final/clock_measure.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
@@ -178,6 +181,37 @@ clock-report: $(BUILD_DIR)/final/clock_sinks.tsv
 
 clock-report-cases: $(BUILD_DIR)/final/clock_sinks.tsv
 	set -eo pipefail; for case in tests/cases/clock_*; do $(CLOCK_REPORT) --case $$case; done
+
+# The tree at the clock tree stage, for trials of its settings: arrival at
+# every sink at each corner on the placement's wire estimate, judged by the
+# clock report, and the power of the tree's cells at typical with the
+# workload's activity from a sign-off run of the same function.
+CLOCK_TRIAL_DIR = $(BUILD_DIR)/cts/clock
+CLOCK_ACTIVITY ?= $(SIGNOFF_OUT_REV2)/activity/activity.tcl
+CLOCK_TRIAL_REPORT = $(subst $(BUILD_DIR)/final/,$(BUILD_DIR)/cts/,$(CLOCK_REPORT))
+
+.PHONY: clock-trial
+clock-trial: $(BUILD_DIR)/cts/edch_sic.def flow/clock_measure.tcl flow/clock_power.tcl flow/clock_network.tcl
+	rm -rf $(CLOCK_TRIAL_DIR)
+	mkdir -p $(CLOCK_TRIAL_DIR)
+	test -s $(CLOCK_ACTIVITY)
+	for corner in slow typ fast; do \
+	  FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MEASURE_CORNER=$$corner \
+	    MEASURE_PARASITICS=placement MEASURE_ODB=$(LAYOUT_RESULTS)/4_cts.odb \
+	    MEASURE_TSV=$(CLOCK_TRIAL_DIR)/clock_sinks_$$corner.tsv \
+	    $(LAYOUT_SHELL) flow/clock_measure.tcl > $(CLOCK_TRIAL_DIR)/measure_$$corner.log 2>&1 || exit 1; \
+	  $(CLOCK_TRIAL_REPORT) --sinks $(CLOCK_TRIAL_DIR)/clock_sinks_$$corner.tsv \
+	    | sed "s/^/$$corner /" | tee -a $(CLOCK_TRIAL_DIR)/clock_report.txt; \
+	done
+	FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 POWER_ODB=$(LAYOUT_RESULTS)/4_cts.odb \
+	  POWER_ACTIVITY=$(CLOCK_ACTIVITY) REPORT_DIR=$(CLOCK_TRIAL_DIR) \
+	  $(LAYOUT_SHELL) flow/clock_power.tcl > $(CLOCK_TRIAL_DIR)/power.log 2>&1 || (tail $(CLOCK_TRIAL_DIR)/power.log; false)
+	CLOCK_ODB=$(LAYOUT_RESULTS)/4_cts.odb CLOCK_SDC="$(FUNC_SDC)" CLOCK_SPEF=placement \
+	  CLOCK_LIBERTY="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 REPORT_DIR=$(CLOCK_TRIAL_DIR) \
+	  $(LAYOUT_SHELL) flow/clock_network.tcl > $(CLOCK_TRIAL_DIR)/network.log 2>&1 || (tail $(CLOCK_TRIAL_DIR)/network.log; false)
+	cat $(CLOCK_TRIAL_DIR)/summary.txt
+	grep -A9 '^Group' $(CLOCK_TRIAL_DIR)/power.rpt
 
 # the whole sign-off of the layout, then the project's own checks of it; every
 # step runs, and the target fails if any of them does. Because the recipe calls
@@ -612,7 +646,7 @@ vectors-check:
 CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x-fault rev2-mcp-fault synth \
   floorplan supply-check overflow-cases place equivalence early check-floorplan check-floorplan-cases \
   scan-order-fault ir-report-cases antenna-strict-cases density-cases eco-count-cases pending-check-cases \
-  eco-taps-cases
+  eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases rev3-cts
 
 .PHONY: ci signoff-function vectors-check
 ci:
@@ -644,6 +678,16 @@ $(REV2_DIR)/design.json: $(REV2_SOURCES)
 
 rev2-bench: $(REV2_DIR)/design.json
 	$(REV2_BENCH) bench
+
+# where the power of a revision goes, and what each lever of revision 3 saves
+include flow/power.mk flow/power_report.mk flow/clock_network.mk
+
+# Revision 3: revision 2's copy of the sources, synthesized and laid out
+# under the settings of flow/rev3.mk, in build/rev3 (make rev3-cts, ...)
+REV3_CONFIG := flow/rev3.mk
+
+rev3-%: $(REV2_DIR)/design.json
+	$(MAKE) $* FLOW_CONFIG=$(REV3_CONFIG) DESIGN_JSON=$(REV2_DIR)/design.json
 
 # sign-off's function checks on the second revision
 rev2-signoff-function: $(REV2_DIR)/design.json

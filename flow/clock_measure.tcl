@@ -1,7 +1,18 @@
-# clock arrival at every sink of both clocks, slow corner, extracted wires
+# clock arrival at every sink of both clocks, at one corner (slow unless
+# MEASURE_CORNER says typ or fast), on extracted wires or, before routing, on
+# the placement's estimate (MEASURE_PARASITICS=placement)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+set corner slow
+if {[info exists ::env(MEASURE_CORNER)]} {
+  set corner $::env(MEASURE_CORNER)
+}
+set cell_libs {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_libs {slow ADDITIONAL_SLOW_LIBS typ ADDITIONAL_TYP_LIBS fast ADDITIONAL_FAST_LIBS}
+if {![dict exists $cell_libs $corner]} {
+  error "clock measure: no corner $corner"
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_libs $corner].lib
+foreach lib $::env([dict get $macro_libs $corner]) {
   read_liberty $lib
 }
 read_db $::env(MEASURE_ODB)
@@ -9,8 +20,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info exists ::env(MEASURE_PARASITICS)] && $::env(MEASURE_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 
 # a sink is gated when a clock gate lies between it and the port
 proc gated {iterm} {

@@ -66,7 +66,8 @@ def judge_clock(lines, clock, sinks, max_insertion, max_skew):
     insertion = max(arrivals)
     skew = insertion - min(arrivals)
     summary = (f"{len(mine)} sinks ({len(macros)} macro pins, {gated} gated), insertion max {insertion:.3f} ns, "
-               f"mean {statistics.fmean(arrivals):.3f} ns, skew {skew:.3f} ns")
+               f"mean {statistics.fmean(arrivals):.3f} ns, register mean {statistics.fmean(registers):.3f} ns, "
+               f"skew {skew:.3f} ns")
     faults = []
     if max_insertion is not None and insertion > max_insertion:
         faults.append(f"insertion {insertion:.3f} ns over {max_insertion} ns")

@@ -1,0 +1,19 @@
+# Revision 3 is revision 2's function built again from synthesis, with a clock
+# tree built for power. It keeps revision 1's outline, pins and scripts and
+# changes only the settings below, in a build folder of its own.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+REV3_BUILD ?= $(PROJECT_DIR)/build/rev3
+export BUILD_DIR := $(REV3_BUILD)
+-include $(BUILD_DIR)/floorplan/floorplan.mk
+
+# constraints of revision 2
+export SDC_FILE = $(FLOW_DIR)/edch_sic_rev3.sdc
+export FUNC_SDC = $(FLOW_DIR)/edch_sic_rev3.sdc
+
+# Clock tree: leaves of up to eight sinks, the fanout limit, driven at a slew
+# of 150 ps at the slow corner. Leaves that keep the tool's own aim of 84 ps
+# need buffers twice the size and save almost nothing; 150 ps at slow is
+# about 110 ps at typical, under the limit of 150 ps there with room for the
+# routed wires, and the scan flop's clock-pin energy barely moves with slew.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -no_timing -max_slew 0.15
