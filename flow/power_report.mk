@@ -42,5 +42,6 @@ gating-count-cases:
 
 # every count of a revision's power from its sign-off run and routed database
 power-analysis:
-	$(MAKE) power-report clock-network sizing-count hold-share
+	$(MAKE) power-report clock-network sizing-count hold-share \
+	  CLOCK_RUN=$(POWER_RUN) CLOCK_DIR=$(POWER_DIR)/clock SIZING_DIR=$(POWER_DIR)/sizing
 	$(MAKE) gating-count

@@ -12,8 +12,8 @@ export SDC_FILE = $(FLOW_DIR)/edch_sic_rev3.sdc
 export FUNC_SDC = $(FLOW_DIR)/edch_sic_rev3.sdc
 
 # Clock tree: leaves of up to eight sinks, the fanout limit, driven at a slew
-# of 150 ps at the slow corner. Leaves that keep the tool's own aim of 84 ps
-# need buffers twice the size and save almost nothing; 150 ps at slow is
-# about 110 ps at typical, under the limit of 150 ps there with room for the
-# routed wires, and the scan flop's clock-pin energy barely moves with slew.
+# of 150 ps at the slow corner, about 120 ps at typical against the limit of
+# 150 ps there. Leaves that keep the tool's own aim of 84 ps need buffers
+# twice the size and save almost nothing, and the scan flop's clock-pin
+# energy barely moves with slew. The SDC holds the trunk to the same slew.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -no_timing -max_slew 0.15
