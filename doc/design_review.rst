@@ -487,3 +487,148 @@ bench runs.
      - low
      - The change has one flop, which meets either reading.
      - ``make rev2-eco-count``
+
+Power recovery review
+---------------------
+
+The plan for the third revision was reviewed against the requirements, the
+released records and the kit's models before its goal was set (P1 to P4).
+Its section of the specification was then read by a reviewer who had only
+the requirements and the specification (P5 to P12). The counts and the trial
+that cover the findings are in ``runs/power-rev2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A goal of 34.0 mW does not close on the levers named by estimate.
+       Leaves of eight instead of six save about 1.5 mW at most, because the
+       sink pins' own load stays. The SRAMs' selects are driven only on
+       accesses, sizing gives about 0.5 mW, and the rest would fall to clock
+       gating while the workload keeps every user busy.
+     - high
+     - The goal is set from a count of each lever on the release build and
+       a trial of the clock tree: 1.11 mW from the tree, 5.41 mW from gates
+       on the load enables of 48 groups, 0.05 mW from sizing (not taken),
+       none from the SRAMs. The count is in the sign-off's terms, which
+       charge a flop 42.85 fJ a cycle, both of its clock pin's power groups.
+       The goal proposed is 32.6 mW.
+     - ``runs/power-rev2.rst``: power by class, unit, flop and gate; the
+       per-lever table (``make gating-count``, ``sizing-count``); the trial
+       (``make rev3-clock-trial``)
+   * - P2
+     - The kit's clock gate ``sg13g2_slgcp_1`` has a 1x output: at eight
+       sinks and 100 um it gives about 163 ps of slew at typical, over the
+       150 ps limit, so gated leaves would stay at six sinks.
+     - medium
+     - Every gate sits at the root of its branch and drives one buffer (so
+       in both released revisions, 37 gates); the tree's leaves are buffers.
+     - the trial's clock network: every gate drives one buffer, worst
+       clock-pin slew 93.5 ps at typical, largest fanout 8; the released
+       layout's 67.5 ps
+   * - P3
+     - The top balances its port registers to the block's mean clock
+       arrival (1.737, 1.108 and 0.745 ns). A tree one level shorter arrives
+       earlier and takes hold at the top while the block passes its own
+       sign-off; the die-area window admits another outline.
+     - medium
+     - The mean arrival must stay within 0.1 ns of the first revision's at
+       each corner; outline, pins and pin order are held by a frozen table
+       against the first revision's layout. The tried tree is not shorter:
+       with its trunk held to 150 ps it is +0.048, +0.029 and +0.019 ns from
+       the first revision at the same stage.
+     - the trial's arrival at each corner from the clock report; revision
+       3's sign-off with its frozen table (planned)
+   * - P4
+     - Leaves of eight in the shared configuration make the second
+       revision unbuildable: its ECO joins its new flop to an existing leaf
+       and stops at a leaf of eight.
+     - medium
+     - The third revision has its own flow variant (``flow/rev3.mk``,
+       ``build/rev3``); ``flow/config.mk`` keeps six-sink leaves.
+     - ``make release`` at 3d56717 rebuilt revisions 1 and 2 with their
+       released figures; CI builds ``rev3-cts`` beside the first revision's
+       placement
+   * - P5
+     - The first trial drove the leaves at 150 ps and left the trunk free:
+       its trunk nets reached 227 ps at typical and 248 ps at slow, and its
+       clock pins 196 ps at slow, so its saving (1.41 mW) and arrival
+       (+0.075 to +0.088 ns) came from a tree that the plan forbids.
+     - high
+     - The SDC of the third revision holds every clock net to 150 ps at
+       slow, and the flow measures every pin of the trees at each corner.
+       The trial was run again: 139.2 ps worst at slow, 1.18 mW at the clock
+       tree stage (1.11 mW counted), eleven levels.
+     - ``make rev3-clock-trial``; the slew of every clock net at each
+       corner in the third revision's sign-off (planned)
+   * - P6
+     - Against the 0.1 ns band the first trial left 12 to 25 ps, before
+       routing and before the new gates; a tree late by up to 0.1 ns takes
+       that from hold at the top's input registers, which the block's own
+       sign-off cannot see.
+     - high
+     - The trial of record is within 0.05 ns at every corner. A routed tree
+       more than 0.05 ns from the reference is re-centred before sign-off.
+     - the trial's clock report per corner; revision 3's sign-off figures
+       against revision 1's (planned)
+   * - P7
+     - The band's reference, 1.737 ns at slow, exceeds the 1.68 ns of
+       insertion delay that the specification gave for the same tree, so
+       the two figures cannot be the same quantity.
+     - medium
+     - The reference is the sign-off's mean arrival on the first revision,
+       compared only with the same figure of the third. The clock report's
+       own mean on that layout is 1.613 ns; the specification now gives the
+       release's figures (1.693 ns insertion, 0.186 ns skew).
+     - revision 1's sign-off record; the specification's *Clock tree and
+       hold*
+   * - P8
+     - The named gating groups summed to 896 flops against the 866 counted,
+       and the 95% floor of the counted groups makes their saving a bound:
+       at the floor it would be 5.09 mW, not 5.35 mW.
+     - medium
+     - The list now names the 48 counted groups by unit (866 flops); the
+       context arbiter's write data, at 0.945, is not among them. The count
+       takes each group's measured hold share (most above 0.99), and each
+       gate's enable duty is to be measured on the third revision.
+     - ``build/power/rev2/gating.tsv``; the third revision's workload run
+       (planned)
+   * - P9
+     - Gates inside the symbol unit's and the spreader's gated branches
+       would count cycles that the existing gates already stop.
+     - medium
+     - None needed: every counted group is ungated in the second revision
+       (the symbol unit's stream skid and the spreader's 200 counted flops
+       are outside its gates). The specification says so.
+     - ``make hold-share``: the gate column of every counted group is empty
+   * - P10
+     - A flow variant that takes only the first revision's settings would
+       time the budget load's operands in one cycle, not over the two of the
+       second revision's constraints.
+     - medium
+     - ``flow/edch_sic_rev3.sdc`` sources the second revision's
+       constraints, exception and reason included; the specification now
+       says so.
+     - ``make rev3-cts``: setup WNS +0.777 ns at slow with the exception
+   * - P11
+     - A sizing margin of 1.0 ns is only 0.16 ns above the worst setup slack
+       of +0.84 ns, less than the 0.3 ns by which the two copies of the cell
+       Liberty disagree.
+     - low
+     - The margin is 1.2 ns. No recovery step runs, because the count gives
+       at most 0.05 mW.
+     - ``make sizing-count``
+   * - P12
+     - A gate at the root of its branch is clocked earlier than its
+       registers by the branch's delay, about 0.9 ns at slow for four
+       levels, more than the block's worst setup slack.
+     - low
+     - An enable with less slack than its branch's delay comes from a
+       register, or its gate moves down to the leaves.
+     - the sign-off's gating checks on the third revision (planned)

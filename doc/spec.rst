@@ -420,9 +420,10 @@ clusters of at most six sinks, so that every leaf keeps room below the kit's
 fanout limit of eight (the gate loop's leaves included). A tree built with
 timing clocked the SRAMs 0.29 ns ahead of the register mean, because an early
 macro clock shortens their read paths, and that would use up half of the skew
-limit. Built for balance, the routed tree has 1.68 ns of insertion delay at
-most and 0.19 ns of skew over 6,004 sinks at the slow corner, with the twelve
-macro clock pins 0.06 ns ahead of the register mean.
+limit. Built for balance, the routed tree of release 1.0.1 has 1.693 ns of
+insertion delay at most, a mean of 1.613 ns and 0.186 ns of skew over 6,033
+sinks at the slow corner (the project's clock report), with the twelve macro
+clock pins 0.07 ns ahead of the register mean.
 
 Hold repair keeps 0.15 ns in hand at both corners and places about 1,200
 delay cells, most of them on the SRAM address and data pins in the 10 um
@@ -484,3 +485,130 @@ has no net. Every other cell is locked while the
 new cells are legalized, the touched nets are routed again incrementally,
 and fill is placed. The final report and GDS are made by the flow as a
 variant of the first revision's layout.
+
+Revision 3: power recovery
+--------------------------
+
+The third revision has the function of the second, the late change included,
+built again from synthesis, and draws less power on the workload. It is the
+same block to the top level. The testbench, its vectors and the second
+revision's patch stay locked; an RTL change of the third revision is a
+second patch on the second revision's copy of the sources. Revisions 1 and 2
+keep their configurations and their released figures, and release 1.1
+carries all three from one commit.
+
+The goal is set by a count of each lever on the second revision's release
+build (``runs/power-rev2.rst``). That revision draws 38.85 mW at the typical
+corner on the workload: 18.24 mW in the flip-flops, 8.12 mW in the SRAMs,
+7.50 mW in the clock network, 3.12 mW in logic, 1.62 mW in data buffers and
+inverters and 0.23 mW in hold cells. The goal is judged on the sign-off's
+``power_mw``, which charges a scan flop 42.85 fJ for each clock edge, its
+clock pin's state-dependent power group (21.4 fJ) and the group without a
+condition (21.45 fJ) added together. A flop whose clock is stopped therefore
+saves 62.2 fJ a cycle in that figure, with the 19.36 fJ that the tree spends
+per register behind a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - count
+     - saving
+   * - clock tree with leaves of up to eight sinks at 150 ps
+     - tried at the clock tree stage: 6.83 mW against 8.01 mW for the same
+       netlist with the first revision's tree, taken at the ratio of the
+       first revision's sign-off figure to its own figure at that stage
+     - 1.11 mW
+   * - clock gates on the load enables of 48 ungated groups that hold in at
+       least 95% of the workload's cycles
+     - 866 flops, 861 stopped flop-cycles a cycle, 48 gates at 10 uW, the
+       smaller tree behind them taken off
+     - 5.41 mW
+   * - power-recovery sizing
+     - 854 cells with more than 1.0 ns of slack at slow
+     - 0.05 mW, not taken
+   * - SRAMs
+     - every select and read enable is driven only on an access
+     - none
+
+The levers that the count supports save 6.52 mW. The goal on ``power_mw`` is
+32.6 mW at typical on the workload: 38.85 - 6.52 = 32.33 mW, with 0.28 mW, a
+quarter of the clock lever, kept for what routing does to the tried tree. It
+stands in ``signoff/edch_sic_lp.limits.toml`` with every other limit of the
+block unchanged.
+
+Left out of the goal: load-enable groups that hold in 50% to 95% of the
+cycles (18 groups, up to 1.35 mW), because their hold share bounds their
+gates' off share only where every load changes the value; groups without a
+load enable (up to 4.47 mW), of which the combiner's tap selects, products
+and contributions load in every cycle and hold only because their operands
+repeat, and the rest would need an enable that the RTL does not have; finer
+gates inside gated branches (up to 1.78 mW, mostly the chip delay line,
+whose samples repeat); sizing, which the count puts at 0.05 mW. The hard-bit
+input's groups (1.72 mW of the gating lever) hold because the workload
+carries no hard-bit words.
+
+Clock structure. Leaves drive up to eight sinks, the kit's fanout limit, at
+a slew aim of 150 ps at the slow corner. The SDC of the third revision holds
+every net of the clock trees to 150 ps at slow
+(``set_max_transition -clock_path``), the trunk included, and the flow must
+measure the slew at every pin of the trees at each corner and mode and fail
+where one is over. The tried tree has 93.5 ps at the clock pins at typical
+and 139.2 ps on its worst net at slow. Holding the trunk adds repeaters, so
+the tree has eleven levels to the registers of ``clk`` instead of nine, with
+1,250 buffers instead of 1,718. Every clock gate sits at the root of its
+branch and drives one buffer, because the kit's only scan clock gate,
+``sg13g2_slgcp_1``, exceeds 150 ps at eight sinks and 100 um of wire.
+Buffers come from the ``sg13g2_buf`` family, sized by the tree for the slew
+aim.
+
+Gating to be added. Each of the 48 groups gets an ``edch_sic_clock_gate`` on
+its own load enable, or groups that share an enable share a gate, with
+``scan_en`` at ``SCE`` so that every gate is open in shift. None of them is
+behind a gate in the second revision. They are the packet decoder's user
+parameters ``usr_d`` (150 flops, written on channel packets), its stream
+skid and packet fields (78 flops), the hard-bit input's stored tags, skid,
+held words and RAM operands (248 flops), the spreader's context write-back,
+per-burst gains and symbols and frame state (200 flops in 19 groups), the
+scheduler's frame and run state (88 flops in 11 groups), the symbol unit's
+stream skid and fill state (72 flops in 5 groups) and the staging control's
+flags (30). ``build/power/rev2/gating.tsv`` of ``make gating-count`` names
+every group with its flops and hold share. Each gate's enable duty is
+measured on the third revision's workload run and must bear out its count.
+A gate's enable must settle before the clock reaches the gate, which is
+earlier than its registers by the delay of its branch (about 0.9 ns at slow
+for four levels), so an enable with less slack than that comes from a
+register, or its gate moves down to the leaves.
+
+Sizing margin. Power recovery may resize only cells whose setup slack at the
+slow corner stays above 1.2 ns after the change. That is above the block's
+worst setup slack (+0.84 ns) by more than the 0.3 ns by which the kit's and
+the layout flow's copies of the cell Liberty disagree on it, so a resized
+path cannot become the worst one. The count gives at most 0.05 mW there, so
+the flow runs no recovery step.
+
+The top level sees the first revision. The outline, the pin sides and pin
+order, and the supply pins under the top's straps are held by the sign-off's
+``frozen`` table against the first revision's layout. The mean clock arrival
+at the registers, to which the top balances its port registers, must stay
+within 0.1 ns of the first revision's at each corner. The reference is the
+sign-off's own figure on the first revision, 1.737, 1.108 and 0.745 ns at
+slow, typical and fast, compared with the same figure of the third
+revision's sign-off. It is taken with the sign-off's derates, parasitics
+and copy of the Liberty, and lies 0.12 ns above the mean of 1.613 ns that the
+project's clock report measures on the same layout, so the two are never
+compared with each other. At the clock tree stage the tried tree is
++0.048, +0.029 and +0.019 ns from the first revision's tree measured the same
+way. A routed tree more than 0.05 ns from the reference is re-centred before
+sign-off, because a later tree takes the difference off hold at the top's
+port registers. Insertion delay, skew, setup, hold and scan shift keep their
+limits.
+
+The third revision has its own flow variant, ``flow/rev3.mk``, which
+includes the first revision's settings, takes the second revision's
+constraints (``flow/edch_sic_rev3.sdc``, with the budget load's two-cycle
+exception and the clock trees' slew limit) and changes the clock tree's
+settings, with its build in ``build/rev3`` (``make rev3-synth``,
+``rev3-place``, ``rev3-cts`` and so on). The first revision's
+``flow/config.mk`` keeps its six-sink leaves, which leave the second
+revision's ECO room for its new flop.
