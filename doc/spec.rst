@@ -534,8 +534,8 @@ per register behind a gate.
 The levers that the count supports save 6.52 mW. The goal on ``power_mw`` is
 32.6 mW at typical on the workload: 38.85 - 6.52 = 32.33 mW, with 0.28 mW, a
 quarter of the clock lever, kept for what routing does to the tried tree. It
-stands in ``signoff/edch_sic_lp.limits.toml`` with every other limit of the
-block unchanged.
+is to stand in the locked ``signoff/edch_sic_lp.limits.toml`` with every
+other limit of the block unchanged.
 
 Left out of the goal: load-enable groups that hold in 50% to 95% of the
 cycles (18 groups, up to 1.35 mW), because their hold share bounds their
