@@ -9,8 +9,14 @@ set macros {
   RM_IHPSG13_1P_256x48_c2_bm_bist
 }
 
-# slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# slow corner, macros last; the cell Liberty's folder comes from the make
+# include (the kit's, or the sign-off's copy for revision 3)
+set cell_lib_dir $kit/sg13g2_stdcell/lib
+if {[info exists ::env(STDCELL_LIB_DIR)] && $::env(STDCELL_LIB_DIR) ne ""} {
+  set cell_lib_dir $::env(STDCELL_LIB_DIR)
+}
+puts "cell Liberty: $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib"
+read_liberty $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
