@@ -109,3 +109,178 @@ names the netlist and layout of the second revision under ``build/rev2/``,
 which ``make rev2-eco`` writes: the patched RTL synthesized whole (for
 equivalence), the module mapped on its own, and the ECO on the first
 revision's routed database (``flow/eco.tcl``).
+
+Third revision
+==============
+
+The third revision has the function of the second, with clock gates on the
+load enables of the 48 register groups that hold in at least 95% of the
+workload's cycles (specification, section *Revision 3: power recovery*).
+``rev3.patch`` applies with ``patch -p1`` to the second revision's copy of
+``rtl/`` and adds no file.
+
+Change
+------
+
+Each gate is an ``edch_sic_clock_gate`` enabled by the load enable of its
+registers, with ``scan_en`` at its test enable so that it is open in shift.
+Registers loaded under one enable share a gate, and the smaller registers
+loaded under the same enable are clocked by it too (``set_tag``,
+``burst_tag``, ``crc``, ``replay``, ``pending``, ``replacing``,
+``budget_valid``, ``retire_tag``, ``retire_crc``, ``cur_user``,
+``run_buf``, ``next_buf`` and the ``regen_sign`` flops). The registers are
+clocked by the gate in an ``always_ff`` of their own, without the load
+condition where every branch then loads, and keep their reset.
+``edch_sic_hb_input`` and ``edch_sic_stream_input`` get a ``scan_en`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable
+   * - ``u_front.u_hard_bit_input.u_gate_hbm_addr``
+     - ``hbm_addr``
+     - 8
+     - ``lookup_read | write_issue``
+   * - ``u_front.u_hard_bit_input.u_gate_hbm_din``
+     - ``hbm_din``
+     - 16
+     - ``write_issue``
+   * - ``u_front.u_hard_bit_input.u_gate_held_word``
+     - ``held_word``
+     - 64
+     - ``buffer_word``
+   * - ``u_front.u_hard_bit_input.u_gate_set_stored_tag``
+     - ``set_stored_tag``
+     - 90
+     - ``write_last``
+   * - ``u_front.u_hard_bit_input.u_gate_set_user``
+     - ``set_user``, ``set_tag``
+     - 7
+     - ``header_taken``
+   * - ``u_stream.u_gate_entry`` (hard-bit input, decoder, symbol unit)
+     - ``entry``
+     - 66, 66, 50
+     - ``push``
+   * - ``u_front.u_decoder.u_gate_usr_d``
+     - ``usr_d``
+     - 150
+     - ``commit_done && packet_type == CHANNEL``
+   * - ``u_front.u_decoder.u_gate_packet``
+     - ``packet_type``, ``packet_user``
+     - 8
+     - ``header_accepted``
+   * - ``u_front.u_decoder.u_gate_word_count``
+     - ``word_count``
+     - 4
+     - ``header_accepted | (payload_taken & ~payload_drop & ~payload_last)``
+   * - ``u_front.u_symbol.u_gate_header``
+     - ``user``, ``mask``, ``fill_fs`` and the burst's flags
+     - 26
+     - ``start``
+   * - ``u_front.u_symbol.u_gate_retire_user``
+     - ``retire_user``, ``retire_tag``, ``retire_crc``
+     - 8
+     - ``(state == WALK) & walk_step & walk_side``
+   * - ``u_scheduler.u_gate_fs_now``
+     - ``fs_now``
+     - 10
+     - ``align_now || cycle == LAST_CYCLE``
+   * - ``u_scheduler.u_gate_fill_run``
+     - ``fs_fill``, ``fs_run``
+     - 20
+     - ``align_now || (period_end && !error)``
+   * - ``u_scheduler.u_gate_pos_segment``
+     - ``pos_segment``
+     - 6
+     - ``align_now``, or a sample of antenna 1 that wraps ``pos_index``
+   * - ``u_scheduler.u_gate_sort_pass``
+     - ``sort_pass``
+     - 4
+     - ``!error && (sort_load || sort_busy)``
+   * - ``u_scheduler.u_gate_slot``
+     - ``run_*`` and ``next_*`` of the slot
+     - 50
+     - ``slot_start``
+   * - ``u_spreader.u_gate_cur_fs``
+     - ``cur_fs``, ``cur_user``
+     - 14
+     - ``run_start``
+   * - ``u_spreader.u_gate_gains``
+     - ``gains``, ``enables``
+     - 24
+     - ``running && pos == LOAD_SIDE``
+   * - ``u_spreader.u_gate_run_sym34``
+     - ``run_sym3``, ``run_sym4``
+     - 16
+     - ``run_p1 && chip_index[1:0] == 0``
+   * - ``u_spreader.u_gate_preload``
+     - ``pl_user``, ``pl_fs``, ``pl_d``
+     - 24
+     - ``pl_state == PL_IDLE``
+   * - ``u_spreader.u_gate_tail_read``
+     - ``tail_word``
+     - 4
+     - ``pl_go || (rd_fire && rd_tail)``
+   * - ``u_spreader.u_gate_coef_word``
+     - ``coef_word``
+     - 4
+     - ``pl_go || (rd_fire && rd_coef && !rd_tail)``
+   * - ``u_spreader.u_gate_regen_gains``
+     - ``regen_gains``
+     - 20
+     - ``pl_go || (rd_back && rd_back_word == WORD_STATE_X)``
+   * - ``u_spreader.u_gate_regen_enables``
+     - ``regen_enables``
+     - 4
+     - ``pl_go || (rd_back && rd_back_word == WORD_STATE_Y)``
+   * - ``u_spreader.u_gate_regen_sym``
+     - ``regen_sym1`` to ``regen_sym4`` and their signs
+     - 35
+     - ``regen_p1``
+   * - ``u_spreader.u_gate_store``
+     - ``st_user``, ``st_fs``
+     - 14
+     - ``running && pos == STORE_LOW``
+   * - ``u_spreader.u_gate_ctxb_wdata``
+     - ``ctxb_wdata``
+     - 48
+     - ``wb_fire``
+   * - ``u_stage_ctrl.u_gate_flags0``, ``u_gate_flags1``
+     - ``flags0``, ``flags1``
+     - 15, 15
+     - ``tb_realign`` or the buffer's fill phase with ``flags_change``
+
+The 31 gates clock 890 flops, the 866 of the counted groups among them.
+The tail word's gate is ``u_gate_tail_read``, because ``u_gate_tail_word``
+already clocks the tail data.
+
+Two enables are narrower than the condition under which the second
+revision assigns the register, where that assignment only keeps the held
+value. A buffer's staged flags are assigned in every cycle of its fill
+phase but change only on a period start, a clear or a done
+(``flags_change``). ``fs_now`` is assigned in every unaligned cycle but
+changes only in the last cycle of a period or on alignment.
+
+No enable is taken from a register. The deepest ones are the staged
+flags' (through the symbol unit's ``start``), the hard-bit input's stored
+tags, skid and RAM operands (through ``lookup_read``), and the symbol
+unit's skid and header registers, with up to 18 cells and 3.5 ns at the
+slow corner in the synthesized netlist before layout, which leaves more
+than 3.9 ns after the 0.9 ns by which a gate's clock comes early. The
+sign-off times every gate's enable (its gating check).
+
+Building
+--------
+
+``make rev3`` writes ``build/rev3/`` from the second revision's copy with
+the patch applied, and ``make rev3-bench`` runs the locked bench on it. The
+function is the second revision's, so the bench, its vectors and the model
+are taken unchanged. Only the copy's default vector folder is set to its
+own, and its runs carry no ``+vectors`` argument, because the locked limits
+judge power on the run named ``test=workload`` and the sign-off names a run
+after all its plusargs. ``make rev3-equivalence-rtl`` proves the synthesized
+third revision equal to the second revision's RTL, with the clock gates
+taken as load enables and ``scan_en`` at 0.
