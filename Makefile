@@ -13,17 +13,24 @@ DESIGN_JSON ?= design.json
 RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SDC := flow/edch_sic_func.sdc flow/edch_sic_shift.sdc flow/edch_sic_common.sdc
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+# the cell Liberty of every step: the kit's for revisions 1 and 2, the
+# sign-off's copy for revision 3 (flow/rev3.mk)
+STDCELL_LIB_DIR ?= $(KIT)/sg13g2_stdcell/lib
+export STDCELL_LIB_DIR
+SLOW_LIBERTY := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 LAYOUT_DIR := $(BUILD_DIR)/orfs
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/edch_sic/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/edch_sic/base
 LAYOUT := $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(LAYOUT_DIR)
-FLOOR_HOOKS := flow/config.mk $(FLOW_CONFIG) flow/floorplan.py flow/macros.tcl flow/macro_place.tcl flow/scan_swap.tcl \
+FLOOR_HOOKS := flow/config.mk $(FLOW_CONFIG) $(FOOTPRINT_TCL) flow/floorplan.py flow/macros.tcl flow/macro_place.tcl flow/scan_swap.tcl \
                flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACE_HOOKS := flow/pins.tcl flow/scan_stitch.tcl flow/gate_density.tcl flow/place_report.tcl
 SIGNOFF ?= signoff
 
-.PHONY: overflow-cases
+.PHONY: overflow-cases overflow-check
+overflow-check:
+	$(OVERFLOW_CHECK) $(LAYOUT_DIR)/logs/ihp-sg13g2/edch_sic/base/5_1_grt.log
+
 overflow-cases:
 	set -e; for case in $(OVERFLOW_CASES); do if $(OVERFLOW_CHECK) $$case; then echo "$$case passed"; exit 1; fi; done
 
@@ -180,7 +187,8 @@ clock-report: $(BUILD_DIR)/final/clock_sinks.tsv
 	$(CLOCK_REPORT) | tee $(BUILD_DIR)/final/clock_report.txt; test $${PIPESTATUS[0]} -eq 0
 
 clock-report-cases: $(BUILD_DIR)/final/clock_sinks.tsv
-	set -eo pipefail; for case in tests/cases/clock_*; do $(CLOCK_REPORT) --case $$case; done
+	set -eo pipefail; for case in $(filter-out tests/cases/clock_slew_%,$(wildcard tests/cases/clock_*)); do \
+	  $(CLOCK_REPORT) --case $$case; done
 
 # The tree at the clock tree stage, for trials of its settings: arrival at
 # every sink at each corner on the placement's wire estimate, judged by the
@@ -213,7 +221,7 @@ clock-trial: $(BUILD_DIR)/cts/edch_sic.def flow/clock_measure.tcl flow/clock_pow
 	  POWER_ACTIVITY=$(CLOCK_ACTIVITY) REPORT_DIR=$(CLOCK_TRIAL_DIR) \
 	  $(LAYOUT_SHELL) flow/clock_power.tcl > $(CLOCK_TRIAL_DIR)/power.log 2>&1 || (tail $(CLOCK_TRIAL_DIR)/power.log; false)
 	CLOCK_ODB=$(LAYOUT_RESULTS)/4_cts.odb CLOCK_SDC="$(FUNC_SDC)" CLOCK_SPEF=placement \
-	  CLOCK_LIBERTY="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)" \
+	  CLOCK_LIBERTY="$(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 REPORT_DIR=$(CLOCK_TRIAL_DIR) \
 	  $(LAYOUT_SHELL) flow/clock_network.tcl > $(CLOCK_TRIAL_DIR)/network.log 2>&1 || (tail $(CLOCK_TRIAL_DIR)/network.log; false)
 	cat $(CLOCK_TRIAL_DIR)/summary.txt
@@ -224,11 +232,14 @@ clock-trial: $(BUILD_DIR)/cts/edch_sic.def flow/clock_measure.tcl flow/clock_pow
 # make, even make -n runs it in full.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_OUT_REV2 ?= build/signoff/rev2
+SIGNOFF_OUT_REV3 ?= build/signoff/rev3
 signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev2-eco
+	$(MAKE) rev3-layout
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --out $(SIGNOFF_OUT_REV2) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/edch_sic_lp.toml --out $(SIGNOFF_OUT_REV3) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
@@ -264,12 +275,24 @@ project-checks-layout:
 	$(call project_check,rev2-equivalence-final,$(MAKE) rev2-equivalence-final)
 	$(call project_check,rev2-mcp-fault,$(MAKE) rev2-mcp-fault)
 	$(call project_check,decks,$(MAKE) decks)
+	$(call project_check,rev3-supply-check,$(MAKE) rev3-supply-check)
+	$(call project_check,rev3-check-floorplan,$(MAKE) rev3-check-floorplan)
+	$(call project_check,rev3-overflow,$(MAKE) rev3-overflow-check)
+	$(call project_check,rev3-reset-x,$(MAKE) reset-x RESET_X_DESIGN=$(REV3_DIR)/design.json RESET_X_DIR=$(REV3_DIR)/reset_x)
+	$(call project_check,rev3-clock-report,$(MAKE) rev3-clock-report)
+	$(call project_check,rev3-scan-shift,$(MAKE) rev3-scan-shift SCAN_NETLIST=$(REV3_DIR)/final/edch_sic.v SCAN_DIR=$(REV3_DIR)/final/scan)
+	$(call project_check,rev3-equivalence-final,$(MAKE) rev3-equivalence-final)
+	$(call project_check,rev3-equivalence-rtl,$(MAKE) rev3-equivalence-rtl)
+	$(call project_check,rev3-decks,$(MAKE) -j 2 rev3-antenna-strict rev3-density)
 
 # the drop per rail, from each sign-off run
 project-checks-signoff:
 	mkdir -p $(dir $(CHECKS_LOG))
 	$(call project_check,ir-report,$(MAKE) ir-report)
 	$(call project_check,rev2-ir-report,$(MAKE) ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV2) IR_DIR=$(REV2_DIR)/ir)
+	$(call project_check,rev3-ir-report,$(MAKE) rev3-ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV3))
+	$(call project_check,rev3-clock-slew,$(MAKE) rev3-clock-slew)
+	$(call project_check,rev3-mean-arrival,$(MAKE) rev3-mean-arrival)
 
 pending-check:
 	$(PYTHON) scripts/pending_check.py $(CHECKS_LOG) $(PENDING_LIST) $(PENDING_ARGS) | tee $(CHECKS_LOG:.txt=_pending.txt); \
@@ -319,6 +342,7 @@ release-run:
 	git rev-parse HEAD > build/release/commit
 	$(MAKE) $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev2-eco
+	$(MAKE) rev3-layout
 	status=0; \
 	$(MAKE) -j 2 release-signoff project-checks-layout || status=1; \
 	$(MAKE) project-checks-signoff || status=1; \
@@ -332,25 +356,42 @@ release-run:
 
 release-pictures:
 	$(MAKE) route-pictures rev2-pictures
+	$(MAKE) rev3-route-pictures rev3-clock-picture
 	$(MAKE) unit-picture
 	$(MAKE) unit-picture UNIT_LAYOUT=$(REV2_DIR)/final
+	$(MAKE) unit-picture UNIT_LAYOUT=$(REV3_DIR)/final
 
-# The record runs write runs/signoff.csv one after the other, since both
-# rewrite it; each release run follows its own record run.
+# The record runs write runs/signoff.csv one after the other, since each
+# rewrites it; each release run follows its own record run.
 release-signoff:
 	$(SIGNOFF) run signoff/edch_sic.toml --record --out build/signoff/record -j $(RELEASE_THREADS) \
 	  > build/release/record_rev1.log 2>&1 || echo "record run of edch_sic failed" >> build/release/failed
-	$(MAKE) -j 2 release-signoff-rev1 release-signoff-rev2
+	$(MAKE) -j 2 release-signoff-rev1 release-signoff-later
 
 release-signoff-rev1:
 	$(SIGNOFF) run signoff/edch_sic.toml --release --out $(SIGNOFF_OUT) -j $(RELEASE_THREADS) \
 	  > build/release/release_rev1.log 2>&1
 
-release-signoff-rev2:
+release-signoff-later:
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --record --out build/signoff/record_rev2 -j $(RELEASE_THREADS) \
 	  > build/release/record_rev2.log 2>&1 || echo "record run of edch_sic_eco failed" >> build/release/failed
+	$(MAKE) -j 2 release-signoff-rev2 release-signoff-rev3
+
+release-signoff-rev2:
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --release --out $(SIGNOFF_OUT_REV2) -j $(RELEASE_THREADS) \
 	  > build/release/release_rev2.log 2>&1
+
+release-signoff-rev3:
+	$(SIGNOFF) run signoff/edch_sic_lp.toml --record --out build/signoff/record_rev3 -j $(RELEASE_THREADS) \
+	  > build/release/record_rev3.log 2>&1 || echo "record run of edch_sic_lp failed" >> build/release/failed
+	$(SIGNOFF) run signoff/edch_sic_lp.toml --release --out $(SIGNOFF_OUT_REV3) -j $(RELEASE_THREADS) \
+	  > build/release/release_rev3.log 2>&1
+
+# signal pins of the first revision's routed layout, which the third revision
+# keeps (flow/rev3.mk)
+.PHONY: frozen-pins
+frozen-pins: $(BUILD_DIR)/final/edch_sic.gds
+	$(PYTHON) flow/frozen_pins.py build/edch_sic/final/edch_sic.def --out flow/edch_sic_pins.tcl
 
 # feed points of the supply: the top level's TopMetal2 straps, 10 um wide,
 # each net every 100 um, cross the block's TopMetal1 straps of the same net
@@ -447,8 +488,8 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(corner)_,$(HANDOFF_MODES)))
 HANDOFF_LIBERTY_slow_1p08V_125C = $(SLOW_LIBERTY)
-HANDOFF_LIBERTY_typ_1p20V_25C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
-HANDOFF_LIBERTY_fast_1p32V_m40C = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+HANDOFF_LIBERTY_typ_1p20V_25C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+HANDOFF_LIBERTY_fast_1p32V_m40C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_DEF=$(HANDOFF_BUILD)/final/edch_sic.def
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/edch_sic,.gds .v .lef .scan_chains _func.sdc _shift.sdc _ir.txt \
@@ -459,6 +500,9 @@ handoff:
 	$(MAKE) handoff-revision
 	$(MAKE) handoff-revision HANDOFF_BUILD=$(REV2_BUILD) HANDOFF_FUNC_EXTRA=$(abspath flow/edch_sic_rev2.sdc) \
 	  SIGNOFF_PARASITICS=$(SIGNOFF_OUT_REV2)/parasitics -o $(REV2_DIR)/final/edch_sic.gds
+	$(MAKE) rev3-handoff-revision HANDOFF_FUNC_SDC=$(abspath flow/edch_sic_rev3.sdc) \
+	  HANDOFF_FUNC_EXTRA=$(abspath flow/edch_sic_rev2.sdc) SIGNOFF_PARASITICS=$(SIGNOFF_OUT_REV3)/parasitics \
+	  -o $(PROJECT_DIR)/$(REV3_DIR)/final/edch_sic.gds
 
 handoff-revision: $(HANDOFF_DIR)/check.txt $(HANDOFF_DIR)/models_check.txt
 
@@ -513,11 +557,14 @@ $(HANDOFF_DIR)/model/edch_sic_%.sdc: flow/edch_sic_%.sdc $(HANDOFF_DIR)/model/ed
 	cp $< $@
 	$(if $(HANDOFF_FUNC_EXTRA),if [ $* = func ]; then echo "source $(HANDOFF_FUNC_EXTRA)" >> $@; fi)
 
-# the mode's constraints as the sign-off reads them
+# the mode's constraints as the sign-off reads them; HANDOFF_FUNC_SDC names a
+# revision's own functional file, which sources the others
+HANDOFF_FUNC_SDC ?=
 $(HANDOFF_DIR)/mode/edch_sic_%.sdc: flow/edch_sic_%.sdc $(SDC)
 	mkdir -p $(dir $@)
 	echo "source $(abspath $<)" > $@
 	$(if $(HANDOFF_FUNC_EXTRA),if [ $* = func ]; then echo "source $(HANDOFF_FUNC_EXTRA)" >> $@; fi)
+	$(if $(HANDOFF_FUNC_SDC),if [ $* = func ]; then echo "source $(HANDOFF_FUNC_SDC)" > $@; fi)
 
 # a model and the block's own port timing for each corner and mode, each in a
 # session of its own with only that corner's Liberty
@@ -582,7 +629,7 @@ handoff-models-cases: $(HANDOFF_DIR)/models_check.txt
 # equivalence of a netlist with the RTL, in the real folder: the placed netlist
 # in CI, and each revision's final netlist in the sign-off
 EQUIV_NETLIST ?= $(BUILD_DIR)/place/edch_sic.v
-EQUIV_DESIGN ?= design.json
+EQUIV_DESIGN ?= $(DESIGN_JSON)
 EQUIV_STAGES ?= $(BUILD_DIR)/synth/stages
 EQUIV_DIR ?= $(realpath $(BUILD_DIR))/equivalence
 EQUIV_RTL = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))")
@@ -613,8 +660,9 @@ equivalence-run:
 comma := ,
 
 # constraints and taps on the placed layout
+SIGNOFF_CONFIG ?= signoff/edch_sic.toml
 early: $(BUILD_DIR)/place/edch_sic.def
-	$(SIGNOFF) run signoff/edch_sic.toml --early $<
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # floorplan and scan targets, and the checker seen to fail on its own cases
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
@@ -652,7 +700,8 @@ vectors-check:
 CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x-fault rev2-mcp-fault synth \
   floorplan supply-check overflow-cases place equivalence early check-floorplan check-floorplan-cases \
   scan-order-fault ir-report-cases antenna-strict-cases density-cases eco-count-cases pending-check-cases \
-  eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases rev3-cts
+  eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases clock-slew-cases \
+  mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early
 
 .PHONY: ci signoff-function vectors-check
 ci:
@@ -688,12 +737,65 @@ rev2-bench: $(REV2_DIR)/design.json
 # where the power of a revision goes, and what each lever of revision 3 saves
 include flow/power.mk flow/power_report.mk flow/clock_network.mk
 
-# Revision 3: revision 2's copy of the sources, synthesized and laid out
-# under the settings of flow/rev3.mk, in build/rev3 (make rev3-cts, ...)
-REV3_CONFIG := flow/rev3.mk
+# the third revision's clock slew and mean arrival checks
+include flow/rev3_checks.mk
 
-rev3-%: $(REV2_DIR)/design.json
-	$(MAKE) $* FLOW_CONFIG=$(REV3_CONFIG) DESIGN_JSON=$(REV2_DIR)/design.json
+# Revision 3: revision 2's copy of the sources with the clock gates of
+# eco/rev3.patch, in build/rev3, synthesized and laid out under the settings of
+# flow/rev3.mk in the same folder (make rev3-cts, ...). The bench, its vectors
+# and the model are revision 2's, since the function does not change. The copy
+# of the bench reads its own vectors by default, without a +vectors argument,
+# because the locked limits judge power on the run named test=workload, and
+# the sign-off names a run after all of its plusargs.
+REV3_CONFIG := flow/rev3.mk
+REV3_DIR := build/rev3
+REV3_BENCH = $(MAKE) -f $(REV3_DIR)/tb/bench.mk BENCH_DIR=$(REV3_DIR)/bench BENCH_DESIGN=$(REV3_DIR)/design.json \
+  BENCH_TB=$(REV3_DIR)/tb/edch_sic_tb.sv
+
+.PHONY: rev3 rev3-bench rev3-signoff-function
+rev3: $(REV3_DIR)/design.json
+
+$(REV3_DIR)/design.json: $(REV2_DIR)/design.json eco/rev3.patch
+	rm -rf $(REV3_DIR)/next
+	mkdir -p $(REV3_DIR)/next
+	cp -r $(REV2_DIR)/rtl $(REV2_DIR)/model $(REV2_DIR)/tb $(REV3_DIR)/next/
+	patch -p1 -s --no-backup-if-mismatch -d $(REV3_DIR)/next < eco/rev3.patch
+	sed 's#$(REV2_DIR)/#$(REV3_DIR)/#g' $(REV2_DIR)/design.json > $(REV3_DIR)/next/design.json
+	sed -i 's#^  string vectors = "tb/vectors";#  string vectors = "$(REV3_DIR)/tb/vectors";#' $(REV3_DIR)/next/tb/edch_sic_tb.sv
+	test $$(grep -c '^  string vectors = "$(REV3_DIR)/tb/vectors";' $(REV3_DIR)/next/tb/edch_sic_tb.sv) -eq 1
+	$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	  d['flow'] = {'config': '$(REV3_CONFIG)', 'sdc': ['flow/edch_sic_rev3.sdc']}; \
+	  d['bench']['plusargs'] = [' '.join(a for a in p.split() if not a.startswith('+vectors=')) \
+	    for p in d['bench']['plusargs']]; \
+	  json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(REV3_DIR)/next/design.json
+	rm -rf $(REV3_DIR)/rtl $(REV3_DIR)/model $(REV3_DIR)/tb
+	mv $(REV3_DIR)/next/rtl $(REV3_DIR)/next/model $(REV3_DIR)/next/tb $(REV3_DIR)/
+	mv $(REV3_DIR)/next/design.json $@
+	rmdir $(REV3_DIR)/next
+
+rev3-bench: $(REV3_DIR)/design.json
+	$(REV3_BENCH) bench
+
+# sign-off's function checks on the third revision
+rev3-signoff-function: $(REV3_DIR)/design.json
+	$(SIGNOFF) run signoff/edch_sic_lp.toml --only lock,design,bench,mutants,coverage
+
+# the third revision's layout, from synthesis to GDS
+.PHONY: rev3-layout rev3-equivalence-rtl
+rev3-layout: $(REV3_DIR)/design.json
+	$(MAKE) rev3-final
+
+# The third revision's RTL against the second's: its synthesized netlist, with
+# the new clock gates taken as load enables and scan_en at 0, against the
+# second revision's RTL.
+rev3-equivalence-rtl: $(REV3_DIR)/design.json
+	$(MAKE) rev3-synth
+	$(MAKE) equivalence-run FLOW_CONFIG=$(REV3_CONFIG) EQUIV_NETLIST=$(PROJECT_DIR)/$(REV3_DIR)/synth/edch_sic.v \
+	  EQUIV_DESIGN=$(REV2_DIR)/design.json EQUIV_STAGES=$(REV3_DIR)/synth/stages \
+	  EQUIV_DIR=$(PROJECT_DIR)/$(REV3_DIR)/equivalence_rtl
+
+rev3-%: $(REV3_DIR)/design.json
+	$(MAKE) $* FLOW_CONFIG=$(REV3_CONFIG) DESIGN_JSON=$(REV3_DIR)/design.json
 
 # sign-off's function checks on the second revision
 rev2-signoff-function: $(REV2_DIR)/design.json

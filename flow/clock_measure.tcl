@@ -1,7 +1,10 @@
 # clock arrival at every sink of both clocks, at one corner (slow unless
 # MEASURE_CORNER says typ or fast), on extracted wires or, before routing, on
 # the placement's estimate (MEASURE_PARASITICS=placement)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+if {[info exists ::env(STDCELL_LIB_DIR)]} {
+  set cell_lib_dir $::env(STDCELL_LIB_DIR)
+}
 set corner slow
 if {[info exists ::env(MEASURE_CORNER)]} {
   set corner $::env(MEASURE_CORNER)
@@ -11,7 +14,7 @@ set macro_libs {slow ADDITIONAL_SLOW_LIBS typ ADDITIONAL_TYP_LIBS fast ADDITIONA
 if {![dict exists $cell_libs $corner]} {
   error "clock measure: no corner $corner"
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_libs $corner].lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_[dict get $cell_libs $corner].lib
 foreach lib $::env([dict get $macro_libs $corner]) {
   read_liberty $lib
 }

@@ -1,5 +1,5 @@
 # clock network and sizing count of a released layout, for the power respin
-CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+CELL_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(1).lib
 
 CLOCK_ODB ?= $(REV2_RESULTS)/6_final.odb
 CLOCK_RUN ?= build/signoff/rev2

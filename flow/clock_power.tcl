@@ -1,7 +1,10 @@
 # power of the clock network at the typical corner, with the workload's
 # activity from a sign-off run laid onto a layout of the same netlist
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+if {[info exists ::env(STDCELL_LIB_DIR)]} {
+  set cell_lib_dir $::env(STDCELL_LIB_DIR)
+}
+read_liberty $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach lib $::env(ADDITIONAL_TYP_LIBS) {
   read_liberty $lib
 }

@@ -1,7 +1,10 @@
 # timing and legality of the placed design at the slow corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+if {[info exists ::env(STDCELL_LIB_DIR)]} {
+  set cell_lib_dir $::env(STDCELL_LIB_DIR)
+}
 set out $::env(REPORT_DIR)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
   read_liberty $lib
 }

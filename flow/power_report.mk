@@ -2,7 +2,7 @@
 POWER_RUN ?= build/signoff/rev2
 POWER_DIR ?= build/power/rev2
 POWER_CASES_DIR ?= build/power/cases
-POWER_REPORT = $(PYTHON) scripts/power_report.py --register-suffix '$(REGISTER_SUFFIX)'
+POWER_REPORT = $(PYTHON) scripts/power_report.py --liberty $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --register-suffix '$(REGISTER_SUFFIX)'
 
 .PHONY: power-report power-report-cases
 power-report:

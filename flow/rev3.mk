@@ -7,7 +7,15 @@ REV3_BUILD ?= $(PROJECT_DIR)/build/rev3
 export BUILD_DIR := $(REV3_BUILD)
 -include $(BUILD_DIR)/floorplan/floorplan.mk
 
-# constraints of revision 2
+# One cell Liberty for every step: the layout flow's copy, which the sign-off
+# reads, in synthesis, equivalence and the project's scripts too (design
+# review, P13).
+export STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# pins where revision 1 has them, so that the place_pins step is skipped
+export FOOTPRINT_TCL = $(FLOW_DIR)/edch_sic_pins.tcl
+
+# constraints of revision 2 and the clock slew of revision 3
 export SDC_FILE = $(FLOW_DIR)/edch_sic_rev3.sdc
 export FUNC_SDC = $(FLOW_DIR)/edch_sic_rev3.sdc
 
@@ -17,3 +25,6 @@ export FUNC_SDC = $(FLOW_DIR)/edch_sic_rev3.sdc
 # twice the size and save almost nothing, and the scan flop's clock-pin
 # energy barely moves with slew. The SDC holds the trunk to the same slew.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -no_timing -max_slew 0.15
+
+# sign-off configuration of the early check
+SIGNOFF_CONFIG = signoff/edch_sic_lp.toml

@@ -1,9 +1,12 @@
 # timing of a layout stage at both corners, and its DEF
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+if {[info exists ::env(STDCELL_LIB_DIR)]} {
+  set cell_lib_dir $::env(STDCELL_LIB_DIR)
+}
 set out $::env(REPORT_DIR)
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
   read_liberty -corner slow $lib
 }
