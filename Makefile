@@ -710,7 +710,7 @@ ci:
 # second revision: a copy of the sources with the late change of eco/ applied, its
 # design.json naming the copy's files, and its vectors made by the patched model
 REV2_DIR := build/rev2
-REV2_SOURCES := design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.mk tb/vectors/README.rst eco/*)
+REV2_SOURCES := design.json $(filter-out eco/rev3.patch,$(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.mk tb/vectors/README.rst eco/*))
 REV2_BENCH = $(MAKE) -f $(REV2_DIR)/tb/bench.mk BENCH_DIR=$(REV2_DIR)/bench BENCH_DESIGN=$(REV2_DIR)/design.json \
   BENCH_TB=$(REV2_DIR)/tb/edch_sic_tb.sv BENCH_ARGS=+vectors=$(REV2_DIR)/tb/vectors
 
