@@ -323,6 +323,21 @@ gate-loop-report:
 	  $(LAYOUT_SHELL) flow/gate_loop_report.tcl > $(REV2_DIR)/final/gate_loop.txt 2>&1
 	grep -h -A1 'gate loop\|budget load\|slack' $(BUILD_DIR)/final/gate_loop.txt $(REV2_DIR)/final/gate_loop.txt | grep -i 'loop\|load\|slack'
 
+# Setup slack of the third revision's final netlist at slow on the sign-off's
+# parasitics, with the cell Liberty that every step read (the flow's copy)
+# and with the kit's newer revision, as a recorded figure (design review, P13)
+.PHONY: rev3-liberty-slack
+rev3-liberty-slack:
+	mkdir -p $(REV3_DIR)/final/liberty
+	for pair in flow:$(FLOW_HOME)/platforms/ihp-sg13g2/lib kit:$(KIT)/sg13g2_stdcell/lib; do \
+	  name=$${pair%%:*}; copy=$${pair#*:}; \
+	  SLACK_LIBERTY="$$copy/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
+	  SLACK_NETLIST=$(REV3_DIR)/final/edch_sic.v SLACK_SDC=$(abspath flow/edch_sic_rev3.sdc) \
+	  SLACK_SPEF=$(SIGNOFF_OUT_REV3)/parasitics/slow_1p08V_125C.spef \
+	  $(LAYOUT_SHELL) flow/liberty_slack.tcl > $(REV3_DIR)/final/liberty/$$name.txt 2>&1 \
+	    || { tail -5 $(REV3_DIR)/final/liberty/$$name.txt; exit 1; }; \
+	  grep -h 'cell liberty\|worst' $(REV3_DIR)/final/liberty/$$name.txt; done
+
 # Release: a clean clone of the committed checkout beside it rebuilds both
 # revisions, records and then signs off each configuration with the release bars
 # on that build, runs the project's checks and writes the hand-off views.
