@@ -115,9 +115,15 @@ Third revision
 
 The third revision has the function of the second, with clock gates on the
 load enables of the 48 register groups that hold in at least 95% of the
-workload's cycles (specification, section *Revision 3: power recovery*).
-``rev3.patch`` applies with ``patch -p1`` to the second revision's copy of
-``rtl/`` and adds no file.
+workload's cycles (specification, section *Revision 3: power recovery*), and
+of the groups that hold in 50% to 95% of them. ``rev3.patch`` applies with
+``patch -p1`` to the second revision's copy of ``rtl/`` and adds no file.
+
+The routed layout with the first 31 gates drew 32.91 mW against the goal of
+32.6 mW, because the clock network saved about 0.7 mW less than counted. The
+groups that hold in 50% to 95% of the workload's cycles were therefore gated
+as well, except the sample FIFO's read data and crossing pointers, which
+belong to the crossing.
 
 Change
 ------
@@ -131,7 +137,10 @@ loaded under the same enable are clocked by it too (``set_tag``,
 ``run_buf``, ``next_buf`` and the ``regen_sign`` flops). The registers are
 clocked by the gate in an ``always_ff`` of their own, without the load
 condition where every branch then loads, and keep their reset.
-``edch_sic_hb_input`` and ``edch_sic_stream_input`` get a ``scan_en`` port.
+``edch_sic_hb_input``, ``edch_sic_stream_input``, ``edch_sic_ctx_arbiter``
+and ``edch_sic_scrambler`` get a ``scan_en`` port. A scrambler's gate opens
+on either LFSR's load or a step, and ``x`` and ``y`` keep their own load
+conditions inside it.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +261,44 @@ condition where every branch then loads, and keep their reset.
      - ``flags0``, ``flags1``
      - 15, 15
      - ``tb_realign`` or the buffer's fill phase with ``flags_change``
+   * - ``u_front.u_context_arbiter.u_gate_ctx_din``
+     - ``ctx_din``, ``ctx_addr``
+     - 56
+     - ``grant_any``
+   * - ``u_spreader.u_run_code.u_gate_state``
+     - ``x``, ``y``, ``c2_even``
+     - 51
+     - ``run_load | run_p1``
+   * - ``u_spreader.u_tail_code.u_gate_state``
+     - ``x``, ``y``, ``c2_even``
+     - 51
+     - ``regen_load_x | regen_load_y | regen_p1``
+   * - ``u_spreader.u_gate_run_sym12``
+     - ``run_sym1``, ``run_sym2``
+     - 16
+     - ``run_p1 && !chip_index[0]``
+   * - ``u_spreader.u_gate_ctxb_addr``
+     - ``ctxb_addr``
+     - 8
+     - ``wb_fire || rd_fire``
+   * - ``u_spreader.u_gate_wb_pend``
+     - ``wb_pend``
+     - 6
+     - ``store_start || wb_abort || wb_fire || store_high``
+   * - ``u_spreader.u_gate_regen_index``
+     - ``regen_index``
+     - 4
+     - ``(pl_go || regen_p1) && !(run_start || run_stop)``
+   * - ``u_scheduler.u_gate_pos_index``
+     - ``pos_index``
+     - 7
+     - ``align_now``, or a sample of antenna 1
+   * - ``u_residual.u_gate_stream_index``
+     - ``stream_index``
+     - 7
+     - ``tb_period_start || stream_cycle == 4'd14``
 
-The 31 gates clock 890 flops, the 866 of the counted groups among them.
+The 40 gates clock 1,096 flops, the 866 of the counted groups among them.
 The tail word's gate is ``u_gate_tail_read``, because ``u_gate_tail_word``
 already clocks the tail data.
 

@@ -1,3 +1,43 @@
+--- a/rtl/edch_sic_ctx_arbiter.sv
++++ b/rtl/edch_sic_ctx_arbiter.sv
+@@ -1,6 +1,7 @@
+ module edch_sic_ctx_arbiter (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        scan_en,
+   input  logic        ctxb_req,
+   input  logic        ctxb_we,
+   input  logic [7:0]  ctxb_addr,
+@@ -33,6 +34,7 @@
+ 
+   logic [1:0]  backend_read;
+   logic [1:0]  symbol_read;
++  logic        ctx_din_clk;
+ 
+   // fixed priority grant
+   assign ctxb_gnt    = ctxb_req;
+@@ -70,11 +72,16 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (grant_any) begin
+-      ctx_addr <= grant_addr;
+-      ctx_din  <= grant_wdata;
+-    end
++  edch_sic_clock_gate u_gate_ctx_din (
++    .clk      (clk),
++    .enable   (grant_any),
++    .scan_en  (scan_en),
++    .gated_clk(ctx_din_clk)
++  );
++
++  always_ff @(posedge ctx_din_clk) begin
++    ctx_addr <= grant_addr;
++    ctx_din  <= grant_wdata;
+   end
+ 
+   // read valid pipeline
 --- a/rtl/edch_sic_front.sv
 +++ b/rtl/edch_sic_front.sv
 @@ -188,6 +188,7 @@
@@ -8,6 +48,14 @@
      .hb_valid    (hb_valid),
      .hb_first    (hb_first),
      .hb_data     (hb_data),
+@@ -219,6 +220,7 @@
+   edch_sic_ctx_arbiter u_context_arbiter (
+     .clk          (clk),
+     .rst_n        (rst_n),
++    .scan_en      (scan_en),
+     .ctxb_req     (ctxb_req),
+     .ctxb_we      (ctxb_we),
+     .ctxb_addr    (ctxb_addr),
 --- a/rtl/edch_sic_hb_input.sv
 +++ b/rtl/edch_sic_hb_input.sv
 @@ -1,6 +1,7 @@
@@ -242,38 +290,108 @@
        for (int user = 0; user < 15; user++) begin
          if (user_bit[user]) begin
            usr_d[10*user +: 10] <= d_held;
+--- a/rtl/edch_sic_residual.sv
++++ b/rtl/edch_sic_residual.sv
+@@ -199,6 +199,7 @@
+   logic       stream_par;
+   logic       run_read;
+   logic       run_par;
++  logic       stream_index_clk;
+ 
+   assign stream_due = stream_en && (tb_period_start || stream_cycle == 4'd0);
+   assign stream_want = stream_due || stream_pend;
+@@ -212,16 +213,13 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       stream_cycle <= '0;
+-      stream_index <= '0;
+       stream_pend  <= 1'b0;
+       stream_k     <= '0;
+     end else begin
+       if (tb_period_start) begin
+         stream_cycle <= 4'd1;
+-        stream_index <= 7'd0;
+       end else if (stream_cycle == 4'd14) begin
+         stream_cycle <= 4'd0;
+-        stream_index <= stream_index + 7'd1;
+       end else begin
+         stream_cycle <= stream_cycle + 4'd1;
+       end
+@@ -232,6 +230,23 @@
+     end
+   end
+ 
++  edch_sic_clock_gate u_gate_stream_index (
++    .clk      (clk),
++    .enable   (tb_period_start || stream_cycle == 4'd14),
++    .scan_en  (scan_en),
++    .gated_clk(stream_index_clk)
++  );
++
++  always_ff @(posedge stream_index_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      stream_index <= '0;
++    end else if (tb_period_start) begin
++      stream_index <= 7'd0;
++    end else begin
++      stream_index <= stream_index + 7'd1;
++    end
++  end
++
+   // port A, both antennas of a bank together
+   logic even_read_d;
+   logic odd_read_d;
 --- a/rtl/edch_sic_scheduler.sv
 +++ b/rtl/edch_sic_scheduler.sv
-@@ -74,6 +74,7 @@
+@@ -74,6 +74,8 @@
    logic [9:0] fs_start;
    logic       index_wrap;
    logic       segment_wrap;
 +  logic       pos_segment_clk;
++  logic       pos_index_clk;
  
    assign sync_taken = smp_take && smp_sync;
    assign period_end = (state != UNALIGNED) && (cycle == LAST_CYCLE);
-@@ -110,27 +111,41 @@
+@@ -109,28 +111,54 @@
+   always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        counted      <= 1'b0;
-       pos_index    <= '0;
+-      pos_index    <= '0;
 -      pos_segment  <= '0;
        last_segment <= '0;
      end else if (align_now) begin
        counted      <= 1'b1;
-       pos_index    <= '0;
+-      pos_index    <= '0;
 -      pos_segment  <= '0;
        last_segment <= '0;
      end else if (smp_take && state != UNALIGNED && !error) begin
        last_segment <= pos_segment[2:0];
-       if (smp_ant) begin
-         pos_index <= pos_index + 7'd1;
+-      if (smp_ant) begin
+-        pos_index <= pos_index + 7'd1;
 -        if (index_wrap) begin
 -          pos_segment <= segment_wrap ? 6'd0 : pos_segment + 6'd1;
 -        end
-       end
-     end
-   end
- 
+-      end
++    end
++  end
++
++  edch_sic_clock_gate u_gate_pos_index (
++    .clk      (clk),
++    .enable   (align_now || (smp_take && state != UNALIGNED && !error && smp_ant)),
++    .scan_en  (scan_en),
++    .gated_clk(pos_index_clk)
++  );
++
++  always_ff @(posedge pos_index_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      pos_index <= '0;
++    end else if (align_now) begin
++      pos_index <= '0;
++    end else begin
++      pos_index <= pos_index + 7'd1;
++    end
++  end
++
 +  edch_sic_clock_gate u_gate_pos_segment (
 +    .clk      (clk),
 +    .enable   (align_now || (smp_take && state != UNALIGNED && !error && smp_ant && index_wrap)),
@@ -288,9 +406,9 @@
 +      pos_segment <= '0;
 +    end else begin
 +      pos_segment <= pos_segment + 6'd1;
-+    end
-+  end
-+
+     end
+   end
+ 
    // time base
    logic [9:0] fs_fill_next;
    logic [9:0] fs_run_next;
@@ -299,7 +417,7 @@
  
    assign fs_now_next = (fs_now == 10'd599) ? 10'd0 : fs_now + 10'd1;
    assign fs_fill_next = (fs_fill == 10'd599) ? 10'd0 : fs_fill + 10'd1;
-@@ -142,9 +157,6 @@
+@@ -142,9 +170,6 @@
        cycle           <= '0;
        period          <= '0;
        age             <= '0;
@@ -309,7 +427,7 @@
        tb_period_start <= 1'b0;
        tb_realign      <= 1'b0;
        ring_err        <= 1'b0;
-@@ -159,22 +171,15 @@
+@@ -159,22 +184,15 @@
            tb_realign <= 1'b1;
            run_stop   <= 1'b1;
          end
@@ -336,7 +454,7 @@
            if (state == ARMING) begin
              state  <= ALIGNED;
              period <= '0;
-@@ -192,6 +197,45 @@
+@@ -192,6 +210,45 @@
      end
    end
  
@@ -382,7 +500,7 @@
    assign tb_aligned = (state == ALIGNED);
    assign tb_fill_fs = fs_fill;
    assign tb_fill_tag = fs_fill[2:0];
-@@ -207,6 +251,7 @@
+@@ -207,6 +264,7 @@
    logic        sort_ready;
    logic        sort_load;
    logic        sort_clk;
@@ -390,7 +508,7 @@
    logic        order_clk;
    logic        order_load;
  
-@@ -215,7 +260,6 @@
+@@ -215,7 +273,6 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -398,7 +516,7 @@
        sort_busy  <= 1'b0;
        sort_ready <= 1'b0;
      end else begin
-@@ -223,11 +267,9 @@
+@@ -223,11 +280,9 @@
          sort_busy  <= 1'b0;
          sort_ready <= 1'b0;
        end else if (sort_load) begin
@@ -410,7 +528,7 @@
          if (sort_pass == 4'd14) begin
            sort_busy  <= 1'b0;
            sort_ready <= 1'b1;
-@@ -236,6 +278,23 @@
+@@ -236,6 +291,23 @@
      end
    end
  
@@ -434,7 +552,7 @@
    edch_sic_clock_gate u_gate_sort (
      .clk      (clk),
      .enable   (sort_load || sort_busy),
-@@ -295,6 +354,7 @@
+@@ -295,6 +367,7 @@
    logic [14:0] next_entry;
  
    logic        buf_next;
@@ -442,7 +560,7 @@
  
    assign slot_start = period_end || (state == ALIGNED && cycle[6:0] == 7'd127);
    assign next_slot = period_end ? 4'd0 : cycle[10:7] + 4'd1;
-@@ -341,21 +401,26 @@
+@@ -341,21 +414,26 @@
      end
    end
  
@@ -484,6 +602,35 @@
      end
    end
  
+--- a/rtl/edch_sic_scrambler.sv
++++ b/rtl/edch_sic_scrambler.sv
+@@ -1,5 +1,6 @@
+ module edch_sic_scrambler (
+   input  logic        clk,
++  input  logic        scan_en,
+   input  logic        step,
+   input  logic        odd,
+   input  logic        load_x,
+@@ -17,10 +18,18 @@
+   logic [24:0] y;
+   logic        c2;
+   logic        c2_even;
++  logic        state_clk;
+ 
+   assign c2 = x[4] ^ x[7] ^ x[18] ^ y[4] ^ y[6] ^ y[17];
+ 
+-  always_ff @(posedge clk) begin
++  edch_sic_clock_gate u_gate_state (
++    .clk      (clk),
++    .enable   (load_x | load_y | step),
++    .scan_en  (scan_en),
++    .gated_clk(state_clk)
++  );
++
++  always_ff @(posedge state_clk) begin
+     if (load_x) begin
+       x <= x_in;
+     end else if (step) begin
 --- a/rtl/edch_sic_spreader.sv
 +++ b/rtl/edch_sic_spreader.sv
 @@ -155,6 +155,7 @@
@@ -540,18 +687,47 @@
    end
  
    // scrambling code generators for the run and for the tail
-@@ -398,6 +410,7 @@
+@@ -364,6 +376,7 @@
+ 
+   edch_sic_scrambler u_run_code (
+     .clk    (clk),
++    .scan_en(scan_en),
+     .step   (run_p1),
+     .odd    (chip_index[0]),
+     .load_x (run_load),
+@@ -378,6 +391,7 @@
+ 
+   edch_sic_scrambler u_tail_code (
+     .clk    (clk),
++    .scan_en(scan_en),
+     .step   (regen_p1),
+     .odd    (regen_index[0]),
+     .load_x (regen_load_x),
+@@ -398,23 +412,41 @@
    logic              run_sign_sf2;
    logic              run_sign_sf4;
    logic              run_sign_q;
 +  logic              run_sym34_clk;
++  logic              run_sym12_clk;
++
++  edch_sic_clock_gate u_gate_run_sym12 (
++    .clk      (clk),
++    .enable   (run_p1 && !chip_index[0]),
++    .scan_en  (scan_en),
++    .gated_clk(run_sym12_clk)
++  );
++
++  always_ff @(posedge run_sym12_clk) begin
++    run_sym1 <= enables[0] ? word1[8*chip_index[2:1] +: 8] : '0;
++    run_sym2 <= enables[1] ? word2[8*chip_index[2:1] +: 8] : '0;
++  end
  
    always_ff @(posedge clk) begin
      if (run_p1) begin
-@@ -405,16 +418,24 @@
-         run_sym1 <= enables[0] ? word1[8*chip_index[2:1] +: 8] : '0;
-         run_sym2 <= enables[1] ? word2[8*chip_index[2:1] +: 8] : '0;
-       end
+-      if (!chip_index[0]) begin
+-        run_sym1 <= enables[0] ? word1[8*chip_index[2:1] +: 8] : '0;
+-        run_sym2 <= enables[1] ? word2[8*chip_index[2:1] +: 8] : '0;
+-      end
 -      if (chip_index[1:0] == 2'd0) begin
 -        run_sym3 <= enables[2] ? word3[8*chip_index[3:2] +: 8] : '0;
 -        run_sym4 <= enables[3] ? word4[8*chip_index[3:2] +: 8] : '0;
@@ -577,25 +753,68 @@
    // scrambling state at chip 48 with the gain set of the run
    logic        clk_snap;
    logic        snap_load;
-@@ -479,6 +500,9 @@
+@@ -479,6 +511,10 @@
    logic [9:0]  stored_fs_next;
    logic        fs_match;
    logic        fp0;
 +  logic        preload_clk;
 +  logic        tail_read_clk;
 +  logic        coef_word_clk;
++  logic        regen_index_clk;
  
    logic [5:0]  wb_pend;
    logic [2:0]  wb_left;
-@@ -668,20 +692,52 @@
+@@ -591,7 +627,6 @@
+       code_go     <= 1'b0;
+       regen_busy  <= 1'b0;
+       tail_full   <= 1'b0;
+-      regen_index <= '0;
+     end else begin
+       if (run_start || run_stop) begin
+         pl_state   <= PL_IDLE;
+@@ -623,7 +658,6 @@
+               code_go     <= 1'b1;
+               regen_busy  <= !pl_cont_now;
+               tail_full   <= 1'b0;
+-              regen_index <= '0;
+             end
+           end
+           PL_RUN: begin
+@@ -637,7 +671,6 @@
+               end
+             end
+             if (regen_p1) begin
+-              regen_index <= regen_index + 4'd1;
+               if (regen_index[1:0] == 2'd3) begin
+                 tail_full <= 1'b0;
+                 tail_go   <= pl_tail && regen_index != 4'd15;
+@@ -667,21 +700,70 @@
+     end
    end
  
-   always_ff @(posedge clk) begin
+-  always_ff @(posedge clk) begin
 -    if (pl_state == PL_IDLE) begin
 -      pl_user <= next_user;
 -      pl_fs   <= next_fs;
 -      pl_d    <= next_d;
--    end
++  edch_sic_clock_gate u_gate_regen_index (
++    .clk      (clk),
++    .enable   ((pl_go || regen_p1) && !(run_start || run_stop)),
++    .scan_en  (scan_en),
++    .gated_clk(regen_index_clk)
++  );
++
++  always_ff @(posedge regen_index_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      regen_index <= '0;
++    end else if (pl_go) begin
++      regen_index <= '0;
++    end else begin
++      regen_index <= regen_index + 4'd1;
+     end
++  end
++
++  always_ff @(posedge clk) begin
      if (coef_delay_load) begin
        pl_skewed <= delays_outside;
      end
@@ -648,7 +867,7 @@
        coef_word <= coef_word + 4'd1;
      end
    end
-@@ -694,6 +750,8 @@
+@@ -694,6 +776,8 @@
    logic [47:0] tail_data;
    logic [19:0] regen_gains;
    logic [3:0]  regen_enables;
@@ -657,7 +876,7 @@
  
    assign tail_word_load = rd_back && rd_back_word >= WORD_TAIL;
  
-@@ -708,13 +766,32 @@
+@@ -708,13 +792,32 @@
      tail_data <= ctxb_rdata;
    end
  
@@ -695,7 +914,7 @@
        regen_enables <= fs_match ? ctxb_rdata[28:25] : '0;
      end
    end
-@@ -727,20 +804,26 @@
+@@ -727,20 +830,26 @@
    logic              regen_sign_sf2;
    logic              regen_sign_sf4;
    logic              regen_sign_q;
@@ -732,16 +951,81 @@
    end
  
    // tail write-back
-@@ -749,6 +832,8 @@
+@@ -749,6 +858,12 @@
    logic        st_cancel;
    logic [3:0]  wb_word;
    logic [47:0] wb_data;
 +  logic        store_clk;
 +  logic        ctxb_wdata_clk;
++  logic        ctxb_addr_clk;
++  logic        store_start;
++  logic        store_high;
++  logic        wb_pend_clk;
  
    always_comb begin
      wb_item = 3'd3;
-@@ -834,11 +919,16 @@
+@@ -800,30 +915,47 @@
+                                || (pos == STORE_HIGH_LAST && wb_pend[5:4] != '0)
+                                || (pos == STORE_LOW && wb_left != '0));
+   assign wb_abort = (run_stop && wb_left != '0) || wb_late;
++  assign store_start = running && pos == STORE_LOW && cur_ok && !cur_cancel && !run_stop;
++  assign store_high = running && pos == STORE_HIGH && wb_left != '0;
++
++  edch_sic_clock_gate u_gate_wb_pend (
++    .clk      (clk),
++    .enable   (store_start || wb_abort || wb_fire || store_high),
++    .scan_en  (scan_en),
++    .gated_clk(wb_pend_clk)
++  );
++
++  always_ff @(posedge wb_pend_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      wb_pend <= '0;
++    end else if (store_start) begin
++      wb_pend <= 6'b000011;
++    end else if (wb_abort) begin
++      wb_pend <= '0;
++    end else begin
++      if (wb_fire) begin
++        wb_pend[wb_item] <= 1'b0;
++        if (wb_item == 3'd5) begin
++          wb_pend[3:2] <= 2'b11;
++        end
++      end
++      if (store_high) begin
++        wb_pend[5:4] <= 2'b11;
++      end
++    end
++  end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      wb_pend   <= '0;
+       wb_left   <= '0;
+       st_cancel <= 1'b0;
+     end else begin
+-      if (running && pos == STORE_LOW && cur_ok && !cur_cancel && !run_stop) begin
+-        wb_pend   <= 6'b000011;
++      if (store_start) begin
+         wb_left   <= 3'd6;
+         st_cancel <= restart_of[cur_user];
+       end else if (wb_abort) begin
+-        wb_pend <= '0;
+         wb_left <= '0;
+       end else begin
+-        if (wb_fire) begin
+-          wb_pend[wb_item] <= 1'b0;
+-          if (wb_item == 3'd5) begin
+-            wb_pend[3:2] <= 2'b11;
+-          end
+-        end
+-        if (running && pos == STORE_HIGH && wb_left != '0) begin
+-          wb_pend[5:4] <= 2'b11;
+-        end
+         if (wb_granted) begin
+           wb_left <= wb_left - 3'd1;
+         end
+@@ -834,11 +966,16 @@
      end
    end
  
@@ -763,14 +1047,25 @@
    end
  
    always_comb begin
-@@ -865,13 +955,23 @@
+@@ -863,15 +1000,32 @@
+     end
+   end
  
-   always_ff @(posedge clk) begin
+-  always_ff @(posedge clk) begin
++  edch_sic_clock_gate u_gate_ctxb_addr (
++    .clk      (clk),
++    .enable   (wb_fire || rd_fire),
++    .scan_en  (scan_en),
++    .gated_clk(ctxb_addr_clk)
++  );
++
++  always_ff @(posedge ctxb_addr_clk) begin
      if (wb_fire) begin
 -      ctxb_addr  <= {st_user, wb_word};
 -      ctxb_wdata <= wb_data;
+-    end else if (rd_fire) begin
 +      ctxb_addr <= {st_user, wb_word};
-     end else if (rd_fire) begin
++    end else begin
        ctxb_addr <= {pl_user, rd_word};
      end
    end
