@@ -338,6 +338,17 @@ rev3-liberty-slack:
 	    || { tail -5 $(REV3_DIR)/final/liberty/$$name.txt; exit 1; }; \
 	  grep -h 'cell liberty\|worst' $(REV3_DIR)/final/liberty/$$name.txt; done
 
+# power of the second and third revisions with the activity of the hard-bit
+# run, beside the workload's of their sign-off runs (design review, P14)
+.PHONY: power-hardbits power-hardbits-rev2 power-hardbits-rev3
+power-hardbits: power-hardbits-rev2 power-hardbits-rev3
+
+power-hardbits-rev2:
+	$(SIGNOFF) run signoff/edch_sic_eco_hardbits.toml --only power --out build/signoff/rev2_hardbits -j 4
+
+power-hardbits-rev3:
+	$(SIGNOFF) run signoff/edch_sic_lp_hardbits.toml --only power --out build/signoff/rev3_hardbits -j 4
+
 # Release: a clean clone of the committed checkout beside it rebuilds both
 # revisions, records and then signs off each configuration with the release bars
 # on that build, runs the project's checks and writes the hand-off views.
@@ -365,6 +376,8 @@ release-run:
 	$(MAKE) handoff || status=1; \
 	$(MAKE) release-pictures || status=1; \
 	$(MAKE) gate-loop-report || status=1; \
+	$(MAKE) -j 2 power-hardbits || status=1; \
+	$(MAKE) rev3-liberty-slack || status=1; \
 	for log in build/release/*.log; do echo "$$log: $$(grep '^SIGNOFF' $$log)"; done | tee build/release/verdicts.txt; \
 	test ! -e build/release/failed || { cat build/release/failed; status=1; }; \
 	exit $$status

@@ -631,4 +631,38 @@ that cover the findings are in ``runs/power-rev2.rst``.
      - low
      - An enable with less slack than its branch's delay comes from a
        register, or its gate moves down to the leaves.
-     - the sign-off's gating checks on the third revision (planned)
+     - the sign-off's gating checks on the third revision (release 1.1,
+       ``runs/release-1.1.rst``)
+   * - P13
+     - Synthesis and the project's power and timing scripts read the kit's
+       cell Liberty 0.1.4, the layout flow and the sign-off the flow's copy
+       0.1.3. The tables differ in 75 of 84 cells, and the worst setup
+       slack at slow is +0.533 ns with the first against +0.836 ns with the
+       second, so a path judged by one is closed by the other.
+     - medium
+     - Every step of the third revision reads the sign-off's copy
+       (``STDCELL_LIB_DIR`` in ``flow/rev3.mk``: synthesis, equivalence,
+       floorplan, stage reports, clock measurements, power reports, hand-off
+       views). The final layout is also timed at slow with the kit's
+       revision, as a recorded figure.
+     - ``make rev3-liberty-slack``; ``runs/power-rev3.rst``
+   * - P14
+     - The workload carries no hard-bit words, so the hard-bit input's 248
+       flops hold in every cycle and give 1.72 of the 5.69 mW gated. In the
+       field they load for every user that passes its CRC.
+     - medium
+     - The goal stays on the locked workload. The second and third
+       revisions are also measured with the activity of the ``hardbits``
+       run (``signoff/edch_sic_eco_hardbits.toml`` and
+       ``signoff/edch_sic_lp_hardbits.toml``, power check only).
+     - ``make power-hardbits``; ``runs/power-rev3.rst``
+   * - P15
+     - The run that the goal is judged on was set only by a default, so a
+       configuration could judge ``power_mw`` at another corner or over a
+       quiet window.
+     - medium
+     - The locked limits of the third revision fix ``[power]`` to the whole
+       ``test=workload`` run at the typical corner, and the configuration
+       sets none. The third revision's copy of the bench names its runs by
+       ``+test=`` alone, so that its workload run has that name.
+     - ``signoff validate``; the third revision's sign-off run
