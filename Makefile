@@ -91,7 +91,8 @@ STAGE_ENV = FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 
 # clock tree, then setup and hold repair at both corners
 cts: $(BUILD_DIR)/cts/edch_sic.def
 
-$(BUILD_DIR)/cts/edch_sic.def: $(BUILD_DIR)/place/edch_sic.def flow/cts_repair.tcl flow/stage_report.tcl
+$(BUILD_DIR)/cts/edch_sic.def: $(BUILD_DIR)/place/edch_sic.def flow/cts_repair.tcl $(POST_CTS_TCL) $(CTS_HOOKS) \
+  flow/stage_report.tcl
 	rm -rf $(BUILD_DIR)/cts
 	mkdir -p $(BUILD_DIR)/cts
 	$(LAYOUT) clean_cts

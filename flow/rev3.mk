@@ -20,11 +20,15 @@ export SDC_FILE = $(FLOW_DIR)/edch_sic_rev3.sdc
 export FUNC_SDC = $(FLOW_DIR)/edch_sic_rev3.sdc
 
 # Clock tree: leaves of up to eight sinks, the fanout limit, driven at a slew
-# of 150 ps at the slow corner, about 120 ps at typical against the limit of
-# 150 ps there. Leaves that keep the tool's own aim of 84 ps need buffers
-# twice the size and save almost nothing, and the scan flop's clock-pin
-# energy barely moves with slew. The SDC holds the trunk to the same slew.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -no_timing -max_slew 0.15
+# of 150 ps at the slow corner, with the sinks themselves aimed at about
+# 105 ps (4/5 of -max_sink_slew) and the skew bound at 0.3 ns. The routed
+# trees of the aim at 150 ps everywhere and a skew bound of 0.4 ns came out
+# 0.14 to 0.30 ns later than the first revision's at slow. The SDC holds the
+# trunk to 150 ps.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -no_timing -max_slew 0.15 -max_sink_slew 0.13
+# clock drivers sized for the routed slew before the timing repair
+export POST_CTS_TCL = $(FLOW_DIR)/rev3_post_cts.tcl
+CTS_HOOKS = $(FLOW_DIR)/rev3_clock_drive.tcl
 
 # sign-off configuration of the early check
 SIGNOFF_CONFIG = signoff/edch_sic_lp.toml
