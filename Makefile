@@ -199,6 +199,13 @@ CLOCK_TRIAL_DIR = $(BUILD_DIR)/cts/clock
 CLOCK_ACTIVITY ?= $(SIGNOFF_OUT_REV2)/activity/activity.tcl
 CLOCK_TRIAL_REPORT = $(subst $(BUILD_DIR)/final/,$(BUILD_DIR)/cts/,$(CLOCK_REPORT))
 
+# the routed clock trees over the layout
+.PHONY: clock-picture
+clock-picture: $(BUILD_DIR)/final/edch_sic.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(BUILD_DIR)/final/edch_sic.def \
+	  PICTURE_PNG=$(BUILD_DIR)/final/clock_tree.png PICTURE_RESOLUTION=3.4 PICTURE_AREA="0 0 $(wordlist 3,4,$(DIE_AREA))" \
+	  PICTURE_HIGHLIGHT="clkbuf_*" $(OPENROAD) -exit -no_init flow/picture.tcl
+
 .PHONY: clock-trial clock-trial-picture
 clock-trial-picture: $(BUILD_DIR)/cts/edch_sic.def flow/picture.tcl
 	mkdir -p $(CLOCK_TRIAL_DIR)

@@ -1,14 +1,15 @@
 # Routing raised the slew of the tried tree's weakest clock nets by about a
-# half over the placement's estimate (145 to 220 ps at slow behind a gate).
+# half over the placement's estimate (145 to 220 ps at slow behind a gate),
+# and a net at 120 ps on the estimate reached 151 ps.
 # Each gate's single buffer is therefore moved beside it, and every clock
-# buffer whose net reaches 120 ps on the estimate is made one size larger,
+# buffer whose net reaches 110 ps on the estimate is made one size larger,
 # so that the routed nets keep the 150 ps of the constraints.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set drive_aim 0.120
+set drive_aim 0.110
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # buffer behind each gate, beside the gate
