@@ -612,3 +612,28 @@ settings, with its build in ``build/rev3`` (``make rev3-synth``,
 ``rev3-place``, ``rev3-cts`` and so on). The first revision's
 ``flow/config.mk`` keeps its six-sink leaves, which leave the second
 revision's ECO room for its new flop.
+
+As built. The routed layout with gates on the 48 counted groups alone (31
+gates, groups with one enable sharing one) drew 32.91 mW. Its flops saved
+what the count gave them, 3.94 mW on the 890 flops behind the new gates, but
+the clock network saved about 0.7 mW less than counted. The groups that hold
+in 50% to 95% of the cycles were therefore gated too, apart from the sample
+FIFO's read data and crossing pointers, which belong to the crossing. The
+third revision has 40 new gates on 1,096 flops (``eco/README.rst`` lists
+them). Deep enables settle in time, with 18 cells and 3.5 ns at most in the
+synthesized netlist, so no enable is taken from a register.
+
+The routed trees of the first settings came out 0.14 to 0.30 ns later than
+the first revision's at slow. The sinks are therefore aimed at about 105 ps
+(``-max_sink_slew 0.13``) with a skew bound of 0.3 ns, and the leaves still
+drive up to eight sinks. Routing raised the slew of the weakest clock nets
+by up to a half over the placement's estimate, mostly between a gate and its
+buffer, so after the tree is built each gate's buffer is moved beside it and
+every clock buffer whose net reaches 110 ps on the estimate is made one size
+larger (``flow/rev3_clock_drive.tcl``). The signal pins are placed where the
+first revision has them (``flow/edch_sic_pins.tcl``, written by ``make
+frozen-pins`` from its routed layout).
+
+The copy of the bench that ``make rev3`` writes reads its own vectors by
+default and names its runs by ``+test=`` alone, because the locked limits
+judge power on the run named ``test=workload``.
