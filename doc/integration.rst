@@ -201,3 +201,50 @@ mode. ``scan_en`` and ``test_mode`` are held by case analysis in both modes,
 so the models carry no arc on them. In the SDC files the port budgets refer
 to the clock pin of one register at the mean arrival, and the clocks are
 propagated.
+
+Third revision at the top level
+-------------------------------
+
+The third revision replaces the first at the top level without a change to
+the top's floorplan, pins or supply: the die and core outlines, every signal
+pin's layer, place and order on its edge, and the TopMetal1 supply straps
+under the top's TopMetal2 straps are those of the first revision's routed
+layout, which the sign-off's ``frozen`` check of ``signoff/edch_sic_lp.toml``
+holds. The supply points of ``signoff/edch_sic_supply.toml`` are the same.
+
+The third revision's clock trees are built again, and its mean clock arrival
+at the registers of ``clk`` is held within 0.1 ns of the first revision's at
+each corner, so the top's port registers stay balanced to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - first revision
+     - third revision
+     - difference
+   * - slow (1.08 V, 125 C)
+     - 1.737 ns
+     - 1.779 ns
+     - +0.042 ns
+   * - typical (1.20 V, 25 C)
+     - 1.108 ns
+     - 1.125 ns
+     - +0.017 ns
+   * - fast (1.32 V, -40 C)
+     - 0.745 ns
+     - 0.753 ns
+     - +0.008 ns
+
+The later arrival takes that much off hold at the top's port registers that
+capture the block's outputs, and adds it to their setup, so the top must
+read the third revision's timing models (``build/rev3/handoff``), written
+the same way as the first revision's, rather than reuse the first's. The
+third revision's scan chains have 860 or 861 flip-flops on ``clk`` (chains
+0 to 6; 861 on chains 1 and 5) and 328 on ``clk_smp``; their order is in its
+own ``edch_sic.scan_chains``. The block draws 32.50 mW at the typical corner
+on the workload against the first revision's 38.94 mW. Its static drop from
+the same supply points is 0.065% on VDD and 0.042% on VSS, higher than the
+first revision's 0.034% on VDD (its worst point lies near (1280, 371) um
+against the first revision's (1314, 393) um; the local cause was not
+examined), and within the block's 0.5% of the 2% budget.
