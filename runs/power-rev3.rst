@@ -514,5 +514,5 @@ Not run or not settled
   the enables are not counted.
 * The nine further groups were not counted before the layout; their saving
   is taken from the routed run alone.
-* The three gates that reopen on held values were left as they are, because
+* The five gates that reopen on held values were left as they are, because
   an exact narrower enable needs another register or a wide compare.
