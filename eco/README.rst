@@ -329,3 +329,158 @@ judge power on the run named ``test=workload`` and the sign-off names a run
 after all its plusargs. ``make rev3-equivalence-rtl`` proves the synthesized
 third revision equal to the second revision's RTL, with the clock gates
 taken as load enables and ``scan_en`` at 0.
+
+Fourth revision
+===============
+
+The fourth revision has the function of the third, except that a run with a
+valid tail and no staged burst subtracts its tail chips (design review, V10).
+Such a run still sets ``stat_late``. The change is made on the third
+revision's routed layout with the spare cells and the metal and via layers
+alone, so it is held to one flop and a few gates, every input of the new
+logic is a register output or the enable of an existing clock gate, and
+each changed register takes its old next state OR'ed with one added term.
+``rev4.patch`` applies with ``patch -p1`` to the third revision's copy of
+``rtl/``, ``model/`` and ``tb/``, and leaves ``tb/`` as it is.
+
+Change
+------
+
+A run has a tail when its preload took one: either the preload regenerated
+it from the context RAM into the combiner's second delay line (``pl_tail``,
+the user's scrambling state and tail valid and the run not continuing the
+one before), or the run continues the previous run of its user, whose last
+16 chips stay in the delay line (``pl_cont``, ``chip_copy`` at 0). A stored
+tail of a window that does not directly precede the run is regenerated as
+zero chips, as in the third revision. Without a staged burst the gain set
+and the code enables are still loaded as zero, so the run's own chips are
+zero and the run subtracts exactly its tail chips. These reach only the
+samples ``n < d_t`` of its window.
+
+The start of the run captures whether it has a tail in the new flop
+``cur_tail``, and the residual unit arms its reads for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock and reset
+     - next state
+   * - ``u_spreader.cur_tail`` (new)
+     - ``u_spreader.u_gate_cur_fs`` (enable ``run_start``), reset to 0
+     - ``run_tail``
+   * - ``u_spreader.cur_contrib``
+     - ``clk``
+     - old next state OR (``gains_enable & !run_start & !run_stop & cur_ok
+       & cur_tail & !cur_skewed``)
+   * - ``u_residual.run_armed``
+     - ``clk``
+     - old next state OR (``run_start & !run_stop & run_tail``)
+
+``run_tail`` is ``pl_ready & (pl_tail | pl_cont)``, formed in the spreader
+and taken to the residual unit as a new port. ``gains_enable`` is the
+enable of ``u_spreader.u_gate_gains`` (``running && pos == LOAD_SIDE``), and
+``run_start`` and ``run_stop`` are the scheduler's registers. A run whose
+taps leave 0 to 31 (``cur_skewed``) still subtracts nothing. Counted by
+hand, the terms map to 13 cells of the spare modules' types besides the flop
+(four NAND2, three NOR2, four inverters and two OAI21), with buffers on
+``run_tail``, which crosses from the spreader to the residual channel. The
+ECO has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``rtl/edch_sic_tail_run.sv``
+     - new module: ``run_tail`` and the term of ``cur_contrib`` without its
+       load condition
+   * - ``rtl/edch_sic_spreader.sv``
+     - flop ``cur_tail`` on the gated clock of ``cur_user``, the new
+       module, the output ``run_tail`` and the term in ``cur_contrib``
+   * - ``rtl/edch_sic_residual.sv``
+     - input ``run_tail`` and the term in ``run_armed``
+   * - ``rtl/edch_sic.sv``
+     - the net ``run_tail``
+   * - ``model/edch_sic_model.py``
+     - ``run_source``, the rule in one function, its self-checks, and zero
+       chips for a run that subtracts its tail alone
+   * - ``model/scenarios.py``
+     - two cases in the ``review`` run, and the tail-only runs in each
+       run's summary
+
+Tests
+-----
+
+The ``late``, ``hardbits`` and ``budget`` runs already hold runs without a
+burst after a run that contributed, so their vectors change. Two cases of
+the ``review`` run are changed so that the bench reaches the rest of the
+rule:
+
+* in the case of a user that runs last in one period and first in the next,
+  its first run of the first pair has no burst and subtracts the chips that
+  the run before left in the delay line;
+* in the case of ``D`` and taps moved by CHANNEL, user 5 has small gains so
+  that its budget lasts, and its second run with taps outside 0 to 31 has no
+  burst but a tail, and subtracts nothing.
+
+``scripts/tail_runs.py`` builds the fourth revision's scenarios, runs them
+through the third and the fourth revision's models, and counts the runs
+that subtract their tail alone and the residual words that differ. It fails
+when the fourth revision's model does not give the vectors of the copy, or
+when a word differs outside the first 31 samples of such a run's window.
+``make rev4-tail-runs`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - runs without a burst, with a tail
+     - of them changing a sample
+     - samples changed
+     - words changed
+   * - ``hardbits``
+     - 5
+     - 2
+     - 43
+     - 86
+   * - ``late``
+     - 7
+     - 3
+     - 8
+     - 16
+   * - ``ring``
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``budget``
+     - 1471
+     - 4
+     - 66
+     - 132
+   * - ``review``
+     - 26
+     - 2
+     - 58
+     - 112
+
+The other runs have no such run, and no word differs outside a tail. In the
+model every run with a valid scrambling state leaves a tail, of zero chips
+where it had no burst, so the runs of the second column are the runs that
+set ``stat_late``, and most of their tails are zero. One run of ``review``
+continues the run before. ``make tail-runs-cases`` runs the script on the
+case of ``tests/cases/tail_runs_other_change`` and expects it to fail.
+
+Building
+--------
+
+``make rev4`` writes ``build/rev4/`` from the third revision's copy with the
+patch applied, its vectors made again by the patched model, the new module
+in its ``design.json`` ahead of the spreader, and its flow settings in
+``flow/rev4.mk``. As in the third revision, the copy's bench reads its own
+vectors by default and its runs carry no ``+vectors`` argument.
+``make rev4-bench`` runs the locked bench on it, and
+``make rev4-signoff-function`` runs the sign-off's lock, design, bench,
+mutant and coverage checks with ``signoff/edch_sic_mo.toml``. The make rules
+stand in ``rev4.mk``.

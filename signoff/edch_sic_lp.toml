@@ -1,9 +1,12 @@
 include = ["signoff/edch_sic_lp.limits.toml", "signoff/edch_sic_supply.toml"]
 design = "build/rev3/design.json"
 
-# the third revision: revision 2's function with clock gates on 48 more
-# register groups and a clock tree built for power, laid out again from
-# synthesis; make rev3 writes the copy of the sources that design.json names.
+# the third revision: revision 2's function with 40 more clock gates, on the
+# load enables of the 48 register groups that hold in at least 95% of the
+# workload's cycles and of groups that hold in 50% to 95% of them, and a clock
+# tree built for power, laid out again from synthesis, with the pool of spare
+# cells added before fill; make rev3 writes the copy of the sources that
+# design.json names.
 # The run that power is judged on is set by the locked limits.
 [files]
 synth = "build/rev3/synth/edch_sic.v"
@@ -79,3 +82,12 @@ start = "build/edch_sic/final/edch_sic.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 reason = "revision 3 replaces revision 1 at the top without a change to the top's floorplan, pins or supply straps"
+
+# A directed run for the staged flags of buffer 1 (tests/stage_flags): bursts
+# of user 13 cleared and then dropped, each followed by a run of that user. It
+# counts for mutants and coverage, and a release judges the locked bench alone.
+[[extra_bench]]
+top = "edch_sic_tb"
+files = ["build/rev3/tb/edch_sic_tb.sv"]
+plusargs = ["+test=stage_flags +vectors=build/rev3/extra"]
+timescale = "1ns/1ps"
