@@ -39,3 +39,7 @@ HOLD_SHARE_SIM = poppy verilate
 
 # the cell kinds of a register with a load enable, as a regular expression
 REGISTER_ENABLE = \$$_DFFE_
+
+# a metal-only change mapped into the spare pool's cell types alone:
+# OUT_DIR TOP SDC SOURCES..
+SYNTHESIZE_SPARES = $(SYNTH_TOOL) tools/synth_spares.tcl
