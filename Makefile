@@ -119,10 +119,26 @@ $(BUILD_DIR)/grt/edch_sic.def: $(BUILD_DIR)/cts/edch_sic.def flow/global_route.t
 # detailed route and fill cells
 route: $(BUILD_DIR)/route/edch_sic.def
 
-$(BUILD_DIR)/route/edch_sic.def: $(BUILD_DIR)/grt/edch_sic.def flow/stage_report.tcl
+# Where the configuration names a spare pool stage (SPARE_POOL_TCL), it runs
+# on the detailed route, which is kept as 5_2_route_base.odb, and writes the
+# database that fill reads. SPARE_FROM_BASE=1 runs it again from the kept
+# database without a new detailed route.
+SPARE_BASE_ODB = $(LAYOUT_RESULTS)/5_2_route_base.odb
+DETAILED_ROUTE = $(if $(SPARE_FROM_BASE),test -s $(SPARE_BASE_ODB),$(LAYOUT) do-5_2_route$(if $(SPARE_POOL_TCL), \
+  && mv $(LAYOUT_RESULTS)/5_2_route.odb $(SPARE_BASE_ODB)))
+SPARE_POOL = SPARE_START_ODB=$(SPARE_BASE_ODB) SPARE_OUT_ODB=$(LAYOUT_RESULTS)/5_2_route.odb \
+  SPARE_LIBERTY="$(SLOW_LIBERTY)" SPARE_SDC=$(LAYOUT_RESULTS)/5_1_grt.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SPARE_REPORT_DIR=$(BUILD_DIR)/route/spares SPARE_CELLS="$(SPARE_CELLS)" SPARE_GRID=$(SPARE_GRID) \
+  SPARE_GRID_ORIGIN="$(SPARE_GRID_ORIGIN)" SPARE_REACH=$(SPARE_REACH) SPARE_NEAR=$(SPARE_NEAR) \
+  SPARE_ROUTE_MARGIN=$(SPARE_ROUTE_MARGIN) SPARE_STRAP_MARGIN=$(SPARE_STRAP_MARGIN) SPARE_ROUTE_ROUNDS=$(SPARE_ROUTE_ROUNDS) \
+  $(LAYOUT_SHELL) $(SPARE_POOL_TCL) 2>&1 | tee $(BUILD_DIR)/route/spare_pool.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/route/edch_sic.def: $(BUILD_DIR)/grt/edch_sic.def flow/stage_report.tcl $(SPARE_POOL_TCL)
 	rm -rf $(BUILD_DIR)/route
 	mkdir -p $(BUILD_DIR)/route
-	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(DETAILED_ROUTE)
+	$(if $(SPARE_POOL_TCL),$(SPARE_POOL))
+	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(STAGE_ENV) STAGE_ODB=$(LAYOUT_RESULTS)/5_route.odb STAGE_DEF=$@.tmp STAGE_PARASITICS=extraction \
 	  REPORT_DIR=$(BUILD_DIR)/route $(call STAGE_REPORT,$(BUILD_DIR)/route)
 	mv $@.tmp $@
@@ -746,7 +762,7 @@ ci:
 # second revision: a copy of the sources with the late change of eco/ applied, its
 # design.json naming the copy's files, and its vectors made by the patched model
 REV2_DIR := build/rev2
-REV2_SOURCES := design.json $(filter-out eco/rev3.patch,$(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.mk tb/vectors/README.rst eco/*))
+REV2_SOURCES := design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.mk tb/vectors/README.rst) eco/rev2.patch eco/copy_design.py
 REV2_BENCH = $(MAKE) -f $(REV2_DIR)/tb/bench.mk BENCH_DIR=$(REV2_DIR)/bench BENCH_DESIGN=$(REV2_DIR)/design.json \
   BENCH_TB=$(REV2_DIR)/tb/edch_sic_tb.sv BENCH_ARGS=+vectors=$(REV2_DIR)/tb/vectors
 
@@ -962,3 +978,10 @@ $(REV2_DIR)/final/change.png: $(REV2_DIR)/final/edch_sic.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(REV2_DIR)/final/edch_sic.def \
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 PICTURE_AREA="$(REV2_PICTURE_AREA)" PICTURE_HIGHLIGHT="eco_*" \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# the spare pool of revision 3 and its base record
+include flow/spares.mk
+
+# revision 4: revision 3's function with V10 fixed, as a metal-only change
+include eco/rev4.mk
+include flow/rev4_layout.mk

@@ -32,3 +32,25 @@ CTS_HOOKS = $(FLOW_DIR)/rev3_clock_drive.tcl
 
 # sign-off configuration of the early check
 SIGNOFF_CONFIG = signoff/edch_sic_lp.toml
+
+# Spare cells for metal-only changes, added to the detailed route before fill
+# (flow/spare_pool.tcl). A module of the cells below sits on each point of a
+# 150 um grid, and a point in a macro, halo or blockage moves its module to
+# the nearest free sites. A module so moved is left out where every cell
+# stays within the reach of 110 um of the other modules. Of the grid origins
+# tried in steps of 12.5 um, this one met the reach with the fewest modules
+# (97) and the widest margin (109.45 um at the farthest cell). Cells keep
+# clear of the supply straps and their via stacks by the strap margin, and
+# every net with Metal1 or Metal2 wire within the route margin of a new cell
+# is routed again.
+SPARE_POOL_TCL = $(FLOW_DIR)/spare_pool.tcl
+SPARE_CELLS = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 inverter:sg13g2_inv_1:2 a21oi:sg13g2_a21oi_1:1 \
+              o21ai:sg13g2_o21ai_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buffer:sg13g2_buf_4:1 \
+              delay:sg13g2_dlygate4sd3_1:1 flop:sg13g2_sdfrbpq_1:1 diode:sg13g2_antennanp:1 tie:sg13g2_tielo:1
+SPARE_GRID = 150
+SPARE_GRID_ORIGIN = 0 62.5
+SPARE_REACH = 110
+SPARE_NEAR = 10
+SPARE_STRAP_MARGIN = 0.5
+SPARE_ROUTE_MARGIN = 1.0
+SPARE_ROUTE_ROUNDS = 3

@@ -10,6 +10,9 @@ from scan_order import OrderError, read_order  # noqa: E402
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 STITCH = re.compile(r"^scan: chain (\d+) of (\d+) flops$")
+# spare flops of the pool that the layout adds before fill: an unused one
+# (its output open) is on no chain, a used one is spliced into a chain
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def net_name(text):
@@ -100,10 +103,13 @@ def trace(instances, chains):
                 break
         orders.append(order)
         inversions.append(int(inverted))
-    left = len(flops) - len(visited)
+    spares = {name for name in flops if SPARE.match(name) and not flops[name].get("Q")}
+    for name in sorted(spares & visited):
+        errors.append(f"spare flop {name} is on a chain")
+    left = len(flops) - len(spares) - len(visited - spares)
     if left:
-        errors.append(f"{left} of {len(flops)} scan flops are on no chain")
-    return orders, inversions, polarity, len(flops), errors
+        errors.append(f"{left} of {len(flops) - len(spares)} scan flops are on no chain")
+    return orders, inversions, polarity, len(flops) - len(spares), len(spares), errors
 
 
 def clock_sources(instances, names):
@@ -214,7 +220,7 @@ def main():
         parser.error("--include needs --order")
 
     _, instances = read_netlist(args.netlist)
-    orders, inversions, polarity, total, errors = trace(instances, args.chains)
+    orders, inversions, polarity, total, spares, errors = trace(instances, args.chains)
     lengths = [len(order) for order in orders]
     complete = not errors
     if args.report:
@@ -226,6 +232,8 @@ def main():
     for chain, length in enumerate(lengths):
         print(f"chain {chain}: {length} flops{', inverted' if inversions[chain] else ''}")
     print(f"{sum(lengths)} of {total} scan flops on {args.chains} chains")
+    if spares:
+        print(f"{spares} spare flops on no chain")
     for error in errors:
         print(f"scan trace error: {error}")
 

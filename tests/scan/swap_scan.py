@@ -19,7 +19,7 @@ def main():
     args = parser.parse_args()
 
     text, instances = read_netlist(args.netlist)
-    orders, _, _, _, errors = trace(instances, args.chains)
+    orders, _, _, _, _, errors = trace(instances, args.chains)
     if errors:
         sys.exit(f"swap: the netlist's chains are already broken ({errors[0]})")
     names = [orders[args.first][args.position], orders[args.second][args.position]]

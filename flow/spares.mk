@@ -1,0 +1,70 @@
+# revision 3's spare pool and base record, under its settings (flow/rev3.mk)
+REV3_BUILD_DIR = $(PROJECT_DIR)/$(REV3_DIR)
+REV3_MAKE = $(MAKE) FLOW_CONFIG=$(REV3_CONFIG) DESIGN_JSON=$(REV3_DIR)/design.json
+
+SPARE_CHECK = $(PYTHON) scripts/spare_check.py --def $(BUILD_DIR)/final/edch_sic.def \
+  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --cells "$(SPARE_CELLS)" \
+  --modules $(BUILD_DIR)/route/spares/spare_modules.tsv --reach $(SPARE_REACH) \
+  --scan-chains $(BUILD_DIR)/final/edch_sic.scan_chains
+
+.PHONY: rev3-spare-check rev3-spare-check-cases rev3-spare-pool rev3-spare-picture \
+  spare-check spare-check-cases spare-picture
+rev3-spare-check rev3-spare-check-cases rev3-spare-picture:
+	$(REV3_MAKE) $(@:rev3-%=%)
+
+# the pool on the final layout, and each case that changes the final DEF must
+# fail with its own message
+spare-check:
+	test -n "$(SPARE_POOL_TCL)" || { echo "spare-check: $(FLOW_CONFIG) adds no spare pool"; exit 1; }
+	$(SPARE_CHECK) | tee $(BUILD_DIR)/final/spare_check.txt; test $${PIPESTATUS[0]} -eq 0
+
+spare-check-cases:
+	test -n "$(SPARE_POOL_TCL)" || { echo "spare-check-cases: $(FLOW_CONFIG) adds no spare pool"; exit 1; }
+	set -e; for case in tests/cases/spares_*; do \
+	  if message=$$($(SPARE_CHECK) --case $$case 2>&1); then echo "$$case passed"; exit 1; fi; \
+	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \
+	  echo "$$case failed as expected"; done
+
+# the chain trace must fail on an unused spare flop spliced into a chain
+.PHONY: scan-spare-cases
+scan-spare-cases:
+	set -e; for case in tests/cases/scan_spare_*; do \
+	  if message=$$($(PYTHON) tests/scan/scan_chains.py $$case/netlist.v --chains 1 2>&1); then echo "$$case passed"; exit 1; fi; \
+	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \
+	  echo "$$case failed as expected"; done
+
+# The pool stage again from the kept detailed route, then fill, the final
+# report and the GDS. The global route's DEF counts as old, so that nothing
+# before the route is remade.
+rev3-spare-pool:
+	test -s $(REV3_BUILD_DIR)/orfs/results/ihp-sg13g2/edch_sic/base/5_2_route_base.odb
+	rm -f $(REV3_BUILD_DIR)/route/edch_sic.def
+	$(REV3_MAKE) route final SPARE_FROM_BASE=1 -o $(REV3_BUILD_DIR)/grt/edch_sic.def
+
+spare-picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(BUILD_DIR)/final/edch_sic.def \
+	  PICTURE_PNG=$(BUILD_DIR)/final/spares.png PICTURE_RESOLUTION=3.4 PICTURE_AREA="0 0 $(wordlist 3,4,$(DIE_AREA))" \
+	  PICTURE_HIGHLIGHT="spare_*" $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# Base record of revision 3's final layout, which later metal-only revisions
+# keep: base-record writes the committed files, base-record-check compares the
+# current layout with them, and each case changes the record read and must
+# fail with its own message.
+BASE_RECORD = $(PYTHON_EXE) scripts/base_record.py --def $(REV3_DIR)/final/edch_sic.def \
+  --gds $(REV3_DIR)/final/edch_sic.gds --record runs/base-rev3.tsv --layers runs/base-rev3-layers.txt
+
+.PHONY: base-record base-record-check base-record-cases
+base-record:
+	test -n "$(PYTHON_EXE)"
+	$(BASE_RECORD)
+
+base-record-check:
+	test -n "$(PYTHON_EXE)"
+	$(BASE_RECORD) --compare
+
+base-record-cases:
+	test -n "$(PYTHON_EXE)"
+	set -e; for case in tests/cases/base_record_*; do \
+	  if message=$$($(BASE_RECORD) --compare --case $$case 2>&1); then echo "$$case passed"; exit 1; fi; \
+	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \
+	  echo "$$case failed as expected"; done
