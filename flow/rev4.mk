@@ -8,3 +8,6 @@ REV4_BUILD ?= $(PROJECT_DIR)/build/rev4
 export BUILD_DIR := $(REV4_BUILD)
 
 SIGNOFF_CONFIG = signoff/edch_sic_mo.toml
+
+# the pool is revision 3's; revision 4 only uses it
+SPARE_POOL_TCL =
