@@ -260,10 +260,12 @@ SIGNOFF_OUT_REV3 ?= build/signoff/rev3
 signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev2-eco
 	$(MAKE) rev3-layout
+	$(MAKE) rev4-eco
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --out $(SIGNOFF_OUT_REV2) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_lp.toml --out $(SIGNOFF_OUT_REV3) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/edch_sic_mo.toml --out $(SIGNOFF_OUT_REV4) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
@@ -308,6 +310,9 @@ project-checks-layout:
 	$(call project_check,rev3-equivalence-final,$(MAKE) rev3-equivalence-final)
 	$(call project_check,rev3-equivalence-rtl,$(MAKE) rev3-equivalence-rtl)
 	$(call project_check,rev3-decks,$(MAKE) -j 2 rev3-antenna-strict rev3-density)
+	$(call project_check,rev3-spare-check,$(MAKE) rev3-spare-check)
+	$(call project_check,base-record-check,$(MAKE) base-record-check)
+	$(MAKE) rev4-checks-layout
 
 # the drop per rail, from each sign-off run
 project-checks-signoff:
@@ -317,6 +322,7 @@ project-checks-signoff:
 	$(call project_check,rev3-ir-report,$(MAKE) rev3-ir-report SIGNOFF_OUT=$(SIGNOFF_OUT_REV3))
 	$(call project_check,rev3-clock-slew,$(MAKE) rev3-clock-slew)
 	$(call project_check,rev3-mean-arrival,$(MAKE) rev3-mean-arrival)
+	$(MAKE) rev4-checks-signoff
 
 pending-check:
 	$(PYTHON) scripts/pending_check.py $(CHECKS_LOG) $(PENDING_LIST) $(PENDING_ARGS) | tee $(CHECKS_LOG:.txt=_pending.txt); \
@@ -393,6 +399,7 @@ release-run:
 	$(MAKE) $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev2-eco
 	$(MAKE) rev3-layout
+	$(MAKE) rev4-eco
 	status=0; \
 	$(MAKE) -j 2 release-signoff project-checks-layout || status=1; \
 	$(MAKE) project-checks-signoff || status=1; \
@@ -408,10 +415,12 @@ release-run:
 
 release-pictures:
 	$(MAKE) route-pictures rev2-pictures
-	$(MAKE) rev3-route-pictures rev3-clock-picture
+	$(MAKE) rev3-route-pictures rev3-clock-picture rev3-spare-picture
+	$(MAKE) rev4-route-pictures rev4-change-picture
 	$(MAKE) unit-picture
 	$(MAKE) unit-picture UNIT_LAYOUT=$(REV2_DIR)/final
 	$(MAKE) unit-picture UNIT_LAYOUT=$(REV3_DIR)/final
+	$(MAKE) unit-picture UNIT_LAYOUT=$(REV4_DIR)/final
 
 # The record runs write runs/signoff.csv one after the other, since each
 # rewrites it; each release run follows its own record run.
@@ -436,8 +445,17 @@ release-signoff-rev2:
 release-signoff-rev3:
 	$(SIGNOFF) run signoff/edch_sic_lp.toml --record --out build/signoff/record_rev3 -j $(RELEASE_THREADS) \
 	  > build/release/record_rev3.log 2>&1 || echo "record run of edch_sic_lp failed" >> build/release/failed
+	$(MAKE) -j 2 release-signoff-rev3-release release-signoff-rev4
+
+release-signoff-rev3-release:
 	$(SIGNOFF) run signoff/edch_sic_lp.toml --release --out $(SIGNOFF_OUT_REV3) -j $(RELEASE_THREADS) \
 	  > build/release/release_rev3.log 2>&1
+
+release-signoff-rev4:
+	$(SIGNOFF) run signoff/edch_sic_mo.toml --record --out build/signoff/record_rev4 -j $(RELEASE_THREADS) \
+	  > build/release/record_rev4.log 2>&1 || echo "record run of edch_sic_mo failed" >> build/release/failed
+	$(SIGNOFF) run signoff/edch_sic_mo.toml --release --out $(SIGNOFF_OUT_REV4) -j $(RELEASE_THREADS) \
+	  > build/release/release_rev4.log 2>&1
 
 # signal pins of the first revision's routed layout, which the third revision
 # keeps (flow/rev3.mk)
@@ -555,6 +573,11 @@ handoff:
 	$(MAKE) rev3-handoff-revision HANDOFF_FUNC_SDC=$(abspath flow/edch_sic_rev3.sdc) \
 	  HANDOFF_FUNC_EXTRA=$(abspath flow/edch_sic_rev2.sdc) SIGNOFF_PARASITICS=$(SIGNOFF_OUT_REV3)/parasitics \
 	  -o $(PROJECT_DIR)/$(REV3_DIR)/final/edch_sic.gds
+	$(MAKE) rev4-handoff-revision HANDOFF_FUNC_SDC=$(abspath flow/edch_sic_rev3.sdc) \
+	  HANDOFF_FUNC_EXTRA=$(abspath flow/edch_sic_rev2.sdc) SIGNOFF_PARASITICS=$(SIGNOFF_OUT_REV4)/parasitics \
+	  -o $(PROJECT_DIR)/$(REV4_DIR)/final/edch_sic.gds
+	$(MAKE) rev4-mask-layers
+	cp $(REV4_DIR)/final/mask_layers.txt $(REV4_DIR)/handoff/edch_sic_mask_layers.txt
 
 handoff-revision: $(HANDOFF_DIR)/check.txt $(HANDOFF_DIR)/models_check.txt
 
@@ -753,7 +776,9 @@ CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x
   floorplan supply-check overflow-cases place equivalence early check-floorplan check-floorplan-cases \
   scan-order-fault ir-report-cases antenna-strict-cases density-cases eco-count-cases pending-check-cases \
   eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases clock-slew-cases \
-  mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early
+  mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early \
+  rev3-cts rev3-grt rev3-route rev3-final rev3-spare-check rev3-spare-check-cases scan-spare-cases base-record-check \
+  base-record-cases rev4-signoff-function tail-runs-cases rev4-change rev4-eco rev4-base-record-check mask-layers-cases
 
 .PHONY: ci signoff-function vectors-check
 ci:

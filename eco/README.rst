@@ -381,11 +381,14 @@ The start of the run captures whether it has a tail in the new flop
 and taken to the residual unit as a new port. ``gains_enable`` is the
 enable of ``u_spreader.u_gate_gains`` (``running && pos == LOAD_SIDE``), and
 ``run_start`` and ``run_stop`` are the scheduler's registers. A run whose
-taps leave 0 to 31 (``cur_skewed``) still subtracts nothing. Counted by
-hand, the terms map to 13 cells of the spare modules' types besides the flop
-(four NAND2, three NOR2, four inverters and two OAI21), with buffers on
-``run_tail``, which crosses from the spreader to the residual channel. The
-ECO has not been made yet.
+taps leave 0 to 31 (``cur_skewed``) still subtracts nothing.
+
+The layout change takes the added terms from ``rev4_change.sv``, written
+against the two registers' present next states, which synthesis maps into
+12 cells of the spare modules' types (two a21oi, four inverters, two nand2,
+three nor2 and one o21ai). ``flow/eco_spares.tcl`` puts them and the new
+flop on spares of revision 3's pool, with the bindings of
+``flow/rev4_bindings.tcl`` (``runs/eco-rev4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -483,4 +486,5 @@ vectors by default and its runs carry no ``+vectors`` argument.
 ``make rev4-bench`` runs the locked bench on it, and
 ``make rev4-signoff-function`` runs the sign-off's lock, design, bench,
 mutant and coverage checks with ``signoff/edch_sic_mo.toml``. The make rules
-stand in ``rev4.mk``.
+stand in ``rev4.mk``, and those of the layout change in
+``flow/rev4_layout.mk`` (``make rev4-change``, ``rev4-eco``).

@@ -1,7 +1,11 @@
 # metal-only change on revision 3's routed database: every cell of the change
 # is a spare of the pool, and only the nets that the change touches are routed
+define_corners slow fast
 foreach lib $::env(ECO_LIBERTY) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_HOLD_LIBERTY) {
+  read_liberty -corner fast $lib
 }
 read_db $::env(ECO_START_ODB)
 read_sdc $::env(ECO_SDC)
@@ -312,6 +316,22 @@ if {[info exists change_flop]} {
   note "scan chain [$before getName] -> [$spare getName] -> [$after getName]"
 }
 
+# each used spare with the distance to its loads
+foreach inst $used {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads "[[$other getInst] getName]/[[$other getMTerm] getName] [um [distance [centre $inst] [centre [$other getInst]]]] um"
+      }
+    }
+    note "load [$inst getName] ([[$inst getMaster] getName]) [[$iterm getNet] getName]: [join $loads {, }]"
+  }
+}
+
 # every touched net is routed anew, the rest keep their wires
 set rerouted {}
 foreach net [lsort -unique $touched] {
@@ -321,11 +341,36 @@ foreach net [lsort -unique $touched] {
   lappend rerouted [$net getName]
 }
 global_route -end_incremental
+
+# Scan-shift hold of the spliced hops at fast, on the global route's
+# estimate, before any wire is drawn: a hop has no logic between the flops.
+set_propagated_clock [all_clocks]
+if {[info exists change_flop]} {
+  estimate_parasitics -global_routing
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  set hops [list [find_timing_paths -path_delay min -to [get_pins [$spare getName]/SCD] -corner fast] \
+              [find_timing_paths -path_delay min -through [get_nets [[dict get $port_nets $q_port] getName]] -corner fast]]
+  foreach path $hops {
+    set slack [get_property $path slack]
+    note "shift hold at fast [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]: [format %.3f $slack] ns"
+    if {$slack < 0} {
+      error "eco: the scan hop misses hold in shift at fast"
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 note "[llength $used] spares used, [llength $rerouted] nets routed: [join $rerouted {, }]"
+set listing [open $::env(ECO_REPORT_DIR)/spares_used.txt w]
+puts $listing [join [lmap inst $used {$inst getName}] \n]
+close $listing
+set listing [open $::env(ECO_REPORT_DIR)/nets_routed.txt w]
+puts $listing [join $rerouted \n]
+close $listing
 
 # detailed routing of those nets; antennas are reported, never repaired with
 # new diodes
-set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_drc.rpt -verbose 1
 set violations [check_antennas]
 note "antenna violations after routing: $violations"

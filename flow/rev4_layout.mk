@@ -26,6 +26,7 @@ $(REV4_DIR)/final/edch_sic.gds: build/rev3/final/edch_sic.gds $(REV4_DIR)/change
 	mkdir -p $(REV4_RESULTS) $(REV4_DIR)/eco $(REV4_DIR)/final
 	cp -r build/rev3/floorplan $(REV4_DIR)/floorplan
 	ECO_LIBERTY="$(REV4_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
+	  ECO_HOLD_LIBERTY="$(REV4_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)" \
 	  ECO_START_ODB=$(REV4_BASE)/6_final.odb ECO_SDC=$(abspath flow/edch_sic_rev3.sdc) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_CHANGE=$(REV4_DIR)/change/change.tcl \
 	  ECO_BINDINGS=flow/rev4_bindings.tcl ECO_REGISTER_NAMES=$(REGISTER_NAMES) ECO_SPLICE=$(REV4_DIR)/eco/splice.txt \
@@ -60,6 +61,8 @@ rev4-checks-layout:
 	  SCAN_DIR=$(REV4_DIR)/final/scan SCAN_STITCH_LOG=)
 	$(call project_check,rev4-equivalence-final,$(MAKE) rev4-equivalence-final)
 	$(call project_check,rev4-decks,$(MAKE) -j 2 rev4-antenna-strict rev4-density)
+	$(call project_check,rev4-base-record-check,$(MAKE) rev4-base-record-check)
+	$(call project_check,rev4-mask-layers,$(MAKE) rev4-mask-layers)
 
 rev4-checks-signoff:
 	mkdir -p $(dir $(CHECKS_LOG))
@@ -73,3 +76,52 @@ rev4-clock-slew:
 
 rev4-mean-arrival:
 	$(MAKE) rev3-mean-arrival MEAN_ARRIVAL_REPORT=$(SIGNOFF_OUT_REV4)/report.json
+
+# Revision 4 on revision 3's released base: its instances and the layers
+# outside the metal stack as the base record has them, and the layers that
+# differ from revision 3, all of which must be metal or via layers
+.PHONY: rev4-base-record-check rev4-mask-layers
+rev4-base-record-check:
+	$(PYTHON) scripts/base_record.py --def $(REV4_DIR)/final/edch_sic.def --gds $(REV4_DIR)/final/edch_sic.gds \
+	  --record runs/base-rev3.tsv --layers runs/base-rev3-layers.txt --compare
+
+rev4-mask-layers: $(REV4_DIR)/final/mask_layers.txt
+
+$(REV4_DIR)/final/mask_layers.txt: $(REV4_DIR)/final/edch_sic.gds scripts/mask_layers.py scripts/base_record.py
+	$(PYTHON) scripts/mask_layers.py build/rev3/final/edch_sic.gds $< \
+	  --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $@.tmp | tee $(REV4_DIR)/final/mask_layers.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+# a metal change passes, a change of Activ and no change at all must fail
+.PHONY: mask-layers-cases
+mask-layers-cases:
+	rm -rf $(REV4_DIR)/mask_cases
+	mkdir -p $(REV4_DIR)/mask_cases
+	$(PYTHON) tests/mask_layers/write_cases.py $(REV4_DIR)/mask_cases
+	MASK_LAYERS="$(PYTHON) scripts/mask_layers.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"; \
+	set -e; $$MASK_LAYERS $(REV4_DIR)/mask_cases/base.gds $(REV4_DIR)/mask_cases/metal.gds --out $(REV4_DIR)/mask_cases/metal.txt; \
+	for case in activ same; do \
+	  if $$MASK_LAYERS $(REV4_DIR)/mask_cases/base.gds $(REV4_DIR)/mask_cases/$$case.gds \
+	    --out $(REV4_DIR)/mask_cases/$$case.txt > $(REV4_DIR)/mask_cases/$$case.log 2>&1; then \
+	    echo "mask-layers case $$case passed"; exit 1; fi; \
+	  grep FAIL $(REV4_DIR)/mask_cases/$$case.log; done
+
+# pictures of revision 4's routed layout, whole and around the change (its
+# spares lie between the spreader, about x = 380 um and y = 900 um, and the
+# residual unit's run control, about x = 860 um and y = 380 um)
+REV4_PICTURE_AREA ?= 250 250 1050 1050
+.PHONY: rev4-route-pictures rev4-change-picture
+rev4-route-pictures: $(REV4_DIR)/final/edch_sic.png
+
+$(REV4_DIR)/final/edch_sic.png: $(REV4_DIR)/final/edch_sic.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(REV4_DIR)/final/edch_sic.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=3.4 $(OPENROAD) -exit -no_init flow/picture.tcl
+
+rev4-change-picture: $(REV4_DIR)/final/change.png
+
+$(REV4_DIR)/final/change.png: $(REV4_DIR)/final/edch_sic.gds flow/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(REV4_DIR)/final/edch_sic.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 PICTURE_AREA="$(REV4_PICTURE_AREA)" \
+	  PICTURE_CELLS=$(REV4_DIR)/eco/spares_used.txt PICTURE_NETS=$(REV4_DIR)/eco/nets_routed.txt \
+	  $(OPENROAD) -exit -no_init flow/change_picture.tcl

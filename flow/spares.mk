@@ -50,20 +50,17 @@ spare-picture:
 # keep: base-record writes the committed files, base-record-check compares the
 # current layout with them, and each case changes the record read and must
 # fail with its own message.
-BASE_RECORD = $(PYTHON_EXE) scripts/base_record.py --def $(REV3_DIR)/final/edch_sic.def \
+BASE_RECORD = $(PYTHON) scripts/base_record.py --def $(REV3_DIR)/final/edch_sic.def \
   --gds $(REV3_DIR)/final/edch_sic.gds --record runs/base-rev3.tsv --layers runs/base-rev3-layers.txt
 
 .PHONY: base-record base-record-check base-record-cases
 base-record:
-	test -n "$(PYTHON_EXE)"
 	$(BASE_RECORD)
 
 base-record-check:
-	test -n "$(PYTHON_EXE)"
 	$(BASE_RECORD) --compare
 
 base-record-cases:
-	test -n "$(PYTHON_EXE)"
 	set -e; for case in tests/cases/base_record_*; do \
 	  if message=$$($(BASE_RECORD) --compare --case $$case 2>&1); then echo "$$case passed"; exit 1; fi; \
 	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \

@@ -40,7 +40,7 @@ def instance_rows(def_path):
     return sorted(rows)
 
 
-def layer_rows(gds_path):
+def layer_rows(gds_path, skip=METAL_STACK):
     import klayout.db as db
 
     layout = db.Layout()
@@ -60,7 +60,7 @@ def layer_rows(gds_path):
     rows = []
     for layer in sorted(layout.layer_indexes(), key=lambda i: (layout.get_info(i).layer, layout.get_info(i).datatype)):
         info = layout.get_info(layer)
-        if info.layer in METAL_STACK:
+        if info.layer in skip:
             continue
         # cells whose tree holds this layer, each with its own shapes and its
         # placements of such cells, by name
@@ -82,7 +82,7 @@ def layer_rows(gds_path):
             shapes += len(own) * counts.get(index, 0)
         rows.append(f"{info.layer}/{info.datatype}\t{shapes}\t{digest.hexdigest()}")
     if not rows:
-        raise ValueError(f"{gds_path} has no layer outside the metal stack")
+        raise ValueError(f"{gds_path} has no layer to digest")
     return rows
 
 
