@@ -321,10 +321,19 @@ from its own reset, because the sign-off allows at most twelve bench runs.
        the first ``d_t`` samples of its window keep the echo of the window
        before.
      - medium
-     - Open. The run would have to subtract its tail chips alone. The loss
-       is at most 31 samples of one window's echo and subtracts nothing
-       wrong. The manual states it.
-     - ``+test=late`` (runs without bursts)
+     - Closed in revision 4 and open in revisions 1 to 3. In revision 4 the
+       run subtracts its tail chips alone and still sets ``stat_late``
+       (interface manual, section Tail-only runs (revision 4)). In revisions
+       1 to 3 the loss is at most 31 samples of one window's echo and
+       subtracts nothing wrong, and the manual states it.
+     - Revision 4: its bench (``make rev4-bench``) and ``make
+       rev4-tail-runs`` against revision 3's model. ``+test=late`` has 7
+       tail-only runs, 3 of which change 8 samples (16 residual words),
+       ``+test=hardbits`` 5 runs, 2 changing 43 samples, ``+test=budget``
+       1471 runs (most with zero tails), 4 changing 66 samples, and
+       ``+test=review`` 26 runs, 2 changing 58 samples. No word differs
+       outside the first 31 samples of a tail-only run. Revisions 1 to 3:
+       ``+test=late`` (runs without bursts).
    * - V11
      - A preload held by a commit that itself waits for a burst could end
        after its run has started, with no defined outcome.
@@ -666,3 +675,97 @@ that cover the findings are in ``runs/power-rev2.rst``.
        sets none. The third revision's copy of the bench names its runs by
        ``+test=`` alone, so that its workload run has that name.
      - ``signoff validate``; the third revision's sign-off run
+
+Spare pool and revision 4 review
+--------------------------------
+
+The plan for the pool of spare cells and the fourth revision (specification,
+section Spare cells and revision 4) was reviewed against the requirements and
+the specification. Runs of release 1.2 that do not exist yet are marked as
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The pool was to be sized by a stand-alone count of the change. The fix
+       of V10 needs a term in the spreader's contribution decision, likely a
+       flop, and a net to the residual unit's run control 0.7 to 1 mm away,
+       and the nets that it can tap depend on revision 3's mapping. A circle
+       of 200 um holds about 5.6 modules in open rows but 2 or 3 in a
+       residual channel. A shortfall found after the base ships costs a mask
+       set.
+     - high
+     - Revision 4 is made on the pooled base in the same release, and
+       revision 3's base is released only once revision 4 passes on it.
+       Otherwise the pool is revised and revision 3 is laid out again.
+     - release 1.2 (planned): revision 4 signed off on revision 3's rebuilt
+       base, both from one commit
+   * - S2
+     - The frozen check would compare revision 4 with a rebuild, not with the
+       released base. Routed databases and GDS are not committed, so the
+       frozen start is a fresh layout of revision 3. A change of tool,
+       thread count or script that moves one cell or fill cell still passes
+       ``base_layers``, because both sides move together.
+     - high
+     - The base record in ``runs/``: every instance with its master,
+       orientation and place, fill included, and a digest of each GDS layer
+       below Metal1. ``make release`` fails unless the rebuilt base
+       reproduces it.
+     - the base-record comparison in ``make release`` (planned);
+       ``make base-record-cases``, which expects the comparison to fail on a
+       record with one fill cell moved
+   * - S3
+     - A used spare flop's clock was to come from any leaf with a free slot.
+       4,847 of the 6,034 ``clk`` sinks are behind clock gates, so the
+       nearest free slot usually has an unrelated enable, and the flop would
+       load only when that gate opens. Scan hides this, because shift opens
+       every gate. 100 um of spur and the flop's pin (about 17 fF) add 25 to
+       50 ps of slew at slow, against a worst of 135.1 ps and a limit of
+       150 ps.
+     - high
+     - The leaf is chosen by the enable that the function needs, a free slot
+       under the fanout limit of 8 and the extracted slew after the spur.
+       Otherwise a spare ``buf_4`` makes a new leaf on an ungated net. Slew,
+       skew and hold are timed again.
+     - revision 4's bench on its netlists, its clock-slew and mean-arrival
+       checks, and the sign-off's clocks and slack (planned)
+   * - S4
+     - Splicing a flop into the nearest chain breaks shift hold. A scan hop
+       is ``Q`` to scan input with no logic, and shift hold is +0.070 ns at
+       fast. A flop on another leaf or behind a spare buffer can be clocked
+       0.05 to 0.15 ns apart from its neighbours, and the pool had no delay
+       cell.
+     - medium
+     - The flop is spliced between two flops of its own leaf, and shift hold
+       is timed before routing. Each module carries a ``dlygate4sd3``. The
+       hand-off's chain order is updated.
+     - the sign-off's shift-mode hold and the project's scan shift
+       simulation on revision 4's chain order (planned)
+   * - S5
+     - A metal-only route has no way to fix an antenna. The ECO script
+       repaired antennas by placing diodes, which ``base_layers`` refuses,
+       and an earlier layout already reached 197 of 200 on one scan input.
+       The pool stage itself rerouted only the tie nets, although cells
+       placed after routing had once broken Metal1 spacing.
+     - medium
+     - Each module carries an ``antennanp`` diode to be joined by metal.
+       Revision 4 is routed with diode insertion off. The pool stage routes
+       the nets next to each module again until the router's check is
+       clean.
+     - the strict antenna deck and DRC on revision 3's and revision 4's GDS
+       (revision 4 planned)
+
+Because unused spare flops sit on no chain, the specification now states
+full scan for every flop that carries function. It also states that no fill
+is placed before the pool stage, that signals route on Metal2 to Metal5, and
+that revision 4's frozen table keeps the TopMetal1 straps. The count and
+spacing of the pool (80 modules put every standard cell within about 106 um
+of one), its power (under 1 uW of leakage, about 8 uW for a used flop) and
+the sign-off's treatment of dangling spares were found sound.

@@ -765,9 +765,11 @@ first. The second run then goes on with the delay line, the scrambling code,
 the gain set and the mask of the first, and reads no tail from the context
 RAM, which the first run stores only at its end.
 
-A run with a valid tail and no staged burst contributes nothing, its tail
-chips included, so up to ``d_t`` samples at the start of its window keep the
-echo of the window before.
+In revisions 1 to 3 a run with a valid tail and no staged burst contributes
+nothing, its tail chips included, so up to ``d_t`` samples at the start of
+its window keep the echo of the window before. In revision 4 such a run
+subtracts its tail chips and sets ``stat_late`` (see Tail-only runs
+(revision 4)).
 
 Combiner
 --------
@@ -801,8 +803,9 @@ A run contributes when the user is active, its scrambling state is valid and
 a complete burst for the window is staged. It then replaces each residual
 ``r`` of both antennas with ``r' = sat16(r - c)``, the in-phase and quadrature
 parts saturated separately to -32768 .. 32767. A run of an active user with a
-valid scrambling state and no staged burst contributes nothing and sets
-``stat_late``.
+valid scrambling state and no staged burst sets ``stat_late``. In revisions 1
+to 3 it contributes nothing. In revision 4 it subtracts its tail chips when it
+has a valid tail (below).
 
 Because two runs of one period may cover the same sample, the order above is
 part of the function: the saturation makes it visible. A run writes each word
@@ -815,6 +818,28 @@ writes of the same cycle and the two cycles before, suppresses a read that
 meets a write in its own cycle, and takes the newest matching write in place
 of the read word at the subtraction, so every run sees the result of every
 earlier run.
+
+Tail-only runs (revision 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the fourth revision of the block, a run of an active user with a valid
+scrambling state, a valid tail and no staged burst subtracts its tail chips
+and nothing else, and sets ``stat_late`` as in the earlier revisions. A run
+has a valid tail when its preload took one:
+
+* a stored tail, formed again from the context RAM (see Delay-line tail);
+* for a run that continues the user's previous run in the window directly
+  before, the last 16 chips of that run, which stay in the delay line.
+
+Without a staged burst the run's gains are 0, so its own chips (0 to 63) are
+0 and ``c`` is formed from the tail chips alone. These reach only the samples
+``n < d_t`` of the window, at most 31. Each of those residuals is replaced
+with ``r' = sat16(r - c)`` in the run's place in the order, as for a run that
+contributes, and the other samples of the window are unchanged. A stored tail
+of a window that does not directly precede the run comes back as zero chips,
+so such a run changes no sample. A run whose taps fall outside 0 to 31 after
+the move by ``D`` subtracts nothing, as before. The tail that the run stores
+is zero, because it had no burst.
 
 Status
 ------
@@ -902,9 +927,10 @@ In ``shift`` the tester holds ``rst_n`` at 1, because the reset
 synchronizers' own flip-flops are on the chains and are reset directly by
 ``rst_n``.
 
-Every flip-flop is on one of eight scan chains. Chains 0 to 6 hold the
-``clk`` flip-flops and chain 7 the ``clk_smp`` flip-flops, so no chain
-crosses a clock domain. In ``shift`` a bit entering ``scan_in[c]`` leaves
-``scan_out[c]`` after as many cycles of the chain's clock as the chain has
-flip-flops. The SRAMs are not on the chains, and their BIST ports are tied
-inactive.
+Every flip-flop that carries function is on one of eight scan chains. The
+spare flip-flops of revisions 3 and 4 that no change uses are held in reset
+and are on no chain. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7
+the ``clk_smp`` flip-flops, so no chain crosses a clock domain. In
+``shift`` a bit entering ``scan_in[c]`` leaves ``scan_out[c]`` after as many
+cycles of the chain's clock as the chain has flip-flops. The SRAMs are not on
+the chains, and their BIST ports are tied inactive.

@@ -406,11 +406,12 @@ the centre and east band above the odd banks, and the sample input in the
 south-west corner beside the sample pins. Macros keep a halo of at least 40 um, and their pin sides carry a
 placement blockage of about 10 um for the hold buffers and capture flops.
 
-Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
-with Metal5 straps crossing the macros' Metal4 supply pins over both of their
-supply bands (``VDD!`` near the pin edge, ``VDDARRAY!`` over the array), and
-the block's supply pins on TopMetal1. TopMetal2 is left to the top level.
-Static IR drop is held within 2% on each rail.
+Signals route on Metal2 to Metal5, and Metal1 is left to the cells. The
+power grid uses Metal5 and TopMetal1, with Metal5 straps crossing the macros'
+Metal4 supply pins over both of their supply bands (``VDD!`` near the pin
+edge, ``VDDARRAY!`` over the array), and the block's supply pins on
+TopMetal1. TopMetal2 is left to the top level. Static IR drop is held within
+2% on each rail.
 
 Clock tree and hold
 -------------------
@@ -637,3 +638,232 @@ frozen-pins`` from its routed layout).
 The copy of the bench that ``make rev3`` writes reads its own vectors by
 default and names its runs by ``+test=`` alone, because the locked limits
 judge power on the run named ``test=workload``.
+
+Spare cells and revision 4
+--------------------------
+
+Release 1.2 carries four revisions from one commit. The third revision is
+released again with a pool of spare cells and keeps its function, clock
+tree, placement and power goal (32.6 mW on the workload). The fourth
+revision is the third with finding V10 of the design review (section
+Revised schedule review) fixed. It is made by a metal-only change on the
+third revision's base, with spare cells alone.
+
+Spare pool
+~~~~~~~~~~
+
+The pool is made of identical modules of 15 cells in the third revision's
+layout. A spare is named ``spare_<module>_<function>_<k>``, for example
+``spare_17_nand2_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per module
+     - use
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - logic
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - logic
+   * - ``inverter``
+     - ``sg13g2_inv_1``
+     - 2
+     - logic
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - logic
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - logic
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - logic
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - logic
+   * - ``buffer``
+     - ``sg13g2_buf_4``
+     - 1
+     - data or clock buffer
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - register, the design's scan flop with its reset
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - antenna repair, joined by metal where a new net needs it
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 1
+     - holds the module's inputs low
+
+The modules sit on a 150 um grid over the standard-cell area. The grid's
+origin is chosen so that every standard cell lies within 110 um of a module.
+A module whose grid point falls in a macro, its halo or a placement blockage
+goes to the nearest free sites, and such modules are listed. A module moved
+off its point is left out again where every standard cell still lies within
+110 um of another module. The project's pool check on the third revision's
+final layout (``make rev3-spare-check``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - modules
+     - 97
+   * - spare cells
+     - 1,455
+   * - largest distance from a standard cell to a module
+     - 109.45 um (``rebuffer11365``)
+   * - modules off their grid points
+     - 16, 10 to 95 um from their points (nine whose points fall in SRAMs,
+       three in partial blockages, three in hard blockages beside SRAMs, one
+       beside full rows)
+
+Every spare input is tied low through its module's tie cell, never straight
+to a rail, and every spare output is left open. The flop's clock, reset,
+scan enable and scan input are tied as well, so the flop is held in reset
+(``Q`` at 0) and draws no clock power. The pool draws leakage only, under
+1 uW in all.
+
+Full scan holds for every flop that carries function. The spare flops that
+no change uses are on no scan chain, and a spare flop that a change uses is
+spliced into a chain by metal.
+
+The pool is added by a scripted stage on the third revision's detailed
+route, and no fill is placed before that stage. The modules go into
+free sites, and no placed cell moves. The tie nets are routed, and every net
+with Metal1 or Metal2 wire near a new cell is routed again, round by round,
+until the router's check is clean. Fill, the final report and the GDS then
+follow as before.
+
+The pool check counts the modules and the cells of each type, measures the
+largest distance from a standard cell to a module, and fails unless every
+spare input is on a tie cell, no spare output is connected and no spare flop
+is on a clock net or a scan chain. ``make rev3-spare-check-cases`` runs it
+on the cases of ``tests/cases/spares_*`` and expects each to fail.
+
+Base record
+~~~~~~~~~~~
+
+The routed databases and GDS are not committed, so a later build of the third
+revision is a new layout. Its base is therefore recorded in ``runs/``
+(design review, section Spare pool and revision 4 review, S2): every instance
+of the final layout with its name, master, orientation and place, fill
+included, and a digest of each GDS layer below Metal1. A script writes the
+record (``make base-record``), and the record is committed. ``make release``
+rebuilds the third revision and fails unless the rebuild reproduces the
+record exactly. The fourth revision starts from that rebuild.
+
+Function of revision 4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth revision has the function of the third, except that a run with a
+valid tail and no staged burst subtracts its tail chips and nothing else. It
+still sets ``stat_late``. The rule is given in the interface manual, section
+Tail-only runs (revision 4). Revisions 1 to 3 keep their rule, under which
+such a run contributes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``u_spreader.cur_tail`` (new)
+     - reset to 0, loaded at ``run_start`` on the gated clock of
+       ``u_spreader.u_gate_cur_fs`` with ``run_tail = pl_ready & (pl_tail |
+       pl_cont)`` of the starting run
+   * - ``u_spreader.cur_contrib``
+     - added term ``cur_ok & cur_tail & !cur_skewed``, taken at ``LOAD_SIDE``
+       of a running run and not at ``run_start`` or ``run_stop``
+   * - ``u_residual.run_armed``
+     - added term ``run_start & !run_stop & run_tail``
+
+The run's tail is held in ``cur_tail`` because the next preload can
+overwrite ``pl_tail`` before the run's load point. ``run_tail`` reaches the residual
+unit through one new port of the spreader, about 1 mm of wire. The change is
+a patch on the third revision's copy of the sources (``eco/README.rst``,
+section Fourth revision). Its vectors come from the fixed model, and the locked bench
+reads them in the fourth revision's copy. ``make rev4-tail-runs`` compares
+the fixed model with the third revision's on every run. Its counts are given
+in the design review, section Revised schedule review, V10.
+
+Making revision 4
+~~~~~~~~~~~~~~~~~
+
+The added terms (``eco/rev4_change.sv``) are synthesized into the pool's cell
+types alone, which gives 12 cells: two ``a21oi``, four inverters, two
+``nand2``, three ``nor2`` and one ``o21ai``. Each cell takes a free spare of
+its type near its loads. The nets are reconnected, and only the changed nets
+are routed, on Metal2 to Metal5 with Metal1 inside the cells. Metal1 still
+changes, by the enclosures of the new Via1 cuts on the spares' pins. Diode insertion
+is off, so an antenna is fixed with a pool diode or by the choice of layers.
+No cell is added, removed, moved or resized, fill included. Setup and hold
+are repaired with spare cells only. The new flop adds about 8 uW.
+
+The sign-off configuration ``signoff/edch_sic_mo.toml`` takes the locked
+limits of the third revision, and its ``frozen`` table holds the fourth
+revision against the third revision's routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept
+     - meaning
+   * - ``base_layers``
+     - the same cells in the same places, fill included
+   * - ``pins``, ``pin_order``
+     - the signal pins and their order
+   * - ``outline``
+     - die and core
+   * - ``TopMetal1``
+     - the supply straps and pins
+
+The fourth revision must pass every limit of the block. These include the
+power goal of 32.6 mW on its own workload run, the clock slew limit of
+150 ps at slow at every clock pin, and a mean clock arrival within 0.1 ns of
+the first revision's.
+
+If the fix cannot be made from the pool near it, the pool is revised and the
+third revision is laid out again before release 1.2. Nothing of the fix goes
+into the third revision's function.
+
+Clock leaf and scan splice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new register is a spare flop clocked from a leaf of
+``u_spreader.u_gate_cur_fs``, because that gate opens on ``run_start``, the
+enable that the register's function needs. Most ``clk`` sinks are behind
+clock gates, so a leaf chosen by distance alone would usually load the flop
+under an unrelated enable, and scan would not show it because every gate is
+open in shift. The leaf must have a free slot under the fanout limit of 8,
+and of those leaves and free spare flops the pair with the shortest spur is
+taken. Its extracted slew must stay within 150 ps at slow, which the clock
+slew check of the routed layout proves at every clock pin, the new one
+included. Where no leaf of that gate had room, a spare ``buf_4`` would make
+a new leaf on an ungated clock net, and the flop would then need
+``run_start`` as a load enable in front of its ``D`` pin. The change
+script stops in that case rather than take such a leaf, because the fourth
+revision did not need it.
+
+The flop is spliced into a scan chain between two flops of its own leaf that
+follow each other in the chain, so that the scan hop meets no clock skew.
+The change script times both hops in shift at the fast corner on the global
+route's estimate, before any wire is drawn, and stops on a negative hold
+slack. The hand-off's chain order is updated.
