@@ -261,7 +261,7 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev2-eco
 	$(MAKE) rev3-layout
 	$(MAKE) rev4-eco
-	$(MAKE) $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex
+	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --out $(SIGNOFF_OUT_REV2) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -401,7 +401,7 @@ release-run:
 	$(MAKE) rev2-eco
 	$(MAKE) rev3-layout
 	$(MAKE) rev4-eco
-	$(MAKE) $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex
+	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex
 	status=0; \
 	$(MAKE) -j 2 release-signoff project-checks-layout || status=1; \
 	$(MAKE) project-checks-signoff || status=1; \

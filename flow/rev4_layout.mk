@@ -22,7 +22,8 @@ rev4-eco: $(REV4_DIR)/final/edch_sic.gds
 
 $(REV4_DIR)/final/edch_sic.gds: build/rev3/final/edch_sic.gds $(REV4_DIR)/change/change.tcl flow/rev4_bindings.tcl \
   flow/eco_spares.tcl flow/scan_splice.py tools/register_names.tcl
-	rm -rf $(REV4_LAYOUT_DIR) $(REV4_DIR)/eco $(REV4_DIR)/final $(REV4_DIR)/floorplan
+	rm -rf $(REV4_LAYOUT_DIR) $(REV4_DIR)/eco $(REV4_DIR)/final $(REV4_DIR)/floorplan $(REV4_DIR)/antenna \
+	  $(REV4_DIR)/density $(REV4_DIR)/ir $(REV4_DIR)/handoff
 	mkdir -p $(REV4_RESULTS) $(REV4_DIR)/eco $(REV4_DIR)/final
 	cp -r build/rev3/floorplan $(REV4_DIR)/floorplan
 	ECO_LIBERTY="$(REV4_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
@@ -43,9 +44,11 @@ $(REV4_DIR)/final/edch_sic.gds: build/rev3/final/edch_sic.gds $(REV4_DIR)/change
 	  --order $(REV4_DIR)/final/edch_sic.scan_chains
 	cp $(REV4_RESULTS)/6_final.gds $@
 
-# revision 4's targets under its own settings (make rev4-synth, ...)
+# Revision 4's targets under its own settings (make rev4-synth, ...). Its
+# final GDS comes from rev4-eco alone, never from the flow's own stages, so
+# it is taken as made.
 rev4-%: $(REV4_DIR)/design.json
-	$(MAKE) $* FLOW_CONFIG=$(REV4_CONFIG) DESIGN_JSON=$(REV4_DIR)/design.json
+	$(MAKE) $* FLOW_CONFIG=$(REV4_CONFIG) DESIGN_JSON=$(REV4_DIR)/design.json -o $(REV4_BUILD)/final/edch_sic.gds
 
 # Revision 4's own checks, each after the layout and, for the figures of the
 # parasitics, after its sign-off run. The clock slew and mean arrival checks
