@@ -25,7 +25,7 @@ $(REV4_DIR)/final/edch_sic.gds: build/rev3/final/edch_sic.gds $(REV4_DIR)/change
 	rm -rf $(REV4_LAYOUT_DIR) $(REV4_DIR)/eco $(REV4_DIR)/final $(REV4_DIR)/floorplan $(REV4_DIR)/antenna \
 	  $(REV4_DIR)/density $(REV4_DIR)/ir $(REV4_DIR)/handoff
 	mkdir -p $(REV4_RESULTS) $(REV4_DIR)/eco $(REV4_DIR)/final
-	cp -r build/rev3/floorplan $(REV4_DIR)/floorplan
+	cp -rp build/rev3/floorplan $(REV4_DIR)/floorplan
 	ECO_LIBERTY="$(REV4_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
 	  ECO_HOLD_LIBERTY="$(REV4_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)" \
 	  ECO_START_ODB=$(REV4_BASE)/6_final.odb ECO_SDC=$(abspath flow/edch_sic_rev3.sdc) \
@@ -45,10 +45,11 @@ $(REV4_DIR)/final/edch_sic.gds: build/rev3/final/edch_sic.gds $(REV4_DIR)/change
 	cp $(REV4_RESULTS)/6_final.gds $@
 
 # Revision 4's targets under its own settings (make rev4-synth, ...). Its
-# final GDS comes from rev4-eco alone, never from the flow's own stages, so
-# it is taken as made.
+# floorplan is revision 3's and its final GDS comes from rev4-eco alone, never
+# from the flow's own stages, so both are taken as made.
+REV4_MADE := $(addprefix -o $(REV4_BUILD)/,final/edch_sic.gds floorplan/edch_sic.def floorplan/floorplan.mk)
 rev4-%: $(REV4_DIR)/design.json
-	$(MAKE) $* FLOW_CONFIG=$(REV4_CONFIG) DESIGN_JSON=$(REV4_DIR)/design.json -o $(REV4_BUILD)/final/edch_sic.gds
+	$(MAKE) $* FLOW_CONFIG=$(REV4_CONFIG) DESIGN_JSON=$(REV4_DIR)/design.json $(REV4_MADE)
 
 # Revision 4's own checks, each after the layout and, for the figures of the
 # parasitics, after its sign-off run. The clock slew and mean arrival checks
