@@ -85,3 +85,14 @@ tail-runs-cases: $(REV4_DIR)/design.json
 	  grep -q -F "$$(cat $$case/expect)" $(REV4_DIR)/tail_case.log || { echo "$$case failed otherwise:"; \
 	    cat $(REV4_DIR)/tail_case.log; exit 1; }; \
 	  echo "$$case failed as expected"; done
+
+# V10 in the bench: each revision's RTL must fail the late run on the other
+# revision's vectors
+.PHONY: rev4-cross-bench
+rev4-cross-bench: $(REV4_DIR)/design.json
+	rm -rf $(REV4_DIR)/cross
+	! $(MAKE) -f $(REV3_DIR)/tb/bench.mk bench BENCH_DIR=$(REV4_DIR)/cross/rev3 BENCH_DESIGN=$(REV3_DIR)/design.json \
+	  BENCH_TB=$(REV3_DIR)/tb/edch_sic_tb.sv BENCH_TESTS=late BENCH_ARGS=+vectors=$(REV4_DIR)/tb/vectors
+	! $(MAKE) -f $(REV4_DIR)/tb/bench.mk bench BENCH_DIR=$(REV4_DIR)/cross/rev4 BENCH_DESIGN=$(REV4_DIR)/design.json \
+	  BENCH_TB=$(REV4_DIR)/tb/edch_sic_tb.sv BENCH_TESTS=late BENCH_ARGS=+vectors=$(REV3_DIR)/tb/vectors
+	grep -h 'BENCH FAIL' $(REV4_DIR)/cross/rev3/late.log $(REV4_DIR)/cross/rev4/late.log

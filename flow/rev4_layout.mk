@@ -129,3 +129,20 @@ $(REV4_DIR)/final/change.png: $(REV4_DIR)/final/edch_sic.gds flow/change_picture
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 PICTURE_AREA="$(REV4_PICTURE_AREA)" \
 	  PICTURE_CELLS=$(REV4_DIR)/eco/spares_used.txt PICTURE_NETS=$(REV4_DIR)/eco/nets_routed.txt \
 	  $(OPENROAD) -exit -no_init flow/change_picture.tcl
+
+# slack at the D pins that the change feeds and at the two scan hops, at
+# each corner in a session of its own, on revision 4's sign-off parasitics
+REV4_CHANGE_PINS = u_residual.run_armed$$_DFFE_PP0P_/D u_spreader.cur_contrib$$_DFFE_PP0P_/D spare_42_flop_0/D
+REV4_SCAN_PINS = spare_42_flop_0/SCD u_spreader.cur_fs\[9\]$$_DFF_P_/SCD
+.PHONY: rev4-change-timing
+rev4-change-timing:
+	mkdir -p $(REV4_DIR)/final/change_timing
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  macro_libs="$(ADDITIONAL_SLOW_LIBS)"; \
+	  if [ $$corner = fast_1p32V_m40C ]; then macro_libs="$(ADDITIONAL_FAST_LIBS)"; fi; \
+	  TIMING_LIBERTY="$(REV4_LIBERTY)/sg13g2_stdcell_$$corner.lib $$macro_libs" TIMING_CORNER=$$corner \
+	    TIMING_NETLIST=$(REV4_DIR)/final/edch_sic.v TIMING_SDC=$(abspath flow/edch_sic_rev3.sdc) \
+	    TIMING_SPEF=$(SIGNOFF_OUT_REV4)/parasitics/$$corner.spef TIMING_PINS='$(REV4_CHANGE_PINS)' \
+	    TIMING_SCAN_PINS='$(REV4_SCAN_PINS)' $(LAYOUT_SHELL) flow/change_timing.tcl \
+	    > $(REV4_DIR)/final/change_timing/$$corner.log 2>&1 || { tail -5 $(REV4_DIR)/final/change_timing/$$corner.log; exit 1; }; \
+	  grep -h '^corner\| max \| min ' $(REV4_DIR)/final/change_timing/$$corner.log; done
