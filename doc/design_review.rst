@@ -553,7 +553,7 @@ that cover the findings are in ``runs/power-rev2.rst``.
        with its trunk held to 150 ps it is +0.048, +0.029 and +0.019 ns from
        the first revision at the same stage.
      - the trial's arrival at each corner from the clock report; revision
-       3's sign-off with its frozen table (planned)
+       3's sign-off with its frozen table (release 1.1 and 1.2)
    * - P4
      - Leaves of eight in the shared configuration make the second
        revision unbuildable: its ECO joins its new flop to an existing leaf
@@ -574,8 +574,9 @@ that cover the findings are in ``runs/power-rev2.rst``.
        slow, and the flow measures every pin of the trees at each corner.
        The trial was run again: 139.2 ps worst at slow, 1.18 mW at the clock
        tree stage (1.11 mW counted), eleven levels.
-     - ``make rev3-clock-trial``; the slew of every clock net at each
-       corner in the third revision's sign-off (planned)
+     - ``make rev3-clock-trial``; the slew of every clock pin at each
+       corner and mode on the third revision's sign-off parasitics
+       (``make rev3-clock-slew``, release 1.1 and 1.2)
    * - P6
      - Against the 0.1 ns band the first trial left 12 to 25 ps, before
        routing and before the new gates; a tree late by up to 0.1 ns takes
@@ -585,7 +586,9 @@ that cover the findings are in ``runs/power-rev2.rst``.
      - The trial of record is within 0.05 ns at every corner. A routed tree
        more than 0.05 ns from the reference is re-centred before sign-off.
      - the trial's clock report per corner; revision 3's sign-off figures
-       against revision 1's (planned)
+       against revision 1's (``make rev3-mean-arrival``): +0.042 ns at slow
+       in release 1.1, +0.053 ns with the spare pool in release 1.2, whose
+       tree was not re-centred (open)
    * - P7
      - The band's reference, 1.737 ns at slow, exceeds the 1.68 ns of
        insertion delay that the specification gave for the same tree, so
@@ -607,7 +610,7 @@ that cover the findings are in ``runs/power-rev2.rst``.
        takes each group's measured hold share (most above 0.99), and each
        gate's enable duty is to be measured on the third revision.
      - ``build/power/rev2/gating.tsv``; the third revision's workload run
-       (planned)
+       (``runs/power-rev3.rst``)
    * - P9
      - Gates inside the symbol unit's and the spreader's gated branches
        would count cycles that the existing gates already stop.
@@ -681,8 +684,7 @@ Spare pool and revision 4 review
 
 The plan for the pool of spare cells and the fourth revision (specification,
 section Spare cells and revision 4) was reviewed against the requirements and
-the specification. Runs of release 1.2 that do not exist yet are marked as
-planned.
+the specification. The covers name the runs of release 1.2 (commit bca7709).
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +707,10 @@ planned.
      - Revision 4 is made on the pooled base in the same release, and
        revision 3's base is released only once revision 4 passes on it.
        Otherwise the pool is revised and revision 3 is laid out again.
-     - release 1.2 (planned): revision 4 signed off on revision 3's rebuilt
-       base, both from one commit
+     - release 1.2: revision 4 made on revision 3's rebuilt base, both from
+       one commit, with 13 of the pool's 1,455 spares; every sign-off check
+       but ``rtl`` passes on it, and that check's fault stands open in
+       ``tb/pending``
    * - S2
      - The frozen check would compare revision 4 with a rebuild, not with the
        released base. Routed databases and GDS are not committed, so the
@@ -718,9 +722,10 @@ planned.
        orientation and place, fill included, and a digest of each GDS layer
        below Metal1. ``make release`` fails unless the rebuilt base
        reproduces it.
-     - the base-record comparison in ``make release`` (planned);
-       ``make base-record-cases``, which expects the comparison to fail on a
-       record with one fill cell moved
+     - the base-record comparison in ``make release`` and in CI, on revision
+       3's rebuild and on revision 4's layout; ``make base-record-cases``,
+       which expects the comparison to fail on a record with one fill cell
+       moved
    * - S3
      - A used spare flop's clock was to come from any leaf with a free slot.
        4,847 of the 6,034 ``clk`` sinks are behind clock gates, so the
@@ -735,7 +740,9 @@ planned.
        Otherwise a spare ``buf_4`` makes a new leaf on an ungated net. Slew,
        skew and hold are timed again.
      - revision 4's bench on its netlists, its clock-slew and mean-arrival
-       checks, and the sign-off's clocks and slack (planned)
+       checks, and the sign-off's clocks and slack. The change script picks
+       the leaf by its free slot and the shortest spur, and the extracted
+       slew is proved after routing by the clock-slew check
    * - S4
      - Splicing a flop into the nearest chain breaks shift hold. A scan hop
        is ``Q`` to scan input with no logic, and shift hold is +0.070 ns at
@@ -746,8 +753,9 @@ planned.
      - The flop is spliced between two flops of its own leaf, and shift hold
        is timed before routing. Each module carries a ``dlygate4sd3``. The
        hand-off's chain order is updated.
-     - the sign-off's shift-mode hold and the project's scan shift
-       simulation on revision 4's chain order (planned)
+     - the change script's timing of both hops before routing (+0.224 and
+       +0.282 ns at fast), the sign-off's shift-mode hold and the project's
+       scan shift simulation on revision 4's chain order
    * - S5
      - A metal-only route has no way to fix an antenna. The ECO script
        repaired antennas by placing diodes, which ``base_layers`` refuses,
@@ -759,8 +767,8 @@ planned.
        Revision 4 is routed with diode insertion off. The pool stage routes
        the nets next to each module again until the router's check is
        clean.
-     - the strict antenna deck and DRC on revision 3's and revision 4's GDS
-       (revision 4 planned)
+     - the strict antenna deck and DRC on revision 3's and revision 4's GDS;
+       the router found no antenna on revision 4, so no pool diode is joined
 
 Because unused spare flops sit on no chain, the specification now states
 full scan for every flop that carries function. It also states that no fill
@@ -768,4 +776,6 @@ is placed before the pool stage, that signals route on Metal2 to Metal5, and
 that revision 4's frozen table keeps the TopMetal1 straps. The count and
 spacing of the pool (80 modules put every standard cell within about 106 um
 of one), its power (under 1 uW of leakage, about 8 uW for a used flop) and
-the sign-off's treatment of dangling spares were found sound.
+the sign-off's treatment of dangling spares were found sound. On the layout
+the reach of 110 um needed 97 modules, because cells beside the SRAMs lie
+farther from a 150 um grid than cells in open rows (``runs/spares-rev3.rst``).

@@ -248,3 +248,36 @@ the same supply points is 0.065% on VDD and 0.042% on VSS, higher than the
 first revision's 0.034% on VDD (its worst point lies near (1280, 371) um
 against the first revision's (1314, 393) um; the local cause was not
 examined), and within the block's 0.5% of the 2% budget.
+
+The third revision of release 1.2 carries a pool of 97 spare modules in its
+base layers (specification, section Spare cells and revision 4). The spares
+are part of its netlist, LEF and GDS, are tied low and draw leakage only, and
+change nothing that the top sees. Their placement rerouted some clock nets,
+so the mean arrival of release 1.2's third revision is 1.790, 1.135 and
+0.761 ns (+0.053, +0.027 and +0.016 ns against the first revision), and the
+top reads release 1.2's timing models of it. It draws 32.51 mW on the
+workload, and its static drop is 0.065% on VDD and 0.042% on VSS.
+
+Fourth revision at the top level
+--------------------------------
+
+The fourth revision replaces the third at the top level on the same base
+layers: every cell of the third revision's layout, fill included, stands
+in the same place, so Activ, GatPoly, Cont, the implants and NWell are the
+third revision's, and so are TopVia1, TopMetal1 and the pins. Only the
+masks of Metal1 to Metal5 and Via1 to Via4 change (``edch_sic_mask_layers.txt``
+in ``build/rev4/handoff``). The change uses 13 spare cells of the pool, whose
+other 1,442 cells stay for later metal-only changes.
+
+Its function differs from the third revision's only in a run that has a
+valid tail and no staged burst, which subtracts its tail chips (interface
+manual, section Tail-only runs (revision 4)). Its new register
+``u_spreader.cur_tail`` is a spare flop on chain 6, which has 861
+flip-flops, and its order is in the fourth revision's own
+``edch_sic.scan_chains``. Its mean clock arrival is 1.790, 1.135 and 0.761 ns at slow, typical and fast, as the third revision's, and it draws
+32.51 mW at the typical corner on the workload. The top reads the fourth
+revision's own timing models, SDC and SPEF from ``build/rev4/handoff``.
+
+Release 1.2 does not sign off the fourth revision: the sign-off's ``rtl``
+check fails on it, as a fault of that check that the README describes, and
+every other check of the sign-off and of the project passes.
