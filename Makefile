@@ -131,9 +131,11 @@ SPARE_POOL = SPARE_START_ODB=$(SPARE_BASE_ODB) SPARE_OUT_ODB=$(LAYOUT_RESULTS)/5
   SPARE_REPORT_DIR=$(BUILD_DIR)/route/spares SPARE_CELLS="$(SPARE_CELLS)" SPARE_GRID=$(SPARE_GRID) \
   SPARE_GRID_ORIGIN="$(SPARE_GRID_ORIGIN)" SPARE_REACH=$(SPARE_REACH) SPARE_NEAR=$(SPARE_NEAR) \
   SPARE_ROUTE_MARGIN=$(SPARE_ROUTE_MARGIN) SPARE_STRAP_MARGIN=$(SPARE_STRAP_MARGIN) SPARE_ROUTE_ROUNDS=$(SPARE_ROUTE_ROUNDS) \
+  SPARE_ADD_LIMIT=$(SPARE_ADD_LIMIT) SPARE_CLOCK_COMPARE="$(PYTHON) $(PROJECT_DIR)/scripts/clock_wires.py" \
   $(LAYOUT_SHELL) $(SPARE_POOL_TCL) 2>&1 | tee $(BUILD_DIR)/route/spare_pool.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/route/edch_sic.def: $(BUILD_DIR)/grt/edch_sic.def flow/stage_report.tcl $(SPARE_POOL_TCL)
+$(BUILD_DIR)/route/edch_sic.def: $(BUILD_DIR)/grt/edch_sic.def flow/stage_report.tcl $(SPARE_POOL_TCL) \
+  $(if $(SPARE_POOL_TCL),scripts/clock_wires.py)
 	rm -rf $(BUILD_DIR)/route
 	mkdir -p $(BUILD_DIR)/route
 	$(DETAILED_ROUTE)
@@ -779,7 +781,7 @@ CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x
   scan-order-fault ir-report-cases antenna-strict-cases density-cases eco-count-cases pending-check-cases \
   eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases clock-slew-cases \
   mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early \
-  rev3-cts rev3-grt rev3-route rev3-final rev3-spare-check rev3-spare-check-cases scan-spare-cases base-record-check \
+  rev3-cts rev3-grt rev3-route rev3-final rev3-spare-check rev3-spare-check-cases clock-wires-cases scan-spare-cases base-record-check \
   base-record-cases rev4-signoff-function tail-runs-cases rev4-change rev4-eco rev4-base-record-check mask-layers-cases
 
 .PHONY: ci signoff-function vectors-check

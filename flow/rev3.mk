@@ -39,10 +39,13 @@ SIGNOFF_CONFIG = signoff/edch_sic_lp.toml
 # the nearest free sites. A module so moved is left out where every cell
 # stays within the reach of 110 um of the other modules. Of the grid origins
 # tried in steps of 12.5 um, this one met the reach with the fewest modules
-# (97) and the widest margin (109.45 um at the farthest cell). Cells keep
-# clear of the supply straps and their via stacks by the strap margin, and
-# every net with Metal1 or Metal2 wire within the route margin of a new cell
-# is routed again.
+# (97) and the widest margin (109.45 um at the farthest cell) in release 1.2.
+# Cells keep clear of the supply straps and their via stacks by the strap
+# margin, and of every clock net's Metal1 and Metal2 wire and via by the
+# route margin, so that no clock wire moves; every other net with Metal1 or
+# Metal2 wire within the route margin of a new cell is routed again. Where
+# that keep-out leaves a cell out of reach, modules are added at the farthest
+# cell, up to the add limit.
 SPARE_POOL_TCL = $(FLOW_DIR)/spare_pool.tcl
 SPARE_CELLS = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 inverter:sg13g2_inv_1:2 a21oi:sg13g2_a21oi_1:1 \
               o21ai:sg13g2_o21ai_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buffer:sg13g2_buf_4:1 \
@@ -54,3 +57,4 @@ SPARE_NEAR = 10
 SPARE_STRAP_MARGIN = 0.5
 SPARE_ROUTE_MARGIN = 1.0
 SPARE_ROUTE_ROUNDS = 3
+SPARE_ADD_LIMIT = 20

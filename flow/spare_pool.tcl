@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(SPARE_REPORT_DIR)
 file mkdir $report_dir
+
+# clock nets and their wires before the stage
+source [file join [file dirname [info script]] clock_wires.tcl]
+clock_wires $report_dir/clock_wires_before.tsv
 proc um {value} {
   expr {round($value * $::dbu)}
 }
@@ -153,6 +157,37 @@ foreach net [$block getNets] {
         [expr {[$box xMax] + $strap_margin}] [expr {[$box yMax] + $strap_margin}]
       incr straps
     }
+  }
+}
+
+# Sites within the route margin of a clock net's Metal1 or Metal2 wire, or of
+# a via to either, are kept clear, so that no clock net is routed again.
+set clock_margin [um $::env(SPARE_ROUTE_MARGIN)]
+set clock_shapes 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+dict for {name net} $clock_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    if {"Metal1" ni $layers && "Metal2" ni $layers} {
+      continue
+    }
+    take [expr {[$shape xMin] - $clock_margin}] [expr {[$shape yMin] - $clock_margin}] \
+      [expr {[$shape xMax] + $clock_margin}] [expr {[$shape yMax] + $clock_margin}]
+    incr clock_shapes
   }
 }
 
@@ -392,6 +427,55 @@ foreach plan $planned {
   incr point
 }
 
+# the standard cell farthest from its nearest module
+proc farthest_cell {} {
+  set nearest [lrepeat [llength $::cells] Inf]
+  foreach entry $::modules {
+    lassign $entry gx gy places mx my
+    foreach {cell_index distance} [cells_within $mx $my] {
+      if {$distance < [lindex $nearest $cell_index]} {
+        lset nearest $cell_index $distance
+      }
+    }
+  }
+  set farthest 0
+  set farthest_index -1
+  set cell_index 0
+  foreach cell $::cells distance $nearest {
+    if {$distance == Inf} {
+      lassign $cell name cx cy
+      foreach entry $::modules {
+        set distance [expr {min($distance, hypot([lindex $entry 3] - $cx, [lindex $entry 4] - $cy))}]
+      }
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_index $cell_index
+    }
+    incr cell_index
+  }
+  list $farthest $farthest_index
+}
+
+# Where the keep-out pushed a module away and left cells out of reach, a
+# module is added at the farthest cell until every cell is within reach.
+set added_modules {}
+set grid_modules [llength $modules]
+for {set round 0} {1} {incr round} {
+  lassign [farthest_cell] farthest farthest_index
+  if {$farthest <= $reach} {
+    break
+  }
+  if {$round >= $::env(SPARE_ADD_LIMIT)} {
+    error "spare pool: [lindex $cells $farthest_index 0] is still [microns $farthest] um from a module\
+      after $round added modules"
+  }
+  lassign [lindex $cells $farthest_index] name cx cy
+  lassign [plan_module $cx $cy] places mx my
+  lappend added_modules [list [llength $modules] $name $farthest]
+  lappend modules [list [expr {round($cx)}] [expr {round($cy)}] $places $mx $my]
+}
+
 # the modules' cells and their tie nets
 set new_cells {}
 set tie_nets {}
@@ -437,29 +521,8 @@ foreach inst $new_cells {
 puts "spare pool: [llength $modules] modules, [llength $new_cells] cells, [llength $dropped] grid points left out"
 
 # distance of every standard cell to its nearest module
-set nearest [lrepeat [llength $cells] Inf]
-foreach entry $modules {
-  lassign $entry gx gy places mx my
-  foreach {cell_index distance} [cells_within $mx $my] {
-    if {$distance < [lindex $nearest $cell_index]} {
-      lset nearest $cell_index $distance
-    }
-  }
-}
-set farthest 0
-set farthest_cell ""
-foreach cell $cells distance $nearest {
-  if {$distance == Inf} {
-    lassign $cell name cx cy
-    foreach entry $modules {
-      set distance [expr {min($distance, hypot([lindex $entry 3] - $cx, [lindex $entry 4] - $cy))}]
-    }
-  }
-  if {$distance > $farthest} {
-    set farthest $distance
-    set farthest_cell [lindex $cell 0]
-  }
-}
+lassign [farthest_cell] farthest farthest_index
+set farthest_cell [lindex $cells $farthest_index 0]
 
 # Nets with Metal1 or Metal2 wire, or a via to either, within the margin of
 # a new cell are routed again, since the new pins sit under them.
@@ -615,6 +678,12 @@ if {[llength $unrouted]} {
 }
 check_placement
 
+# every clock net's wires as they were before the stage
+clock_wires $report_dir/clock_wires_after.tsv
+set clock_compare [catch {exec {*}$::env(SPARE_CLOCK_COMPARE) $report_dir/clock_wires_before.tsv \
+  $report_dir/clock_wires_after.tsv 2>@1} clock_message]
+puts $clock_message
+
 # report
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 set handle [open $report_dir/spare_pool.rpt w]
@@ -628,7 +697,7 @@ dict for {master count} $counts {
 puts $handle "straps kept clear [microns $strap_margin] um about $straps supply shapes"
 set off 0
 set index 0
-foreach entry $modules {
+foreach entry [lrange $modules 0 [expr {$grid_modules - 1}]] {
   lassign $entry gx gy places mx my
   set moved [expr {hypot($mx - $gx, $my - $gy)}]
   if {$moved > $near_limit} {
@@ -644,6 +713,15 @@ foreach point $dropped {
   puts $handle "left out point ([microns $gx], [microns $gy]) [off_grid_reason $gx $gy {rows near the point too full}],\
     its module would move [microns $moved] um, and every cell is within reach of the others"
 }
+foreach entry $added_modules {
+  lassign $entry index name distance
+  lassign [lindex $modules $index] gx gy places mx my
+  puts $handle "added module spare_$index at ([microns $mx], [microns $my]) for $name, [microns $distance] um from the\
+    nearest module before"
+}
+puts $handle "added modules [llength $added_modules]"
+puts $handle "clock nets [dict size $clock_nets], their Metal1 and Metal2 shapes kept clear by [microns $clock_margin] um:\
+  $clock_shapes"
 puts $handle "farthest cell $farthest_cell [microns $farthest] um from its nearest module (reach [microns $reach] um)"
 puts $handle "nets rerouted [llength $rerouted] and tie nets [llength $tie_nets]"
 set round 0
@@ -651,6 +729,7 @@ foreach count $round_counts {
   puts $handle "router round [incr round] violations $count"
 }
 puts $handle "router check violations $checked"
+puts $handle [lindex [split $clock_message \n] end]
 puts $handle "antenna nets $antenna_nets"
 puts $handle "run time [format %.1f $seconds] s"
 close $handle
@@ -671,6 +750,9 @@ foreach net $rerouted {
 }
 close $handle
 
+if {$clock_compare} {
+  error "spare pool: the clock wires changed: [lindex [split $clock_message \n] end]"
+}
 if {$farthest > $reach} {
   error "spare pool: $farthest_cell lies [microns $farthest] um from the nearest module, beyond the reach of [microns $reach] um"
 }

@@ -65,3 +65,39 @@ base-record-cases:
 	  if message=$$($(BASE_RECORD) --compare --case $$case 2>&1); then echo "$$case passed"; exit 1; fi; \
 	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \
 	  echo "$$case failed as expected"; done
+
+# Late arrival of clk at every pin of its tree, with each net's extracted
+# capacitance, on a routed database (CLOCK_NETS_ODB) at one corner; the pool's
+# effect on the tree is read from two such tables (scripts/clock_shift.py).
+CLOCK_NETS_CORNER ?= slow
+.PHONY: rev3-clock-nets clock-nets
+rev3-clock-nets:
+	$(REV3_MAKE) clock-nets
+
+clock-nets:
+	test -s "$(CLOCK_NETS_ODB)" && test -n "$(CLOCK_NETS_TSV)"
+	FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MEASURE_CORNER=$(CLOCK_NETS_CORNER) \
+	  ADDITIONAL_SLOW_LIBS="$(ADDITIONAL_SLOW_LIBS)" ADDITIONAL_TYP_LIBS="$(ADDITIONAL_TYP_LIBS)" \
+	  ADDITIONAL_FAST_LIBS="$(ADDITIONAL_FAST_LIBS)" MEASURE_ODB=$(CLOCK_NETS_ODB) MEASURE_TSV=$(CLOCK_NETS_TSV).tmp \
+	  $(LAYOUT_SHELL) flow/clock_nets.tcl > $(CLOCK_NETS_TSV).log 2>&1 || { tail $(CLOCK_NETS_TSV).log; false; }
+	mv $(CLOCK_NETS_TSV).tmp $(CLOCK_NETS_TSV)
+
+# the pool stage's comparison of the clock wires must fail on each case
+.PHONY: clock-wires-cases
+clock-wires-cases:
+	set -e; for case in tests/cases/clock_wires_*; do \
+	  if message=$$($(PYTHON) scripts/clock_wires.py $$case/before.tsv $$case/after.tsv 2>&1); then \
+	    echo "$$case passed"; exit 1; fi; \
+	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \
+	  echo "$$case failed as expected"; done
+
+# the clock nets' wires of a routed database (CLOCK_WIRES_ODB), one line each
+.PHONY: rev3-clock-wires clock-wires
+rev3-clock-wires:
+	$(REV3_MAKE) clock-wires
+
+clock-wires:
+	test -s "$(CLOCK_WIRES_ODB)" && test -n "$(CLOCK_WIRES_TSV)"
+	CLOCK_WIRES_ODB=$(CLOCK_WIRES_ODB) CLOCK_WIRES_TSV=$(CLOCK_WIRES_TSV) CLOCK_WIRES_SDC=$(FUNC_SDC) \
+	  CLOCK_WIRES_LIBERTY="$(SLOW_LIBERTY)" \
+	  $(LAYOUT_SHELL) flow/clock_wires.tcl > $(CLOCK_WIRES_TSV).log 2>&1 || { tail $(CLOCK_WIRES_TSV).log; false; }
