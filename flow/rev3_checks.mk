@@ -57,8 +57,10 @@ clock-slew-cases:
 	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \
 	  echo "$$case failed as expected"; done
 
-# mean clock arrival of clk in the sign-off run against the first revision's
-# (specification, Revision 3: power recovery)
+# Mean clock arrival of clk in the sign-off run against the first revision's
+# (specification, Revision 3: power recovery). It fails above the re-centre
+# bound of 0.05 ns, inside the band of 0.1 ns, since a tree that far off must
+# be re-centred before sign-off.
 MEAN_ARRIVAL_REPORT ?= build/signoff/rev3/report.json
 MEAN_ARRIVAL_CHECK = $(PYTHON) scripts/mean_arrival.py --reference slow=1.737 typ=1.108 fast=0.745 \
   --limit 0.1 --recentre 0.05

@@ -88,7 +88,6 @@ def main():
     print(f"{args.report}: {report.get('name', '?')}, sign-off verdict {report['verdict']}")
 
     failed = False
-    recentred = False
     for mode in args.modes:
         for corner, expected in reference.items():
             where = f"{mode} {corner} {args.clock}"
@@ -99,17 +98,16 @@ def main():
                 failed = True
                 continue
             difference = mean - expected
-            if abs(difference) > limit:
+            if abs(difference) > min(limit, recentre):
                 verdict = "FAIL"
                 failed = True
             else:
                 verdict = "PASS"
             print(f"{verdict} {where}: mean {mean} ns, first revision {expected} ns, difference {difference:+} ns "
-                  f"(at most {limit})")
+                  f"(at most {min(limit, recentre)})")
             if abs(difference) > recentre:
-                print(f"  {where}: {abs(difference)} ns from the first revision, over {recentre} ns: "
-                      "the tree must be re-centred before sign-off")
-                recentred = True
+                print(f"  {where}: {abs(difference)} ns from the first revision, over the re-centre bound of "
+                      f"{recentre} ns: the tree must be re-centred before sign-off")
         for clock in args.info_clocks:
             for corner in reference:
                 try:
@@ -118,12 +116,7 @@ def main():
                 except Failure as failure:
                     print(f"INFO {mode} {corner} {clock}: {failure}")
 
-    if failed:
-        print("mean arrival FAIL")
-    elif recentred:
-        print("mean arrival PASS, with a tree to re-centre before sign-off")
-    else:
-        print("mean arrival PASS")
+    print("mean arrival FAIL" if failed else "mean arrival PASS")
     return 1 if failed else 0
 
 
