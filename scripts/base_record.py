@@ -129,6 +129,14 @@ def differences(name, recorded, built, limit=10):
     return 1
 
 
+def base_digest(record, layers):
+    """The base's name: a digest of the instance table and the layer digests as committed."""
+    digest = hashlib.sha256()
+    for path in (record, layers):
+        digest.update(Path(path).read_bytes())
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -158,7 +166,7 @@ def main():
                          "Metal1 to TopMetal2 and their vias, shapes counted flat, digest by cell\n")
             handle.write("layer\tshapes\tsha256\n")
             handle.write("\n".join(layers) + "\n")
-        print(f"wrote {args.record} and {args.layers}")
+        print(f"wrote {args.record} and {args.layers}, base {base_digest(args.record, args.layers)}")
         return 0
 
     recorded = read_record(args.record)
@@ -170,7 +178,8 @@ def main():
     if failed:
         print(f"FAIL base record: {args.def_file} and {args.gds} differ from {args.record} and {args.layers}")
         return 1
-    print(f"PASS base record: {len(instances)} instances and {len(layers)} layers as recorded")
+    print(f"PASS base record: {len(instances)} instances and {len(layers)} layers as recorded, "
+          f"base {base_digest(args.record, args.layers)}")
     return 0
 
 
