@@ -263,7 +263,8 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev2-eco
 	$(MAKE) rev3-layout
 	$(MAKE) rev4-eco
-	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex
+	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex \
+	  $(REV4_DIR)/extra/tail_state/cfg.hex
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --out $(SIGNOFF_OUT_REV2) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -403,7 +404,8 @@ release-run:
 	$(MAKE) rev2-eco
 	$(MAKE) rev3-layout
 	$(MAKE) rev4-eco
-	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex
+	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex \
+	  $(REV4_DIR)/extra/tail_state/cfg.hex
 	status=0; \
 	$(MAKE) -j 2 release-signoff project-checks-layout || status=1; \
 	$(MAKE) project-checks-signoff || status=1; \
@@ -782,7 +784,7 @@ CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x
   eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases clock-slew-cases \
   mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early \
   rev3-cts rev3-grt rev3-route rev3-final rev3-spare-check rev3-spare-check-cases clock-wires-cases scan-spare-cases base-record-check \
-  base-record-cases rev4-signoff-function tail-runs-cases rev4-change rev4-eco rev4-base-record-check mask-layers-cases
+  base-record-cases rev4-signoff-function tail-runs-cases rev4-tail-state rev4-cur-ok-fault rev4-change rev4-eco rev4-base-record-check mask-layers-cases
 
 .PHONY: ci signoff-function vectors-check
 ci:

@@ -96,3 +96,38 @@ rev4-cross-bench: $(REV4_DIR)/design.json
 	! $(MAKE) -f $(REV4_DIR)/tb/bench.mk bench BENCH_DIR=$(REV4_DIR)/cross/rev4 BENCH_DESIGN=$(REV4_DIR)/design.json \
 	  BENCH_TB=$(REV4_DIR)/tb/edch_sic_tb.sv BENCH_TESTS=late BENCH_ARGS=+vectors=$(REV3_DIR)/tb/vectors
 	grep -h 'BENCH FAIL' $(REV4_DIR)/cross/rev3/late.log $(REV4_DIR)/cross/rev4/late.log
+
+# The run tail_state of the extra bench: runs with a tail and no valid
+# scrambling state, written by revision 4's model. The monitor beside it counts
+# those runs and fails a run that contributes without a valid scrambling state.
+# Its vectors are made after stage_flags, whose rule empties the folder.
+TAIL_STATE := tests/tail_state/tail_state.py
+TAIL_STATE_MONITOR := tests/tail_state/tail_state_monitor.sv
+TAIL_STATE_BENCH = $(MAKE) -f $(REV4_DIR)/tb/bench.mk BENCH_TB="$(REV4_DIR)/tb/edch_sic_tb.sv $(TAIL_STATE_MONITOR)" \
+  BENCH_TESTS=tail_state BENCH_ARGS=+vectors=$(REV4_DIR)/extra
+
+$(REV4_DIR)/extra/tail_state/cfg.hex: $(REV4_DIR)/design.json $(REV4_DIR)/extra/stage_flags/cfg.hex $(TAIL_STATE)
+	rm -rf $(REV4_DIR)/extra/tail_state
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(TAIL_STATE) --model $(REV4_DIR)/model --out $(REV4_DIR)/extra
+	test -s $@
+
+rev4-signoff-function: $(REV4_DIR)/extra/tail_state/cfg.hex
+
+# both kinds of run must be reached more than once
+.PHONY: rev4-tail-state rev4-cur-ok-fault
+rev4-tail-state: $(REV4_DIR)/extra/tail_state/cfg.hex
+	$(TAIL_STATE_BENCH) bench BENCH_DIR=$(REV4_DIR)/tail_state BENCH_DESIGN=$(REV4_DIR)/design.json
+	grep '^- runs with a tail' $(REV4_DIR)/tail_state/tail_state.log | tee $(REV4_DIR)/tail_state/count.txt
+	sed -n 's/.*(\([0-9]*\) continued, \([0-9]*\) stored).*/\1 \2/p' $(REV4_DIR)/tail_state/count.txt \
+	  | { read continued stored; test "$$continued" -ge 2 && test "$$stored" -ge 2; }
+
+# cur_ok dropped from the tail term must make the monitor fail
+rev4-cur-ok-fault: $(REV4_DIR)/extra/tail_state/cfg.hex
+	rm -rf $(REV4_DIR)/cur_ok_fault
+	mkdir -p $(REV4_DIR)/cur_ok_fault
+	cp -r $(REV4_DIR)/rtl $(REV4_DIR)/cur_ok_fault/
+	patch -p1 -s -d $(REV4_DIR)/cur_ok_fault < tests/tail_state/cur_ok_dropped.patch
+	sed 's#$(REV4_DIR)/rtl/#$(REV4_DIR)/cur_ok_fault/rtl/#g' $(REV4_DIR)/design.json > $(REV4_DIR)/cur_ok_fault/design.json
+	! $(TAIL_STATE_BENCH) bench BENCH_DIR=$(REV4_DIR)/cur_ok_fault/bench BENCH_DESIGN=$(REV4_DIR)/cur_ok_fault/design.json
+	grep 'BENCH FAIL cycle [0-9]*: run of user [0-9]* contributes without a valid scrambling state' \
+	  $(REV4_DIR)/cur_ok_fault/bench/tail_state.log

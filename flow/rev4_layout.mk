@@ -67,6 +67,8 @@ rev4-checks-layout:
 	$(call project_check,rev4-decks,$(MAKE) -j 2 rev4-antenna-strict rev4-density)
 	$(call project_check,rev4-base-record-check,$(MAKE) rev4-base-record-check)
 	$(call project_check,rev4-mask-layers,$(MAKE) rev4-mask-layers)
+	$(call project_check,rev4-tail-state,$(MAKE) rev4-tail-state)
+	$(call project_check,rev4-cur-ok-fault,$(MAKE) rev4-cur-ok-fault)
 
 rev4-checks-signoff:
 	mkdir -p $(dir $(CHECKS_LOG))
@@ -130,19 +132,20 @@ $(REV4_DIR)/final/change.png: $(REV4_DIR)/final/edch_sic.gds flow/change_picture
 	  PICTURE_CELLS=$(REV4_DIR)/eco/spares_used.txt PICTURE_NETS=$(REV4_DIR)/eco/nets_routed.txt \
 	  $(OPENROAD) -exit -no_init flow/change_picture.tcl
 
-# slack at the D pins that the change feeds and at the two scan hops, at
-# each corner in a session of its own, on revision 4's sign-off parasitics
-REV4_CHANGE_PINS = u_residual.run_armed$$_DFFE_PP0P_/D u_spreader.cur_contrib$$_DFFE_PP0P_/D spare_42_flop_0/D
-REV4_SCAN_PINS = spare_42_flop_0/SCD u_spreader.cur_fs\[9\]$$_DFF_P_/SCD
+# Slack at the D pins that the change feeds and at the two scan hops, at
+# each corner in a session of its own, on revision 4's sign-off parasitics.
+# The used spare flop and the flop after it come from the change's splice.
+REV4_CHANGE_PINS = u_residual.run_armed$$_DFFE_PP0P_/D u_spreader.cur_contrib$$_DFFE_PP0P_/D
 .PHONY: rev4-change-timing
 rev4-change-timing:
 	mkdir -p $(REV4_DIR)/final/change_timing
+	read -r before flop after < $(REV4_DIR)/eco/splice.txt; test -n "$$after"; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  macro_libs="$(ADDITIONAL_SLOW_LIBS)"; \
 	  if [ $$corner = fast_1p32V_m40C ]; then macro_libs="$(ADDITIONAL_FAST_LIBS)"; fi; \
 	  TIMING_LIBERTY="$(REV4_LIBERTY)/sg13g2_stdcell_$$corner.lib $$macro_libs" TIMING_CORNER=$$corner \
 	    TIMING_NETLIST=$(REV4_DIR)/final/edch_sic.v TIMING_SDC=$(abspath flow/edch_sic_rev3.sdc) \
-	    TIMING_SPEF=$(SIGNOFF_OUT_REV4)/parasitics/$$corner.spef TIMING_PINS='$(REV4_CHANGE_PINS)' \
-	    TIMING_SCAN_PINS='$(REV4_SCAN_PINS)' $(LAYOUT_SHELL) flow/change_timing.tcl \
+	    TIMING_SPEF=$(SIGNOFF_OUT_REV4)/parasitics/$$corner.spef TIMING_PINS='$(REV4_CHANGE_PINS)'" $$flop/D" \
+	    TIMING_SCAN_PINS="$$flop/SCD $$after/SCD" $(LAYOUT_SHELL) flow/change_timing.tcl \
 	    > $(REV4_DIR)/final/change_timing/$$corner.log 2>&1 || { tail -5 $(REV4_DIR)/final/change_timing/$$corner.log; exit 1; }; \
 	  grep -h '^corner\| max \| min ' $(REV4_DIR)/final/change_timing/$$corner.log; done
