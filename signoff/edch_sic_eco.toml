@@ -1,6 +1,15 @@
 include = ["signoff/edch_sic.limits.toml", "signoff/edch_sic_supply.toml"]
 design = "build/rev2/design.json"
 
+# The rtl check's first reading of the RTL runs its proof in stages with
+# time-outs. At the default limits, when a stage ends just inside its
+# time-out, the reading goes on to longer stages and can pass its own limit.
+# The check then compares a second, optimised reading, in which the
+# combiner's est_i registers do not pair, so its verdict depends on the
+# machine's load (runs/rtl-check.rst). Four times the limits let the first
+# reading finish its proof in every run tried.
+patience = 4
+
 # the second revision, made on the first revision's routed layout; make rev2 writes the
 # copy of the sources that design.json names
 [files]

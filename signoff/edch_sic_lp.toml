@@ -1,6 +1,15 @@
 include = ["signoff/edch_sic_lp.limits.toml", "signoff/edch_sic_supply.toml"]
 design = "build/rev3/design.json"
 
+# The rtl check's first reading of the RTL runs its proof in stages with
+# time-outs. At the default limits, when a stage ends just inside its
+# time-out, the reading goes on to longer stages and can pass its own limit.
+# The check then compares a second, optimised reading, in which the
+# combiner's est_i registers do not pair, so its verdict depends on the
+# machine's load (runs/rtl-check.rst). Four times the limits let the first
+# reading finish its proof in every run tried.
+patience = 4
+
 # the third revision: revision 2's function with 40 more clock gates, on the
 # load enables of the 48 register groups that hold in at least 95% of the
 # workload's cycles and of groups that hold in 50% to 95% of them, and a clock

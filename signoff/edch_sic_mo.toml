@@ -1,6 +1,15 @@
 include = ["signoff/edch_sic_lp.limits.toml", "signoff/edch_sic_supply.toml"]
 design = "build/rev4/design.json"
 
+# The rtl check's first reading of the RTL runs its proof in stages with
+# time-outs. At the default limits, when a stage ends just inside its
+# time-out, the reading goes on to longer stages and can pass its own limit.
+# The check then compares a second, optimised reading, in which the
+# combiner's est_i registers do not pair, so its verdict depends on the
+# machine's load (runs/rtl-check.rst). Four times the limits let the first
+# reading finish its proof in every run tried.
+patience = 4
+
 # the fourth revision: revision 3 with a run that has a valid tail and no
 # staged burst subtracting its tail chips, made by metal and via layers on
 # revision 3's base with the spare cells; make rev4 writes the copy of the
