@@ -779,3 +779,75 @@ of one), its power (under 1 uW of leakage, about 8 uW for a used flop) and
 the sign-off's treatment of dangling spares were found sound. On the layout
 the reach of 110 um needed 97 modules, because cells beside the SRAMs lie
 farther from a 150 um grid than cells in open rows (``runs/spares-rev3.rst``).
+
+Release 1.2.1 review
+--------------------
+
+The amendment for release 1.2.1 (specification, section Spare cells and
+revision 4) was read against the requirements, release 1.2's records and the
+committed base record. Numbering goes on from S5. The covers name the runs
+of release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S6
+     - The released base would be overwritten without a trace. Release 1.2
+       handed off revision 3 with 97 modules and 139,263 instances. A new
+       pool under the same revision name moves and renumbers modules with
+       the same LEF, pins and outline, so a netlist that names a spare
+       points to another place in each base, and nothing describes the base
+       that shipped.
+     - high
+     - Release 1.2's base is superseded and marked as not for masks in the
+       integration notes. The new base is named by the digest of its record,
+       and release 1.2's commit still rebuilds the old one.
+     - the integration notes and ``runs/release-1.2.1.rst``; the base record
+       comparison in the release and in CI
+   * - S7
+     - A reach margin of 5 um cannot be met on a 150 um grid. With every
+       module on its point, a cell at the centre of a grid square is
+       106.07 um from all four, and in release 1.2 50 cells lie beyond
+       105 um.
+     - medium
+     - No margin is asked. The reach stays 110 um and is checked on the
+       final layout, which is frozen once released. The pool stage adds a
+       module at the farthest cell wherever the clock keep-out pushes a
+       module away and leaves a cell out of reach.
+     - the pool check on revision 3's final layout (``make
+       rev3-spare-check``)
+   * - S8
+     - Nothing held the clock wires, and the check let the fault pass. The
+       mean-arrival check passed release 1.2 at +0.053 ns because it failed
+       only at 0.1 ns. The pool stage cleared 76 clock nets that ran within
+       1 um of a new cell, and the shift was not traced to clock or signal
+       reroutes.
+     - high
+     - The cause is found first (``runs/spares-rev3.rst``). Module cells
+       take only sites with no clock wire or via on Metal1 or Metal2 within
+       the stage's route margin, the stage saves every clock net's wires and
+       fails if any changes, and the mean-arrival check fails above the
+       re-centre bound of 0.05 ns.
+     - the pool stage's clock comparison (``scripts/clock_wires.py``, with
+       ``make clock-wires-cases``); the mean-arrival check of revisions 3
+       and 4 at every corner, which fails on release 1.2's report
+       (``tests/cases/mean_arrival_release_1_2``)
+   * - S9
+     - The ``rtl`` item assumed a cause that the records do not show.
+       Revision 4 failed in five runs on one build and passed once before;
+       a passing run of revision 2 spent longer in the same phase than a
+       failing run of revision 1, so a plain time-out does not fit.
+     - high
+     - The full inputs of a passing and a failing run are compared, the
+       sign-off's setting for a large design is tried, and the check is
+       repeated on one build until a fix can be told from chance. If only a
+       fault of the command remains, the release lists it with the
+       equivalence checker's proof.
+     - ``runs/rtl-check.rst``: every run of the check with its revision,
+       setting, load, phase times and verdict

@@ -249,14 +249,37 @@ first revision's 0.034% on VDD (its worst point lies near (1280, 371) um
 against the first revision's (1314, 393) um; the local cause was not
 examined), and within the block's 0.5% of the 2% budget.
 
-The third revision of release 1.2 carries a pool of 97 spare modules in its
-base layers (specification, section Spare cells and revision 4). The spares
-are part of its netlist, LEF and GDS, are tied low and draw leakage only, and
-change nothing that the top sees. Their placement rerouted some clock nets,
-so the mean arrival of release 1.2's third revision is 1.790, 1.135 and
-0.761 ns (+0.053, +0.027 and +0.016 ns against the first revision), and the
-top reads release 1.2's timing models of it. It draws 32.51 mW on the
+The third revision carries a pool of 98 spare modules in its base layers
+(specification, section Spare cells and revision 4). The spares are part of
+its netlist, LEF and GDS, are tied low and draw leakage only, and change
+nothing that the top sees. The pool stage leaves every clock wire where it
+was, so the mean arrival of release 1.2.1's third revision is 1.781, 1.126
+and 0.754 ns (+0.044, +0.018 and +0.009 ns against the first revision), and
+the top reads release 1.2.1's timing models of it. It draws 32.51 mW on the
 workload, and its static drop is 0.065% on VDD and 0.042% on VSS.
+
+The base layers are named by the digest of their record (``runs/base-rev3.tsv``
+and ``runs/base-rev3-layers.txt``, 139,328 instances, printed by ``make
+base-record-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - digest
+     - status
+   * - release 1.2.1, 98 modules
+     - ``e9bc65d779bdf339b49212bce89daeec237f25332dba8252498ff18501eff27e``
+     - the base of the third and fourth revisions
+   * - release 1.2, 97 modules
+     - ``11cf04ecd8ac4729be7993c4ad59804e14f86a92e16ccd129be1991cd1542d30``
+     - superseded, not for masks
+
+Release 1.2's base was handed off before a metal-only change had passed on
+it, and its pool moved clock wires. Its modules sit in other places and carry
+other numbers, so a netlist that names a spare means another cell in each
+base. Commit bca7709 still rebuilds that base, and its ``make release``
+compares the rebuild with that base's record.
 
 Fourth revision at the top level
 --------------------------------

@@ -6,9 +6,13 @@ staged burst subtracting its tail chips (specification, section Spare cells
 and revision 4). ``make rev4-eco`` makes it on the third revision's final
 database, pool and fill included, with ``flow/eco_spares.tcl``: the change's
 cells take spares of the pool, the touched nets are routed again, and no
-cell is added, removed, moved or resized. Figures come from the release 1.2
-run of commit bca7709 (``runs/release-1.2.rst``) unless a line says
-otherwise.
+cell is added, removed, moved or resized. This is revision 4 of release
+1.2.1, made by the same script and the same change on the base whose pool
+keeps every clock wire (``runs/spares-rev3.rst``). Figures come from the
+checkout's build of the release 1.2.1 sources and the sign-off's layout
+checks on it, which the release run repeats (``runs/release-1.2.1.rst``).
+Release 1.2's revision 4, on the superseded base, used spares of other
+numbers in nearly the same places.
 
 .. image:: eco-rev4-change.png
    :width: 640
@@ -35,27 +39,27 @@ pool's cell types alone (``make rev4-change``).
    * - ``sg13g2_inv_1``
      - 4
      - 4
-     - 190
+     - 192
    * - ``sg13g2_nor2_1``
      - 3
      - 3
-     - 191
+     - 193
    * - ``sg13g2_nand2_1``
      - 2
      - 2
-     - 192
+     - 194
    * - ``sg13g2_a21oi_1``
      - 2
      - 2
-     - 95
+     - 96
    * - ``sg13g2_o21ai_1``
      - 1
      - 1
-     - 96
+     - 97
    * - ``sg13g2_sdfrbpq_1`` (``cur_tail``)
      - 1
      - 1
-     - 96
+     - 97
    * - other types, diodes
      - 0
      - 0
@@ -75,39 +79,39 @@ path, which this rule brought back to the block's worst of +0.712 ns.
      - module
      - drives
      - distance to its loads
-   * - ``spare_57_o21ai_0``
-     - 57
+   * - ``spare_58_o21ai_0``
+     - 58
      - ``pl_ready & (pl_tail | pl_cont)``, inverted
-     - 15 um (``spare_57_inverter_0``), 154 um (``spare_42_nor2_0``)
-   * - ``spare_57_inverter_0``
-     - 57
+     - 5 um (``spare_58_inverter_0``), 140 um (``spare_43_nor2_0``)
+   * - ``spare_58_inverter_0``
+     - 58
      - ``run_tail``
-     - 160 um (``spare_42_flop_0/D``)
-   * - ``spare_42_nor2_0``
-     - 42
+     - 166 um (``spare_43_flop_0/D``)
+   * - ``spare_43_nor2_0``
+     - 43
      - the term of ``run_armed``
-     - 1,034 um (``spare_21_a21oi_0``), the net that crosses to the
+     - 1,061 um (``spare_21_a21oi_0``), the net that crosses to the
        residual unit
-   * - ``spare_21_a21oi_0``, ``spare_20_inverter_0``
-     - 21, 20
+   * - ``spare_21_a21oi_0``, ``spare_21_inverter_0``
+     - 21
      - ``run_armed``'s new next state
-     - 60 um, then 38 um to ``u_residual.run_armed/D``
-   * - ``spare_73_nand2_1``, ``spare_73_inverter_0``, ``spare_73_nand2_0``
-     - 73
+     - 5 um, then 40 um to ``u_residual.run_armed/D``
+   * - ``spare_74_nand2_0``, ``spare_74_inverter_0``, ``spare_74_nand2_1``
+     - 74
      - ``cur_ok & load_side & cur_tail``
-     - 15, 42 and 151 um
-   * - ``spare_38_nor2_0``
-     - 38
+     - 18, 57 and 192 um
+   * - ``spare_39_nor2_1``
+     - 39
      - ``!(run_start | run_stop)``
      - 323 um
-   * - ``spare_58_nor2_1``, ``spare_58_a21oi_0``, ``spare_58_inverter_0``
-     - 58
+   * - ``spare_59_nor2_1``, ``spare_59_a21oi_0``, ``spare_59_inverter_0``
+     - 59
      - ``cur_contrib``'s new next state
-     - 21, 14, then 93 um to ``u_spreader.cur_contrib/D``
-   * - ``spare_42_flop_0``
-     - 42
+     - 19, 18, then 83 um to ``u_spreader.cur_contrib/D``
+   * - ``spare_43_flop_0``
+     - 43
      - ``cur_tail``
-     - 373 um (``spare_73_nand2_0``), 117 um (the next scan flop)
+     - 383 um (``spare_74_nand2_1``), 111 um (the next scan flop)
 
 Clock leaf and chain
 --------------------
@@ -115,25 +119,28 @@ Clock leaf and chain
 ``cur_tail`` is loaded at ``run_start``, so its flop takes a leaf of
 ``u_spreader.u_gate_cur_fs``, whose enable is ``run_start``. The gate drives
 two leaves, of 8 and 6 sinks; the flop joins ``clknet_leaf_1__00452_``,
-which then drives 7, and its spur from the leaf buffer is 137 um. Its reset
+which then drives 7, and its spur from the leaf buffer is 131 um. Its reset
 is that of ``u_spreader.cur_ok``, and its scan enable that of the leaf's
-flops.
+flops. The extracted slew at its clock pin is 91.9 ps at slow, against a
+worst of 135.2 ps over every clock pin and the limit of 150 ps (``make
+rev4-clock-slew``).
 
 The flop is spliced into chain 6 between ``u_spreader.cur_fs[8]`` and
 ``u_spreader.cur_fs[9]``, both on the same leaf, at position 114, and chain
 6 grows from 860 to 861 flops. The change script times both hops in shift at
-the fast corner on the global route's estimate before routing: +0.224 ns
-into the spare and +0.282 ns out of it.
+the fast corner on the global route's estimate before routing: +0.207 ns
+into the spare and +0.289 ns out of it. On the sign-off's parasitics after
+routing they are +0.203 and +0.267 ns.
 
 Nets and layers
 ---------------
 
-34 nets were routed: the 14 new ones (``eco_*``), the 7 tie nets of the
+33 nets were routed: the 14 new ones (``eco_*``), the 6 tie nets of the
 modules used, the clock leaf, the scan net after ``cur_fs[8]``, the two
 registers' old next-state nets and the register outputs and gate enable
 that the change reads (``run_start``, ``run_stop``, ``pl_ready``,
 ``pl_tail``, ``pl_cont``, ``cur_ok``, ``cur_skewed``). The sign-off's
-``frozen`` check counts 35 nets rerouted and no cell added, removed,
+``frozen`` check counts 34 nets rerouted and no cell added, removed,
 resized or moved; the router found no antenna violation, so no pool diode
 was joined.
 
@@ -142,22 +149,22 @@ and placement:
 
 .. code-block:: text
 
-   8/0      Metal1.drawing       differs  shapes 8006346 -> 8006359
-   10/0     Metal2.drawing       differs  shapes 4723095 -> 4723167
-   19/0     Via1.drawing         differs  shapes 2949152 -> 2949165
-   29/0     Via2.drawing         differs  shapes 1520033 -> 1520071
-   30/0     Metal3.drawing       differs  shapes 1970761 -> 1970902
-   49/0     Via3.drawing         differs  shapes 818977 -> 819023
-   50/0     Metal4.drawing       differs  shapes 223610 -> 223749
-   66/0     Via4.drawing         differs  shapes 343255 -> 343288
-   67/0     Metal5.drawing       differs  shapes 83720 -> 83771
+   8/0      Metal1.drawing       differs  shapes 8006577 -> 8006590
+   10/0     Metal2.drawing       differs  shapes 4723184 -> 4723279
+   19/0     Via1.drawing         differs  shapes 2949182 -> 2949195
+   29/0     Via2.drawing         differs  shapes 1519993 -> 1520037
+   30/0     Metal3.drawing       differs  shapes 1970639 -> 1970800
+   49/0     Via3.drawing         differs  shapes 818959 -> 819011
+   50/0     Metal4.drawing       differs  shapes 223482 -> 223658
+   66/0     Via4.drawing         differs  shapes 343187 -> 343221
+   67/0     Metal5.drawing       differs  shapes 83599 -> 83668
    PASS 9 layers differ, all in the metal and via stack
 
 Activ, GatPoly, Cont, the implants, NWell, TopVia1, TopMetal1 and every
 marker layer are the same. Metal1 gains 13 shapes, the enclosures of the 13
 new Via1 cuts on the spares' pins. The base record of revision 3 holds on
-revision 4's layout (``make rev4-base-record-check``: 139,263 instances and
-11 layers as recorded).
+revision 4's layout (``make rev4-base-record-check``: 139,328 instances and
+11 layers as recorded, base ``e9bc65d7``).
 
 Timing of the changed paths
 ---------------------------
@@ -168,17 +175,17 @@ session of its own, without the sign-off's derates:
 .. code-block:: text
 
    corner slow_1p08V_125C
-   u_residual.run_armed$_DFFE_PP0P_/D   max  2.936 ns from u_scheduler.run_start$_DFF_PP0_/Q
-   u_spreader.cur_contrib$_DFFE_PP0P_/D max  3.561 ns from u_scheduler.period[0]$_DFFE_PP0P_/Q
-   spare_42_flop_0/D                    max  6.402 ns from u_spreader.pl_tail$_DFFE_PP0P_/Q
+   u_residual.run_armed$_DFFE_PP0P_/D   max  2.834 ns from u_scheduler.run_start$_DFF_PP0_/Q
+   u_spreader.cur_contrib$_DFFE_PP0P_/D max  3.510 ns from u_scheduler.period[0]$_DFFE_PP0P_/Q
+   spare_43_flop_0/D                    max  6.505 ns from u_spreader.pl_cont$_DFFE_PP0P_/Q
    corner fast_1p32V_m40C
-   u_residual.run_armed$_DFFE_PP0P_/D   min  0.538 ns
-   u_spreader.cur_contrib$_DFFE_PP0P_/D min  0.384 ns
-   spare_42_flop_0/D                    min  0.446 ns
-   shift spare_42_flop_0/SCD            min  0.202 ns from u_spreader.cur_fs[8]$_DFF_P_/Q
-   shift u_spreader.cur_fs[9]$_DFF_P_/SCD min 0.259 ns from spare_42_flop_0/Q
+   u_residual.run_armed$_DFFE_PP0P_/D   min  0.501 ns
+   u_spreader.cur_contrib$_DFFE_PP0P_/D min  0.374 ns
+   spare_43_flop_0/D                    min  0.440 ns
+   shift spare_43_flop_0/SCD            min  0.203 ns from u_spreader.cur_fs[8]$_DFF_P_/Q
+   shift u_spreader.cur_fs[9]$_DFF_P_/SCD min 0.267 ns from spare_43_flop_0/Q
 
-The new term of ``run_armed`` is now that register's latest path, 2.9 ns of
+The new term of ``run_armed`` is now that register's latest path, 2.8 ns of
 slack with 1 mm of wire driven by a ``nor2``. No setup or hold repair was
 needed, so no spare buffer or delay cell is used.
 
