@@ -1,13 +1,13 @@
 include = ["signoff/edch_sic.limits.toml", "signoff/edch_sic_supply.toml"]
 design = "build/rev2/design.json"
 
-# The rtl check's first reading of the RTL runs its proof in stages with
-# time-outs. At the default limits, when a stage ends just inside its
-# time-out, the reading goes on to longer stages and can pass its own limit.
-# The check then compares a second, optimised reading, in which the
-# combiner's est_i registers do not pair, so its verdict depends on the
-# machine's load (runs/rtl-check.rst). Four times the limits let the first
-# reading finish its proof in every run tried.
+# The rtl check proves its compare points in stages, each killed at a
+# time-out. At the default limits its verdict is a race. When a stage ends
+# just inside its time-out, a longer stage follows, and if that one is
+# killed the check gives up its first reading of the RTL for an optimised
+# one, in which the combiner's est_i registers do not pair, and fails
+# (runs/rtl-check.rst). At four times the limits both stages end well inside
+# their time-outs.
 patience = 4
 
 # the second revision, made on the first revision's routed layout; make rev2 writes the
