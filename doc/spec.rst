@@ -602,7 +602,8 @@ compared with each other. At the clock tree stage the tried tree is
 +0.048, +0.029 and +0.019 ns from the first revision's tree measured the same
 way. A routed tree more than 0.05 ns from the reference is re-centred before
 sign-off, because a later tree takes the difference off hold at the top's
-port registers. Insertion delay, skew, setup, hold and scan shift keep their
+port registers, and the project's mean-arrival check fails above 0.05 ns.
+Insertion delay, skew, setup, hold and scan shift keep their
 limits.
 
 The third revision has its own flow variant, ``flow/rev3.mk``, which
@@ -726,15 +727,19 @@ final layout (``make rev3-spare-check``) gives:
    * - figure
      - value
    * - modules
-     - 97
+     - 98
    * - spare cells
-     - 1,455
+     - 1,470
    * - largest distance from a standard cell to a module
      - 109.45 um (``rebuffer11365``)
    * - modules off their grid points
-     - 16, 10 to 95 um from their points (nine whose points fall in SRAMs,
-       three in partial blockages, three in hard blockages beside SRAMs, one
+     - 18, 11 to 100 um from their points (ten whose points fall in SRAMs,
+       two in partial blockages, three in hard blockages beside SRAMs, two
        beside full rows)
+   * - modules added for reach
+     - 0
+   * - clock nets whose wires the stage changed
+     - 0 of 1,296
 
 Every spare input is tied low through its module's tie cell, never straight
 to a rail, and every spare output is left open. The flop's clock, reset,
@@ -748,10 +753,17 @@ spliced into a chain by metal.
 
 The pool is added by a scripted stage on the third revision's detailed
 route, and no fill is placed before that stage. The modules go into
-free sites, and no placed cell moves. The tie nets are routed, and every net
-with Metal1 or Metal2 wire near a new cell is routed again, round by round,
-until the router's check is clean. Fill, the final report and the GDS then
-follow as before.
+free sites, and no placed cell moves. A module cell takes only sites with no
+clock wire or via on Metal1 or Metal2 within 1 um, the distance at which the
+stage routes nets again, so that no clock net is routed again. Where that
+keep-out leaves a standard cell beyond 110 um of every module, the stage
+adds a module at that cell. The tie nets are routed, and every net with
+Metal1 or Metal2 wire within 1 um of a new cell is routed again, round by
+round, until the router's check is clean. The stage writes every clock net's
+wires and vias before it starts and fails if any of them has changed at the
+end. Fill, the final report and the GDS then follow as before. The reach is
+checked on the final layout, which is frozen once released, so no margin
+is kept under 110 um.
 
 The pool check counts the modules and the cells of each type, measures the
 largest distance from a standard cell to a module, and fails unless every
@@ -769,7 +781,9 @@ of the final layout with its name, master, orientation and place, fill
 included, and a digest of each GDS layer below Metal1. A script writes the
 record (``make base-record``), and the record is committed. ``make release``
 rebuilds the third revision and fails unless the rebuild reproduces the
-record exactly. The fourth revision starts from that rebuild.
+record exactly. The fourth revision starts from that rebuild. The base is
+named by the SHA-256 digest of the two committed files of its record, which
+the integration notes give.
 
 Function of revision 4
 ~~~~~~~~~~~~~~~~~~~~~~
