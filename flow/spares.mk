@@ -85,7 +85,7 @@ clock-nets:
 # the pool stage's comparison of the clock wires must fail on each case
 .PHONY: clock-wires-cases
 clock-wires-cases:
-	set -e; for case in tests/cases/clock_wires_*; do \
+	set -e; for case in tests/cases/pool_clock_wires_*; do \
 	  if message=$$($(PYTHON) scripts/clock_wires.py $$case/before.tsv $$case/after.tsv 2>&1); then \
 	    echo "$$case passed"; exit 1; fi; \
 	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \
