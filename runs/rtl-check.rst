@@ -238,3 +238,23 @@ Not checked
   In r1-def-1 and r4-def-1 it cut the ABC commands at 32 characters, so
   those stages were identified by the sizes of their ``abc.aig``, which
   match the later runs.
+
+In the release 1.2.1 run
+------------------------
+
+Every configuration has ``patience = 4`` since commit bf411e4. The release
+run of commit ebb4e5e (``runs/release-1.2.1.rst``) ran the check in eight
+whole sign-off runs, up to three of them side by side with the project's
+checks, and it passed in all eight:
+
+=========  ==============  ===============  ===========================
+Revision   Record run (s)  Release run (s)  Registers proved (release)
+=========  ==============  ===============  ===========================
+1          1,536           1,393            6,214 of 6,441
+2          1,371           1,313            6,216 of 6,442
+3          1,425           1,360            6,215 of 6,442
+4          1,523           1,190            6,217 of 6,443
+=========  ==============  ===============  ===========================
+
+With the setting the check has passed in 16 of 16 runs on revisions 1 to 4,
+alone and inside whole sign-off runs.

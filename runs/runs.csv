@@ -27,3 +27,7 @@ release-1.2-rev1,bca7709,signoff,0.836,0.000,0.063,1,0,1706067,1.693,0.186,0.039
 release-1.2-rev2,bca7709,signoff,0.836,0.000,0.063,1,0,1707584,1.693,0.186,0.039,38.85
 release-1.2-rev3,bca7709,signoff,0.712,0.000,0.061,2,0,1717434,1.782,0.205,0.065,32.51
 release-1.2-rev4,bca7709,signoff-rtl-failed,0.712,0.000,0.061,2,0,1717434,1.782,0.205,0.065,32.51
+release-1.2.1-rev1,ebb4e5e,signoff,0.836,0.000,0.063,1,0,1706067,1.693,0.186,0.039,38.94
+release-1.2.1-rev2,ebb4e5e,signoff,0.836,0.000,0.063,1,0,1707584,1.693,0.186,0.039,38.85
+release-1.2.1-rev3,ebb4e5e,signoff,0.713,0.000,0.061,2,0,1717632,1.780,0.204,0.065,32.51
+release-1.2.1-rev4,ebb4e5e,signoff,0.713,0.000,0.061,2,0,1717632,1.780,0.204,0.065,32.51

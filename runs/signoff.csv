@@ -29,32 +29,32 @@ edch_sic_eco,synth_cells,45080
 edch_sic_eco,timed_endpoints,27040
 edch_sic_eco,wire_length_um,3.13153e+06
 edch_sic_lp,bench_user_samples_per_kcycle,1000
-edch_sic_lp,cell_area_um2,856417
+edch_sic_lp,cell_area_um2,856615
 edch_sic_lp,core_area_um2,3.11355e+06
 edch_sic_lp,die_area_um2,3.19208e+06
 edch_sic_lp,excepted_endpoints,232
 edch_sic_lp,exceptions,14
-edch_sic_lp,hold_slack_ns,0.060609
+edch_sic_lp,hold_slack_ns,0.06069
 edch_sic_lp,max_delays_ns,48.68
 edch_sic_lp,multicycles,3
 edch_sic_lp,period_ns,8.68
-edch_sic_lp,power_mw,32.5114
-edch_sic_lp,setup_slack_ns,0.712362
+edch_sic_lp,power_mw,32.5072
+edch_sic_lp,setup_slack_ns,0.712673
 edch_sic_lp,synth_cells,44013
 edch_sic_lp,timed_endpoints,27118
-edch_sic_lp,wire_length_um,3.24715e+06
+edch_sic_lp,wire_length_um,3.24755e+06
 edch_sic_mo,bench_user_samples_per_kcycle,1000
-edch_sic_mo,cell_area_um2,856417
+edch_sic_mo,cell_area_um2,856615
 edch_sic_mo,core_area_um2,3.11355e+06
 edch_sic_mo,die_area_um2,3.19208e+06
 edch_sic_mo,excepted_endpoints,232
 edch_sic_mo,exceptions,14
-edch_sic_mo,hold_slack_ns,0.060619
+edch_sic_mo,hold_slack_ns,0.060704
 edch_sic_mo,max_delays_ns,48.68
 edch_sic_mo,multicycles,3
 edch_sic_mo,period_ns,8.68
-edch_sic_mo,power_mw,32.5128
-edch_sic_mo,setup_slack_ns,0.712363
+edch_sic_mo,power_mw,32.5089
+edch_sic_mo,setup_slack_ns,0.712673
 edch_sic_mo,synth_cells,44166
 edch_sic_mo,timed_endpoints,27123
-edch_sic_mo,wire_length_um,3.2516e+06
+edch_sic_mo,wire_length_um,3.25208e+06
