@@ -710,7 +710,8 @@ the specification. The covers name the runs of release 1.2 (commit bca7709).
      - release 1.2: revision 4 made on revision 3's rebuilt base, both from
        one commit, with 13 of the pool's 1,455 spares; every sign-off check
        but ``rtl`` passes on it, and that check's fault stands open in
-       ``tb/pending``
+       ``tb/pending``; release 1.2.1 remade revision 4 on a new base and
+       signed off both (S6 to S9)
    * - S2
      - The frozen check would compare revision 4 with a rebuild, not with the
        released base. Routed databases and GDS are not committed, so the

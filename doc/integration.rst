@@ -289,18 +289,21 @@ layers: every cell of the third revision's layout, fill included, stands
 in the same place, so Activ, GatPoly, Cont, the implants and NWell are the
 third revision's, and so are TopVia1, TopMetal1 and the pins. Only the
 masks of Metal1 to Metal5 and Via1 to Via4 change (``edch_sic_mask_layers.txt``
-in ``build/rev4/handoff``). The change uses 13 spare cells of the pool, whose
-other 1,442 cells stay for later metal-only changes.
+in ``build/rev4/handoff``). The base is the one named
+``e9bc65d7...`` above, and the fourth revision is made only on it. The
+change uses 13 spare cells of the pool, whose other 1,457 cells stay for
+later metal-only changes.
 
 Its function differs from the third revision's only in a run that has a
 valid tail and no staged burst, which subtracts its tail chips (interface
 manual, section Tail-only runs (revision 4)). Its new register
-``u_spreader.cur_tail`` is a spare flop on chain 6, which has 861
-flip-flops, and its order is in the fourth revision's own
-``edch_sic.scan_chains``. Its mean clock arrival is 1.790, 1.135 and 0.761 ns at slow, typical and fast, as the third revision's, and it draws
+``u_spreader.cur_tail`` is the spare flop ``spare_43_flop_0`` on chain 6,
+which has 861 flip-flops, and its order is in the fourth revision's own
+``edch_sic.scan_chains``. Its mean clock arrival is 1.781, 1.126 and
+0.754 ns at slow, typical and fast, as the third revision's, and it draws
 32.51 mW at the typical corner on the workload. The top reads the fourth
 revision's own timing models, SDC and SPEF from ``build/rev4/handoff``.
 
-Release 1.2 does not sign off the fourth revision: the sign-off's ``rtl``
-check fails on it, as a fault of that check that the README describes, and
-every other check of the sign-off and of the project passes.
+Release 1.2.1 signs off the fourth revision and the third revision's base
+with it. Release 1.2 did not sign off its fourth revision, which was made on
+the superseded base.

@@ -10,7 +10,8 @@ cell is added, removed, moved or resized. This is revision 4 of release
 1.2.1, made by the same script and the same change on the base whose pool
 keeps every clock wire (``runs/spares-rev3.rst``). Figures come from the
 checkout's build of the release 1.2.1 sources and the sign-off's layout
-checks on it, which the release run repeats (``runs/release-1.2.1.rst``).
+checks on it. The release run of commit ebb4e5e gave the same figures
+(``runs/release-1.2.1.rst``).
 Release 1.2's revision 4, on the superseded base, used spares of other
 numbers in nearly the same places.
 
@@ -194,8 +195,8 @@ V10 in the bench
 
 The locked bench passes all twelve runs on revision 4's RTL and on its
 synthesized and final netlists (sign-off ``bench`` and ``gatesim``), with
-the vectors of the fixed model. The sign-off passes every check on revision
-4 but ``rtl`` (``runs/release-1.2.rst``). ``make rev4-tail-runs`` runs revision 4's
+the vectors of the fixed model. Both sign-off runs of release 1.2.1 pass every check on revision 4
+(``runs/release-1.2.1.rst``). ``make rev4-tail-runs`` runs revision 4's
 scenarios through both models:
 
 .. list-table::

@@ -8,10 +8,10 @@ then fill, the final report and the GDS run as before. Nothing before the
 detailed route changes: placement, the clock tree and the global route are
 those of release 1.1. This is the pool of release 1.2.1. It replaces the
 pool of release 1.2, which moved clock wires. Figures come from the
-checkout's build of the release 1.2.1 sources (the layout repeats exactly at
-a fixed thread count, and the release rebuild reproduces the base record)
-and from the sign-off's layout checks on it. The release run's figures are
-in ``runs/release-1.2.1.rst``.
+checkout's build of the release 1.2.1 sources and the sign-off's layout
+checks on it. The release run of commit ebb4e5e rebuilt the same layout (its
+base record matched) and gave the same sign-off figures
+(``runs/release-1.2.1.rst``).
 
 .. image:: spares-rev3.png
    :width: 640
