@@ -587,8 +587,9 @@ that cover the findings are in ``runs/power-rev2.rst``.
        more than 0.05 ns from the reference is re-centred before sign-off.
      - the trial's clock report per corner; revision 3's sign-off figures
        against revision 1's (``make rev3-mean-arrival``): +0.042 ns at slow
-       in release 1.1, +0.053 ns with the spare pool in release 1.2, whose
-       tree was not re-centred (open)
+       in release 1.1, +0.053 ns with the spare pool in release 1.2, and
+       +0.044 ns with the pool of release 1.2.1, which keeps every clock
+       wire; the check now fails above 0.05 ns (S8)
    * - P7
      - The band's reference, 1.737 ns at slow, exceeds the 1.68 ns of
        insertion delay that the specification gave for the same tree, so
@@ -778,8 +779,9 @@ that revision 4's frozen table keeps the TopMetal1 straps. The count and
 spacing of the pool (80 modules put every standard cell within about 106 um
 of one), its power (under 1 uW of leakage, about 8 uW for a used flop) and
 the sign-off's treatment of dangling spares were found sound. On the layout
-the reach of 110 um needed 97 modules, because cells beside the SRAMs lie
-farther from a 150 um grid than cells in open rows (``runs/spares-rev3.rst``).
+the reach of 110 um needed 97 modules in release 1.2 and 98 in release
+1.2.1, because cells beside the SRAMs lie farther from a 150 um grid than
+cells in open rows (``runs/spares-rev3.rst``).
 
 Release 1.2.1 review
 --------------------
