@@ -74,8 +74,14 @@ clock-report-cases`` on the release build passed
    PASS clk: 6033 sinks (12 macro pins, 3750 gated), insertion max 1.693 ns, mean 1.613 ns, register mean 1.614 ns, skew 0.186 ns
    PASS case tests/cases/clock_macro_late: the checks fail as expected
 
-The whole procedure was not run again from that commit. The other checks,
-with lines of the new ones:
+The whole procedure was not run again from that commit. Every project
+check was then run again on the release build with commit 71296c3 checked
+out (the code of c0f4f09 and later records), into a check log of its own,
+and ``scripts/pending_check.py`` with the release bars passed on it::
+
+   42 project checks passed, 0 failed, 0 rows open
+
+The other checks of the release run, with lines of the new ones:
 
 .. code-block:: text
 
