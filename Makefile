@@ -192,8 +192,8 @@ unit-picture:
 
 # clock tree and utilization of the routed layout, and the check seen to fail on its own cases
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sinks $(BUILD_DIR)/final/clock_sinks.tsv \
-  --def $(BUILD_DIR)/final/edch_sic.def --config flow/config.mk --floorplan $(BUILD_DIR)/floorplan/floorplan.mk \
-  --netlist $(BUILD_DIR)/synth/edch_sic.v --liberty $(SLOW_LIBERTY) \
+  --def $(BUILD_DIR)/final/edch_sic.def --config flow/config.mk $(FLOORPLAN_CONFIGS) \
+  --floorplan $(BUILD_DIR)/floorplan/floorplan.mk --netlist $(BUILD_DIR)/synth/edch_sic.v --liberty $(SLOW_LIBERTY) \
   --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 $(BUILD_DIR)/final/clock_sinks.tsv: $(BUILD_DIR)/final/edch_sic.gds flow/clock_measure.tcl
@@ -475,12 +475,13 @@ SUPPLY_PLAN = --pitch 100 --width 10 --offset 45 95 --height $(word 4,$(DIE_AREA
 SUPPLY_POINTS = $(PYTHON) scripts/supply_points.py $(BUILD_DIR)/floorplan/edch_sic.def $(SUPPLY_PLAN)
 
 .PHONY: supply-points supply-check ir-report ir-report-cases
+SUPPLY_FILE ?= signoff/edch_sic_supply.toml
 supply-points: $(BUILD_DIR)/floorplan/edch_sic.def
-	$(SUPPLY_POINTS) --out signoff/edch_sic_supply.toml
+	$(SUPPLY_POINTS) --out $(SUPPLY_FILE)
 
 supply-check: $(BUILD_DIR)/floorplan/edch_sic.def
 	$(SUPPLY_POINTS) --out $(BUILD_DIR)/floorplan/supply.toml
-	diff signoff/edch_sic_supply.toml $(BUILD_DIR)/floorplan/supply.toml
+	diff $(SUPPLY_FILE) $(BUILD_DIR)/floorplan/supply.toml
 
 # drop per rail with its worst place, and a map, from the sign-off run
 IR_REPORT = $(PYTHON) scripts/ir_report.py --supply 1.2 --limit 2 --size $(wordlist 3,4,$(DIE_AREA))
@@ -746,15 +747,18 @@ early: $(BUILD_DIR)/place/edch_sic.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # floorplan and scan targets, and the checker seen to fail on its own cases
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_CONFIGS) \
+  $(if $(FLOORPLAN_PIN_ORDER),--pin-order $(FLOORPLAN_PIN_ORDER)) \
   --floorplan $(BUILD_DIR)/floorplan/floorplan.mk --netlist $(BUILD_DIR)/synth/edch_sic.v \
   --liberty $(SLOW_LIBERTY) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+FLOORPLAN_CASES ?= $(wildcard tests/cases/floorplan_*)
 
 check-floorplan: $(BUILD_DIR)/place/edch_sic.def
 	$(CHECK_FLOORPLAN) --def $<
 
 check-floorplan-cases: $(BUILD_DIR)/place/edch_sic.def
-	set -eo pipefail; for case in tests/cases/floorplan_*; do $(CHECK_FLOORPLAN) --case $$case --def $<; done
+	set -eo pipefail; for case in $(FLOORPLAN_CASES); do $(CHECK_FLOORPLAN) --case $$case --def $<; done
 
 ci-flow:
 	$(MAKE) synth
@@ -1016,3 +1020,6 @@ include flow/spares.mk
 # revision 4: revision 3's function with V10 fixed, as a metal-only change
 include eco/rev4.mk
 include flow/rev4_layout.mk
+
+# revision 5: revision 4's function in a compact outline, laid out afresh
+include flow/rev5_layout.mk

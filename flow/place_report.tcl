@@ -47,11 +47,45 @@ report_worst_slack -min -digits 3 >> $out/slack.rpt
 report_design_area >> $out/slack.rpt
 
 # unconstrained endpoints and unclocked registers
+# (PLACE_UNCLOCKED_ALLOWED names clock pins that may stay unclocked, such as
+# those of the spare pool's flops, which their tie cell holds low; each one
+# is listed in check_setup_allowed.rpt)
 check_setup -verbose > $out/check_setup.rpt
 if {![file exists $out/check_setup.rpt]} {
   lappend faults "check_setup wrote no report"
-} elseif {[string trim [read [open $out/check_setup.rpt]]] ne ""} {
-  lappend faults "check_setup finds unconstrained or unclocked timing (check_setup.rpt)"
+} else {
+  set handle [open $out/check_setup.rpt]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set allowed {}
+  if {[info exists ::env(PLACE_UNCLOCKED_ALLOWED)] && $::env(PLACE_UNCLOCKED_ALLOWED) ne ""} {
+    set kept {}
+    set heading ""
+    foreach line $lines {
+      if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.} $line]} {
+        set heading $line
+        continue
+      }
+      if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        if {[regexp $::env(PLACE_UNCLOCKED_ALLOWED) $pin]} {
+          lappend allowed $pin
+          continue
+        }
+        lappend kept $heading
+        set heading ""
+      } elseif {$heading ne ""} {
+        set heading ""
+      }
+      lappend kept $line
+    }
+    set lines $kept
+    set handle [open $out/check_setup_allowed.rpt w]
+    puts $handle [join $allowed \n]
+    close $handle
+  }
+  if {[string trim [join $lines \n]] ne ""} {
+    lappend faults "check_setup finds unconstrained or unclocked timing (check_setup.rpt)"
+  }
 }
 
 # macros fixed, inside the core and apart

@@ -1,10 +1,13 @@
 # revision 3's spare pool and base record, under its settings (flow/rev3.mk)
+# the pool's module table: the route stage's, or the placement stage's where
+# the configuration adds the pool after global placement (flow/rev5.mk)
+SPARE_MODULES ?= $(BUILD_DIR)/route/spares/spare_modules.tsv
 REV3_BUILD_DIR = $(PROJECT_DIR)/$(REV3_DIR)
 REV3_MAKE = $(MAKE) FLOW_CONFIG=$(REV3_CONFIG) DESIGN_JSON=$(REV3_DIR)/design.json
 
 SPARE_CHECK = $(PYTHON) scripts/spare_check.py --def $(BUILD_DIR)/final/edch_sic.def \
   --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --cells "$(SPARE_CELLS)" \
-  --modules $(BUILD_DIR)/route/spares/spare_modules.tsv --reach $(SPARE_REACH) \
+  --modules $(SPARE_MODULES) --reach $(SPARE_REACH) \
   --scan-chains $(BUILD_DIR)/final/edch_sic.scan_chains
 
 .PHONY: rev3-spare-check rev3-spare-check-cases rev3-spare-pool rev3-spare-picture \
@@ -15,11 +18,11 @@ rev3-spare-check rev3-spare-check-cases rev3-spare-picture:
 # the pool on the final layout, and each case that changes the final DEF must
 # fail with its own message
 spare-check:
-	test -n "$(SPARE_POOL_TCL)" || { echo "spare-check: $(FLOW_CONFIG) adds no spare pool"; exit 1; }
+	test -n "$(SPARE_POOL_TCL)$(POST_GLOBAL_PLACE_TCL)" || { echo "spare-check: $(FLOW_CONFIG) adds no spare pool"; exit 1; }
 	$(SPARE_CHECK) | tee $(BUILD_DIR)/final/spare_check.txt; test $${PIPESTATUS[0]} -eq 0
 
 spare-check-cases:
-	test -n "$(SPARE_POOL_TCL)" || { echo "spare-check-cases: $(FLOW_CONFIG) adds no spare pool"; exit 1; }
+	test -n "$(SPARE_POOL_TCL)$(POST_GLOBAL_PLACE_TCL)" || { echo "spare-check-cases: $(FLOW_CONFIG) adds no spare pool"; exit 1; }
 	set -e; for case in tests/cases/spares_*; do \
 	  if message=$$($(SPARE_CHECK) --case $$case 2>&1); then echo "$$case passed"; exit 1; fi; \
 	  grep -q -F -- "$$(cat $$case/expect)" <<< "$$message" || { echo "$$case failed otherwise: $$message"; exit 1; }; \

@@ -283,14 +283,32 @@ def check_outline(results, design, config, core, netlist_figure):
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
     aspect = setting(config, "FLOORPLAN_ASPECT", float)
-    if abs(width / height - aspect) > 0.02:
+    # the released outline holds the ratio within 0.02; a configuration that
+    # names FLOORPLAN_ASPECT_ROWS holds the height within that many rows of
+    # the width over the ratio
+    rows_allowed = config.get("FLOORPLAN_ASPECT_ROWS")
+    if rows_allowed is not None:
+        off = abs(height - width / aspect) / 3.78
+        if off > float(rows_allowed) + 1e-6:
+            faults.append(f"core {width:.2f} x {height:.2f} um is {off:.2f} rows off {aspect}:1")
+    elif abs(width / height - aspect) > 0.02:
         faults.append(f"core {width:.1f} x {height:.1f} um is not {aspect}:1")
+    # the released outline holds the starting utilization within a point of its
+    # target; FLOORPLAN_UTILIZATION_RULE = at_least holds it to the target or more
     target = setting(config, "FLOORPLAN_UTILIZATION", float)
+    rule = config.get("FLOORPLAN_UTILIZATION_RULE", "within_a_point")
     utilization = netlist_figure / (width * height)
-    if abs(utilization - target) > 0.01:
-        faults.append(f"utilization {100 * utilization:.2f}%, target {100 * target:.0f}%")
+    if rule == "at_least":
+        if utilization < target:
+            faults.append(f"utilization {100 * utilization:.2f}%, under the target of at least {100 * target:.0f}%")
+    elif rule == "within_a_point":
+        if abs(utilization - target) > 0.01:
+            faults.append(f"utilization {100 * utilization:.2f}%, target {100 * target:.0f}%")
+    else:
+        raise SystemExit(f"FAIL settings: FLOORPLAN_UTILIZATION_RULE {rule} is neither at_least nor within_a_point")
     results.check("outline", faults,
-                  f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.2f}% of the scan netlist")
+                  f"core {width:.2f} x {height:.2f} um ({width / height:.3f}:1), utilization {100 * utilization:.2f}% "
+                  f"of the scan netlist")
     return utilization
 
 
@@ -428,7 +446,23 @@ def edge_of(point, die, slack):
     return "inside"
 
 
-def check_pins(results, design, config, boxes):
+def read_pin_order(path, dbu):
+    """Pin name to place (in database units) of a place_pin script, and its die's extent."""
+    order = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}", line)
+        if match:
+            order[match.group(1)] = (round(float(match.group(2)) * dbu), round(float(match.group(3)) * dbu))
+        elif line.strip() and not line.startswith("#"):
+            raise SystemExit(f"FAIL pins: cannot read {line!r} in {path}")
+    if not order:
+        raise SystemExit(f"FAIL pins: no pin in {path}")
+    xs = [point[0] for point in order.values()]
+    ys = [point[1] for point in order.values()]
+    return order, (min(xs), min(ys), max(xs), max(ys))
+
+
+def check_pins(results, design, config, boxes, order=None, order_die=None):
     dbu = design["dbu"]
     die = design["die"]
     top = setting(config, "MAX_ROUTING_LAYER")
@@ -457,9 +491,32 @@ def check_pins(results, design, config, boxes):
                     box = boxes.get(wrapper)
                     if box and box[0] < place[0] < box[2]:
                         faults.append(f"{name} lies above {wrapper}, not in a gap of the north row")
+    if order:
+        placed_pins = {name: shapes for name, shapes in pins(design).items()}
+        for side in ("north", "south", "east", "west"):
+            axis = 0 if side in ("north", "south") else 1
+            wanted = [name for name, point in sorted(order.items(), key=lambda item: item[1][axis])
+                      if edge_of(point, order_die, 1.0) == side]
+            here = []
+            for name in wanted:
+                shapes = placed_pins.get(name)
+                if not shapes or shapes[0][2] is None:
+                    faults.append(f"{name} of the pin order is not a placed pin")
+                    continue
+                here.append((shapes[0][2][axis], name))
+            got = [name for _, name in sorted(here)]
+            if got != [name for name in wanted if name in got]:
+                first = next((a for a, b in zip(got, wanted) if a != b), got[0] if got else '?')
+                faults.append(f"the {side} pins are not in the released order, first at {first}")
+            others = [name for name, shapes in placed_pins.items() if shapes[0][3] not in ("POWER", "GROUND")
+                      and shapes[0][2] is not None and edge_of(shapes[0][2][:2], die, dbu) == side
+                      and name not in wanted]
+            if others:
+                faults.append(f"{len(others)} {side} pins are not in the released order, such as {others[0]}")
     if supply_layers != {"TopMetal1"}:
         faults.append(f"supply pins on {sorted(supply_layers) or 'no layer'}, not TopMetal1")
-    results.check("pins", faults, f"{count} signal pins on their edges, supply pins on TopMetal1")
+    results.check("pins", faults, f"{count} signal pins on their edges, supply pins on TopMetal1"
+                  + (", every edge in the released pin order" if order else ""))
 
 
 def check_layers(results, design, config, boxes, macros, lef):
@@ -558,6 +615,12 @@ def check_scan(results, design, config, placed, lef):
             net = net_of[inst].get("CLK") if "slgcp" in placed[inst][0] else net_of[inst].get("A")
         return None
 
+    # the spare pool's flops stay off the chains, with every input on their
+    # module's tie net
+    spares = {inst for inst in flops if re.match(r"spare_\d+_", inst)
+              and all(re.fullmatch(r"spare_\d+_low", net_of[inst].get(pin, "")) for pin in ("CLK", "SCD", "SCE", "D"))}
+    flops -= spares
+
     faults = []
     on_chain = {}
     domains = {}
@@ -614,7 +677,8 @@ def check_scan(results, design, config, placed, lef):
         faults.append(f"scan_en drives {len(loads[enable])} pins without a buffer tree")
     lengths = collections.Counter(on_chain.values())
     results.check("scan", faults, f"{len(on_chain)} flops on {chains} chains of "
-                  + "/".join(str(lengths[index]) for index in range(chains)) + " flops, one domain each")
+                  + "/".join(str(lengths[index]) for index in range(chains)) + " flops, one domain each"
+                  + (f", {len(spares)} spare flops tied off and on no chain" if spares else ""))
 
 
 def apply_case(text, case):
@@ -629,7 +693,9 @@ def apply_case(text, case):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True,
+                        help="flow settings, later files overriding earlier ones")
+    parser.add_argument("--pin-order", help="place_pin script whose order along each edge the pins must keep")
     parser.add_argument("--floorplan", required=True, help="the make include written by flow/floorplan.py")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -637,13 +703,18 @@ def main():
     parser.add_argument("--case", help="a folder with case.json, whose change must make the checks fail")
     args = parser.parse_args()
 
-    config = read_config(args.config)
+    config = {}
+    for path in args.config:
+        config.update(read_config(path))
     config.update(read_config(args.floorplan))
     text = Path(args.def_file).read_text()
     case = None
     if args.case:
         case = json.loads((Path(args.case) / "case.json").read_text())
-        text = apply_case(text, case)
+        if "turn" in case:
+            text = apply_case(text, case)
+        # a case may judge the layout against another outline's settings
+        config.update(case.get("settings", {}))
     design = read_def(text)
     dbu = design["dbu"]
     core = tuple(round(float(v) * dbu) for v in setting(config, "CORE_AREA").split())
@@ -659,7 +730,8 @@ def main():
     boxes = check_macros(results, design, config, core, macros, lef) if len(macros) == len(MASTERS) else {}
     if boxes:
         check_halos(results, design, config, core, boxes, placed, lef)
-    check_pins(results, design, config, boxes)
+    order, order_die = read_pin_order(args.pin_order, dbu) if args.pin_order else (None, None)
+    check_pins(results, design, config, boxes, order, order_die)
     if boxes:
         check_layers(results, design, config, boxes, macros, lef)
     check_scan(results, design, config, placed, lef)

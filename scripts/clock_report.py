@@ -84,7 +84,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sinks", required=True, help="clock arrival at every sink, from flow/clock_measure.tcl")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="flow settings, later files overriding earlier ones")
     parser.add_argument("--floorplan", required=True, help="the make include written by flow/floorplan.py")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -105,7 +105,9 @@ def main():
     judge_clock(lines, "clk_smp", sinks, None, args.max_skew)
 
     # utilization as the floorplan counts it, on the routed core
-    config = read_config(args.config)
+    config = {}
+    for path in args.config:
+        config.update(read_config(path))
     config.update(read_config(args.floorplan))
     design = read_def(Path(args.def_file).read_text())
     dbu = design["dbu"]
@@ -126,7 +128,12 @@ def main():
     utilization = (cells + macro_area) / core
     summary = (f"scan netlist {cells:.0f} um2 and macros {macro_area:.0f} um2 fill {100 * utilization:.2f}% "
                f"of the {x1 - x0:.2f} x {y1 - y0:.2f} um core")
-    if abs(utilization - target) > 0.01:
+    if config.get("FLOORPLAN_UTILIZATION_RULE") == "at_least":
+        if utilization < target:
+            lines.append(f"FAIL utilization: {summary}, target at least {100 * target:.0f}%")
+        else:
+            lines.append(f"PASS utilization: {summary}, target at least {100 * target:.0f}%")
+    elif abs(utilization - target) > 0.01:
         lines.append(f"FAIL utilization: {summary}, target {100 * target:.0f}% within 1 point")
     else:
         lines.append(f"PASS utilization: {summary}")
