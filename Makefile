@@ -265,11 +265,13 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev4-eco
 	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex \
 	  $(REV4_DIR)/extra/tail_state/cfg.hex
+	$(MAKE) rev5-layout
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_eco.toml --out $(SIGNOFF_OUT_REV2) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_lp.toml --out $(SIGNOFF_OUT_REV3) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/edch_sic_mo.toml --out $(SIGNOFF_OUT_REV4) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/edch_sic_compact.toml --out $(SIGNOFF_OUT_REV5) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
@@ -317,6 +319,7 @@ project-checks-layout:
 	$(call project_check,rev3-spare-check,$(MAKE) rev3-spare-check)
 	$(call project_check,base-record-check,$(MAKE) base-record-check)
 	$(MAKE) rev4-checks-layout
+	$(MAKE) rev5-checks-layout
 
 # the drop per rail, from each sign-off run
 project-checks-signoff:
@@ -327,6 +330,7 @@ project-checks-signoff:
 	$(call project_check,rev3-clock-slew,$(MAKE) rev3-clock-slew)
 	$(call project_check,rev3-mean-arrival,$(MAKE) rev3-mean-arrival)
 	$(MAKE) rev4-checks-signoff
+	$(MAKE) rev5-checks-signoff
 
 pending-check:
 	$(PYTHON) scripts/pending_check.py $(CHECKS_LOG) $(PENDING_LIST) $(PENDING_ARGS) | tee $(CHECKS_LOG:.txt=_pending.txt); \
@@ -406,6 +410,9 @@ release-run:
 	$(MAKE) rev4-eco
 	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex \
 	  $(REV4_DIR)/extra/tail_state/cfg.hex
+	$(MAKE) rev1-base-record-check base-record-check 2>&1 | tee build/release/base_records.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "release: a rebuilt base differs from its record"; exit 1; }
+	$(MAKE) rev5-layout
 	status=0; \
 	$(MAKE) -j 2 release-signoff project-checks-layout || status=1; \
 	$(MAKE) project-checks-signoff || status=1; \
@@ -415,6 +422,7 @@ release-run:
 	$(MAKE) gate-loop-report || status=1; \
 	$(MAKE) -j 2 power-hardbits || status=1; \
 	$(MAKE) rev3-liberty-slack || status=1; \
+	$(MAKE) rev5-liberty-slack || status=1; \
 	for log in build/release/*.log; do echo "$$log: $$(grep '^SIGNOFF' $$log)"; done | tee build/release/verdicts.txt; \
 	test ! -e build/release/failed || { cat build/release/failed; status=1; }; \
 	exit $$status
@@ -423,6 +431,7 @@ release-pictures:
 	$(MAKE) route-pictures rev2-pictures
 	$(MAKE) rev3-route-pictures rev3-clock-picture rev3-spare-picture
 	$(MAKE) rev4-route-pictures rev4-change-picture
+	$(MAKE) rev5-pictures
 	$(MAKE) unit-picture
 	$(MAKE) unit-picture UNIT_LAYOUT=$(REV2_DIR)/final
 	$(MAKE) unit-picture UNIT_LAYOUT=$(REV3_DIR)/final
@@ -460,8 +469,17 @@ release-signoff-rev3-release:
 release-signoff-rev4:
 	$(SIGNOFF) run signoff/edch_sic_mo.toml --record --out build/signoff/record_rev4 -j $(RELEASE_THREADS) \
 	  > build/release/record_rev4.log 2>&1 || echo "record run of edch_sic_mo failed" >> build/release/failed
+	$(MAKE) -j 2 release-signoff-rev4-release release-signoff-rev5
+
+release-signoff-rev4-release:
 	$(SIGNOFF) run signoff/edch_sic_mo.toml --release --out $(SIGNOFF_OUT_REV4) -j $(RELEASE_THREADS) \
 	  > build/release/release_rev4.log 2>&1
+
+release-signoff-rev5:
+	$(SIGNOFF) run signoff/edch_sic_compact.toml --record --out build/signoff/record_rev5 -j $(RELEASE_THREADS) \
+	  > build/release/record_rev5.log 2>&1 || echo "record run of edch_sic_compact failed" >> build/release/failed
+	$(SIGNOFF) run signoff/edch_sic_compact.toml --release --out $(SIGNOFF_OUT_REV5) -j $(RELEASE_THREADS) \
+	  > build/release/release_rev5.log 2>&1
 
 # signal pins of the first revision's routed layout, which the third revision
 # keeps (flow/rev3.mk)
@@ -585,6 +603,7 @@ handoff:
 	  -o $(PROJECT_DIR)/$(REV4_DIR)/final/edch_sic.gds
 	$(MAKE) rev4-mask-layers
 	cp $(REV4_DIR)/final/mask_layers.txt $(REV4_DIR)/handoff/edch_sic_mask_layers.txt
+	$(MAKE) rev5-handoff
 
 handoff-revision: $(HANDOFF_DIR)/check.txt $(HANDOFF_DIR)/models_check.txt
 
@@ -788,7 +807,9 @@ CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x
   eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases clock-slew-cases \
   mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early \
   rev3-cts rev3-grt rev3-route rev3-final rev3-spare-check rev3-spare-check-cases clock-wires-cases scan-spare-cases base-record-check \
-  base-record-cases rev4-signoff-function tail-runs-cases rev4-tail-state rev4-cur-ok-fault rev4-change rev4-eco rev4-base-record-check mask-layers-cases
+  base-record-cases rev4-signoff-function tail-runs-cases rev4-tail-state rev4-cur-ok-fault rev4-change rev4-eco rev4-base-record-check mask-layers-cases \
+  rev5-synth rev5-floorplan rev5-supply-check rev5-place rev5-check-floorplan rev5-check-floorplan-cases rev5-equivalence \
+  rev5-early
 
 .PHONY: ci signoff-function vectors-check
 ci:

@@ -854,3 +854,85 @@ of release 1.2.1.
        equivalence checker's proof.
      - ``runs/rtl-check.rst``: every run of the check with its revision,
        setting, load, phase times and verdict
+
+Revision 5 review
+-----------------
+
+The plan of revision 5, the fourth revision's function in a compact outline
+(specification, section Revision 5: a compact derivative), was read against
+the requirements and the whole plan before work began. Numbering starts at
+D1. The covers name the runs in ``runs/floorplan-rev5.rst``,
+``runs/route-rev5.rst`` and ``runs/release-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A 62% start differs from the requirements' 52%. At 52% revision 4's
+       netlist needs 3.12 mm2 of core, more than the released one, so any
+       smaller die breaks the figure, and a checker that holds every layout
+       to 52% fails revision 5.
+     - high
+     - Not a fault of the derivative: the 52% outline is the first
+       stepping's, which revisions 1 to 4 keep. The floorplan checker and
+       the clock report read each revision's own target
+       (``FLOORPLAN_UTILIZATION`` with ``FLOORPLAN_UTILIZATION_RULE =
+       at_least`` in ``flow/rev5.mk``), and the README gives revision 5's
+       start beside the 52% and says why.
+     - ``make rev5-check-floorplan`` in CI (62.08%, at least 62%), which
+       fails on revision 5's floorplan judged at the released outline
+       (``tests/cases/compact_at_released_outline``); the README's targets
+       table
+   * - D2
+     - Shared floorplan scripts would move revisions 1 to 4: a channel cut
+       from 260 to 150 um in a shared script moves both odd banks in every
+       revision, and revision 3's rebuilt base no longer matches its record.
+     - high
+     - Every value that revision 5 changes stands in ``flow/rev5.mk``
+       (outline, channel, context screen, placement density, pins, pool
+       stage, supply file, checker targets); the shared scripts read the
+       settings and keep their defaults. A base record of revision 1's final
+       layout is committed beside revision 3's, and ``make release``
+       compares both rebuilt bases with their records before it builds
+       revision 5 and stops on a difference.
+     - ``make rev1-base-record-check base-record-check`` in the release
+       (``build/release/base_records.log``); revision 3's base record check
+       in CI
+   * - D3
+     - The release would rest on the unsettled rtl check, and release 1.3
+       adds a fifth design to the same run.
+     - medium
+     - Settled by release 1.2.1: ``patience = 4`` in every configuration,
+       revision 5's too. A run that falls back to the optimised reading is
+       listed.
+     - the ten rtl verdicts of release 1.3 and revision 5's own sign-off
+       runs
+   * - D4
+     - The plan's first outline was off the site grid, and the area goal
+       admits any shape.
+     - medium
+     - The plan's outline is 4,131 sites by 349 rows. Revision 5's own
+       synthesis fills it to 61.99%, under the target, so the outline is
+       4,125 sites by 349 rows (core 1980.00 by 1319.22 um, die 2000.16 by
+       1341.90 um, 2,684,015 um2, 62.08%). The checker holds 1.5:1 within
+       one row (``FLOORPLAN_ASPECT_ROWS``).
+     - ``make rev5-check-floorplan`` (0.21 rows from 1.5:1); the sign-off's
+       die area against the goal
+   * - D5
+     - Revision 4's pin order was promised and not checked: a rewritten
+       pin script for the shorter edges could swap two buses in one gap and
+       pass every check that reads only sides.
+     - medium
+     - The pin script is written from revision 4's pins by
+       ``flow/outline_pins.py``, which fails if an edge's order would
+       change. The floorplan checker compares the order along each edge
+       with the released pin script, and revision 5's ``frozen`` table keeps
+       ``pin_order`` alone against revision 4's routed layout.
+     - revision 5's sign-off, frozen check; ``make rev5-check-floorplan``
+       (pins: every edge in the released pin order)

@@ -881,3 +881,182 @@ follow each other in the chain, so that the scan hop meets no clock skew.
 The change script times both hops in shift at the fast corner on the global
 route's estimate, before any wire is drawn, and stops on a negative hold
 slack. The hand-off's chain order is updated.
+
+Revision 5: a compact derivative
+--------------------------------
+
+The next chip carries six instances of the block, so its area counts six
+times. Revision 5 is the fourth revision's function laid out from synthesis
+in a smaller outline. Release 1.3 carries all five revisions; revisions 1 to
+4 keep their outline, layouts and figures.
+
+Function
+~~~~~~~~
+
+The fourth revision's, unchanged: the first revision's sources with the
+patches of the second, third and fourth revisions applied in order
+(``eco/rev2.patch``, ``eco/rev3.patch``, ``eco/rev4.patch``, all locked),
+synthesized as a whole. Its ``design.json`` (``build/rev5/design.json``) is
+the fourth revision's with the flow settings of revision 5, so the bench,
+its vectors and the extra benches are the fourth revision's. No RTL change
+was made for timing.
+
+Outline
+~~~~~~~
+
+The outline is a landscape rectangle of 1.5:1 whose die is at most
+2,690,000 um2 (the locked goal on ``die_area_um2``). Revision 5 starts at
+no less than 62% utilization, counted as for the first revision: the cell
+area of the scan-inserted netlist, before the clock tree, repair and fill,
+plus the macro area, over the core.
+
+The plan derived 4,131 sites by 349 rows from the third revision's netlist
+and 153 cells more (1.622 mm2). Revision 5's own synthesis counts
+760,547 um2 of scan cells and 861,017 um2 of macros, 1,621,564 um2, which
+fills 61.99% of that core. The outline is therefore six sites narrower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revisions 1 to 4
+     - revision 5
+   * - core, sites by rows
+     - 4,504 by 381
+     - 4,125 by 349
+   * - core
+     - 2161.92 by 1440.18 um
+     - 1980.00 by 1319.22 um (1.501:1, 0.21 rows from 1.5:1)
+   * - die (margins of 21 sites and 3 rows a side)
+     - 2182.08 by 1462.86 um, 3,192,087 um2
+     - 2000.16 by 1341.90 um, 2,684,015 um2 (15.9% less)
+   * - starting utilization
+     - 52.2% (the requirements' 52%)
+     - 62.08% (at least 62%)
+
+The requirements' 52% is the outline of the first stepping, which revisions
+1 to 4 keep (design review, D1). Revision 5 is an area-recovery derivative
+for another chip with an outline of its own; a denser start makes placement
+and routing harder and eases no limit. The floorplan checker holds revision
+5 to 1.5:1 within one row and to a starting utilization of at least 62%,
+and revisions 1 to 4 to their own 52% within a point.
+
+Floorplan
+~~~~~~~~~
+
+Data flow and pin sides are the first revision's: decoder streams north,
+estimates west, samples south, residual east. The macro script and the
+floorplan scripts are shared; revision 5's values stand in
+``flow/rev5.mk``.
+
+- North row, west to east: the context RAM, staging 0, the hard-bit RAM and
+  staging 1, flush with the north edge, their pins facing south, with gaps
+  of 104.48 um (165.12 um in revisions 1 to 4), each wider than the two
+  halos of 40 um.
+- Residual sandwich on the south-east corner: even banks on the south edge
+  facing north, odd banks above them facing south, antenna 1's column on the
+  east edge, the two columns 80 um apart (the gap is the two halos, a
+  routing gap). The channel between even and odd banks is 180 um (260 um in
+  revisions 1 to 4). It holds the residual unit, 71,800 um2 of cells with
+  their buffers and hold cells in the fourth revision, over the 1,451 um of
+  both columns and their gap: about 50 um of rows at full density, so the
+  100 um between the halos, with the 10 um hold strips, keep it near half
+  full for its wires and hold repair.
+- The centre band between the odd banks' halo and the north row's halo is
+  428 um high (469 um in revisions 1 to 4); the combiner takes its east
+  part above the banks, and the packet decoder, scheduler, spreader and
+  symbol unit its west part and the 539 um west of the banks.
+- Halos of 40 um are hard placement blockages; a soft strip of 10 um beyond
+  each macro's pin side keeps room for hold buffers and capture flops.
+- Density screens at 45%: under the context RAM's east end (150 um inside
+  it to 230 um beyond, 90 um high; 250 um in revisions 1 to 4) and at the
+  west mouths of both residual channels (160 um wide). The context screen
+  is lower because only 24 um of free rows lie between the context RAM's
+  and staging 0's halos above it, so the pool's modules stand below the
+  screen and must reach the cells legalized against the RAM's halo.
+- The sample input is held in the south-west corner, 400 um high, west of
+  the residual columns' halo.
+- Placement density 0.74: cells take 73.6% of the free area at global
+  placement (the placer's smallest feasible density).
+
+``runs/floorplan-rev5.rst`` records each floorplan attempt with its
+pictures and figures.
+
+Pins
+~~~~
+
+The 200 signal pins stand on the same edges and in the same order along
+each edge as revision 4's, which are the first revision's
+(``flow/edch_sic_pins.tcl``); ``flow/outline_pins.py`` moves them with what
+they serve and writes revision 5's pin script in its build folder:
+
+- north: each pin keeps its share of its gap of the north row, 10 um inside
+  the macros (``llr_*`` from 1138.08 um, ``hb_*`` to 1563.36 um along the
+  edge);
+- west: each pin keeps its distance below the context RAM (``est_*`` and
+  ``stat_*`` from 872.34 to 1171.38 um);
+- east: the residual pins keep their height above antenna 1's even bank
+  (283.50 to 328.86 um), inside the channel between the halos;
+- south: samples, clocks, reset and test keep their share of the edge west
+  of the residual columns' halo (8.16 to 498.72 um).
+
+Positions are on the routing grid, at least the first revision's smallest
+pitch apart, so no two pins change places. The script fails if an order
+would change, and the floorplan checker compares the order along each edge
+with the released one. The sign-off's ``frozen`` table keeps ``pin_order``
+against revision 4's routed layout. The supply pins are the TopMetal1
+straps, as before.
+
+Clocks, timing and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every limit of the block holds, as for revisions 3 and 4: 115.2 MHz at the
+slow corner with the same uncertainty, OCV and port budgets, hold at every
+corner, scan shift, insertion delay within 2.7 ns and skew within 0.6 ns,
+every clock pin within 150 ps at slow, leaves of up to eight sinks and the
+third revision's clock gating and tree settings. Revision 5 is a new layout
+for a new top, so its mean clock arrival is its own: the integration notes
+and its timing models give it at each corner for the top to balance to.
+Power is held to 32.6 mW on the locked workload run at the typical corner.
+
+Power grid
+~~~~~~~~~~
+
+Metal5 and TopMetal1 straps at the first revision's pitch and rules over
+the macros, the block's supply pins on TopMetal1 under the top's TopMetal2
+joins (``signoff/edch_sic_compact_supply.toml``, written by
+``scripts/supply_points.py`` from revision 5's floorplan with the same
+top-level straps), and static IR drop within 2% per rail.
+
+Spare pool
+~~~~~~~~~~
+
+The third revision's module, names, tie-offs, scan rule, 150 um grid and
+110 um reach, checked on the final layout. Revision 5 is laid out afresh,
+so ``flow/spare_place.tcl`` puts the pool in after global placement: each
+module's cells take free sites near their grid point, clear of macros,
+blockages and straps, fixed there, and the detailed placement legalizes the
+design around them; the router then wires their tie nets with the design,
+so no wire is moved after the fact. Modules are planned for 108 um at
+global placement, with modules added at the farthest cell where needed, so
+that the cells that legalization, the clock tree and repair add or move
+stay within 110 um. Tie nets and spare cells are kept from repair. The
+pool's flops are clocked by their tie cell; the placement report lists
+their clock pins as the only unclocked ones.
+
+Configuration and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/edch_sic_compact.toml`` (build folder ``build/rev5``) includes the
+locked ``signoff/edch_sic_compact.limits.toml`` and the supply file, runs
+with ``patience = 4`` and keeps ``pin_order`` alone frozen against revision
+4's routed layout. One cell Liberty, the sign-off's copy, serves every step,
+and the final layout is also timed at slow on the kit's newer revision as a
+recorded figure. Hand-off: GDS, LEF, Liberty by corner and mode, netlist,
+SPEF, SDC by mode, scan chain order, IR results and the base record
+(``runs/base-rev5.tsv`` and ``runs/base-rev5-layers.txt``, written by
+``make rev5-base-record`` and named by their digest).
+
+Revisions 1 to 4 do not change. ``make release`` compares the rebuilt bases
+of revisions 1 and 3 with their records (``runs/base-rev1*``,
+``runs/base-rev3*``) before it builds revision 5, and fails on a difference.

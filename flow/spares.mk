@@ -56,6 +56,24 @@ spare-picture:
 BASE_RECORD = $(PYTHON) scripts/base_record.py --def $(REV3_DIR)/final/edch_sic.def \
   --gds $(REV3_DIR)/final/edch_sic.gds --record runs/base-rev3.tsv --layers runs/base-rev3-layers.txt
 
+# the same record of the first revision's final layout (build/edch_sic) and of
+# the fifth's (build/rev5), each under its own name
+BASE_RECORD_OF = $(PYTHON) scripts/base_record.py --def $(1)/final/edch_sic.def --gds $(1)/final/edch_sic.gds \
+  --record runs/base-$(2).tsv --layers runs/base-$(2)-layers.txt
+
+.PHONY: rev1-base-record rev1-base-record-check rev5-base-record rev5-base-record-check
+rev1-base-record:
+	$(call BASE_RECORD_OF,build/edch_sic,rev1)
+
+rev1-base-record-check:
+	$(call BASE_RECORD_OF,build/edch_sic,rev1) --compare
+
+rev5-base-record:
+	$(call BASE_RECORD_OF,build/rev5,rev5)
+
+rev5-base-record-check:
+	$(call BASE_RECORD_OF,build/rev5,rev5) --compare
+
 .PHONY: base-record base-record-check base-record-cases
 base-record:
 	$(BASE_RECORD)
