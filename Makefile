@@ -391,7 +391,7 @@ power-hardbits-rev3:
 # revisions, records and then signs off each configuration with the release bars
 # on that build, runs the project's checks and writes the hand-off views.
 RELEASE_CLONE ?= $(abspath $(PROJECT_DIR)/../edch_sic-release)
-RELEASE_THREADS ?= 5
+RELEASE_THREADS ?= 6
 
 .PHONY: release release-run release-pictures release-signoff release-signoff-rev1 release-signoff-rev2
 release:
@@ -438,48 +438,48 @@ release-pictures:
 	$(MAKE) unit-picture UNIT_LAYOUT=$(REV4_DIR)/final
 
 # The record runs write runs/signoff.csv one after the other, since each
-# rewrites it; each release run follows its own record run.
+# rewrites it; each release run follows its own record run, beside the next
+# revision's record run, so that no more than two sign-off runs share the
+# machine. A failed run is noted in build/release/failed and the others go on.
+RELEASE_RUN = $(SIGNOFF) run $(2) --$(1) --out $(3) -j $(RELEASE_THREADS) > build/release/$(1)_$(4).log 2>&1 \
+  || echo "$(1) run of $(2) failed" >> build/release/failed
+
+.PHONY: release-signoff-rev3 release-signoff-rev4 release-signoff-rev5 \
+  release-record-rev2 release-record-rev3 release-record-rev4 release-record-rev5
 release-signoff:
-	$(SIGNOFF) run signoff/edch_sic.toml --record --out build/signoff/record -j $(RELEASE_THREADS) \
-	  > build/release/record_rev1.log 2>&1 || echo "record run of edch_sic failed" >> build/release/failed
-	$(MAKE) -j 2 release-signoff-rev1 release-signoff-later
+	$(call RELEASE_RUN,record,signoff/edch_sic.toml,build/signoff/record,rev1)
+	$(MAKE) -j 2 release-signoff-rev1 release-record-rev2
+	$(MAKE) -j 2 release-signoff-rev2 release-record-rev3
+	$(MAKE) -j 2 release-signoff-rev3 release-record-rev4
+	$(MAKE) -j 2 release-signoff-rev4 release-record-rev5
+	$(MAKE) release-signoff-rev5
 
 release-signoff-rev1:
-	$(SIGNOFF) run signoff/edch_sic.toml --release --out $(SIGNOFF_OUT) -j $(RELEASE_THREADS) \
-	  > build/release/release_rev1.log 2>&1
+	$(call RELEASE_RUN,release,signoff/edch_sic.toml,$(SIGNOFF_OUT),rev1)
 
-release-signoff-later:
-	$(SIGNOFF) run signoff/edch_sic_eco.toml --record --out build/signoff/record_rev2 -j $(RELEASE_THREADS) \
-	  > build/release/record_rev2.log 2>&1 || echo "record run of edch_sic_eco failed" >> build/release/failed
-	$(MAKE) -j 2 release-signoff-rev2 release-signoff-rev3
+release-record-rev2:
+	$(call RELEASE_RUN,record,signoff/edch_sic_eco.toml,build/signoff/record_rev2,rev2)
 
 release-signoff-rev2:
-	$(SIGNOFF) run signoff/edch_sic_eco.toml --release --out $(SIGNOFF_OUT_REV2) -j $(RELEASE_THREADS) \
-	  > build/release/release_rev2.log 2>&1
+	$(call RELEASE_RUN,release,signoff/edch_sic_eco.toml,$(SIGNOFF_OUT_REV2),rev2)
+
+release-record-rev3:
+	$(call RELEASE_RUN,record,signoff/edch_sic_lp.toml,build/signoff/record_rev3,rev3)
 
 release-signoff-rev3:
-	$(SIGNOFF) run signoff/edch_sic_lp.toml --record --out build/signoff/record_rev3 -j $(RELEASE_THREADS) \
-	  > build/release/record_rev3.log 2>&1 || echo "record run of edch_sic_lp failed" >> build/release/failed
-	$(MAKE) -j 2 release-signoff-rev3-release release-signoff-rev4
+	$(call RELEASE_RUN,release,signoff/edch_sic_lp.toml,$(SIGNOFF_OUT_REV3),rev3)
 
-release-signoff-rev3-release:
-	$(SIGNOFF) run signoff/edch_sic_lp.toml --release --out $(SIGNOFF_OUT_REV3) -j $(RELEASE_THREADS) \
-	  > build/release/release_rev3.log 2>&1
+release-record-rev4:
+	$(call RELEASE_RUN,record,signoff/edch_sic_mo.toml,build/signoff/record_rev4,rev4)
 
 release-signoff-rev4:
-	$(SIGNOFF) run signoff/edch_sic_mo.toml --record --out build/signoff/record_rev4 -j $(RELEASE_THREADS) \
-	  > build/release/record_rev4.log 2>&1 || echo "record run of edch_sic_mo failed" >> build/release/failed
-	$(MAKE) -j 2 release-signoff-rev4-release release-signoff-rev5
+	$(call RELEASE_RUN,release,signoff/edch_sic_mo.toml,$(SIGNOFF_OUT_REV4),rev4)
 
-release-signoff-rev4-release:
-	$(SIGNOFF) run signoff/edch_sic_mo.toml --release --out $(SIGNOFF_OUT_REV4) -j $(RELEASE_THREADS) \
-	  > build/release/release_rev4.log 2>&1
+release-record-rev5:
+	$(call RELEASE_RUN,record,signoff/edch_sic_compact.toml,build/signoff/record_rev5,rev5)
 
 release-signoff-rev5:
-	$(SIGNOFF) run signoff/edch_sic_compact.toml --record --out build/signoff/record_rev5 -j $(RELEASE_THREADS) \
-	  > build/release/record_rev5.log 2>&1 || echo "record run of edch_sic_compact failed" >> build/release/failed
-	$(SIGNOFF) run signoff/edch_sic_compact.toml --release --out $(SIGNOFF_OUT_REV5) -j $(RELEASE_THREADS) \
-	  > build/release/release_rev5.log 2>&1
+	$(call RELEASE_RUN,release,signoff/edch_sic_compact.toml,$(SIGNOFF_OUT_REV5),rev5)
 
 # signal pins of the first revision's routed layout, which the third revision
 # keeps (flow/rev3.mk)
