@@ -307,3 +307,109 @@ revision's own timing models, SDC and SPEF from ``build/rev4/handoff``.
 Release 1.2.1 signs off the fourth revision and the third revision's base
 with it. Release 1.2 did not sign off its fourth revision, which was made on
 the superseded base.
+
+Fifth revision at the top level
+-------------------------------
+
+The fifth revision is the fourth revision's function in a compact outline,
+for the next chip, which carries six instances of the block. It is a new
+layout: the top places it in a slot of its own, balances its ports to its
+own clock arrival and reads its own views (``build/rev5/handoff``). Its
+function, interface, modes and scan chain count are the fourth revision's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revisions 1 to 4
+     - revision 5
+   * - die
+     - 2182.08 by 1462.86 um
+     - 2000.16 by 1341.90 um (2,684,015 um2, 15.9% less)
+   * - core (from the die's lower left corner)
+     - (10.08, 11.34) to (2172.00, 1451.52) um
+     - (10.08, 11.34) to (1990.08, 1330.56) um
+   * - signal pins
+     - ``flow/edch_sic_pins.tcl``
+     - the same edges and the same order along each edge, moved with the
+       shorter edges (``build/rev5/handoff/edch_sic.lef``)
+   * - supply pins
+     - TopMetal1 straps, 4 um wide every 60 um, VDD from x = 60.08 um,
+       VSS from x = 30.08 um
+     - the same straps: 33 of each net, VDD from x = 60.08 um, VSS from
+       x = 30.08 um
+   * - clock arrival of ``clk``, slow / typical / fast
+     - revision 4: 1.781 / 1.126 / 0.754 ns
+     - 1.729 / 1.099 / 0.740 ns
+   * - clock arrival of ``clk_smp``, slow / typical / fast
+     - (in each revision's models)
+     - 1.196 / 0.747 / 0.494 ns
+   * - power on the workload at typical
+     - revision 4: 32.51 mW
+     - 32.33 mW
+   * - base record
+     - revision 3's ``e9bc65d7...``, revision 1's ``5f713056...``
+     - ``runs/base-rev5.tsv`` and ``runs/base-rev5-layers.txt``
+       (digest below)
+
+Pins. Along each edge the pins keep revision 4's order (the sign-off's
+``frozen`` check of ``pin_order`` against revision 4's routed layout and the
+floorplan checker both hold it), so the top's buses keep their order:
+
+- north: ``llr_*`` in the gap between staging 0 and the hard-bit RAM and
+  ``hb_*`` between the hard-bit RAM and staging 1, from 1138.08 to
+  1563.36 um along the edge (1198.56 to 1744.80 um in revisions 1 to 4);
+- west: ``est_*`` and ``stat_*`` from 872.34 to 1171.38 um up the edge
+  (993.30 to 1292.34 um), the same distance below the context RAM;
+- east: ``res_*`` from 283.50 to 328.86 um, unchanged, beside antenna 1's
+  residual channel;
+- south: ``smp_*``, the clocks, reset and test pins from 8.16 to 498.72 um
+  (11.04 to 680.16 um), west of the residual banks.
+
+Signal pins are on Metal2 (north and south) and Metal3 (east and west), as
+before; TopMetal2 is free over the whole block.
+
+Clocks. Every clock pin of both trees is within 150 ps at slow (142.9 ps
+worst), insertion is 1.693 ns and skew 0.169 ns on ``clk`` by the project's
+clock report. The mean arrivals above are the sign-off's, at the registers
+that the port budgets count from; the SDC files of the hand-off tie the port
+budgets to that arrival with the routed tree, and the timing models carry
+it. The top balances its port registers of this slot to these figures, not
+to revision 4's: the fifth revision's ``clk`` arrives 0.052 ns earlier at
+slow, which adds that much to hold and takes it from setup at the top's
+registers that capture the block's outputs.
+
+Power and supply. The top's TopMetal2 straps, 10 um wide with each net every
+100 um, join the block's TopMetal1 straps at 429 points per net
+(``signoff/edch_sic_compact_supply.toml``); the static drop is 0.049% on VDD
+and 0.045% on VSS.
+
+Spares. The fifth revision carries a pool of 89 modules (1,335 cells) with
+the third revision's module and names, placed after global placement and
+routed with the design; every standard cell is within 105.44 um of a module
+(limit 110). The pool of revision 5 is its own: its module numbers and places
+differ from revision 3's, so a later metal-only change of revision 5 is made
+on revision 5's base alone.
+
+Base records of release 1.3, each written by ``scripts/base_record.py`` and
+named by the SHA-256 digest of its two committed files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - record
+     - instances
+     - digest
+   * - 1 (and 2, made on it)
+     - ``runs/base-rev1.tsv``, ``runs/base-rev1-layers.txt``
+     - 139,730
+     - ``5f713056fbce276824d4ce81a0ec27f0a8f6678a1b3ef41e0491afe58343d4f0``
+   * - 3 (and 4, made on it)
+     - ``runs/base-rev3.tsv``, ``runs/base-rev3-layers.txt``
+     - 139,328
+     - ``e9bc65d779bdf339b49212bce89daeec237f25332dba8252498ff18501eff27e``
+   * - 5
+     - ``runs/base-rev5.tsv``, ``runs/base-rev5-layers.txt``
+     - 106,688
+     - ``8f377701825d325cbce53ad9b6532cfb11afa57943db507e62b78bad5be3b0ca``
