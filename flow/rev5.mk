@@ -58,7 +58,7 @@ FLOORPLAN_CONFIGS = flow/rev3.mk flow/rev5.mk
 # one of flow/edch_sic_pins.tcl, and the checker must fail on this floorplan
 # judged at the released outline
 FLOORPLAN_PIN_ORDER = flow/edch_sic_pins.tcl
-FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*) tests/cases/compact_at_released_outline
+FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*) $(wildcard tests/cases/compact_*)
 
 # Density screens. The context RAM's bus area keeps rev3's extent along the
 # RAM, but in this core the gap to staging 0's halo is 24 um, so no module

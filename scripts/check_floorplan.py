@@ -690,6 +690,24 @@ def apply_case(text, case):
     return text
 
 
+def swap_pins(text, first, second):
+    """Exchange the places of two pins in a DEF's PINS section."""
+    places = {}
+    for name in (first, second):
+        pattern = re.compile(rf"(-\s+{re.escape(name)}\s+\+\s+NET\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+)\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             re.S)
+        match = pattern.search(text)
+        if not match:
+            raise SystemExit(f"FAIL case: pin {name} not found in the layout")
+        places[name] = (match, pattern)
+    (match_a, pattern_a), (match_b, pattern_b) = places[first], places[second]
+    point_a = f"( {match_a.group(2)} {match_a.group(3)} )"
+    point_b = f"( {match_b.group(2)} {match_b.group(3)} )"
+    text = pattern_a.sub(lambda m: m.group(1) + "@@A@@", text, count=1)
+    text = pattern_b.sub(lambda m: m.group(1) + point_a, text, count=1)
+    return text.replace("@@A@@", point_b, 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -713,6 +731,8 @@ def main():
         case = json.loads((Path(args.case) / "case.json").read_text())
         if "turn" in case:
             text = apply_case(text, case)
+        if "swap_pins" in case:
+            text = swap_pins(text, *case["swap_pins"])
         # a case may judge the layout against another outline's settings
         config.update(case.get("settings", {}))
     design = read_def(text)
