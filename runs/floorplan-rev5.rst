@@ -121,8 +121,57 @@ residual unit alone. The combiner takes the whole band above the odd banks,
 the symbol unit has moved west under the context RAM, and the south-west
 corner below the sample input is still almost empty (about 500 by 250 um,
 held by the sample input's region and the pool), which is where a further
-shrink would come from; it was not tried, because attempt B meets every
-limit with margin and the goal by 5,985 um2.
+shrink would come from. Attempt B meets every limit and the goal with
+5,985 um2 to spare, and was released; study C below measures a smaller
+outline.
 
 Attempt B went on to detailed routing unchanged; ``runs/route-rev5.rst``
 has the closure and sign-off.
+
+C. A smaller outline, as a study
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Change: attempt B's settings at 4,061 sites by 344 rows (core 1949.28 by
+1300.32 um, 1.499:1; die 1969.44 by 1323.00 um, 2,605,569 um2, 2.9% less
+than attempt B), to measure how much the empty south-west corner and the
+margins of B leave. Built after release 1.3 had started from attempt B, at
+four threads in a folder of its own (``build/rev5_c``, a configuration that
+includes ``flow/rev5.mk`` and sets only the core), so its layout is not the
+one that eight threads give, and it was not released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt B
+     - study C
+   * - starting utilization
+     - 62.08%
+     - 63.97%
+   * - smallest feasible placement density
+     - 0.714
+     - 0.757 (above the setting of 0.74, which the placer raised)
+   * - placed setup at slow
+     - +0.753 ns
+     - +0.898 ns
+   * - global route: setup slow / hold fast
+     - +0.926 / +0.129 ns
+     - +0.777 / +0.136 ns
+   * - global route: edges over the adjusted capacity, first route
+     - 1, 0
+     - 1, 2
+   * - global route: tightest area
+     - 102% at (922, 893) um
+     - 100% at (936, 878) um
+   * - detailed route, extracted: setup slow / hold fast
+     - +0.769 / +0.089 ns
+     - +0.655 / +0.113 ns
+   * - sign-off ``--only slack,electrical,clocks,routing``
+     - (full run) +0.478 / +0.079 ns
+     - +0.378 / +0.054 ns, all four checks passed
+
+Study C closed timing, routing and the clock checks at a die 2.9% smaller,
+with less margin on both setup and hold and a placement density at the
+placer's feasible limit. It is the starting point if a later derivative
+needs more area; its power, decks, IR, pool reach and the rest of the
+sign-off were not run.

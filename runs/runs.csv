@@ -35,3 +35,4 @@ rev5-floorplan-a,uncommitted,place-stopped,,,,,,,,,,
 rev5-floorplan-b-place,40e9d4f,place,0.753,0.000,,,,1675991,,,,
 rev5-floorplan-b-grt,40e9d4f,grt,0.926,0.000,0.129,1,,,,,,
 rev5-signoff,40e9d4f,signoff-record-row-missing,0.478,0.000,0.079,1,0,1711272,1.693,0.169,0.049,32.33
+rev5-study-c,uncommitted,signoff-only-slack-electrical-clocks-routing,0.378,0.000,0.054,1,0,,,,,
