@@ -13,6 +13,21 @@ edch_sic,setup_slack_ns,0.835946
 edch_sic,synth_cells,44885
 edch_sic,timed_endpoints,27036
 edch_sic,wire_length_um,3.11222e+06
+edch_sic_compact,bench_user_samples_per_kcycle,1000
+edch_sic_compact,cell_area_um2,850255
+edch_sic_compact,core_area_um2,2.61206e+06
+edch_sic_compact,die_area_um2,2.68401e+06
+edch_sic_compact,excepted_endpoints,232
+edch_sic_compact,exceptions,14
+edch_sic_compact,hold_slack_ns,0.078938
+edch_sic_compact,max_delays_ns,48.68
+edch_sic_compact,multicycles,3
+edch_sic_compact,period_ns,8.68
+edch_sic_compact,power_mw,32.3258
+edch_sic_compact,setup_slack_ns,0.477758
+edch_sic_compact,synth_cells,44166
+edch_sic_compact,timed_endpoints,27123
+edch_sic_compact,wire_length_um,2.78871e+06
 edch_sic_eco,bench_user_samples_per_kcycle,1000
 edch_sic_eco,cell_area_um2,846566
 edch_sic_eco,core_area_um2,3.11355e+06
