@@ -901,9 +901,10 @@ D1. The covers name the runs in ``runs/floorplan-rev5.rst``,
        layout is committed beside revision 3's, and ``make release``
        compares both rebuilt bases with their records before it builds
        revision 5 and stops on a difference.
-     - ``make rev1-base-record-check base-record-check`` in the release
-       (``build/release/base_records.log``); revision 3's base record check
-       in CI
+     - ``make rev1-base-record-check base-record-check`` in the release:
+       both bases reproduced in release 1.3 (``5f713056...``,
+       ``e9bc65d7...``), and revisions 1 to 4 kept their released figures;
+       revision 3's base record check in CI
    * - D3
      - The release would rest on the unsettled rtl check, and release 1.3
        adds a fifth design to the same run.
@@ -911,8 +912,9 @@ D1. The covers name the runs in ``runs/floorplan-rev5.rst``,
      - Settled by release 1.2.1: ``patience = 4`` in every configuration,
        revision 5's too. A run that falls back to the optimised reading is
        listed.
-     - the ten rtl verdicts of release 1.3 and revision 5's own sign-off
-       runs
+     - the ten ``rtl`` verdicts of release 1.3, all passing (999 to 1,244 s),
+       none on the optimised reading, and revision 5's first sign-off run
+       (966 s)
    * - D4
      - The plan's first outline was off the site grid, and the area goal
        admits any shape.
@@ -922,8 +924,9 @@ D1. The covers name the runs in ``runs/floorplan-rev5.rst``,
        4,125 sites by 349 rows (core 1980.00 by 1319.22 um, die 2000.16 by
        1341.90 um, 2,684,015 um2, 62.08%). The checker holds 1.5:1 within
        one row (``FLOORPLAN_ASPECT_ROWS``).
-     - ``make rev5-check-floorplan`` (0.21 rows from 1.5:1); the sign-off's
-       die area against the goal
+     - ``make rev5-check-floorplan`` (0.21 rows from 1.5:1), which fails on
+       a core four rows off (``tests/cases/compact_aspect_off``); the
+       sign-off's die area against the goal, 2,684,015 um2 in release 1.3
    * - D5
      - Revision 4's pin order was promised and not checked: a rewritten
        pin script for the shorter edges could swap two buses in one gap and
@@ -934,5 +937,7 @@ D1. The covers name the runs in ``runs/floorplan-rev5.rst``,
        change. The floorplan checker compares the order along each edge
        with the released pin script, and revision 5's ``frozen`` table keeps
        ``pin_order`` alone against revision 4's routed layout.
-     - revision 5's sign-off, frozen check; ``make rev5-check-floorplan``
-       (pins: every edge in the released pin order)
+     - revision 5's sign-off, frozen check, passed in both runs of release
+       1.3; ``make rev5-check-floorplan`` (pins: every edge in the released
+       pin order), which fails on two north pins traded
+       (``tests/cases/compact_pins_swapped``)

@@ -36,3 +36,8 @@ rev5-floorplan-b-place,40e9d4f,place,0.753,0.000,,,,1675991,,,,
 rev5-floorplan-b-grt,40e9d4f,grt,0.926,0.000,0.129,1,,,,,,
 rev5-signoff,40e9d4f,signoff-record-row-missing,0.478,0.000,0.079,1,0,1711272,1.693,0.169,0.049,32.33
 rev5-study-c,uncommitted,signoff-only-slack-electrical-clocks-routing,0.378,0.000,0.054,1,0,,,,,
+release-1.3-rev1,a5b84e0,signoff,0.836,0.000,0.063,1,0,1706067,1.693,0.186,0.039,38.94
+release-1.3-rev2,a5b84e0,signoff,0.836,0.000,0.063,1,0,1707584,1.693,0.186,0.039,38.85
+release-1.3-rev3,a5b84e0,signoff,0.713,0.000,0.061,2,0,1717632,1.780,0.204,0.065,32.51
+release-1.3-rev4,a5b84e0,signoff,0.713,0.000,0.061,2,0,1717632,1.780,0.204,0.065,32.51
+release-1.3-rev5,a5b84e0,signoff,0.478,0.000,0.079,1,0,1711272,1.693,0.169,0.049,32.33
