@@ -2,7 +2,9 @@ Integration notes
 =================
 
 ``edch_sic`` is placed six times on the chip, once per sector-carrier. Each
-copy is a flat hard block of 2182.08 um by 1462.86 um. This page lists what
+copy is a flat hard block of 2182.08 um by 1462.86 um in revisions 1 to 4,
+and of 2000.16 um by 1341.90 um in the fifth revision, the compact
+derivative for the next chip (section Fifth revision at the top level). This page lists what
 the top level must provide and what it can rely on. The ports and their
 protocols are defined in the interface manual (*Interface of edch_sic*).
 

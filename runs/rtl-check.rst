@@ -258,3 +258,23 @@ Revision   Record run (s)  Release run (s)  Registers proved (release)
 
 With the setting the check has passed in 16 of 16 runs on revisions 1 to 4,
 alone and inside whole sign-off runs.
+
+In the release 1.3 run
+----------------------
+
+The release run of commit a5b84e0 (``runs/release-1.3.rst``) ran the check
+in ten whole sign-off runs, two at a time beside the project's checks, and
+it passed in all ten; none fell back to the optimised reading:
+
+=========  ==============  ===============  ===============================
+Revision   Record run (s)  Release run (s)  Points on random runs (release)
+=========  ==============  ===============  ===============================
+1          1,235           1,190            227 of 21,233
+2          1,244           1,185            226 of 21,236
+3          999             1,016            227 of 21,236
+4          1,222           1,081            226 of 21,239
+5          1,211           1,109            226 of 21,239
+=========  ==============  ===============  ===============================
+
+With the setting the check has passed in 26 of 26 runs recorded here: the
+8 of the study, the 8 of release 1.2.1 and these 10.
