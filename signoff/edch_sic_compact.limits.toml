@@ -106,8 +106,8 @@ figure = "bench_user_samples_per_kcycle"
 min = 1000
 
 # compact outline: 1.5:1 and at least 62% starting utilization of
-# revision 4's netlist and the macros give a core of 1981 x 1321 um and a
-# die of about 2001 x 1343 um
+# revision 4's netlist and the macros, planned at 4,131 sites by 349 rows
+# (core 1982.88 x 1319.22 um, die 2003.04 x 1341.90 um = 2,687,879 um2)
 [[goal]]
 figure = "die_area_um2"
 max = 2690000
