@@ -265,6 +265,7 @@ signoff: $(BUILD_DIR)/final/edch_sic.gds
 	$(MAKE) rev4-eco
 	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex \
 	  $(REV4_DIR)/extra/tail_state/cfg.hex
+	$(MAKE) mend-vectors
 	$(MAKE) rev5-layout
 	status=0; \
 	$(SIGNOFF) run signoff/edch_sic.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -410,6 +411,7 @@ release-run:
 	$(MAKE) rev4-eco
 	$(MAKE) rev4-synth $(REV3_DIR)/extra/stage_flags/cfg.hex $(REV4_DIR)/extra/stage_flags/cfg.hex \
 	  $(REV4_DIR)/extra/tail_state/cfg.hex
+	$(MAKE) mend-vectors
 	$(MAKE) rev1-base-record-check base-record-check 2>&1 | tee build/release/base_records.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || { echo "release: a rebuilt base differs from its record"; exit 1; }
 	$(MAKE) rev5-layout
@@ -807,7 +809,7 @@ CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x
   eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases clock-slew-cases \
   mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early \
   rev3-cts rev3-grt rev3-route rev3-final rev3-spare-check rev3-spare-check-cases clock-wires-cases scan-spare-cases base-record-check \
-  base-record-cases rev4-signoff-function tail-runs-cases rev4-tail-state rev4-cur-ok-fault rev4-change rev4-eco rev4-base-record-check mask-layers-cases \
+  base-record-cases rev4-signoff-function tail-runs-cases rev4-tail-state rev4-cur-ok-fault mend-bench mend-faults rev4-change rev4-eco rev4-base-record-check mask-layers-cases \
   rev5-synth rev5-floorplan rev5-supply-check rev5-place rev5-check-floorplan rev5-check-floorplan-cases rev5-equivalence \
   rev5-early
 

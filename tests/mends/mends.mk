@@ -19,6 +19,7 @@ $(2)/mends/done: $(4) $(MEND_SCRIPTS) $(wildcard tests/mend_*/*.py)
 
 .PHONY: mend-bench-$(1)
 mend-bench-$(1): $(2)/mends/done $(REV2_DIR)/design.json
+	test -n "$(MEND_TESTS)"
 	$(MEND_BENCH) bench BENCH_DIR=$(2)/mend_bench BENCH_DESIGN=$(4) BENCH_TESTS="$(MEND_TESTS)" \
 	  BENCH_ARGS=+vectors=$(2)/mends
 endef
@@ -51,3 +52,13 @@ $(foreach test,$(MEND_TESTS),$(eval $(call mend_fault_rule,$(test))))
 
 .PHONY: mend-faults
 mend-faults: $(addprefix mend-fault-,$(MEND_TESTS))
+
+MEND_VECTORS := build/mend_rev1/mends/done $(REV2_DIR)/mends/done $(REV3_DIR)/mends/done $(REV4_DIR)/mends/done
+
+.PHONY: mend-vectors
+mend-vectors: $(MEND_VECTORS) $(REV2_DIR)/design.json
+
+signoff-function: build/mend_rev1/mends/done $(REV2_DIR)/design.json
+rev2-signoff-function: $(REV2_DIR)/mends/done
+rev3-signoff-function: $(REV3_DIR)/mends/done
+rev4-signoff-function: $(REV4_DIR)/mends/done
