@@ -143,6 +143,45 @@ of its release (see Reset). ``llr_ready`` and ``hb_ready`` are also 0 while
 the time base is not aligned (``stat_aligned`` = 0). ``est_ready`` does not
 depend on the alignment, so the users can be configured before samples flow.
 
+Each stream enters an input buffer of three words (the port capture and a
+two-entry skid), from which its unit takes the words in order, and its ready
+falls when the buffer is full. Outside reset, ``est_ready`` is 0 only while a
+commit waits or writes and the buffer is full. While aligned, ``llr_ready`` is
+0 only while the burst before is processed, a burst waits for a commit of its
+user, or an early burst is held, and ``hb_ready`` only while a set is written
+or an early set is held. Causes of one ready can follow each other, and each
+holds it at 0 for at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready
+     - 0 while
+     - longest
+   * - ``est_ready``
+     - a commit waits for a burst of its user
+     - until the burst has been written back or dropped, which is at most 45
+       cycles after the symbol unit takes its last word (its header if it has
+       no data words), or at the start of the next period when its words stop
+   * - ``est_ready``
+     - a commit waits for a preload of its user, and writes
+     - 140 cycles
+   * - ``llr_ready``
+     - the burst before is processed
+     - 45 cycles
+   * - ``llr_ready``
+     - a burst waits for a commit of its user
+     - 140 cycles
+   * - ``llr_ready``
+     - an early burst is held
+     - until the period in which its ``r`` becomes 0, at most three periods
+   * - ``hb_ready``
+     - a set is written
+     - 12 cycles
+   * - ``hb_ready``
+     - an early set is held
+     - until the period in which its ``r`` becomes 1, at most two periods
+
 After a reset, and after any fault that ends a packet or burst early, a
 stream's words are dropped until a word with ``*_first`` = 1, so a reset in
 mid-packet never turns payload into a header. Words dropped after a reset
@@ -185,11 +224,12 @@ the time base is not aligned. That sample starts segment 0 of the
 block frame (frame segment ``fs`` = 0). Period 0 begins 70 cycles after the
 sample leaves the sample FIFO. Depending on the phase of the two clocks and the
 synchronizers, that is 70 to 84 cycles of ``clk`` after the sample was captured
-at the port, and ``stat_aligned`` rises within that range. Period ``p`` then begins
-``1920 p`` cycles after period 0, and the segment with frame segment
+at the port. Period ``p`` then begins ``1920 p`` cycles after period 0, and the segment with frame segment
 ``fs(p) = (fs0 + p) mod 600`` is the one whose first sample arrives just
 before period ``p`` begins (``fs0`` is the frame segment of the aligning
-sync). ``stat_aligned`` is 1 from period 0 on.
+sync). The cycles of a period are numbered 0 to 1919. ``stat_aligned`` reads
+1 from cycle 1 of period 0 on, so cycle 0 of period 0 is the cycle before it
+first reads 1.
 
 Each later sync must fall at antenna 0's first sample of a segment whose frame
 segment is a multiple of 40. A sync elsewhere, or on antenna 1, is a ring
@@ -250,11 +290,20 @@ Every packet starts with a header word:
    * - ``[31:8]``
      - 0
 
-A packet takes effect only when its last word has been transferred (its
-commit). A packet cut short by a new first word, a packet of an unknown type,
-a packet for user 15 and a CHANNEL packet with ``D`` above 639 are dropped
-whole and set ``stat_pkt_err``. Words after the end of a packet and before
-the next first word are dropped and set ``stat_pkt_err``.
+A packet takes effect at its commit, which is the last of the decoder's
+context writes for it, and for a STATUS_CLEAR the cycle in which the decoder
+takes it. Packets commit in stream order, at the earliest the number of cycles
+after the transfer of their last word that the table below gives. A commit
+comes later while it or a packet before it waits for a burst or a preload of
+its user (see When configuration takes effect), and while the symbol unit or a
+run uses the context RAM. The decoder takes no word while a commit waits or
+writes, so at most two words after the last word of the waiting packet are
+transferred before ``est_ready`` falls.
+
+A packet cut short by a new first word, a packet of an unknown type, a packet
+for user 15 and a CHANNEL packet with ``D`` above 639 are dropped whole and
+set ``stat_pkt_err``. Words after the end of a packet and before the next
+first word are dropped and set ``stat_pkt_err``.
 
 .. list-table::
    :header-rows: 1
@@ -262,18 +311,23 @@ the next first word are dropped and set ``stat_pkt_err``.
    * - type
      - name
      - payload words
+     - earliest commit, cycles after the last word
    * - 1
      - USER_CONFIG
      - 4
+     - 4, or 6 with restart = 1
    * - 2
      - GAINS
      - 1
+     - 4
    * - 3
      - CHANNEL
      - 12
+     - ``NUM_TAPS`` + 4
    * - 4
      - STATUS_CLEAR
      - 0
+     - 1
 
 USER_CONFIG payload:
 
@@ -353,25 +407,40 @@ The packet always carries five taps. Taps ``t >= NUM_TAPS`` are ignored, and
 their delays are stored as 0.
 
 STATUS_CLEAR clears ``stat_late``, ``stat_ring_err`` and ``stat_pkt_err`` at
-commit. An event in the commit cycle sets its flag again.
+its commit, and they read 0 from the next cycle. An event in the commit cycle
+or later sets its flag again, and an event between the packet's transfer and
+its commit may be cleared with the others (Status gives the cycle of each
+event).
 
 When configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The symbol unit reads a user's configuration, gain sets and budget state
-  once, at the start of each burst. A commit for a user and a burst of the
-  same user never overlap: the commit waits (``est_ready`` = 0) while a burst
-  of that user is in the symbol unit, and a burst waits for a commit that has
-  begun. A burst therefore sees all of a packet or none of it, and sees every
-  packet committed before its header was transferred.
-* ``D`` and the active flag are sampled at the start of each period ``p`` and
-  used by the runs of period ``p+1``. The sampled ``D`` places the run's
-  window. The path delays are stored with the ``D`` of their own CHANNEL
-  packet, and a run whose window ``D`` differs from it moves every tap to
-  ``d_t + D_packet - D``, so that the taps keep the alignment of the packet.
-  A run in which a tap below ``NUM_TAPS`` then falls outside 0 to 31
-  contributes nothing and sets no flag. It stores its scrambling state and a
-  zero tail like a run without a burst.
+  once, at the start of each burst (see Burst timing). A commit for a user and
+  a burst of the same user never overlap. A commit waits while a burst of that
+  user is in the symbol unit, until the burst has been written back or
+  dropped, and a burst waits while a commit of its user waits or writes, also
+  while that commit waits for a preload (up to the preload's 128 cycles). A
+  burst therefore sees all of a packet or none of it, and sees every packet
+  committed before its header was transferred. A held early burst is not in
+  the symbol unit and holds no commit.
+* ``D`` and the active flag are sampled in the first cycle of each period
+  ``p`` and used by the runs of period ``p+1``, so they are those of the
+  packets committed before that cycle. A CHANNEL packet whose last word is
+  transferred in the last ``NUM_TAPS`` + 4 cycles of a period (1913 to 1919
+  at ``NUM_TAPS`` = 3), or a USER_CONFIG in the last 4 cycles (6 with
+  restart = 1), is therefore sampled a period later, and so is any packet
+  whose commit waits past the period's end. The sampled ``D`` places the
+  run's window. The path delays are stored with the ``D`` of their own
+  CHANNEL packet, and a run whose window ``D`` differs from it moves every tap
+  to ``d_t + D_packet - D``, so that the taps keep the alignment of the
+  packet. A run in which a tap below ``NUM_TAPS`` then falls outside 0 to 31
+  contributes nothing, and like any run sets ``stat_late`` only when it has
+  no staged burst. It stores its scrambling state and a zero tail like a run
+  without a burst. When a user's ``D`` is lowered, the first run with the new
+  ``D`` skips the samples that the user's previous window covered, so that no
+  sample is subtracted twice. When ``D`` is raised, the samples between the
+  two windows are not cancelled.
 * A run reads ``tau``, the scrambling code, the path delays and the channel
   estimates in its preload, during the 128 cycles before it starts. A commit
   for the user waits while the preload is in progress, and the preload waits
@@ -453,32 +522,44 @@ Burst timing
 
 During period ``p`` the symbol unit fills the staging buffer for the runs of
 period ``p+1``, whose windows start in segment ``p-5``. The fill tag is
-``(fs(p) - 5) mod 8``. For a burst with target tag ``T`` let
-``r = (T - fill tag) mod 8``:
+``(fs(p) - 5) mod 8``. A header is judged with the fill tag of the cycle in
+which the symbol unit takes it, at the earliest the cycle after its transfer.
+For a burst with target tag ``T`` let ``r = (T - fill tag) mod 8``:
 
-* ``r = 0``: the burst is in time and is processed.
-* ``r`` = 1, 2 or 3: the burst is early. Its header and up to three more
-  words are taken, and ``llr_ready`` stays 0 until the period in which ``r``
-  becomes 0.
+* ``r = 0``: the burst is in time. Its processing starts when the symbol unit
+  takes its header.
+* ``r`` = 1, 2 or 3: the burst is early. Its header and at most one more
+  word, which may be the next burst's header, are taken, and ``llr_ready``
+  stays 0 until the period in which ``r`` becomes 0. The burst's processing
+  starts in the first cycle of that period. Until then it is held, and a held
+  burst is not in the symbol unit.
 * ``r`` = 4 to 7: the burst is late. It is taken and dropped whole, and sets
   ``stat_late``.
 
-A burst whose last word is transferred less than 8 cycles before its period
-ends is dropped whole and sets ``stat_late``. A burst cut short by a new first word is
-dropped and sets ``stat_pkt_err``. A burst with ``crc`` = 1 whose hard bits
+A burst reads its user's configuration when its processing starts, and the
+period in which it starts is its period. A burst whose last word is
+transferred in one of the last 8 cycles of its period (1912 to 1919), or not
+within its period, is dropped whole and sets ``stat_late``. Every other burst
+meets this deadline, whatever its mask. A burst cut short by a new first word
+is dropped and sets ``stat_pkt_err``. A burst with ``crc`` = 1 whose hard bits
 are not stored (see Hard-bit stream) is dropped and sets ``stat_late``. A
-burst for user 15, and words after a complete burst and before the next
-first word, are dropped and set ``stat_pkt_err``. The rest of a burst that
-was dropped for lateness is dropped without a further flag, and a burst cut
-off by a ring error is discarded without a flag. A dropped burst changes no
-budget state and no gain set. A burst for a user
-that has had no USER_CONFIG since reset is dropped without a flag. A burst for
-the same user and window as an earlier complete burst replaces it: the earlier
-burst is no longer staged from the replacement's header on, so a replacement
-that is then dropped leaves the window without a burst. A replacement keeps
-the gain set of the burst that it replaces and takes no pending set. Its
-remaining budget starts from the state that the replaced burst stored, so the
-energy accepted by the replaced burst stays charged to the slot.
+burst for user 15, and words after a complete burst and before the next first
+word, are dropped and set ``stat_pkt_err``. The rest of a burst dropped with
+``stat_late`` (late, incomplete at its deadline or without its hard bits) is
+dropped without a further flag, and a burst cut off by a ring error is
+discarded without a flag. A dropped burst changes no budget state and no gain
+set. A burst for a user that has had no USER_CONFIG since reset is dropped
+without a flag.
+
+A burst for the same user and window as an earlier complete burst replaces
+it: the earlier burst is no longer staged from the start of the replacement's
+processing on, so a replacement that is then dropped leaves the window without
+a burst. A replacement keeps the gain set of the burst that it replaces and
+takes no pending set. Its remaining budget starts from the state that the
+replaced burst stored, so the energy accepted by the replaced burst stays
+charged to the slot. A restart between a burst and its replacement applies to
+the replacement, which takes the gain set in force after the restart and a
+fresh budget.
 
 The tag has three bits, so a burst sent five to eight periods after its fill
 period cannot be told from an early or in-time one and would be spread with
@@ -486,6 +567,10 @@ the code of another window. The decoder must send every burst and hard-bit
 set at most four periods after its fill period, where it is still seen as
 late. An early burst holds the stream, so it must not be sent while bursts
 for the current fill tag remain to be sent, because those would then be late.
+A header that waits behind a held early burst is judged in the period in
+which that burst's processing starts, so behind an early burst the decoder
+sends only early bursts for the same or a later window, and it sends its late
+bursts before the early one.
 
 Hard-bit stream
 ---------------
@@ -497,18 +582,26 @@ and the target tag in ``[6:4]``, the rest 0. Data word 0 holds code 1's bits
 ``[15:0]`` and code 4's in ``[31:16]``. Bit 0 is the symbol +63 and bit 1 the
 symbol -63.
 
-With ``r`` computed from the fill tag as for LLR bursts, ``r`` = 0 or 1 is in
-time and stored, ``r`` = 2 or 3 is early and held, and ``r`` = 4 to 7 is late,
-dropped, and sets ``stat_late``. A stored set stays usable until the LLR burst
-of the same user and tag has used it or the block stores a newer set for the
-same user and tag parity, and it is discarded at the start of the first
-period in which its ``r`` is above 1. A set cut short by a new first word sets
-``stat_pkt_err`` and leaves the older set of that user and parity in place.
-An early set is held by ``hb_ready`` = 0 until the period in which its ``r``
-is 1. An LLR burst with ``crc`` = 1 uses the set of the same user and tag
-that is stored when its processing starts, which is at its header for a burst
-in time and at the start of the period in which ``r`` becomes 0 for an early
-one.
+With ``r`` computed from the fill tag as for LLR bursts when the hard-bit
+input takes the header, ``r`` = 0 or 1 is in time and the set is taken,
+``r`` = 2 or 3 is early and the set is held, and ``r`` = 4 to 7 is late, and
+the set is dropped and sets ``stat_late``. An early set is held by
+``hb_ready`` = 0 until the period in which its ``r`` is 1, and is taken then.
+A set that has been taken is stored when its last word has been written if
+its ``r`` is still 0 or 1, and is otherwise dropped without a flag. A stored
+set stays usable until the LLR burst of the same user and tag has used it or
+the block stores a newer set for the same user and tag parity, and it is
+discarded at the start of the first period in which its ``r`` is above 1. A
+set cut short by a new first word sets ``stat_pkt_err`` and leaves the older
+set of that user and parity in place. Words after a complete set and before
+the next header, and a set for user 15, are dropped and set ``stat_pkt_err``.
+
+An LLR burst with ``crc`` = 1 uses the set of the same user and tag that is
+stored when its processing starts (see Burst timing), and a set whose last
+word was transferred before the burst's header is stored for it by then. A set
+still in reception does not delay the burst, which uses the stored set, and
+the newer set replaces the stored one when it is complete. A burst that is
+dropped has not used its set.
 
 Symbol unit
 -----------
@@ -570,7 +663,8 @@ window is ``(fp - 4 hs_off) mod 600 div 120``, and the subframe of every
 staged burst is stored with the set in force. At the start of a burst, a
 pending set becomes the set in force when the burst's window has ``sp = 0``
 or lies in another subframe than the user's last staged burst. After a
-restart the first switch waits for a window with ``sp = 0``. The pending set
+restart the user has no last staged burst, so until its next staged burst a
+pending set waits for a window with ``sp = 0``. The pending set
 stays pending until a staged burst has taken it, so a dropped burst at
 ``sp = 0`` defers the switch only to the next staged burst. A replacement
 takes no pending set. A GAINS packet committed later is pending again. The
@@ -741,10 +835,11 @@ frame.
 
 The user's scrambling state is valid from the first run of a window with
 ``fp = 0`` after the user became active (or was restarted or re-enabled)
-until the next restart, disable or reset. The stored state is used only by
-the window that directly follows the stored one (frame segment one higher),
-so after a ring error, which loses segments, a user resumes at its next frame
-start. A run whose scrambling state is not valid contributes nothing.
+until the next restart, disable, ring error or reset. The stored state is
+used only by the window that directly follows the stored one (frame segment
+one higher). A ring error makes every stored scrambling state and tail
+invalid, so after it each user resumes at its next frame start. A run whose
+scrambling state is not valid contributes nothing.
 
 Delay-line tail
 ~~~~~~~~~~~~~~~
@@ -799,13 +894,14 @@ the user's window for the segment ``p-6``: sample position
 ``k = 128 fs(p-6) + D + n`` for ``n`` = 0 to 127, in the ring (ring word of
 antenna ``a``, bank ``k mod 2``, address ``(k >> 1) mod 512``).
 
-A run contributes when the user is active, its scrambling state is valid and
-a complete burst for the window is staged. It then replaces each residual
-``r`` of both antennas with ``r' = sat16(r - c)``, the in-phase and quadrature
-parts saturated separately to -32768 .. 32767. A run of an active user with a
-valid scrambling state and no staged burst sets ``stat_late``. In revisions 1
-to 3 it contributes nothing. In revision 4 it subtracts its tail chips when it
-has a valid tail (below).
+A run contributes when the user is active, its scrambling state is valid, a
+complete burst for the window is staged and its taps lie within 0 to 31 after
+the move by ``D`` (see When configuration takes effect). It then replaces each
+residual ``r`` of both antennas with ``r' = sat16(r - c)``, the in-phase and
+quadrature parts saturated separately to -32768 .. 32767. A run of an active
+user with a valid scrambling state and no staged burst sets ``stat_late``. In
+revisions 1 to 3 it contributes nothing. In revision 4 it subtracts its tail
+chips when it has a valid tail (below).
 
 Because two runs of one period may cover the same sample, the order above is
 part of the function: the saturation makes it visible. A run writes each word
@@ -863,24 +959,44 @@ Status
        segment is a multiple of 40, a full sample FIFO
      - STATUS_CLEAR, reset
    * - ``stat_pkt_err``
-     - a dropped packet or burst (cut short, unknown type, user 15, ``D``
-       above 639) and stray words after a packet
+     - a dropped packet, burst or hard-bit set (cut short, unknown type, user
+       15, ``D`` above 639) and stray words after a packet, burst or set
      - STATUS_CLEAR, reset
+
+A flag reads 1 in the cycle after its event. The event of a word that is
+dropped with a flag (a late header, a header for user 15 or of an unknown
+type, a stray word, the first word that cuts a packet, burst or set short,
+word 0 of a CHANNEL packet with ``D`` above 639) is the cycle in which the
+unit that checks the word reaches it in its input buffer. That is at the
+earliest the cycle after the word's transfer, and later while the word waits
+behind a commit, burst or set in progress. A burst without its hard-bit set is
+detected 7 cycles after its processing starts, later while its context reads
+wait. A burst that misses its deadline is detected in cycle 0 of the next
+period, and a run without a staged burst 9 cycles after its run slot
+begins. ``stat_ring_err`` reads 1 in cycle 1 of the
+period whose start finds the sample writer outside its segment, 2 cycles after
+a misplaced sync leaves the sample FIFO, and 4 to 5 cycles after the
+``clk_smp`` edge that finds the FIFO full. ``stat_aligned`` falls when
+``stat_ring_err`` rises.
 
 After a ring error the time base is no longer aligned. Runs stop, a segment
 that is being streamed is cut off, staged bursts and hard-bit sets are
-discarded, and the time base aligns again at the next sample with
+discarded, and so are a held early burst and a held early hard-bit set, whose
+remaining words are taken as soon as their stream is ready again and dropped
+without a flag. The time base aligns again at the next sample with
 ``smp_sync`` = 1, as after reset. A sync in the wrong place is itself the
 error, so the sync after it realigns. The frame segment goes on counting,
 because the period counter runs on through the error and the two clocks share
 one reference. The segment that the sync starts is the one whose period on
-the running count begins nearest to the new period 0, and the new ``fs0`` is
-the multiple of 40 nearest to it, modulo 600. A missing sync or an outage of
+the running count begins nearest to the new period 0, the earlier one when
+the new period 0 begins midway (960 cycles after the start of a period of the
+running count). The new ``fs0`` is the multiple of 40 nearest to that
+segment's frame segment, modulo 600, the higher one when it lies midway (so
+frame segment 20 gives 40, and 580 gives 0). A missing sync or an outage of
 any length therefore resumes on the right slot, as long as the sync comes back
 within 20 segments of its place in time. Configuration and channel estimates
-are kept. A stored scrambling state is of no use to a window that does not
-follow it (see Long scrambling code), so each user resumes at its next frame
-start.
+are kept, and each user resumes at its next frame start (see Long scrambling
+code).
 
 Reset
 -----
