@@ -72,8 +72,20 @@ specification count from the mean clock arrival at the block's registers,
 which the routed layout puts at 1.737 ns after ``clk`` at the slow corner,
 1.108 ns at the typical and 0.745 ns at the fast one (sign-off's figures,
 the same in both revisions). The top level balances its own port registers on
-``clk`` to that arrival. ``clk_smp`` is asynchronous to ``clk`` and enters
-only the sample FIFO's write side.
+``clk`` to that arrival. ``clk_smp`` enters only the sample FIFO's write side
+and has no fixed phase to ``clk``, but the block's time base counts 1920
+cycles of ``clk`` for each segment and never follows the samples. ``clk`` must
+therefore be frequency-locked to the reference of ``clk_smp``, at exactly 3.75
+times its frequency on average, for example from a PLL locked to the
+fronthaul-recovered reference. After an alignment the samples may then arrive
+up to about 60 cycles of ``clk`` (0.5 us) later than where the alignment
+placed them, which is the margin of the specification's Schedule, and up to
+about 1,800 cycles earlier. Beyond that, a period start finds the sample
+writer outside its segment, and the block sets ``stat_ring_err``, loses its
+alignment, discards its staged bursts and hard-bit sets and aligns again at
+the next sync (interface manual, *Status*). A ``clk`` from a free-running
+crystal drifts that far within tens of milliseconds to seconds (60 cycles in
+26 ms at 20 ppm), so the block would lose its alignment again and again.
 
 The decoder, despreader and DSP ports are flopped at the top on ``clk``. The
 residual stream has no backpressure: the despreader must accept a word in any

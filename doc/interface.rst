@@ -38,7 +38,10 @@ driven from a flip-flop, so each port costs one cycle of latency on its clock.
      - 1
      - 
      - south
-     - sample clock, 30.72 MHz, asynchronous to ``clk``
+     - sample clock, 30.72 MHz, from the reference to which ``clk`` is
+       frequency-locked (``clk`` is exactly 3.75 times its frequency on
+       average), at no fixed phase to ``clk`` (integration notes, *Clocks and
+       timing*)
    * - ``rst_n``
      - in
      - 1
