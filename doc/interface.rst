@@ -165,13 +165,14 @@ holds it at 0 for at most:
      - a commit waits for a burst of its user
      - until the burst has been written back or dropped, which is at most 45
        cycles after the symbol unit takes its last word (its header if it has
-       no data words), or at the start of the next period when its words stop
+       no data words) and more while runs use the context RAM, or at the start
+       of the next period when its words stop
    * - ``est_ready``
      - a commit waits for a preload of its user, and writes
      - 140 cycles
    * - ``llr_ready``
      - the burst before is processed
-     - 45 cycles
+     - 45 cycles, more while runs use the context RAM
    * - ``llr_ready``
      - a burst waits for a commit of its user
      - 140 cycles
