@@ -535,25 +535,23 @@ For a burst with target tag ``T`` let ``r = (T - fill tag) mod 8``:
 * ``r`` = 1, 2 or 3: the burst is early. Its header and at most one more
   word, which may be the next burst's header, are taken, and ``llr_ready``
   stays 0 until the period in which ``r`` becomes 0. The burst's processing
-  starts in the first cycle of that period. Until then it is held, and a held
-  burst is not in the symbol unit.
+  starts in the first cycle of that period, and until then it is held.
 * ``r`` = 4 to 7: the burst is late. It is taken and dropped whole, and sets
   ``stat_late``.
 
-A burst reads its user's configuration when its processing starts, and the
-period in which it starts is its period. A burst whose last word is
-transferred in one of the last 8 cycles of its period (1912 to 1919), or not
-within its period, is dropped whole and sets ``stat_late``. Every other burst
-meets this deadline, whatever its mask. A burst cut short by a new first word
-is dropped and sets ``stat_pkt_err``. A burst with ``crc`` = 1 whose hard bits
-are not stored (see Hard-bit stream) is dropped and sets ``stat_late``. A
-burst for user 15, and words after a complete burst and before the next first
-word, are dropped and set ``stat_pkt_err``. The rest of a burst dropped with
-``stat_late`` (late, incomplete at its deadline or without its hard bits) is
-dropped without a further flag, and a burst cut off by a ring error is
-discarded without a flag. A dropped burst changes no budget state and no gain
-set. A burst for a user that has had no USER_CONFIG since reset is dropped
-without a flag.
+The period in which a burst's processing starts is its period. A burst whose
+last word is transferred in one of the last 8 cycles of its period (1912 to
+1919), or not within its period, is dropped whole and sets ``stat_late``.
+Every other burst meets this deadline, whatever its mask. A burst cut short
+by a new first word is dropped and sets ``stat_pkt_err``. A burst with
+``crc`` = 1 whose hard bits are not stored (see Hard-bit stream) is dropped
+and sets ``stat_late``. A burst for user 15, and words after a complete
+burst and before the next first word, are dropped and set ``stat_pkt_err``.
+The rest of a burst dropped with ``stat_late`` (late, incomplete at its deadline or
+without its hard bits) is dropped without a further flag, and a burst cut off
+by a ring error is discarded without a flag. A dropped burst changes no budget
+state and no gain set. A burst for a user that has had no USER_CONFIG since
+reset is dropped without a flag.
 
 A burst for the same user and window as an earlier complete burst replaces
 it: the earlier burst is no longer staged from the start of the replacement's
@@ -602,10 +600,10 @@ the next header, and a set for user 15, are dropped and set ``stat_pkt_err``.
 
 An LLR burst with ``crc`` = 1 uses the set of the same user and tag that is
 stored when its processing starts (see Burst timing), and a set whose last
-word was transferred before the burst's header is stored for it by then. A set
-still in reception does not delay the burst, which uses the stored set, and
-the newer set replaces the stored one when it is complete. A burst that is
-dropped has not used its set.
+word was transferred before the burst's header counts as stored. A set still
+in reception does not delay the burst, which uses the stored set, and the
+newer set replaces the stored one when it is complete. A burst that is dropped
+has not used its set.
 
 Symbol unit
 -----------
