@@ -223,17 +223,17 @@ positions), a slot 40 segments, an HS-DPCCH subframe 120 segments and a frame
 segment arrives.
 
 After reset the time base is not aligned. It aligns on the first sample with
-``smp_sync`` = 1 and ``smp_ant`` = 0; a sync on antenna 1 is ignored while
-the time base is not aligned. That sample starts segment 0 of the
-block frame (frame segment ``fs`` = 0). Period 0 begins 70 cycles after the
-sample leaves the sample FIFO. Depending on the phase of the two clocks and the
-synchronizers, that is 70 to 84 cycles of ``clk`` after the sample was captured
-at the port. Period ``p`` then begins ``1920 p`` cycles after period 0, and the segment with frame segment
-``fs(p) = (fs0 + p) mod 600`` is the one whose first sample arrives just
-before period ``p`` begins (``fs0`` is the frame segment of the aligning
-sync). The cycles of a period are numbered 0 to 1919. ``stat_aligned`` reads
-1 from cycle 1 of period 0 on, so cycle 0 of period 0 is the cycle before it
-first reads 1.
+``smp_sync`` = 1 and ``smp_ant`` = 0; a sync on antenna 1 is ignored while the
+time base is not aligned. That sample starts segment 0 of the block frame
+(frame segment ``fs`` = 0). Period 0 begins 70 cycles after the sample leaves
+the sample FIFO. Depending on the phase of the two clocks and the
+synchronizers, that is 70 to 84 cycles of ``clk`` after the sample was
+captured at the port. Period ``p`` then begins ``1920 p`` cycles after period
+0, and the segment with frame segment ``fs(p) = (fs0 + p) mod 600`` is the one
+whose first sample arrives just before period ``p`` begins (``fs0`` is the
+frame segment of the aligning sync). The cycles of a period are numbered 0 to
+1919. ``stat_aligned`` reads 1 from cycle 1 of period 0 on, so cycle 0 of
+period 0 is the cycle before it first reads 1.
 
 Each later sync must fall at antenna 0's first sample of a segment whose frame
 segment is a multiple of 40. A sync elsewhere, or on antenna 1, is a ring
@@ -542,12 +542,12 @@ For a burst with target tag ``T`` let ``r = (T - fill tag) mod 8``:
 The period in which a burst's processing starts is its period. A burst whose
 last word is transferred in one of the last 8 cycles of its period (1912 to
 1919), or not within its period, is dropped whole and sets ``stat_late``.
-Every other burst meets this deadline, whatever its mask. A burst cut short
-by a new first word is dropped and sets ``stat_pkt_err``. A burst with
+Every other burst meets this deadline, whatever its mask. A burst cut short by
+a new first word is dropped and sets ``stat_pkt_err``. A burst with
 ``crc`` = 1 whose hard bits are not stored (see Hard-bit stream) is dropped
-and sets ``stat_late``. A burst for user 15, and words after a complete
-burst and before the next first word, are dropped and set ``stat_pkt_err``.
-The rest of a burst dropped with ``stat_late`` (late, incomplete at its deadline or
+and sets ``stat_late``. A burst for user 15, and words after a complete burst
+and before the next first word, are dropped and set ``stat_pkt_err``. The rest
+of a burst dropped with ``stat_late`` (late, incomplete at its deadline or
 without its hard bits) is dropped without a further flag, and a burst cut off
 by a ring error is discarded without a flag. A dropped burst changes no budget
 state and no gain set. A burst for a user that has had no USER_CONFIG since
