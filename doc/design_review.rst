@@ -235,7 +235,8 @@ from its own reset, because the sign-off allows at most twelve bench runs.
      - The decoder stores the packet's ``D`` with the delays (context word
        4), and the preload moves every tap by the difference to the run's
        sorted ``D``. A run whose taps would then leave 0 to 31 contributes
-       nothing, sets no flag and keeps its scrambling state.
+       nothing and keeps its scrambling state, and like any run sets
+       ``stat_late`` only when it has no staged burst.
      - ``+test=review``, second case: three moves, one of them out of range.
        The first revision's RTL fails at the first moved window.
        ``+test=delays`` moves the taps with ``D``.

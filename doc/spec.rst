@@ -295,7 +295,10 @@ Clocks, resets and test
      - 32.55 ns (30.72 MHz)
      - sample capture and the FIFO's write side
 
-The two clocks are asynchronous. The only crossings are the sample FIFO (Gray
+The two clocks have no fixed phase, and timing treats them as asynchronous.
+``clk`` must be frequency-locked to the reference of ``clk_smp``, because the
+time base counts cycles of ``clk`` and never follows the samples (integration
+notes, Clocks and timing). The only crossings are the sample FIFO (Gray
 pointers through two-stage synchronizers, data words held in the FIFO and
 read under the synchronized pointer) and the reset. ``rst_n`` asserts
 asynchronously and is released by a two-stage synchronizer in each domain.
