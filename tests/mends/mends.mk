@@ -52,6 +52,7 @@ $(foreach test,$(MEND_TESTS),$(eval $(call mend_fault_rule,$(test))))
 
 .PHONY: mend-faults
 mend-faults: $(addprefix mend-fault-,$(MEND_TESTS))
+	test -n "$(MEND_TESTS)"
 
 MEND_VECTORS := build/mend_rev1/mends/done $(REV2_DIR)/mends/done $(REV3_DIR)/mends/done $(REV4_DIR)/mends/done
 
