@@ -1061,6 +1061,10 @@ class Model:
         if head.late:
             return
         last = group[-1]
+        if self.epoch_at(last.taken) is not self.epoch_at(head.taken):
+            # a set whose header came before a ring error is discarded with it
+            self.hb_log.append((t, head.data & 15, "killed"))
+            return
         e, p, r = self.hb_period(head, last)
         held = self.hb_period(head, head)[2] in (2, 3)
         boundary = None if held else self.boundary_near(last.taken, max(last.deadline, last.taken), 30)

@@ -288,6 +288,11 @@ module edch_sic_symbol_unit (
         start      = 1'b1;
       end
     end
+    // A header still in the input stage at a realignment belongs to the
+    // epoch before, so it is dropped, and its burst's words with it.
+    if (tb_realign && head_valid && head_first) begin
+      header_pop = 1'b1;
+    end
   end
 
   assign pop = header_pop | (walk_step & walk_needs_word);
@@ -374,6 +379,9 @@ module edch_sic_symbol_unit (
       if (abort) begin
         state   <= DRAIN;
         discard <= ~cut_short;
+      end
+      if (tb_realign) begin
+        discard <= 1'b1;
       end
     end
   end
