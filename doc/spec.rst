@@ -154,6 +154,10 @@ between them:
    * - ``tb_realign``
      - scheduler
      - pulse on a ring error: staged bursts and hard-bit sets are discarded
+   * - ``tb_closing``
+     - scheduler
+     - cycles 1912 to 1919 of an aligned period, in which a burst's last word
+       comes too late
    * - ``next_d[9:0]``
      - scheduler
      - sorted ``D`` of the next run, for the preload's tap move
@@ -234,8 +238,10 @@ sample writes (port B) and the output reads (port A).
 
 Staging buffer words: user ``u``'s code ``k`` word ``w`` is at
 ``24u + {0, 8, 16, 20}[k-1] + w``, with symbol ``4w + i`` in bits
-``[8i+7:8i]``. The side word at ``360 + u`` holds the burst's gain set in
-``[19:0]`` and its mask in ``[23:20]``. 375 of the 512 words are used.
+``[8i+7:8i]``. Only the words of the burst's enabled codes are written. The
+side word at ``360 + u`` holds the burst's gain set in ``[19:0]`` and its mask
+in ``[23:20]``, and is 0 for a burst without data words, which is staged
+before its gain set is known. 375 of the 512 words are used.
 
 Hard-bit RAM: user ``u``'s set for tag parity ``b`` is at
 ``16u + 8b + w`` for ``w`` = 0 to 5: code 1 bits 0 to 15 and 16 to 31, code 2

@@ -216,7 +216,7 @@ class Stimulus:
     end_cycle: int = 0
     noisy_reset: int = 0          # random input while the first reset is held
     fast: list = field(default_factory=list)   # faster clk_smp: (first edge, edges, half period)
-    deadline_tol: int = None      # margin around the burst completion deadline
+    deadline_tol: int = None      # margin around the burst completion deadline, 0 for exact
 
 
 def smp_time(edge, fast=()):
@@ -884,7 +884,12 @@ class Model:
         e, p, r = self.burst_period(head)
         user = head.data & 15
         late_hi = max(head.deadline, head.taken)
-        if self.boundary_near(head.taken, late_hi, 30):
+        # With exact period starts a header in time for the period of its transfer is
+        # judged in that period, or late in the next when it comes in the last cycle,
+        # and its burst is dropped with stat_late either way when it ends after the
+        # deadline. The stimulus keeps the symbol unit free for such a header.
+        exact = self.stim.deadline_tol == 0 and r == 0
+        if self.boundary_near(head.taken, late_hi, 30) and not exact:
             self.ambiguous(f"llr header at {head.taken} near a period start")
         self.burst_windows[user].append(self.window_of(burst))
         head.late = r >= 4
@@ -928,7 +933,7 @@ class Model:
         u = self.users[user]
         period_end = e.period_start(p + 1)
         deadline = period_end - 8
-        tol = self.stim.deadline_tol or SYNC_TO_PERIOD_TOL + 6
+        tol = SYNC_TO_PERIOD_TOL + 6 if self.stim.deadline_tol is None else self.stim.deadline_tol
         lo, hi = self.window_of(burst)
         last = burst[-1]
         last_hi = max(last.deadline, last.taken)

@@ -68,6 +68,7 @@ module edch_sic #(
   logic [9:0]   tb_fill_fs;
   logic         tb_fill_buf;
   logic         tb_realign;
+  logic         tb_closing;
   logic         ring_err;
 
   // users
@@ -142,6 +143,7 @@ module edch_sic #(
     .tb_fill_tag    (tb_fill_tag),
     .tb_fill_fs     (tb_fill_fs),
     .tb_realign     (tb_realign),
+    .tb_closing     (tb_closing),
     .usr_active     (usr_active),
     .usr_d          (usr_d),
     .usr_restart    (usr_restart),
@@ -262,6 +264,7 @@ module edch_sic #(
     .tb_fill_fs     (tb_fill_fs),
     .tb_fill_buf    (tb_fill_buf),
     .tb_realign     (tb_realign),
+    .tb_closing     (tb_closing),
     .ring_err       (ring_err),
     .run_start      (run_start),
     .run_stop       (run_stop),

@@ -19,6 +19,7 @@ module edch_sic_scheduler (
   output logic [9:0]   tb_fill_fs,
   output logic         tb_fill_buf,
   output logic         tb_realign,
+  output logic         tb_closing,
   output logic         ring_err,
 
   output logic         run_start,
@@ -40,6 +41,7 @@ module edch_sic_scheduler (
 
   localparam int USERS = 15;
   localparam logic [10:0] LAST_CYCLE = 11'd1919;
+  localparam logic [10:0] CLOSE_CYCLE = 11'd1912;
   // period 0 begins 70 cycles after the aligning sync is taken, about 77 after its capture
   localparam logic [10:0] ARM_CYCLE = 11'd1851;
 
@@ -198,6 +200,7 @@ module edch_sic_scheduler (
   assign tb_fill_buf = ~period[0];
   assign stream_en = (state == ALIGNED) && (age == 3'd7);
   assign stream_slot = fs_now[2:0] + 3'd1;
+  assign tb_closing = (state == ALIGNED) && (cycle >= CLOSE_CYCLE);
 
   // run order, sorted over the first cycles of a period
   logic [14:0] sort_entry [USERS];

@@ -11,6 +11,7 @@ module edch_sic_symbol_unit (
   input  logic [2:0]  tb_fill_tag,
   input  logic [9:0]  tb_fill_fs,
   input  logic        tb_realign,
+  input  logic        tb_closing,
   input  logic [14:0] usr_configured,
   input  logic [14:0] usr_pending,
   input  logic [14:0] usr_budget_valid,
@@ -172,6 +173,8 @@ module edch_sic_symbol_unit (
 
   // walk
   logic [4:0]  walk_slot;
+  logic [4:0]  walk_first;
+  logic [4:0]  walk_next;
   logic [1:0]  walk_code;
   logic        walk_side;
   logic        walk_needs_word;
@@ -182,6 +185,19 @@ module edch_sic_symbol_unit (
   logic        retire_abort;
   logic        kill;
   logic        complete;
+
+  // input stage occupancy and bursts without data words
+  logic        port_take;
+  logic [1:0]  held;
+  logic [1:0]  held_closing;
+  logic        head_closing;
+  logic        late_header;
+  logic        bare;
+  logic        settle;
+  logic        bare_write;
+  logic        settled;
+  logic        retire_settled;
+  logic        pipe_quiet;
 
   logic [3:0]  retire_user;
   logic [2:0]  retire_tag;
@@ -313,8 +329,9 @@ module edch_sic_symbol_unit (
 
   // aborts
   // A period start or a realignment ends every burst still open, and its
-  // words in the pipeline are dropped. A burst in write-back is complete.
-  assign kill = tb_period_start | tb_realign | cut_short;
+  // words in the pipeline are dropped. A burst in write-back is complete, and
+  // a period start passes a burst without data words that is already staged.
+  assign kill = (tb_period_start & ~pipe_quiet) | tb_realign | cut_short;
 
   always_comb begin
     abort      = 1'b0;
@@ -322,7 +339,7 @@ module edch_sic_symbol_unit (
     if (state == FETCH || state == BUDGET || state == WALK) begin
       if (tb_realign) begin
         abort = 1'b1;
-      end else if (tb_period_start) begin
+      end else if (tb_period_start && !settled) begin
         abort      = 1'b1;
         abort_late = 1'b1;
       end else if (cut_short) begin
@@ -334,7 +351,7 @@ module edch_sic_symbol_unit (
     end
   end
 
-  assign retire_abort = (retire == FLUSH) & (tb_period_start | tb_realign);
+  assign retire_abort = (retire == FLUSH) & ((tb_period_start & ~retire_settled) | tb_realign);
   assign complete     = (retire == FLUSH) & out_done & ~retire_abort;
   assign late         = header_late | abort_late | (retire_abort & ~tb_realign);
   assign packet_error = header_error | cut_short;
@@ -355,7 +372,7 @@ module edch_sic_symbol_unit (
           end
         end
         FETCH: begin
-          if (fetch_complete) begin
+          if (fetch_complete && !(bare && !settled && !late_header)) begin
             state <= BUDGET;
           end
         end
@@ -603,6 +620,28 @@ module edch_sic_symbol_unit (
     end
   end
 
+  // The walk visits only the slots of enabled codes and then the side word,
+  // so the side word follows the last data word in the next cycle.
+  function automatic logic [4:0] skip_disabled(input logic [4:0] from, input logic [3:0] enabled);
+    logic [4:0] next;
+    next = from;
+    if (next == 5'd0 && !enabled[0]) begin
+      next = 5'd8;
+    end
+    if (next == 5'd8 && !enabled[1]) begin
+      next = 5'd16;
+    end
+    if (next == 5'd16 && !enabled[2]) begin
+      next = 5'd20;
+    end
+    if (next == 5'd20 && !enabled[3]) begin
+      next = 5'd24;
+    end
+    return next;
+  endfunction
+
+  assign walk_first      = skip_disabled(5'd0, mask);
+  assign walk_next       = skip_disabled(walk_slot + 5'd1, mask);
   assign walk_side       = (walk_slot == 5'd24);
   assign walk_needs_word = mask[walk_code] & ~walk_side;
   assign cut_short       = (state == WALK) & walk_needs_word & head_valid & head_first;
@@ -612,9 +651,9 @@ module edch_sic_symbol_unit (
     if (!rst_n) begin
       walk_slot <= 5'd0;
     end else if (state != WALK) begin
-      walk_slot <= 5'd0;
+      walk_slot <= walk_first;
     end else if (walk_step) begin
-      walk_slot <= walk_slot + 5'd1;
+      walk_slot <= walk_next;
     end
   end
 
@@ -717,13 +756,19 @@ module edch_sic_symbol_unit (
 
   // staging writes
   always_ff @(posedge work_clk) begin
-    stg_user <= out_user;
-    if (out_side) begin
-      stg_addr  <= 9'd360 + {5'd0, out_user};
-      stg_wdata <= {8'd0, out_mean};
+    if (settle) begin
+      stg_user  <= user;
+      stg_addr  <= 9'd360 + {5'd0, user};
+      stg_wdata <= 32'd0;
     end else begin
-      stg_addr  <= {1'b0, out_user, 4'b0000} + {2'b00, out_user, 3'b000} + {4'd0, out_slot};
-      stg_wdata <= {staged[3], staged[2], staged[1], staged[0]};
+      stg_user <= out_user;
+      if (out_side) begin
+        stg_addr  <= 9'd360 + {5'd0, out_user};
+        stg_wdata <= {8'd0, out_mean};
+      end else begin
+        stg_addr  <= {1'b0, out_user, 4'b0000} + {2'b00, out_user, 3'b000} + {4'd0, out_slot};
+        stg_wdata <= {staged[3], staged[2], staged[1], staged[0]};
+      end
     end
   end
 
@@ -739,8 +784,61 @@ module edch_sic_symbol_unit (
 
   // The write and done of a cycle that starts a new period are dropped,
   // because the back end steers them into the new fill buffer.
-  assign stg_we   = out_we & ~tb_period_start & ~tb_realign;
-  assign stg_done = out_done & ~tb_period_start & ~tb_realign;
+  assign stg_we   = ((out_we & ~pipe_quiet) | bare_write) & ~tb_period_start & ~tb_realign;
+  assign stg_done = ((out_done & ~pipe_quiet) | bare_write) & ~tb_period_start & ~tb_realign;
+
+  // bursts without data words
+  // Such a burst is staged with a side word of 0 as soon as its hard bits are
+  // found, because its context fetch may end only after the period does. It
+  // then runs through the walk and write-back, across the period start if need
+  // be, and its own side word stays off the staging buffer.
+  assign port_take    = llr_valid & llr_ready;
+  assign head_closing = (held_closing != 2'd0) & (held_closing == held);
+  assign bare         = (mask == 4'd0);
+  assign pipe_quiet   = (retire == FLUSH) ? retire_settled : settled;
+  assign settle       = (state == FETCH) & bare & ~settled & ~bare_write & ~late_header
+                      & (~crc | (acked & hit)) & ~(s5_valid & ~pipe_quiet)
+                      & ~tb_period_start & ~tb_realign;
+
+  // words in the input stage, and how many of the newest came in the last
+  // eight cycles of the period
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held         <= 2'd0;
+      held_closing <= 2'd0;
+    end else begin
+      held <= held + {1'b0, port_take} - {1'b0, pop};
+      if (tb_period_start || tb_realign) begin
+        held_closing <= 2'd0;
+      end else begin
+        held_closing <= held_closing + {1'b0, port_take & tb_closing} - {1'b0, pop & head_closing};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      late_header <= head_closing & tb_closing;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bare_write     <= 1'b0;
+      settled        <= 1'b0;
+      retire_settled <= 1'b0;
+    end else begin
+      bare_write <= settle;
+      if (start) begin
+        settled <= 1'b0;
+      end else if (bare_write && !tb_period_start && !tb_realign) begin
+        settled <= 1'b1;
+      end
+      if (state == WALK && walk_step && walk_side) begin
+        retire_settled <= settled;
+      end
+    end
+  end
 
   // The header clears its user's staged flag in the fill buffer it was
   // checked against, so a replacement that is dropped later leaves no
@@ -754,6 +852,8 @@ module edch_sic_symbol_unit (
     assert ($isunknown({load, s1_valid, s2_valid, s3_valid, s4_valid, s5_valid})
             || !(load && (s1_valid || s2_valid || s3_valid || s4_valid || s5_valid)))
       else $error("budget loaded with words in the pipeline");
+    assert ($isunknown({head_valid, held}) || (head_valid == (held != 2'd0)))
+      else $error("input stage count lost");
   end
 
 endmodule

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Vectors of the run mend_deadline: in-time bursts of user 0 whose last word is
+transferred in cycle 1911 or 1912 of their period, with several code masks,
+with no data words and with crc 0 and 1, some of the latter right behind a
+burst of user 1, written by the model of the revision under test."""
+
+import argparse
+import os
+import sys
+
+# Mask, crc, cycle of the last word, and the mask of a burst of user 1 whose
+# last word comes in the cycle before, or None. A burst without data words
+# that is staged follows a staged burst with data, so that its run has tail
+# chips to subtract.
+SWEEP = [
+    (0x4, 1, 1911, None), (0x4, 1, 1912, None),
+    (0x2, 0, 1911, None), (0x2, 0, 1912, None),
+    (0x1, 0, 1911, None),
+    (0x0, 1, 1911, None), (0x0, 1, 1912, None),
+    (0x6, 0, 1911, None),
+    (0x0, 0, 1911, None), (0x0, 0, 1912, None),
+    (0x1, 0, 1912, None),
+    (0x9, 1, 1911, None), (0x9, 1, 1912, None),
+    (0x8, 0, 1911, None),
+    (0x0, 1, 1911, 0x4), (0x0, 1, 1912, 0x4),
+    (0xF, 0, 1911, None),
+    (0x0, 0, 1911, 0x1), (0x8, 0, 1912, None),
+]
+
+
+def words_of(mask):
+    return sum((8, 8, 4, 4)[k] for k in range(4) if (mask >> k) & 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--model", required=True, help="model folder of the revision")
+    parser.add_argument("--out", required=True, help="vector folder; the run's files go into OUT/mend_deadline")
+    args = parser.parse_args()
+
+    sys.dont_write_bytecode = True
+    sys.path.insert(0, os.path.abspath(args.model))
+    import scenarios
+    from edch_sic_model import SEGMENT
+
+    b = scenarios.Builder("mend_deadline", 1911)
+    # tau 149 puts the frame start at the window of fill period 1
+    user = scenarios.make_user(b, 0, 300, delays=[3, 9, 17, 24, 30], thr=0)
+    # user 1 has no frame start in reach
+    lead = scenarios.make_user(b, 1, 200, tau=100)
+    # With the bench's fixed clocks, period 0 begins exactly the model's 77 cycles
+    # after the capture of a sync on a clk_smp edge that is 2 modulo 4, and one
+    # cycle later on the other edges.
+    edge = scenarios.start(b, [user, lead], sync_edge=110)
+    if edge % 4 != 2:
+        sys.exit(f"mend_deadline: the sync falls on clk_smp edge {edge}, not 2 modulo 4")
+    b.stim.deadline_tol = 0
+    first = 2
+    periods = first + len(SWEEP) + 7
+    b.samples(edge, SEGMENT * periods + 8)
+
+    for p in (0, 1):
+        b.burst(b.P(p) + 700, 0, b.fill_tag(p))
+
+    for i, (mask, crc, last, ahead) in enumerate(SWEEP):
+        p = first + i
+        tag = b.fill_tag(p)
+        if crc:
+            b.hard_bits(b.P(p) + 300, 0, tag)
+        words = words_of(mask)
+        end = b.P(p) + last
+        # each word is taken in the cycle in which it is offered
+        if ahead is not None:
+            count = words_of(ahead)
+            b.burst(end - count - 61, 1, tag, mask=ahead, slack=4, spacing=1,
+                    data_at=end - count - 1, data_slack=0)
+            b.llr_cursor = end - words
+        if words:
+            b.burst(end - words - 60, 0, tag, mask=mask, crc=crc, slack=4, spacing=1,
+                    data_at=end - words, data_slack=0)
+        else:
+            b.burst(end, 0, tag, mask=mask, crc=crc, slack=0)
+        b.check(b.P(p + 1) + 600)
+        b.status_clear(b.P(p + 1) + 800)
+
+    for p in range(first + len(SWEEP), periods - 1):
+        b.burst(b.P(p) + 700, 0, b.fill_tag(p))
+    b.check(b.P(periods - 2) + 600)
+    model = b.finish(b.P(periods - 1) - 30)
+
+    outcome = {entry[0] - b.P(0): entry[2] for entry in model.burst_log if entry[1] == 0}
+    staged = [kind == "staged" for kind in (outcome.get(b.P(first + i) + last - b.P(0))
+                                            for i, (_, _, last, _) in enumerate(SWEEP))]
+    if staged != [last == 1911 for _, _, last, _ in SWEEP]:
+        sys.exit(f"mend_deadline: the model does not stage exactly the bursts that end in cycle 1911: {staged}")
+    b.write(args.out)
+    print(b.summary())
+
+
+if __name__ == "__main__":
+    main()
