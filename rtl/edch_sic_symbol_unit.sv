@@ -623,21 +623,21 @@ module edch_sic_symbol_unit (
   // The walk visits only the slots of enabled codes and then the side word,
   // so the side word follows the last data word in the next cycle.
   function automatic logic [4:0] skip_disabled(input logic [4:0] from, input logic [3:0] enabled);
-    logic [4:0] next;
-    next = from;
-    if (next == 5'd0 && !enabled[0]) begin
-      next = 5'd8;
+    logic [4:0] target;
+    target = from;
+    if (target == 5'd0 && !enabled[0]) begin
+      target = 5'd8;
     end
-    if (next == 5'd8 && !enabled[1]) begin
-      next = 5'd16;
+    if (target == 5'd8 && !enabled[1]) begin
+      target = 5'd16;
     end
-    if (next == 5'd16 && !enabled[2]) begin
-      next = 5'd20;
+    if (target == 5'd16 && !enabled[2]) begin
+      target = 5'd20;
     end
-    if (next == 5'd20 && !enabled[3]) begin
-      next = 5'd24;
+    if (target == 5'd20 && !enabled[3]) begin
+      target = 5'd24;
     end
-    return next;
+    return target;
   endfunction
 
   assign walk_first      = skip_disabled(5'd0, mask);
