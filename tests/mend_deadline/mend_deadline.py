@@ -8,10 +8,10 @@ import argparse
 import os
 import sys
 
-# Mask, crc, cycle of the last word, and the mask of a burst of user 1 whose
-# last word comes in the cycle before, or None. A burst without data words
-# that is staged follows a staged burst with data, so that its run has tail
-# chips to subtract.
+# Mask, crc, cycle of the last word, and for a burst without data words the
+# mask of a burst of user 1 whose last word comes in the cycle before its
+# header, or None. A burst without data words that is staged follows a staged
+# burst with data, so that its run has tail chips to subtract.
 SWEEP = [
     (0x4, 1, 1911, None), (0x4, 1, 1912, None),
     (0x2, 0, 1911, None), (0x2, 0, 1912, None),
@@ -74,7 +74,7 @@ def main():
             count = words_of(ahead)
             b.burst(end - count - 61, 1, tag, mask=ahead, slack=4, spacing=1,
                     data_at=end - count - 1, data_slack=0)
-            b.llr_cursor = end - words
+            b.llr_cursor = end
         if words:
             b.burst(end - words - 60, 0, tag, mask=mask, crc=crc, slack=4, spacing=1,
                     data_at=end - words, data_slack=0)
@@ -88,9 +88,8 @@ def main():
     b.check(b.P(periods - 2) + 600)
     model = b.finish(b.P(periods - 1) - 30)
 
-    outcome = {entry[0] - b.P(0): entry[2] for entry in model.burst_log if entry[1] == 0}
-    staged = [kind == "staged" for kind in (outcome.get(b.P(first + i) + last - b.P(0))
-                                            for i, (_, _, last, _) in enumerate(SWEEP))]
+    outcome = {entry[0]: entry[2] for entry in model.burst_log if entry[1] == 0}
+    staged = [outcome.get(b.P(first + i) + last) == "staged" for i, (_, _, last, _) in enumerate(SWEEP)]
     if staged != [last == 1911 for _, _, last, _ in SWEEP]:
         sys.exit(f"mend_deadline: the model does not stage exactly the bursts that end in cycle 1911: {staged}")
     b.write(args.out)

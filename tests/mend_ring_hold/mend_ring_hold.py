@@ -22,8 +22,9 @@ def main():
 
     b = scenarios.Builder("mend_ring_hold", 37)
     # User 0's frame starts at segment 36, the window that the new period 1 fills
-    # after the realignment on fs0 = 40, and its D reaches into segment 40. Users
-    # 1 and 2 have no frame start in reach.
+    # after the realignment on fs0 = 40, and its D reaches into segment 40. A
+    # realignment on fs0 = 0 would give the same fill tags after a frame's outage.
+    # Users 1 and 2 have no frame start in reach.
     held = scenarios.make_user(b, 0, 450, tau=9)
     other = scenarios.make_user(b, 1, 200, tau=100)
     hard = scenarios.make_user(b, 2, 120, tau=100)
