@@ -508,7 +508,8 @@ An early set is held by ``hb_ready`` = 0 until the period in which its ``r``
 is 1. An LLR burst with ``crc`` = 1 uses the set of the same user and tag
 that is stored when its processing starts, which is at its header for a burst
 in time and at the start of the period in which ``r`` becomes 0 for an early
-one.
+one. It finds a set whose last word was transferred before its header, and it
+does not wait for a set that is still being received.
 
 Symbol unit
 -----------

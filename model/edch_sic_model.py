@@ -19,6 +19,7 @@ SYNC_TO_PERIOD_TOL = 9
 SMP_TO_WRITE = 13
 RESET_RELEASE_CLK = 3
 RESET_RELEASE_SMP = 3
+RETIRE_CYCLES = 64              # from a burst's last word to its write-back
 
 # the sample FIFO holds eight samples; its reader is taken to need one to four cycles a
 # sample, and a read reaches the write side two to four cycles and two clk_smp edges later
@@ -773,6 +774,7 @@ class Model:
         self.burst_windows = {u: [] for u in range(USERS + 1)}
         self.commit_windows = {u: [] for u in range(USERS + 1)}
         self.run_windows = {u: [] for u in range(USERS + 1)}
+        self.retiring = {}
 
         while self.queue:
             t, _, _, kind, payload = heapq.heappop(self.queue)
@@ -994,11 +996,13 @@ class Model:
             if stored[1] is None:
                 self.ambiguous(f"burst of user {user} at {head.taken} needs a set of open state")
                 return
-            # a set is used by a burst whose header comes after the set's last word
-            if stored[2] >= head.taken - 1:
+            # a set is used by a burst whose header comes after the set's last word,
+            # and a set still being received is not waited for
+            if stored[2] >= head.taken:
                 self.ambiguous(f"hard bits of user {user} stored during its burst")
             hard = stored[1]
             u.hard[tag & 1] = None
+            self.retiring[(user, tag)] = (head.taken, last.taken + RETIRE_CYCLES)
         fp = (e.fs(p) - 5 - 4 * u.tau) % FRAME
         slot = fp // SLOT
         sp = (fp - 4 * u.hs_off) % SUBFRAME
@@ -1072,6 +1076,10 @@ class Model:
             self.ambiguous(f"hard-bit set stored at {last.taken} with r = {r}")
         user = head.data & 15
         tag = (head.data >> 4) & 7
+        # the burst's end discards a set of its tag stored while it is processed
+        lo, hi = self.retiring.get((user, tag), (None, None))
+        if lo is not None and lo <= last.taken <= hi:
+            self.ambiguous(f"hard bits of user {user} stored at {last.taken} while its burst ends")
         w0, w1, w2 = (w.data for w in group[1:])
         self.users[user].hard[tag & 1] = (tag, [w0, w1, w2 & 0xFFFF, w2 >> 16], t)
         self.hb_log.append((t, user, "stored", tag))

@@ -130,9 +130,9 @@ module edch_sic_hb_input (
   end
 
   // hard-bit RAM port
-  // A lookup waits while a set for the same user and parity is being
-  // received, so a burst that follows its hard bits closely still finds them.
-  assign same_set    = (state != IDLE) & (set_slot == lookup_slot);
+  // A lookup waits for the writes of a complete set of its slot, but not for
+  // a set whose data words are still to come, since the sender may hold them.
+  assign same_set    = (state == WRITE) & (set_slot == lookup_slot);
   assign lookup_ack  = lookup_req & ~lookup_active & ~same_set;
   assign lookup_slot = {lookup_user, lookup_tag[0]};
   assign lookup_hit  = valid_of[lookup_slot] & (stored_tag_of[lookup_slot] == lookup_tag);
