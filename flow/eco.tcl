@@ -80,75 +80,85 @@ global_route -start_incremental
 
 # new register, captured with hs_off from the same context word
 set neighbour [flop $unit.hs_off\[0\]]
-set partner [flop $unit.hs_off\[4\]]
 set register [new_inst sg13g2_sdfrbpq_1 $::env(ECO_FLOP)]
 set register_q [new_net "$unit.ack_scale"]
 attach $register Q $register_q
 
-# The capture logic of hs_off[0] is copied: bit 26 of the arbiter's read
-# data takes the place of bit 21, and the new register's output that of hs_off[0]. Repair
-# may have buffered the load enables apart, so inputs are compared behind
-# their buffers and inverter pairs.
-proc source_net {net} {
-  while {[set driver [driver_of $net]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set net [pin_net $inst A]
-      continue
-    }
-    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-      break
-    }
-    set before [driver_of [pin_net $inst A]]
-    if {$before eq "NULL" || ![string match sg13g2_inv_* [[[$before getInst] getMaster] getName]]} {
-      break
-    }
-    set net [pin_net [$before getInst] A]
-  }
-  return $net
-}
-proc capture_cell {register} {
-  set inverter [[driver_of [pin_net $register D]] getInst]
-  if {[[$inverter getMaster] getName] ni {sg13g2_inv_1 sg13g2_inv_2}} {
-    error "eco: [$register getName] is loaded through [[$inverter getMaster] getName], not an inverter"
-  }
-  return [list $inverter [[driver_of [pin_net $inverter A]] getInst]]
-}
-lassign [capture_cell $neighbour] d_inverter select_cell
-lassign [capture_cell $partner] partner_inverter partner_select
-set shared {}
-foreach iterm [$partner_select getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-    lappend shared [[source_net [$iterm getNet]] getName]
-  }
-}
+# The capture logic of hs_off[0] is copied: every cell between the
+# register's D pin and either its own output or bit 21 of the arbiter's read
+# data, with bit 26 in place of bit 21 and the new register's output in place
+# of hs_off[0]. Other nets that enter the capture, such as the load enables,
+# are shared, so the copy does not depend on how synthesis mapped the mux.
+set neighbour_q [pin_net $neighbour Q]
 set bit_21 [pin_net [flop u_front.u_context_arbiter.read_data\[21\]] Q]
 set bit_26 [pin_net [flop u_front.u_context_arbiter.read_data\[26\]] Q]
-set copy_select [new_inst [[$select_cell getMaster] getName] eco_ack_scale_select]
-set copy_inverter [new_inst [[$d_inverter getMaster] getName] eco_ack_scale_load]
-foreach iterm [$select_cell getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+set capture {}
+proc in_capture {net depth} {
+  if {$net eq $::neighbour_q || $net eq $::bit_21} {
+    return 1
   }
-  set net [$iterm getNet]
-  set pin [[$iterm getMTerm] getName]
-  if {$net eq [pin_net $neighbour Q]} {
-    attach $copy_select $pin $register_q
-  } elseif {[source_net $net] eq $bit_21} {
-    attach $copy_select $pin $bit_26
-  } elseif {[[source_net $net] getName] in $shared} {
-    attach $copy_select $pin $net
-  } else {
-    error "eco: input $pin of the capture of hs_off\[0\] is neither its output, bit 21 nor a load enable"
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || $depth == 0} {
+    return 0
   }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    return 0
+  }
+  set reached 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [in_capture [$iterm getNet] [expr {$depth - 1}]]} {
+      set reached 1
+    }
+  }
+  if {$reached} {
+    dict set ::capture [$inst getName] $inst
+  }
+  return $reached
 }
-set select [$select_cell findITerm Y]
-set select_out [new_net eco_ack_scale_select_y]
-attach $copy_select [[$select getMTerm] getName] $select_out
-attach $copy_inverter A $select_out
-set load_net [new_net eco_ack_scale_d]
-attach $copy_inverter Y $load_net
-attach $register D $load_net
+set d_net [pin_net $neighbour D]
+if {![in_capture $d_net 5] || ![dict exists $capture [[[driver_of $d_net] getInst] getName]]} {
+  error "eco: the D pin of hs_off\[0\] is not reached from its output or bit 21 within five cells"
+}
+
+set copies {}
+set copy_nets [dict create]
+set index 0
+dict for {name inst} $capture {
+  set copy [new_inst [[$inst getMaster] getName] eco_ack_scale_capture_$index]
+  lappend copies $copy
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [new_net eco_ack_scale_capture_${index}_[[$iterm getMTerm] getName]]
+      dict set copy_nets [[$iterm getNet] getName] $net
+      attach $copy [[$iterm getMTerm] getName] $net
+    }
+  }
+  incr index
+}
+set index 0
+dict for {name inst} $capture {
+  set copy [lindex $copies $index]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq $neighbour_q} {
+      attach $copy $pin $register_q
+    } elseif {$net eq $bit_21} {
+      attach $copy $pin $bit_26
+    } elseif {[dict exists $copy_nets [$net getName]]} {
+      attach $copy $pin [dict get $copy_nets [$net getName]]
+    } else {
+      attach $copy $pin $net
+    }
+  }
+  incr index
+}
+attach $register D [dict get $copy_nets [$d_net getName]]
+puts "eco: capture of hs_off\[0\] copied in [llength $copies] cells: [lsort [lmap inst [dict values $capture] {[$inst getMaster] getName}]]"
 
 # clock from the neighbour's leaf, which keeps room under the fanout limit of 8
 set leaf [pin_net $neighbour CLK]
@@ -385,10 +395,10 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 lassign [$neighbour getLocation] x y
-foreach inst [list $register $copy_select $copy_inverter] {
+foreach inst [concat [list $register] $copies] {
   place_at $inst $x $y
 }
-set pending [lrange $added 3 end]
+set pending [lrange $added [expr {1 + [llength $copies]}] end]
 for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
   set left {}
   foreach inst $pending {

@@ -571,6 +571,11 @@ module edch_sic_symbol_unit (
   assign subframe_start = (subframe_raw == -12'sd120) | (subframe_raw == 12'sd0) | (subframe_raw == 12'sd120)
                         | (subframe_raw == 12'sd240) | (subframe_raw == 12'sd360) | (subframe_raw == 12'sd480);
 
+  // A late change may need the subframe group, so its bits are kept as nets
+  // of their own whatever the mapping around them.
+  (* keep *) logic [8:0] subframe_group;
+  assign subframe_group = subframe_raw[10:2];
+
   // subframe of the frame position, the last one of the frame below zero
   always_comb begin
     if (subframe_raw < 0 || subframe_raw >= 12'sd480) begin
