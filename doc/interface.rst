@@ -741,10 +741,11 @@ frame.
 
 The user's scrambling state is valid from the first run of a window with
 ``fp = 0`` after the user became active (or was restarted or re-enabled)
-until the next restart, disable or reset. The stored state is used only by
-the window that directly follows the stored one (frame segment one higher),
-so after a ring error, which loses segments, a user resumes at its next frame
-start. A run whose scrambling state is not valid contributes nothing.
+until the next restart, disable, ring error or reset. The stored state is used
+only by the window that directly follows the stored one (frame segment one
+higher). A ring error makes every stored scrambling state and tail invalid, so
+a user resumes at its next frame start. A run whose scrambling state is not
+valid contributes nothing.
 
 Delay-line tail
 ~~~~~~~~~~~~~~~
@@ -754,10 +755,12 @@ with a valid scrambling state, the staged values of the window's last 16
 chips (as used by that run: zero where the run had no burst or did not
 contribute), the burst's gain set and mask, and the scrambling state at chip
 48 are stored as the user's tail (context words 10 to 15), and the tail
-becomes valid. A run without a valid scrambling state stores nothing. Before
-the next run the tail chips are formed again from them, and only the run of
-the window that directly follows the stored one uses them. The chips of an
-invalid tail are 0. Chip ``j`` below 0 of a window is tail chip ``j + 16``.
+becomes valid. It becomes invalid with the scrambling state, at a restart, a
+disable, a ring error or a reset. A run without a valid scrambling state
+stores nothing. Before the next run the tail chips are formed again from
+them, and only the run of the window that directly follows the stored one
+uses them. The chips of an invalid tail are 0. Chip ``j`` below 0 of a
+window is tail chip ``j + 16``.
 
 A user that runs in the last slot of one period and in the first slot of the
 next runs two windows in a row, and the preload of the second falls in the

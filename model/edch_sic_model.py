@@ -1087,8 +1087,12 @@ class Model:
     def on_period(self, t, payload):
         e, p = payload
         if p == 0:
+            # a ring error before leaves no scrambling state or tail valid
             for u in self.users:
                 u.hard = [None, None]
+                u.code = None
+                u.tail = None
+                u.tail_unknown = False
         # hard-bit sets expire once their window has passed
         for user, u in enumerate(self.users):
             for parity in range(2):

@@ -124,6 +124,10 @@ module edch_sic_spreader #(
     if (!rst_n) begin
       scr_valid  <= '0;
       tail_valid <= '0;
+    end else if (run_stop) begin
+      // a ring error loses segments, so no stored state or tail follows its window
+      scr_valid  <= '0;
+      tail_valid <= '0;
     end else begin
       scr_valid  <= (scr_valid | scr_set) & ~usr_restart;
       tail_valid <= (tail_valid | tail_set) & ~tail_clear & ~usr_restart;
