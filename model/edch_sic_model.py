@@ -20,6 +20,7 @@ SMP_TO_WRITE = 13
 RESET_RELEASE_CLK = 3
 RESET_RELEASE_SMP = 3
 RETIRE_CYCLES = 64              # from a burst's last word to its write-back
+LOOKUP_WORD = 3                 # data word that cannot be taken before the hard-bit lookup
 
 # the sample FIFO holds eight samples; its reader is taken to need one to four cycles a
 # sample, and a read reaches the write side two to four cycles and two clk_smp edges later
@@ -914,7 +915,13 @@ class Model:
         stored = self.users[user].hard[tag & 1]
         if stored is not None and stored[0] == tag:
             # whether a dropped burst has used the set is left open
-            self.users[user].hard[tag & 1] = (tag, None, stored[2])
+            self.users[user].hard[tag & 1] = (tag, None, stored[2], stored[3])
+
+    def without_set(self, entry, used):
+        """The stored sets from entry back, ending ahead of the set a burst has used."""
+        if entry is None or entry is used:
+            return None
+        return entry[:3] + (self.without_set(entry[3], used),)
 
     def on_burst_end(self, t, payload):
         burst, count = payload
@@ -987,7 +994,24 @@ class Model:
 
         hard = None
         if crc:
-            stored = u.hard[tag & 1]
+            # The lookup comes before the burst's third data word can be taken, since
+            # the input buffer holds two words. A shorter burst may look up after its
+            # last word, once the burst ahead of it has retired.
+            if len(burst) > LOOKUP_WORD:
+                word = burst[LOOKUP_WORD]
+                lookup_hi = max(word.deadline, word.taken)
+            else:
+                lookup_hi = last_hi + RETIRE_CYCLES
+            self.retiring[(user, tag)] = (head.taken, lookup_hi)
+
+            # a set is used by a burst whose header comes after the set's last word,
+            # and a set stored after the lookup is kept for the next burst of its tag
+            newest = u.hard[tag & 1]
+            stored = newest
+            while stored is not None and stored[2] > lookup_hi:
+                stored = stored[3]
+            if stored is not None and stored[2] >= head.taken:
+                self.ambiguous(f"hard bits of user {user} stored during the lookup of its burst")
             if stored is None or stored[0] != tag:
                 self.flag("late", 1, lo, hi + 40)
                 self.stats["dropped_hard"] += 1
@@ -996,13 +1020,8 @@ class Model:
             if stored[1] is None:
                 self.ambiguous(f"burst of user {user} at {head.taken} needs a set of open state")
                 return
-            # a set is used by a burst whose header comes after the set's last word,
-            # and a set still being received is not waited for
-            if stored[2] >= head.taken:
-                self.ambiguous(f"hard bits of user {user} stored during its burst")
             hard = stored[1]
-            u.hard[tag & 1] = None
-            self.retiring[(user, tag)] = (head.taken, last.taken + RETIRE_CYCLES)
+            u.hard[tag & 1] = self.without_set(newest, stored)
         fp = (e.fs(p) - 5 - 4 * u.tau) % FRAME
         slot = fp // SLOT
         sp = (fp - 4 * u.hs_off) % SUBFRAME
@@ -1076,12 +1095,14 @@ class Model:
             self.ambiguous(f"hard-bit set stored at {last.taken} with r = {r}")
         user = head.data & 15
         tag = (head.data >> 4) & 7
-        # the burst's end discards a set of its tag stored while it is processed
+        # a burst of the tag may or may not see a set stored before its lookup
         lo, hi = self.retiring.get((user, tag), (None, None))
         if lo is not None and lo <= last.taken <= hi:
-            self.ambiguous(f"hard bits of user {user} stored at {last.taken} while its burst ends")
+            self.ambiguous(f"hard bits of user {user} stored at {last.taken} during a lookup")
+        # each set keeps the one it replaces for a burst whose lookup came first
         w0, w1, w2 = (w.data for w in group[1:])
-        self.users[user].hard[tag & 1] = (tag, [w0, w1, w2 & 0xFFFF, w2 >> 16], t)
+        previous = self.users[user].hard[tag & 1]
+        self.users[user].hard[tag & 1] = (tag, [w0, w1, w2 & 0xFFFF, w2 >> 16], t, previous)
         self.hb_log.append((t, user, "stored", tag))
 
     def on_hb_cut(self, t, payload):

@@ -49,10 +49,12 @@ module edch_sic_hb_input (
   logic [31:0] held_word [2];
 
   logic [29:0] set_valid;
+  logic [29:0] set_looked_up;
   logic [2:0]  set_stored_tag [30];
   logic [2:0]  stored_distance [30];
   logic [29:0] set_expired;
   logic [31:0] valid_of;
+  logic [31:0] looked_up_of;
   logic [2:0]  stored_tag_of [32];
   logic [2:0]  write_distance;
 
@@ -266,7 +268,24 @@ module edch_sic_hb_input (
   assign write_distance = set_tag - tb_fill_tag;
 
   // slots 30 and 31 (user 15) read as empty
-  assign valid_of = {2'b00, set_valid};
+  assign valid_of     = {2'b00, set_valid};
+  assign looked_up_of = {2'b00, set_looked_up};
+
+  // lookups since the last write by slot
+  // A burst's end discards only the set its lookup found, so a newer set
+  // written after that lookup stays for the next burst of its tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_looked_up <= '0;
+    end else begin
+      if (lookup_ack && lookup_hit) begin
+        set_looked_up[lookup_slot] <= 1'b1;
+      end
+      if (write_last) begin
+        set_looked_up[set_slot] <= 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 30; slot++) begin
@@ -284,7 +303,7 @@ module edch_sic_hb_input (
       set_valid <= '0;
     end else begin
       set_valid <= set_valid & ~set_expired;
-      if (consume && stored_tag_of[consume_slot] == consume_tag) begin
+      if (consume && stored_tag_of[consume_slot] == consume_tag && looked_up_of[consume_slot]) begin
         set_valid[consume_slot] <= 1'b0;
       end
       if (write_last) begin
