@@ -16,6 +16,12 @@ SMP_PHASE = 3
 # nominal delays, with the tolerance that a stimulus must leave around them
 SYNC_TO_PERIOD = 77
 SYNC_TO_PERIOD_TOL = 9
+# From this cycle of a period to the deadline an LLR header is taken only while
+# the symbol unit is idle, which it is at the latest UNIT_BUSY_MAX cycles and at
+# the earliest UNIT_BUSY_MIN cycles after the last word before the header.
+NEAR_END_CYCLE = 1896
+UNIT_BUSY_MIN = 8
+UNIT_BUSY_MAX = 24
 SMP_TO_WRITE = 13
 RESET_RELEASE_CLK = 3
 RESET_RELEASE_SMP = 3
@@ -564,13 +570,16 @@ class Model:
 
     # stream transfer cycles
 
-    def settle(self, words, needs_alignment, hold_rule, free_words=0):
+    def settle(self, words, needs_alignment, hold_rule, free_words=0, header_rule=None):
         """Transfer cycles; a held header lets free_words more words pass before the hold."""
         t = -1
         hold_until = None
         free = 0
         for index, w in enumerate(words):
+            previous = t
             t = max(t + 1, w.earliest)
+            if header_rule and w.first and previous >= 0:
+                t = header_rule(t, previous)
             while True:
                 window = self.in_reset(t)
                 if window:
@@ -621,6 +630,26 @@ class Model:
         if 1 <= r <= 3:
             return e.period_start(p + r) + SYNC_TO_PERIOD_TOL + 4
         return None
+
+    def llr_near_end(self, t, previous):
+        """Transfer cycle of an LLR header offered in cycle t of an exact run.
+
+        From NEAR_END_CYCLE to the deadline a header is taken only while the symbol
+        unit is idle, so one that comes soon after the last word before it waits to
+        the deadline's cycle, where the block takes it again.
+        """
+        e = self.epoch_at(t)
+        if self.stim.deadline_tol != 0 or e is None:
+            return t
+        start = e.period_start(e.period_of(t))
+        if not NEAR_END_CYCLE <= t - start < PERIOD - 8:
+            return t
+        if t - previous >= UNIT_BUSY_MAX:
+            return t
+        if t - previous < UNIT_BUSY_MIN:
+            return start + PERIOD - 8
+        self.ambiguous(f"llr header at {t} may find the symbol unit busy")
+        return t
 
     def hb_hold(self, w, t):
         e = self.epoch_at(t)
@@ -754,7 +783,7 @@ class Model:
         self.resets = self.reset_windows()
         self.build_time_base()
         self.settle(self.stim.est, False, None)
-        self.settle(self.stim.llr, True, self.llr_hold, free_words=3)
+        self.settle(self.stim.llr, True, self.llr_hold, free_words=3, header_rule=self.llr_near_end)
         self.settle(self.stim.hb, True, self.hb_hold)
 
         self.queue = []
@@ -1053,7 +1082,12 @@ class Model:
         e, p, r = self.hb_period(head, head)
         if head.data & 15 == 15:
             self.ambiguous(f"hard-bit set for user 15 at {head.taken}")
-        if self.boundary_near(head.taken, max(head.deadline, head.taken), 30):
+        # A header that comes shortly before a ring error at a period start, whose
+        # set ends after the error, is judged in its own period or flushed with
+        # the input buffer, and its set is discarded either way.
+        last_period = e.period_of(head.taken) is not None and e.end <= e.period_start(e.period_of(head.taken) + 1)
+        cut_by_error = last_period and r <= 3 and self.epoch_at(group[-1].taken) is not e
+        if self.boundary_near(head.taken, max(head.deadline, head.taken), 30) and not cut_by_error:
             self.ambiguous(f"hard-bit header at {head.taken} near a period start")
         self.burst_windows[head.data & 15].append(self.window_of(group))
         head.late = r >= 4

@@ -69,6 +69,7 @@ module edch_sic #(
   logic         tb_fill_buf;
   logic         tb_realign;
   logic         tb_closing;
+  logic         tb_near_end;
   logic         ring_err;
 
   // users
@@ -144,6 +145,7 @@ module edch_sic #(
     .tb_fill_fs     (tb_fill_fs),
     .tb_realign     (tb_realign),
     .tb_closing     (tb_closing),
+    .tb_near_end    (tb_near_end),
     .usr_active     (usr_active),
     .usr_d          (usr_d),
     .usr_restart    (usr_restart),
@@ -265,6 +267,7 @@ module edch_sic #(
     .tb_fill_buf    (tb_fill_buf),
     .tb_realign     (tb_realign),
     .tb_closing     (tb_closing),
+    .tb_near_end    (tb_near_end),
     .ring_err       (ring_err),
     .run_start      (run_start),
     .run_stop       (run_stop),

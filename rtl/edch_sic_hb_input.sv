@@ -85,7 +85,9 @@ module edch_sic_hb_input (
     .head_valid(head_valid),
     .head_first(head_first),
     .head_data (head_data),
-    .pop       (pop)
+    .pop       (pop),
+    .flush     (~tb_aligned),
+    .hold      (1'b0)
   );
 
   // header checks
@@ -127,11 +129,6 @@ module edch_sic_hb_input (
         pop = write_last;
       end
     endcase
-    // A header still in the input stage at a realignment belongs to the
-    // epoch before, so it is dropped, and its set's words with it.
-    if (tb_realign && head_valid && head_first) begin
-      pop = 1'b1;
-    end
   end
 
   // hard-bit RAM port

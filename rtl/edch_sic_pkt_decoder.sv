@@ -113,7 +113,9 @@ module edch_sic_pkt_decoder #(
     .head_valid(head_valid),
     .head_first(head_first),
     .head_data (head_data),
-    .pop       (pop)
+    .pop       (pop),
+    .flush     (1'b0),
+    .hold      (1'b0)
   );
 
   // word intake

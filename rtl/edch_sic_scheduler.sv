@@ -20,6 +20,7 @@ module edch_sic_scheduler (
   output logic         tb_fill_buf,
   output logic         tb_realign,
   output logic         tb_closing,
+  output logic         tb_near_end,
   output logic         ring_err,
 
   output logic         run_start,
@@ -42,6 +43,8 @@ module edch_sic_scheduler (
   localparam int USERS = 15;
   localparam logic [10:0] LAST_CYCLE = 11'd1919;
   localparam logic [10:0] CLOSE_CYCLE = 11'd1912;
+  // ready of an LLR word in cycles 1896 to 1911 is set a cycle ahead
+  localparam logic [10:0] NEAR_END_CYCLE = 11'd1895;
   // period 0 begins 70 cycles after the aligning sync is taken, about 77 after its capture
   localparam logic [10:0] ARM_CYCLE = 11'd1851;
 
@@ -201,6 +204,7 @@ module edch_sic_scheduler (
   assign stream_en = (state == ALIGNED) && (age == 3'd7);
   assign stream_slot = fs_now[2:0] + 3'd1;
   assign tb_closing = (state == ALIGNED) && (cycle >= CLOSE_CYCLE);
+  assign tb_near_end = (state == ALIGNED) && (cycle >= NEAR_END_CYCLE) && (cycle < CLOSE_CYCLE - 11'd1);
 
   // run order, sorted over the first cycles of a period
   logic [14:0] sort_entry [USERS];

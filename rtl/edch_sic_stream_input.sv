@@ -9,7 +9,9 @@ module edch_sic_stream_input (
   output logic        head_valid,
   output logic        head_first,
   output logic [31:0] head_data,
-  input  logic        pop
+  input  logic        pop,
+  input  logic        flush,
+  input  logic        hold
 );
 
   logic        capture_valid;
@@ -45,7 +47,9 @@ module edch_sic_stream_input (
   assign transfer = capture_valid & capture_ready;
 
   // two-entry skid with bypass
-  assign head_valid = (count != 2'd0) | transfer;
+  // While flush is 1 the skid is emptied and a word leaving the capture flop
+  // is dropped.
+  assign head_valid = ((count != 2'd0) | transfer) & ~flush;
   assign head_first = (count != 2'd0) ? entry[read_pointer][32] : capture_first;
   assign head_data  = (count != 2'd0) ? entry[read_pointer][31:0] : capture_data;
 
@@ -55,6 +59,10 @@ module edch_sic_stream_input (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count         <= 2'd0;
+      read_pointer  <= 1'b0;
+      write_pointer <= 1'b0;
+    end else if (flush) begin
       count         <= 2'd0;
       read_pointer  <= 1'b0;
       write_pointer <= 1'b0;
@@ -82,7 +90,7 @@ module edch_sic_stream_input (
     if (!rst_n) begin
       port_ready <= 1'b0;
     end else begin
-      port_ready <= enable & ({1'b0, count_next} + {2'b0, port_ready} <= 3'd1);
+      port_ready <= enable & ~hold & ~flush & ({1'b0, count_next} + {2'b0, port_ready} <= 3'd1);
     end
   end
 
@@ -91,7 +99,7 @@ module edch_sic_stream_input (
   always_ff @(posedge clk) begin
     assert ($isunknown({push, count, pop_entry}) || !(push && count == 2'd2 && !pop_entry))
       else $error("stream skid overflow");
-    assert ($isunknown({pop, head_valid}) || !(pop && !head_valid))
+    assert ($isunknown({pop, head_valid, flush}) || !(pop && !head_valid && !flush))
       else $error("stream pop without a word");
   end
 

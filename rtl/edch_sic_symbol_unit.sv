@@ -12,6 +12,7 @@ module edch_sic_symbol_unit (
   input  logic [9:0]  tb_fill_fs,
   input  logic        tb_realign,
   input  logic        tb_closing,
+  input  logic        tb_near_end,
   input  logic [14:0] usr_configured,
   input  logic [14:0] usr_pending,
   input  logic [14:0] usr_budget_valid,
@@ -198,6 +199,10 @@ module edch_sic_symbol_unit (
   logic        settled;
   logic        retire_settled;
   logic        pipe_quiet;
+  logic [4:0]  words_left;
+  logic        words_owed;
+  logic        unit_idle;
+  logic        stream_hold;
 
   logic [3:0]  retire_user;
   logic [2:0]  retire_tag;
@@ -247,6 +252,8 @@ module edch_sic_symbol_unit (
   logic        out_we;
   logic        out_done;
 
+  // Words still in the input stage while the time base is not aligned came
+  // before a ring error, so they are flushed.
   edch_sic_stream_input u_stream (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -258,7 +265,9 @@ module edch_sic_symbol_unit (
     .head_valid(head_valid),
     .head_first(head_first),
     .head_data (head_data),
-    .pop       (pop)
+    .pop       (pop),
+    .flush     (~tb_aligned),
+    .hold      (stream_hold)
   );
 
   edch_sic_clock_gate u_work_gate (
@@ -303,11 +312,6 @@ module edch_sic_symbol_unit (
         header_pop = 1'b1;
         start      = 1'b1;
       end
-    end
-    // A header still in the input stage at a realignment belongs to the
-    // epoch before, so it is dropped, and its burst's words with it.
-    if (tb_realign && head_valid && head_first) begin
-      header_pop = 1'b1;
     end
   end
 
@@ -807,8 +811,12 @@ module edch_sic_symbol_unit (
       held         <= 2'd0;
       held_closing <= 2'd0;
     end else begin
-      held <= held + {1'b0, port_take} - {1'b0, pop};
-      if (tb_period_start || tb_realign) begin
+      if (!tb_aligned) begin
+        held <= 2'd0;
+      end else begin
+        held <= held + {1'b0, port_take} - {1'b0, pop};
+      end
+      if (tb_period_start || !tb_aligned) begin
         held_closing <= 2'd0;
       end else begin
         held_closing <= held_closing + {1'b0, port_take & tb_closing} - {1'b0, pop & head_closing};
@@ -821,6 +829,35 @@ module edch_sic_symbol_unit (
       late_header <= head_closing & tb_closing;
     end
   end
+
+  // stream hold near the deadline
+  // From cycle 1896 to the deadline a word is taken only for the burst in
+  // process, or into an idle unit with no commit waiting, so that a burst
+  // whose last word comes by cycle 1911 is never left in the input stage. A
+  // word refused here comes in the last 8 cycles or later and is late.
+  function automatic logic [4:0] words_after(input logic [4:0] from, input logic [3:0] enabled);
+    logic [4:0] count;
+    count = 5'd0;
+    if (enabled[0] && from < 5'd8) begin
+      count = count + (5'd8 - from);
+    end
+    if (enabled[1]) begin
+      count = count + ((from < 5'd8) ? 5'd8 : (from < 5'd16) ? 5'd16 - from : 5'd0);
+    end
+    if (enabled[2]) begin
+      count = count + ((from < 5'd16) ? 5'd4 : (from < 5'd20) ? 5'd20 - from : 5'd0);
+    end
+    if (enabled[3]) begin
+      count = count + ((from < 5'd20) ? 5'd4 : (from < 5'd24) ? 5'd24 - from : 5'd0);
+    end
+    return count;
+  endfunction
+
+  assign words_left  = (state == FETCH || state == BUDGET || state == WALK)
+                     ? words_after((state == WALK) ? walk_slot : 5'd0, mask) : 5'd0;
+  assign words_owed  = words_left > ({3'd0, held} + {4'd0, port_take});
+  assign unit_idle   = (state == HEAD) & (retire == IDLE) & ~cmt_hold & (held == 2'd0) & ~port_take;
+  assign stream_hold = tb_near_end & ~words_owed & ~unit_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -852,8 +889,16 @@ module edch_sic_symbol_unit (
     assert ($isunknown({load, s1_valid, s2_valid, s3_valid, s4_valid, s5_valid})
             || !(load && (s1_valid || s2_valid || s3_valid || s4_valid || s5_valid)))
       else $error("budget loaded with words in the pipeline");
-    assert ($isunknown({head_valid, held}) || (head_valid == (held != 2'd0)))
+    assert ($isunknown({head_valid, held, tb_aligned}) || !tb_aligned || (head_valid == (held != 2'd0)))
       else $error("input stage count lost");
+    assert ($isunknown({tb_period_start, state, bare, settled, late_header})
+            || !(tb_period_start && (state == FETCH || state == BUDGET || state == WALK)
+                 && bare && !settled && !late_header))
+      else $error("burst without data words in by the deadline not staged");
+    assert ($isunknown({tb_period_start, head_valid, head_first, head_closing, head_data[12:4]})
+            || !(tb_period_start && head_valid && head_first && !head_closing
+                 && head_data[12:9] == 4'd0 && distance == 3'd7))
+      else $error("header without data words in by the deadline left waiting");
   end
 
 endmodule

@@ -1,30 +1,46 @@
 #!/usr/bin/env python3
 """Vectors of the run mend_deadline: in-time bursts of user 0 whose last word is
-transferred in cycle 1911 or 1912 of their period, with several code masks,
-with no data words and with crc 0 and 1, some of the latter right behind a
-burst of user 1, written by the model of the revision under test."""
+offered in cycle 1911 or 1912 of their period, with several code masks, with
+no data words and with crc 0 and 1, some of the latter close behind a burst of
+user 1 with or without data words, written by the model of the revision under
+test."""
 
 import argparse
 import os
 import sys
 
-# Mask, crc, cycle of the last word, and for a burst without data words the
-# mask of a burst of user 1 whose last word comes in the cycle before its
-# header, or None. A burst without data words that is staged follows a staged
+# Mask, crc and cycle of the last word, whether the burst is staged, and for
+# a burst without data words the bursts of user 1 ahead of it, each as its
+# mask and the cycles from its last word to the header. A header that comes
+# from cycle 1896 on soon after the last word of another burst is held to
+# cycle 1912 and is late. One in cycle 1895 still follows two bursts that are
+# in process. A burst without data words that is staged follows a staged
 # burst with data, so that its run has tail chips to subtract.
 SWEEP = [
-    (0x4, 1, 1911, None), (0x4, 1, 1912, None),
-    (0x2, 0, 1911, None), (0x2, 0, 1912, None),
-    (0x1, 0, 1911, None),
-    (0x0, 1, 1911, None), (0x0, 1, 1912, None),
-    (0x6, 0, 1911, None),
-    (0x0, 0, 1911, None), (0x0, 0, 1912, None),
-    (0x1, 0, 1912, None),
-    (0x9, 1, 1911, None), (0x9, 1, 1912, None),
-    (0x8, 0, 1911, None),
-    (0x0, 1, 1911, 0x4), (0x0, 1, 1912, 0x4),
-    (0xF, 0, 1911, None),
-    (0x0, 0, 1911, 0x1), (0x8, 0, 1912, None),
+    (0x4, 1, 1911, True, None), (0x4, 1, 1912, False, None),
+    (0x2, 0, 1911, True, None), (0x2, 0, 1912, False, None),
+    (0x1, 0, 1911, True, None),
+    (0x0, 1, 1911, True, None), (0x0, 1, 1912, False, None),
+    (0x6, 0, 1911, True, None),
+    (0x0, 0, 1911, True, None), (0x0, 0, 1912, False, None),
+    (0x1, 0, 1912, False, None),
+    (0x9, 1, 1911, True, None), (0x9, 1, 1912, False, None),
+    (0x8, 0, 1911, True, None),
+    (0x0, 1, 1911, False, ((0x4, 1),)), (0x0, 1, 1912, False, ((0x4, 1),)),
+    (0xF, 0, 1911, True, None),
+    (0x0, 0, 1911, False, ((0x1, 1),)), (0x8, 0, 1912, False, None),
+    (0x4, 1, 1911, True, None),
+    (0x0, 1, 1911, False, ((0x0, 5),)),
+    (0x2, 0, 1911, True, None),
+    (0x0, 0, 1911, False, ((0x0, 5),)),
+    (0x8, 1, 1911, True, None),
+    (0x0, 1, 1911, True, ((0x0, 30),)),
+    (0x1, 0, 1911, True, None),
+    (0x0, 0, 1911, True, ((0x4, 30),)),
+    (0x4, 1, 1911, True, None),
+    (0x0, 1, 1895, True, ((0x4, 2), (0x0, 1))),
+    (0x2, 0, 1911, True, None),
+    (0x0, 0, 1895, True, ((0x4, 2), (0x0, 1))),
 ]
 
 
@@ -41,7 +57,7 @@ def main():
     sys.dont_write_bytecode = True
     sys.path.insert(0, os.path.abspath(args.model))
     import scenarios
-    from edch_sic_model import SEGMENT
+    from edch_sic_model import PERIOD, SEGMENT
 
     b = scenarios.Builder("mend_deadline", 1911)
     # tau 149 puts the frame start at the window of fill period 1
@@ -62,24 +78,28 @@ def main():
     for p in (0, 1):
         b.burst(b.P(p) + 700, 0, b.fill_tag(p))
 
-    for i, (mask, crc, last, ahead) in enumerate(SWEEP):
+    for i, (mask, crc, last, staged, ahead) in enumerate(SWEEP):
         p = first + i
         tag = b.fill_tag(p)
         if crc:
             b.hard_bits(b.P(p) + 300, 0, tag)
         words = words_of(mask)
         end = b.P(p) + last
-        # each word is taken in the cycle in which it is offered
-        if ahead is not None:
-            count = words_of(ahead)
-            b.burst(end - count - 61, 1, tag, mask=ahead, slack=4, spacing=1,
-                    data_at=end - count - 1, data_slack=0)
-            b.llr_cursor = end
+        # each word is taken in the cycle in which it is offered, but for a
+        # held header
+        for ahead_mask, gap in ahead or ():
+            count = words_of(ahead_mask)
+            if count:
+                b.burst(end - count - 60 - gap, 1, tag, mask=ahead_mask, slack=4, spacing=1,
+                        data_at=end - count - gap, data_slack=0)
+            else:
+                b.burst(end - gap, 1, tag, mask=0, slack=0)
+            b.llr_cursor = end - gap + 1
         if words:
             b.burst(end - words - 60, 0, tag, mask=mask, crc=crc, slack=4, spacing=1,
                     data_at=end - words, data_slack=0)
         else:
-            b.burst(end, 0, tag, mask=mask, crc=crc, slack=0)
+            b.burst(end, 0, tag, mask=mask, crc=crc, slack=0 if staged or not ahead else 2)
         b.check(b.P(p + 1) + 600)
         b.status_clear(b.P(p + 1) + 800)
 
@@ -88,10 +108,10 @@ def main():
     b.check(b.P(periods - 2) + 600)
     model = b.finish(b.P(periods - 1) - 30)
 
-    outcome = {entry[0]: entry[2] for entry in model.burst_log if entry[1] == 0}
-    staged = [outcome.get(b.P(first + i) + last) == "staged" for i, (_, _, last, _) in enumerate(SWEEP)]
-    if staged != [last == 1911 for _, _, last, _ in SWEEP]:
-        sys.exit(f"mend_deadline: the model does not stage exactly the bursts that end in cycle 1911: {staged}")
+    outcome = {(entry[0] - b.P(0)) // PERIOD: entry[2] for entry in model.burst_log if entry[1] == 0}
+    staged = [outcome.get(first + i) == "staged" for i in range(len(SWEEP))]
+    if staged != [entry[3] for entry in SWEEP]:
+        sys.exit(f"mend_deadline: the model does not stage exactly the bursts it should: {staged}")
     b.write(args.out)
     print(b.summary())
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Vectors of the run mend_ring_hold: an early LLR burst and an early hard-bit
 set held at a ring error, then a realignment whose period 0 has the same fill
-tag as the period of the error, written by the model of the revision under
-test."""
+tag as the period of the error, and a second ring error while a hard-bit set
+is written with the next set's header queued behind its last word, written by
+the model of the revision under test."""
 
 import argparse
 import os
@@ -18,7 +19,7 @@ def main():
     sys.dont_write_bytecode = True
     sys.path.insert(0, os.path.abspath(args.model))
     import scenarios
-    from edch_sic_model import PERIOD, SEGMENT
+    from edch_sic_model import PERIOD, SEGMENT, Word
 
     b = scenarios.Builder("mend_ring_hold", 37)
     # User 0's frame starts at segment 36, the window that the new period 1 fills
@@ -70,7 +71,35 @@ def main():
     b.check(b.P(2) + 1700)
     b.status_clear(b.P(3) + 600)
     b.check(b.P(4) + 600)
-    model = b.finish(b.P(periods - 1) - 30)
+
+    # The samples stop again in segment 9, so the second ring error comes at the
+    # start of period 10. User 2's set (r = 1) ends 5 cycles before it and is
+    # still being written, with user 1's header (r = 0) behind its last word.
+    # That header's data words follow the next realignment, whose period 0 has
+    # the fill tag 3 again, where it would read r = 1 and be stored for user 1's
+    # crc burst of period 1.
+    second = b.P(10)
+    written = b.fill_tag(10)
+    queued = b.fill_tag(9)
+    for i, data in enumerate([2 | written << 4] + [b.rng.getrandbits(32) for _ in range(3)]):
+        offer = second - 100 if i == 0 else second - 8 + i
+        b.stim.hb.append(Word(offer, int(i == 0), data, offer))
+    b.stim.hb.append(Word(second - 4, 1, 1 | queued << 4, second - 4))
+
+    b.position = 0
+    edge = b.realign(b.edge_of_cycle(second + 900), 40)
+    assert b.fill_tag(1) == queued
+    b.samples(edge, SEGMENT * 2 + 8)
+    for i in range(3):
+        offer = b.P(0) + 100 + i
+        b.stim.hb.append(Word(offer, 0, b.rng.getrandbits(32), offer + 200))
+    for p in range(0, 2):
+        b.burst(b.P(p) + 300, 1, b.fill_tag(p), crc=int(p == 1))
+        b.burst(b.P(p) + 400, 0, b.fill_tag(p))
+    b.check(b.P(0) + 700)
+    b.status_clear(b.P(0) + 800)
+    b.check(b.P(1) + 1000)
+    model = b.finish(b.P(2) - 30)
 
     kinds = [entry[2] for entry in model.burst_log if entry[1] in (0, 2)]
     if "killed" not in kinds or "nohard" not in kinds:
