@@ -151,9 +151,12 @@ two-entry skid), from which its unit takes the words in order, and its ready
 falls when the buffer is full. Outside reset, ``est_ready`` is 0 only while a
 commit waits or writes and the buffer is full. While aligned, ``llr_ready`` is
 0 only while the burst before is processed, a burst waits for a commit of its
-user, or an early burst is held, and ``hb_ready`` only while a set is written
-or an early set is held. Causes of one ready can follow each other, and each
-holds it at 0 for at most:
+user, an early burst is held, or the period is about to end, and ``hb_ready``
+only while a set is written or an early set is held. In cycles 1896 to 1911 of
+a period the symbol unit takes a word only when the burst in process still
+needs it or when the unit is idle and no commit of any user waits, so that
+every burst whose last word is transferred by cycle 1911 is staged. Causes of
+one ready can follow each other, and each holds it at 0 for at most:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +182,9 @@ holds it at 0 for at most:
    * - ``llr_ready``
      - an early burst is held
      - until the period in which its ``r`` becomes 0, at most three periods
+   * - ``llr_ready``
+     - the period is about to end
+     - until cycle 1912
    * - ``hb_ready``
      - a set is written
      - 12 cycles
@@ -985,9 +991,10 @@ a misplaced sync leaves the sample FIFO, and 4 to 5 cycles after the
 
 After a ring error the time base is no longer aligned. Runs stop, a segment
 that is being streamed is cut off, staged bursts and hard-bit sets are
-discarded, and so are a held early burst and a held early hard-bit set, whose
-remaining words are taken as soon as their stream is ready again and dropped
-without a flag. The time base aligns again at the next sample with
+discarded, and so are a held early burst, a held early hard-bit set and every
+word still in the LLR or hard-bit input buffer. The remaining words of a burst
+or set cut off this way are taken as soon as their stream is ready again and
+dropped without a flag. The time base aligns again at the next sample with
 ``smp_sync`` = 1, as after reset. A sync in the wrong place is itself the
 error, so the sync after it realigns. The frame segment goes on counting,
 because the period counter runs on through the error and the two clocks share
