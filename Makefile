@@ -1043,6 +1043,7 @@ include flow/spares.mk
 # revision 4: revision 3's function with V10 fixed, as a metal-only change
 include eco/rev4.mk
 include tests/mends/mends.mk
+include tests/d_change/d_change.mk
 include flow/rev4_layout.mk
 
 # revision 5: revision 4's function in a compact outline, laid out afresh
