@@ -441,10 +441,15 @@ When configuration takes effect
   packet. A run in which a tap below ``NUM_TAPS`` then falls outside 0 to 31
   contributes nothing, and like any run sets ``stat_late`` only when it has
   no staged burst. It stores its scrambling state and a zero tail like a run
-  without a burst. When a user's ``D`` is lowered, the first run with the new
-  ``D`` skips the samples that the user's previous window covered, so that no
-  sample is subtracted twice. When ``D`` is raised, the samples between the
-  two windows are not cancelled.
+  without a burst. Every window is 128 samples long and starts ``D`` samples
+  after its segment, so when a user's ``D`` changes by ``k`` two consecutive
+  windows of the user overlap by ``k`` samples if ``D`` is lowered and leave
+  ``k`` samples between them if it is raised. A contributing run subtracts at
+  every sample of its window, also at the first ``k`` after a lowered ``D``,
+  where the runs before have already subtracted the tail chips that its taps
+  reach. A decoder that keeps the paths in place across a change of ``D``
+  therefore sees ``k`` samples of each antenna subtracted twice or not at all
+  at the seam.
 * A run reads ``tau``, the scrambling code, the path delays and the channel
   estimates in its preload, during the 128 cycles before it starts. A commit
   for the user waits while the preload is in progress, and the preload waits
