@@ -140,10 +140,10 @@ Specification review
      - medium
      - The tail stores the staged values as the run used them (zero without a
        burst). Tail-valid and scrambling-valid flags are cleared by reset,
-       restart and disable. A user is active only after a USER_CONFIG and a
-       CHANNEL packet.
+       restart, disable and a ring error. A user is active only after a
+       USER_CONFIG and a CHANNEL packet.
      - ``+test=late``; ``+test=reset_traffic``; ``+test=config``: restart
-       and disable
+       and disable; ``tests/mend_ring_state``: ring error
    * - S5
      - A burst for period ``p`` that arrives early in period ``p-1`` was
        staged into the buffer of period ``p``, 64 chips late, and bursts

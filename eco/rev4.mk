@@ -113,13 +113,15 @@ $(REV4_DIR)/extra/tail_state/cfg.hex: $(REV4_DIR)/design.json $(REV4_DIR)/extra/
 
 rev4-signoff-function: $(REV4_DIR)/extra/tail_state/cfg.hex
 
-# both kinds of run must be reached more than once
+# Runs that go on from the last slot must be reached more than once. A run
+# with a stored tail and no valid scrambling state must not occur, because
+# the ring error in the run makes every stored state and tail invalid.
 .PHONY: rev4-tail-state rev4-cur-ok-fault
 rev4-tail-state: $(REV4_DIR)/extra/tail_state/cfg.hex
 	$(TAIL_STATE_BENCH) bench BENCH_DIR=$(REV4_DIR)/tail_state BENCH_DESIGN=$(REV4_DIR)/design.json
 	grep '^- runs with a tail' $(REV4_DIR)/tail_state/tail_state.log | tee $(REV4_DIR)/tail_state/count.txt
 	sed -n 's/.*(\([0-9]*\) continued, \([0-9]*\) stored).*/\1 \2/p' $(REV4_DIR)/tail_state/count.txt \
-	  | { read continued stored; test "$$continued" -ge 2 && test "$$stored" -ge 2; }
+	  | { read continued stored; test -n "$$stored" && test "$$continued" -ge 2 && test "$$stored" -eq 0; }
 
 # cur_ok dropped from the tail term must make the monitor fail
 rev4-cur-ok-fault: $(REV4_DIR)/extra/tail_state/cfg.hex

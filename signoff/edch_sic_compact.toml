@@ -94,10 +94,10 @@ plusargs = ["+test=stage_flags +vectors=build/rev4/extra"]
 timescale = "1ns/1ps"
 
 # Runs with a tail and no valid scrambling state (tests/tail_state): user 0
-# going on from the last slot into the first without a frame start, and stored
-# tails of windows before a ring error. Such a tail's chips are always 0, so a
-# mutant that drops cur_ok from the tail term does not show at the ports. The
-# monitor that catches it is bound into the spreader and runs only in make
+# going on from the last slot into the first without a frame start, and a ring
+# error after which no stored tail is valid. Such a tail's chips are always 0,
+# so a mutant that drops cur_ok from the tail term does not show at the ports.
+# The monitor that catches it is bound into the spreader and runs only in make
 # rev4-tail-state and rev4-cur-ok-fault, because the mutant runs simulate a
 # flattened netlist.
 [[extra_bench]]

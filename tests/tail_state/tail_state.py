@@ -2,8 +2,8 @@
 """Vectors of the run tail_state: runs that have a tail but no valid scrambling
 state, written by the model of the revision under test. User 0 has no frame
 start in the run and goes on from the last slot of one period into the first of
-the next. After a realignment the other users' stored tails belong to windows
-before the ring error."""
+the next. After the realignment that follows a ring error no stored tail is
+valid."""
 
 import argparse
 import os
