@@ -6,12 +6,18 @@ D_CHANGE_DIR := build/d_change
 D_CHANGE_RUNS := config delays review
 D_CHANGE_BENCH = $(MAKE) -f $(REV2_DIR)/tb/bench.mk BENCH_TB=$(REV2_DIR)/tb/edch_sic_tb.sv
 
-$(D_CHANGE_DIR)/design.json: design.json $(wildcard rtl/*.sv model/*.py) eco/d_change.patch
+$(D_CHANGE_DIR)/design.json: design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.mk) eco/d_change.patch \
+  eco/rev2.patch eco/rev3.patch eco/rev4.patch
 	rm -rf $(D_CHANGE_DIR)
 	mkdir -p $(D_CHANGE_DIR)
 	cp -r rtl model $(D_CHANGE_DIR)/
 	patch -p1 -s --no-backup-if-mismatch -d $(D_CHANGE_DIR) < eco/d_change.patch
 	cd $(D_CHANGE_DIR) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/edch_sic_model.py
+	mkdir -p $(D_CHANGE_DIR)/stack
+	cp -r rtl model tb design.json $(D_CHANGE_DIR)/stack/
+	rm -rf $(D_CHANGE_DIR)/stack/tb/vectors
+	for change in eco/d_change.patch eco/rev2.patch eco/rev3.patch eco/rev4.patch; do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(D_CHANGE_DIR)/stack < $$change || exit 1; done
 	sed 's#"rtl/#"$(D_CHANGE_DIR)/rtl/#g' design.json > $@
 
 $(D_CHANGE_DIR)/vectors/d_change/cfg.hex: $(D_CHANGE_DIR)/design.json model/scenarios.py tests/d_change/d_change.py
