@@ -2,8 +2,8 @@
 """Vectors of the run mend_deadline: in-time bursts of user 0 whose last word is
 offered in cycle 1911 or 1912 of their period, with several code masks, with
 no data words and with crc 0 and 1, some of the latter close behind a burst of
-user 1 with or without data words, written by the model of the revision under
-test."""
+user 1 with or without data words, and late bursts of user 0 each followed by a
+period without one, written by the model of the revision under test."""
 
 import argparse
 import os
@@ -43,6 +43,23 @@ SWEEP = [
     (0x0, 0, 1895, True, ((0x4, 2), (0x0, 1))),
 ]
 
+# Late bursts of user 0 as mask, crc, cycle of the last word offered and the
+# words sent after the header, None for all of them. Each is followed by a
+# period without a burst of user 0, whose window must stay without a staged
+# burst, so that its run sets stat_late and contributes nothing. A burst whose
+# last word comes in cycle 1913 or 1914 has its side word near the end of the
+# pipeline at the period start, and none of it may reach the next fill buffer.
+LATE = [
+    (0xF, 0, 1912, None),
+    (0x1, 1, 1913, None),
+    (0x6, 0, 1913, None),
+    (0x2, 1, 1914, None),
+    (0x8, 0, 1914, None),
+    (0x8, 0, 1915, None),
+    (0x4, 0, 1919, None),
+    (0xF, 0, 1919, 19),
+]
+
 
 def words_of(mask):
     return sum((8, 8, 4, 4)[k] for k in range(4) if (mask >> k) & 1)
@@ -72,7 +89,8 @@ def main():
         sys.exit(f"mend_deadline: the sync falls on clk_smp edge {edge}, not 2 modulo 4")
     b.stim.deadline_tol = 0
     first = 2
-    periods = first + len(SWEEP) + 7
+    late_first = first + len(SWEEP)
+    periods = late_first + 2 * len(LATE) + 7
     b.samples(edge, SEGMENT * periods + 8)
 
     for p in (0, 1):
@@ -103,7 +121,20 @@ def main():
         b.check(b.P(p + 1) + 600)
         b.status_clear(b.P(p + 1) + 800)
 
-    for p in range(first + len(SWEEP), periods - 1):
+    for i, (mask, crc, last, sent) in enumerate(LATE):
+        p = late_first + 2 * i
+        tag = b.fill_tag(p)
+        if crc:
+            b.hard_bits(b.P(p) + 300, 0, tag)
+        words = words_of(mask) if sent is None else sent
+        end = b.P(p) + last
+        b.burst(end - words - 60, 0, tag, mask=mask, crc=crc, slack=4, spacing=1,
+                data_at=end - words, data_slack=0, cut=None if sent is None else sent + 1)
+        for q in (p + 1, p + 2):
+            b.check(b.P(q) + 600)
+            b.status_clear(b.P(q) + 800)
+
+    for p in range(late_first + 2 * len(LATE), periods - 1):
         b.burst(b.P(p) + 700, 0, b.fill_tag(p))
     b.check(b.P(periods - 2) + 600)
     model = b.finish(b.P(periods - 1) - 30)
@@ -112,6 +143,9 @@ def main():
     staged = [outcome.get(first + i) == "staged" for i in range(len(SWEEP))]
     if staged != [entry[3] for entry in SWEEP]:
         sys.exit(f"mend_deadline: the model does not stage exactly the bursts it should: {staged}")
+    dropped = [outcome.get(late_first + 2 * i) for i in range(len(LATE))]
+    if dropped != ["too_late"] * (len(LATE) - 1) + ["incomplete"]:
+        sys.exit(f"mend_deadline: the model does not drop the late bursts as it should: {dropped}")
     b.write(args.out)
     print(b.summary())
 
