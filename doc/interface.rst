@@ -154,7 +154,7 @@ commit waits or writes and the buffer is full. While aligned, ``llr_ready`` is
 user, an early burst is held, or the period is about to end, and ``hb_ready``
 only while a set is written or an early set is held. In cycles 1896 to 1911 of
 a period the symbol unit takes a word only when the burst in process still
-needs it or when the unit is idle and no commit of any user waits, so that
+needs it or when the unit is idle and no commit waits or writes, so that
 every burst whose last word is transferred by cycle 1911 is staged. Causes of
 one ready can follow each other, and each holds it at 0 for at most:
 
@@ -166,7 +166,7 @@ one ready can follow each other, and each holds it at 0 for at most:
      - longest
    * - ``est_ready``
      - a commit waits for a burst of its user
-     - until the burst has been written back or dropped, which is at most 45
+     - until the burst has been written back or dropped, which is at most 24
        cycles after the symbol unit takes its last word (its header if it has
        no data words) and more while runs use the context RAM, or at the start
        of the next period when its words stop
@@ -175,7 +175,7 @@ one ready can follow each other, and each holds it at 0 for at most:
      - 140 cycles
    * - ``llr_ready``
      - the burst before is processed
-     - 45 cycles, more while runs use the context RAM
+     - 21 cycles, more while runs use the context RAM
    * - ``llr_ready``
      - a burst waits for a commit of its user
      - 140 cycles
@@ -187,7 +187,7 @@ one ready can follow each other, and each holds it at 0 for at most:
      - until cycle 1912
    * - ``hb_ready``
      - a set is written
-     - 12 cycles
+     - 18 cycles
    * - ``hb_ready``
      - an early set is held
      - until the period in which its ``r`` becomes 1, at most two periods
