@@ -81,7 +81,10 @@ proc attach {inst pin net} {
   if {$iterm eq "NULL"} {
     error "eco: [[$inst getMaster] getName] has no pin $pin"
   }
+  # a pool laid in at global placement is held as dont_touch, with its tie nets
+  $inst setDoNotTouch 0
   if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
     lappend ::touched [$iterm getNet]
     $iterm disconnect
   }

@@ -96,6 +96,18 @@ set bus [odb::dbBlockage_create $block $bus_x0 $bus_y0 $bus_x1 $bus_y1]
 $bus setMaxDensity $::env(CONTEXT_BUS_DENSITY)
 puts "macro placement: bus area of the context RAM held to $::env(CONTEXT_BUS_DENSITY)% density"
 
+# the north channel between the context RAM and staging 0, kept free of cells
+if {[info exists ::env(NORTH_CHANNEL_BLOCK)] && $::env(NORTH_CHANNEL_BLOCK)} {
+  set stage_box [[find_macro $block u_stage_0 RM_IHPSG13_1P_512x32_c2_bm_bist] getBBox]
+  set channel_x0 [expr {[$context_box xMax] + $halo * $dbu}]
+  set channel_x1 [expr {[$stage_box xMin] - $halo * $dbu}]
+  set channel_y0 [expr {[$context_box yMin] - $halo * $dbu}]
+  if {$channel_x1 > $channel_x0} {
+    odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 [$core yMax]
+    puts "macro placement: north channel between the context RAM and staging 0 kept free of cells"
+  }
+}
+
 # The residual channels take their wires in at their west mouths, so cells
 # there are held to the same lower density.
 foreach column [list $column_0 $column_1] {

@@ -33,20 +33,41 @@ CTS_HOOKS = $(FLOW_DIR)/rev3_clock_drive.tcl
 # sign-off configuration of the early check
 SIGNOFF_CONFIG = signoff/edch_sic_lp.toml
 
-# Spare cells for metal-only changes, added to the detailed route before fill
-# (flow/spare_pool.tcl). A module of the cells below sits on each point of a
-# 150 um grid, and a point in a macro, halo or blockage moves its module to
-# the nearest free sites. A module so moved is left out where every cell
-# stays within the reach of 110 um of the other modules. Of the grid origins
-# tried in steps of 12.5 um, this one met the reach with the fewest modules
-# (97) and the widest margin (109.45 um at the farthest cell) in release 1.2.
-# Cells keep clear of the supply straps and their via stacks by the strap
-# margin, and of every clock net's Metal1 and Metal2 wire and via by the
-# route margin, so that no clock wire moves; every other net with Metal1 or
-# Metal2 wire within the route margin of a new cell is routed again. Where
-# that keep-out leaves a cell out of reach, modules are added at the farthest
-# cell, up to the add limit.
-SPARE_POOL_TCL = $(FLOW_DIR)/spare_pool.tcl
+# Global routing may end with four gcell edges one track over the adjusted
+# capacity, where the router still reports free tracks. The first route has
+# four in the vertical crossing east of the centre, between the residual
+# banks and the hard-bit RAM, and one after repair; detailed routing must
+# then end without a violation.
+export GRT_ALLOWED_EDGES = 4
+
+# No cell goes into the channel between the context RAM's halo and staging
+# 0's halo at the north edge. With the mended RTL and the pool laid in at
+# global placement, the first global route was 13 tracks over the adjusted
+# capacity without this block and 4 with it.
+export NORTH_CHANNEL_BLOCK = 1
+
+# Spare cells for metal-only changes. A module of the cells below sits on
+# each point of a 150 um grid, and a point in a macro, halo or blockage moves
+# its module to the nearest free sites; a module so moved is left out where
+# every cell stays within the reach of 110 um of the other modules, and
+# modules are added at the farthest cell, up to the add limit, where the
+# grid leaves a cell out of reach.
+# The pool goes in after global placement and is routed with the design, as
+# in revision 5. A pool added to the routed layout left a macro's antenna
+# diodes beyond reach, because the keep-out around the clock wires took the
+# free sites beside them. Modules are planned for a reach of 108 um at
+# global placement, so that the cells that legalization, the clock tree and
+# repair add or move stay within the 110 um that the final layout is held
+# to. No module can stand in a density screen, so the context RAM's bus
+# screen is 90 um tall, as in revision 5.
+SPARE_POOL_TCL =
+export CONTEXT_BUS_HEIGHT = 90
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_place.tcl
+export SPARE_REPORT_DIR = $(BUILD_DIR)/place/spares
+export SPARE_PLAN_REACH = 108
+SPARE_MODULES = $(SPARE_REPORT_DIR)/spare_modules.tsv
+# the pool's flops are clocked by their tie cell, which holds CLK low
+export PLACE_UNCLOCKED_ALLOWED = ^spare_[0-9]+_flop_0/CLK$$
 SPARE_CELLS = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 inverter:sg13g2_inv_1:2 a21oi:sg13g2_a21oi_1:1 \
               o21ai:sg13g2_o21ai_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buffer:sg13g2_buf_4:1 \
               delay:sg13g2_dlygate4sd3_1:1 flop:sg13g2_sdfrbpq_1:1 diode:sg13g2_antennanp:1 tie:sg13g2_tielo:1
@@ -58,3 +79,4 @@ SPARE_STRAP_MARGIN = 0.5
 SPARE_ROUTE_MARGIN = 1.0
 SPARE_ROUTE_ROUNDS = 3
 SPARE_ADD_LIMIT = 20
+export SPARE_CELLS SPARE_GRID SPARE_GRID_ORIGIN SPARE_REACH SPARE_NEAR SPARE_STRAP_MARGIN SPARE_ADD_LIMIT

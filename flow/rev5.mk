@@ -34,8 +34,16 @@ OUTLINE_PINS = 1
 export FOOTPRINT_TCL = $(BUILD_DIR)/pins/edch_sic_pins.tcl
 
 # Placement: cells and macros take 62% of the core, and about 72% of what
-# the macros' halos leave; the tree and repair add about a tenth
-export PLACE_DENSITY = 0.74
+# the macros' halos leave; the tree and repair add about a tenth. At 0.74
+# the mended RTL's placement packed the combiner's border with the symbol
+# unit, east of the centre, until its first global route was 22 tracks over
+# the adjusted capacity; at 0.70 it had none.
+export PLACE_DENSITY = 0.70
+
+# revision 1's allowance of the global route, and no north channel block,
+# since here the gap to staging 0 is 24 um
+export GRT_ALLOWED_EDGES = 2
+export NORTH_CHANNEL_BLOCK = 0
 
 # The pool goes in after global placement and is routed with the design.
 # Modules are planned for a reach of 100 um at global placement, so that the

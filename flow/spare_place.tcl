@@ -320,6 +320,17 @@ foreach blockage $blockages {
     lappend obstacles [list $x0 $y0 $x1 $y1]
   }
 }
+# Two halos may meet edge to edge, so a cell on their seam counts as inside,
+# and a cell is moved across the nearest edge that leads out of every one.
+proc blocked {x y} {
+  foreach obstacle $::obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 set moved_out 0
 set cells {}
 foreach inst [$block getInsts] {
@@ -333,15 +344,25 @@ foreach inst [$block getInsts] {
     set inside 0
     foreach obstacle $obstacles {
       lassign $obstacle x0 y0 x1 y1
-      if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+      if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 || ([blocked $cx $cy] && $cx >= $x0 && $cx <= $x1 \
+          && $cy >= $y0 && $cy <= $y1 && [blocked [expr {$cx - 1}] $cy] && [blocked [expr {$cx + 1}] $cy] \
+          && [blocked $cx [expr {$cy - 1}]] && [blocked $cx [expr {$cy + 1}]])} {
         set inside 1
         set steps {}
-        foreach {distance axis edge} [list [expr {$cx - $x0}] x $x0 [expr {$x1 - $cx}] x $x1 \
-          [expr {$cy - $y0}] y $y0 [expr {$y1 - $cy}] y $y1] {
+        set open {}
+        foreach {distance axis edge beyond_x beyond_y} [list \
+          [expr {$cx - $x0}] x $x0 [expr {$x0 - 1}] $cy [expr {$x1 - $cx}] x $x1 [expr {$x1 + 1}] $cy \
+          [expr {$cy - $y0}] y $y0 $cx [expr {$y0 - 1}] [expr {$y1 - $cy}] y $y1 $cx [expr {$y1 + 1}]] {
           # an edge on the core's boundary leads nowhere
           if {$edge ni [list [$core xMin] [$core xMax] [$core yMin] [$core yMax]]} {
             lappend steps [list $distance $axis $edge]
+            if {![blocked $beyond_x $beyond_y]} {
+              lappend open [list $distance $axis $edge]
+            }
           }
+        }
+        if {[llength $open]} {
+          set steps $open
         }
         lassign [lindex [lsort -real -index 0 $steps] 0] distance axis edge
         if {$axis eq "x"} {
