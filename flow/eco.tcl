@@ -121,6 +121,44 @@ if {![in_capture $d_net 5] || ![dict exists $capture [[[driver_of $d_net] getIns
   error "eco: the D pin of hs_off\[0\] is not reached from its output or bit 21 within five cells"
 }
 
+# A shared net whose driver has no room under the fanout limit of 8 reaches
+# the copy through a copy of that driver, fed from the same nets.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc shared_net {net} {
+  if {[load_count $net] < 8} {
+    return $net
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    error "eco: [$net getName] has 8 loads and no driver to copy"
+  }
+  set inst [$driver getInst]
+  set twin [new_inst [[$inst getMaster] getName] eco_ack_scale_share_[llength $::shares]]
+  lappend ::shares $twin
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      if {[load_count $input] >= 8} {
+        error "eco: [$input getName] has no room for a copy of [$inst getName]"
+      }
+      attach $twin [[$iterm getMTerm] getName] $input
+    }
+  }
+  set out [new_net "[$twin getName]_out"]
+  attach $twin [[$driver getMTerm] getName] $out
+  puts "eco: [$net getName] has 8 loads, so the capture takes a copy of [$inst getName]"
+  return $out
+}
+set shares {}
+
 set copies {}
 set copy_nets [dict create]
 set index 0
@@ -152,7 +190,7 @@ dict for {name inst} $capture {
     } elseif {[dict exists $copy_nets [$net getName]]} {
       attach $copy $pin [dict get $copy_nets [$net getName]]
     } else {
-      attach $copy $pin $net
+      attach $copy $pin [shared_net $net]
     }
   }
   incr index
@@ -395,10 +433,10 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 lassign [$neighbour getLocation] x y
-foreach inst [concat [list $register] $copies] {
+foreach inst [concat [list $register] $copies $shares] {
   place_at $inst $x $y
 }
-set pending [lrange $added [expr {1 + [llength $copies]}] end]
+set pending [lrange $added [expr {1 + [llength $copies] + [llength $shares]}] end]
 for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
   set left {}
   foreach inst $pending {
