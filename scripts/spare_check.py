@@ -147,7 +147,7 @@ def apply_case(text, case):
         else:
             count = 0
     elif kind == "move":
-        pattern = re.compile(rf"(-\s+{re.escape(change['component'])}\s+\S+\s+\+\s+PLACED\s+\(\s*)(-?\d+)(\s+)(-?\d+)")
+        pattern = re.compile(rf"(-\s+{re.escape(change['component'])}\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+)(-?\d+)")
         text, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + change['by'][0]}{m.group(3)}"
                                    f"{int(m.group(4)) + change['by'][1]}", text, 1)
     else:
