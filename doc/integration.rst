@@ -25,7 +25,7 @@ clock tree, so either can be placed in the same slot of the top level.
        budget*)
    * - netlist
      - as synthesized and laid out
-     - one register and 167 gates added beside the symbol unit, no cell of
+     - one register and 166 gates added beside the symbol unit, no cell of
        the first revision moved or removed
    * - clock tree
      - as built
@@ -68,11 +68,14 @@ Clocks and timing
 -----------------
 
 Every port is registered inside the block. The port budgets of the
-specification count from the mean clock arrival at the block's registers,
-which the routed layout puts at 1.737 ns after ``clk`` at the slow corner,
-1.108 ns at the typical and 0.745 ns at the fast one (sign-off's figures,
-the same in both revisions). The top level balances its own port registers on
-``clk`` to that arrival. ``clk_smp`` enters only the sample FIFO's write side
+specification count from the mean clock arrival at the block's port
+registers. The first stepping's top balances its own port registers on
+``clk`` to 1.737 ns after ``clk`` at the slow corner, 1.108 ns at the
+typical and 0.745 ns at the fast one, the first revision's released figures.
+The mended first and second revisions arrive at 1.884, 1.184 and 0.779 ns
+(sign-off's figures), so a top that takes either of them balances to those;
+the third and fourth revisions keep within 0.1 ns of the released figures
+(below). ``clk_smp`` enters only the sample FIFO's write side
 and has no fixed phase to ``clk``, but the block's time base counts 1920
 cycles of ``clk`` for each segment and never follows the samples. ``clk`` must
 therefore be frequency-locked to the reference of ``clk_smp``, at exactly 3.75
@@ -111,9 +114,8 @@ Reset and test
 ``rst_n`` must be low for at least four cycles of ``clk_smp`` (130 ns), with
 both clocks running, and is synchronized inside the block. During scan shift
 the tester holds ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` at 1. The
-eight scan chains have 860 or 861 flip-flops on ``clk`` (chains 0 to 6; 861
-on chain 3, and on chain 2 in the second revision) and 328 on ``clk_smp``
-(chain 7). Each revision's order is handed off as ``edch_sic.scan_chains``:
+eight scan chains have 865 to 867 flip-flops on ``clk`` (chains 0 to 6)
+and 328 on ``clk_smp`` (chain 7). Each revision's order is handed off as ``edch_sic.scan_chains``:
 a line per chain with its ports, clock and length, then its flip-flops from
 ``scan_in`` to ``scan_out``, named as in the netlist.
 
@@ -227,53 +229,48 @@ layout, which the sign-off's ``frozen`` check of ``signoff/edch_sic_lp.toml``
 holds. The supply points of ``signoff/edch_sic_supply.toml`` are the same.
 
 The third revision's clock trees are built again, and its mean clock arrival
-at the registers of ``clk`` is held within 0.1 ns of the first revision's at
-each corner, so the top's port registers stay balanced to it:
+at the port registers of ``clk`` is held within 0.1 ns of the first
+revision's released figures at each corner, so the first stepping's port
+registers stay balanced to it (mended third revision, sign-off):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - first revision
+     - first revision, released
      - third revision
      - difference
    * - slow (1.08 V, 125 C)
      - 1.737 ns
-     - 1.779 ns
-     - +0.042 ns
+     - 1.756 ns
+     - +0.019 ns
    * - typical (1.20 V, 25 C)
      - 1.108 ns
-     - 1.125 ns
-     - +0.017 ns
+     - 1.128 ns
+     - +0.020 ns
    * - fast (1.32 V, -40 C)
      - 0.745 ns
-     - 0.753 ns
-     - +0.008 ns
+     - 0.767 ns
+     - +0.022 ns
 
 The later arrival takes that much off hold at the top's port registers that
 capture the block's outputs, and adds it to their setup, so the top must
 read the third revision's timing models (``build/rev3/handoff``), written
-the same way as the first revision's, rather than reuse the first's. The
-third revision's scan chains have 860 or 861 flip-flops on ``clk`` (chains
-0 to 6; 861 on chains 1 and 5) and 328 on ``clk_smp``; their order is in its
-own ``edch_sic.scan_chains``. The block draws 32.50 mW at the typical corner
-on the workload against the first revision's 38.94 mW. Its static drop from
-the same supply points is 0.065% on VDD and 0.042% on VSS, higher than the
-first revision's 0.034% on VDD (its worst point lies near (1280, 371) um
-against the first revision's (1314, 393) um; the local cause was not
-examined), and within the block's 0.5% of the 2% budget.
+the same way as the first revision's, rather than reuse the first's. Its
+scan order is in its own ``edch_sic.scan_chains``. The mended third revision
+draws 32.56 mW at the typical corner on the workload against the mended
+first revision's 38.65 mW, and its static drop from the same supply points is
+0.033% on VDD and 0.032% on VSS (sign-off), within the block's 0.5% of the
+2% budget.
 
-The third revision carries a pool of 98 spare modules in its base layers
-(specification, section Spare cells and revision 4). The spares are part of
+The third revision carries a pool of 109 spare modules (1,635 cells) in its
+base layers (specification, section Spare cells and revision 4), laid in
+after global placement and routed with the design. The spares are part of
 its netlist, LEF and GDS, are tied low and draw leakage only, and change
-nothing that the top sees. The pool stage leaves every clock wire where it
-was, so the mean arrival of release 1.2.1's third revision is 1.781, 1.126
-and 0.754 ns (+0.044, +0.018 and +0.009 ns against the first revision), and
-the top reads release 1.2.1's timing models of it. It draws 32.51 mW on the
-workload, and its static drop is 0.065% on VDD and 0.042% on VSS.
+nothing that the top sees.
 
 The base layers are named by the digest of their record (``runs/base-rev3.tsv``
-and ``runs/base-rev3-layers.txt``, 139,328 instances, printed by ``make
+and ``runs/base-rev3-layers.txt``, 142,780 instances, printed by ``make
 base-record-check``):
 
 .. list-table::
@@ -282,18 +279,21 @@ base-record-check``):
    * - base
      - digest
      - status
-   * - release 1.2.1, 98 modules
-     - ``e9bc65d779bdf339b49212bce89daeec237f25332dba8252498ff18501eff27e``
+   * - mended RTL, 109 modules
+     - ``3bee18d729bd8617ae08f3ab30d02f04417b5f4711297f90165bd3d8f6bc2b53``
      - the base of the third and fourth revisions
+   * - releases 1.2.1 and 1.3, 98 modules
+     - ``e9bc65d779bdf339b49212bce89daeec237f25332dba8252498ff18501eff27e``
+     - superseded, not for masks
    * - release 1.2, 97 modules
      - ``11cf04ecd8ac4729be7993c4ad59804e14f86a92e16ccd129be1991cd1542d30``
      - superseded, not for masks
 
-Release 1.2's base was handed off before a metal-only change had passed on
-it, and its pool moved clock wires. Its modules sit in other places and carry
-other numbers, so a netlist that names a spare means another cell in each
-base. Commit bca7709 still rebuilds that base, and its ``make release``
-compares the rebuild with that base's record.
+The superseded bases hold the function without the port-level mends
+(interface manual), and their modules sit in other places and carry other
+numbers, so a netlist that names a spare means another cell in each base.
+Commits a5b84e0 (release 1.3) and bca7709 (release 1.2) still rebuild them,
+and each one's ``make release`` compares the rebuild with its record.
 
 Fourth revision at the top level
 --------------------------------
@@ -304,23 +304,23 @@ in the same place, so Activ, GatPoly, Cont, the implants and NWell are the
 third revision's, and so are TopVia1, TopMetal1 and the pins. Only the
 masks of Metal1 to Metal5 and Via1 to Via4 change (``edch_sic_mask_layers.txt``
 in ``build/rev4/handoff``). The base is the one named
-``e9bc65d7...`` above, and the fourth revision is made only on it. The
-change uses 13 spare cells of the pool, whose other 1,457 cells stay for
+``3bee18d7...`` above, and the fourth revision is made only on it. The
+change uses 13 spare cells of the pool, whose other 1,622 cells stay for
 later metal-only changes.
 
 Its function differs from the third revision's only in a run that has a
 valid tail and no staged burst, which subtracts its tail chips (interface
 manual, section Tail-only runs (revision 4)). Its new register
-``u_spreader.cur_tail`` is the spare flop ``spare_43_flop_0`` on chain 6,
-which has 861 flip-flops, and its order is in the fourth revision's own
-``edch_sic.scan_chains``. Its mean clock arrival is 1.781, 1.126 and
-0.754 ns at slow, typical and fast, as the third revision's, and it draws
-32.51 mW at the typical corner on the workload. The top reads the fourth
+``u_spreader.cur_tail`` is the spare flop ``spare_82_flop_0`` on chain 6,
+which has 867 flip-flops, and its order is in the fourth revision's own
+``edch_sic.scan_chains``. Its mean clock arrival is 1.756, 1.128 and
+0.766 ns at slow, typical and fast, as the third revision's, and it draws
+32.56 mW at the typical corner on the workload. The top reads the fourth
 revision's own timing models, SDC and SPEF from ``build/rev4/handoff``.
 
-Release 1.2.1 signs off the fourth revision and the third revision's base
-with it. Release 1.2 did not sign off its fourth revision, which was made on
-the superseded base.
+The sign-off of the mended RTL (``runs/mends.rst``) covers the fourth
+revision on the base ``3bee18d7...``; the fourth revisions of releases 1.2.1
+and 1.3 were made on a superseded base.
 
 Fifth revision at the top level
 -------------------------------
@@ -353,16 +353,16 @@ function, interface, modes and scan chain count are the fourth revision's.
      - the same straps: 33 of each net, VDD from x = 60.08 um, VSS from
        x = 30.08 um
    * - clock arrival of ``clk``, slow / typical / fast
-     - revision 4: 1.781 / 1.126 / 0.754 ns
-     - 1.729 / 1.099 / 0.740 ns
+     - revision 4: 1.756 / 1.128 / 0.766 ns
+     - 1.715 / 1.095 / 0.743 ns
    * - clock arrival of ``clk_smp``, slow / typical / fast
      - (in each revision's models)
-     - 1.196 / 0.747 / 0.494 ns
+     - 1.214 / 0.760 / 0.504 ns
    * - power on the workload at typical
-     - revision 4: 32.51 mW
-     - 32.33 mW
+     - revision 4: 32.56 mW
+     - 32.52 mW
    * - base record
-     - revision 3's ``e9bc65d7...``, revision 1's ``5f713056...``
+     - revision 3's ``3bee18d7...``, revision 1's ``6fa967da...``
      - ``runs/base-rev5.tsv`` and ``runs/base-rev5-layers.txt``
        (digest below)
 
@@ -383,30 +383,30 @@ floorplan checker both hold it), so the top's buses keep their order:
 Signal pins are on Metal2 (north and south) and Metal3 (east and west), as
 before; TopMetal2 is free over the whole block.
 
-Clocks. Every clock pin of both trees is within 150 ps at slow (142.9 ps
-worst), insertion is 1.693 ns and skew 0.169 ns on ``clk`` by the project's
-clock report. The mean arrivals above are the sign-off's, at the registers
+Clocks. Every clock pin of both trees but one is within 150 ps at slow; the
+input of ``clkbuf_leaf_0_clk`` has 154.6 ps, which is open. Insertion is
+1.706 ns and skew 0.222 ns on ``clk`` by the project's clock report. The mean arrivals above are the sign-off's, at the registers
 that the port budgets count from; the SDC files of the hand-off tie the port
 budgets to that arrival with the routed tree, and the timing models carry
 it. The top balances its port registers of this slot to these figures, not
-to revision 4's: the fifth revision's ``clk`` arrives 0.052 ns earlier at
+to revision 4's: the fifth revision's ``clk`` arrives 0.041 ns earlier at
 slow, which adds that much to hold and takes it from setup at the top's
 registers that capture the block's outputs.
 
 Power and supply. The top's TopMetal2 straps, 10 um wide with each net every
 100 um, join the block's TopMetal1 straps at 429 points per net
-(``signoff/edch_sic_compact_supply.toml``); the static drop is 0.049% on VDD
-and 0.045% on VSS.
+(``signoff/edch_sic_compact_supply.toml``); the static drop is 0.033% on VDD
+and 0.038% on VSS.
 
-Spares. The fifth revision carries a pool of 89 modules (1,335 cells) with
+Spares. The fifth revision carries a pool of 88 modules (1,320 cells) with
 the third revision's module and names, placed after global placement and
-routed with the design; every standard cell is within 105.44 um of a module
+routed with the design; every standard cell is within 105.33 um of a module
 (limit 110). The pool of revision 5 is its own: its module numbers and places
 differ from revision 3's, so a later metal-only change of revision 5 is made
 on revision 5's base alone.
 
-Base records of release 1.3, each written by ``scripts/base_record.py`` and
-named by the SHA-256 digest of its two committed files:
+Base records of the mended RTL, each written by ``scripts/base_record.py``
+and named by the SHA-256 digest of its two committed files:
 
 .. list-table::
    :header-rows: 1
@@ -417,13 +417,17 @@ named by the SHA-256 digest of its two committed files:
      - digest
    * - 1 (and 2, made on it)
      - ``runs/base-rev1.tsv``, ``runs/base-rev1-layers.txt``
-     - 139,730
-     - ``5f713056fbce276824d4ce81a0ec27f0a8f6678a1b3ef41e0491afe58343d4f0``
+     - 140,044
+     - ``6fa967dad59293fe26b9733a4415f200b9902e932a002a3bc6b9fa3b72273895``
    * - 3 (and 4, made on it)
      - ``runs/base-rev3.tsv``, ``runs/base-rev3-layers.txt``
-     - 139,328
-     - ``e9bc65d779bdf339b49212bce89daeec237f25332dba8252498ff18501eff27e``
+     - 142,780
+     - ``3bee18d729bd8617ae08f3ab30d02f04417b5f4711297f90165bd3d8f6bc2b53``
    * - 5
      - ``runs/base-rev5.tsv``, ``runs/base-rev5-layers.txt``
-     - 106,688
-     - ``8f377701825d325cbce53ad9b6532cfb11afa57943db507e62b78bad5be3b0ca``
+     - 107,435
+     - ``d26989b0065d4e4c6c71073f0588ed08ba87671649cd6853de26b3448f304e26``
+
+Release 1.3's bases (``5f713056...``, ``e9bc65d7...`` and ``8f377701...``)
+hold the function without the port-level mends; they are superseded and not
+for masks, and commit a5b84e0 still rebuilds them.

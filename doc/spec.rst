@@ -472,12 +472,14 @@ symbol unit checks this, and the second revision's constraints time those
 paths over two cycles.
 
 The requirements estimate the change at under 100 gates and two flops. The
-planned size is the measured one: 167 gates and one flop. SG13G2 has no adder
+planned size is the measured one: 166 gates and one flop. SG13G2 has no adder
 cells, and the rule needs three 16-bit operations on the budget load (the
 limit, the compare with the stored budget and the select) besides the
 half-slot test, so the module maps to 159 cells on its own, and the ECO adds
-six inverters on taps of the subframe difference and the capture of
-``ack_scale``. Eight structures came to 159 to 215 cells (design review,
+inverters on taps of the subframe difference and a copy of the capture of
+``hs_off[0]`` for ``ack_scale``. The subframe difference's bits 2 to 10 are
+kept as nets of their own (``subframe_group``), so that any mapping of the
+first revision carries the taps. Eight structures came to 159 to 215 cells (design review,
 L1). The change is held to twice the estimate, under 200 gates, and to at
 most two flops, and its count is reported against the estimate.
 
@@ -736,19 +738,16 @@ final layout (``make rev3-spare-check``) gives:
    * - figure
      - value
    * - modules
-     - 98
+     - 109
    * - spare cells
-     - 1,470
+     - 1,635
    * - largest distance from a standard cell to a module
-     - 109.45 um (``rebuffer11365``)
+     - 105.44 um (``_45699_``)
    * - modules off their grid points
-     - 18, 11 to 100 um from their points (ten whose points fall in SRAMs,
-       two in partial blockages, three in hard blockages beside SRAMs, two
-       beside full rows)
+     - 21, 22 to 230 um from their points (14 whose points fall in SRAMs,
+       three in partial blockages, four in hard blockages beside SRAMs)
    * - modules added for reach
-     - 0
-   * - clock nets whose wires the stage changed
-     - 0 of 1,296
+     - 3, at cells 111 to 116 um from every module at global placement
 
 Every spare input is tied low through its module's tie cell, never straight
 to a rail, and every spare output is left open. The flop's clock, reset,
@@ -760,19 +759,22 @@ Full scan holds for every flop that carries function. The spare flops that
 no change uses are on no scan chain, and a spare flop that a change uses is
 spliced into a chain by metal.
 
-The pool is added by a scripted stage on the third revision's detailed
-route, and no fill is placed before that stage. The modules go into
-free sites, and no placed cell moves. A module cell takes only sites with no
-clock wire or via on Metal1 or Metal2 within 1 um, the distance at which the
-stage routes nets again, so that no clock net is routed again. Where that
-keep-out leaves a standard cell beyond 110 um of every module, the stage
-adds a module at that cell. The tie nets are routed, and every net with
-Metal1 or Metal2 wire within 1 um of a new cell is routed again, round by
-round, until the router's check is clean. The stage writes every clock net's
-wires and vias before it starts and fails if any of them has changed at the
-end. Fill, the final report and the GDS then follow as before. The reach is
-checked on the final layout, which is frozen once released, so no margin
-is kept under 110 um.
+The pool is laid in after global placement (``flow/spare_place.tcl``). Each
+module's cells take free sites near their grid point, clear of macros,
+blockages and supply straps, and are fixed there; the detailed placement
+legalizes the design around them, the clock tree is built after them and
+the router wires their tie nets with the design, so no wire is moved after
+the fact. Modules are planned for a reach of 108 um at global placement,
+with modules added at the farthest cell where needed, so that the cells that
+legalization, the clock tree and repair add or move stay within 110 um. A
+cell that global placement left in a macro, a halo or on the seam where two
+halos meet counts beyond the nearest edge that leads out of them. No module
+stands in a density screen, so the context RAM's bus screen is 90 um tall in
+revisions 3 and 4, and the north channel between the context RAM's and
+staging 0's halos is a hard blockage. Tie nets and spare cells are kept from
+repair, and the pool's flops, clocked by their tie cell, are the only
+unclocked pins of the placement report. The reach is checked on the final
+layout.
 
 The pool check counts the modules and the cells of each type, measures the
 largest distance from a standard cell to a module, and fails unless every
@@ -978,15 +980,17 @@ floorplan scripts are shared; revision 5's values stand in
 - Halos of 40 um are hard placement blockages; a soft strip of 10 um beyond
   each macro's pin side keeps room for hold buffers and capture flops.
 - Density screens at 45%: under the context RAM's east end (150 um inside
-  it to 230 um beyond, 90 um high; 250 um in revisions 1 to 4) and at the
+  it to 230 um beyond, 90 um high as in revisions 3 and 4; 250 um in
+  revisions 1 and 2) and at the
   west mouths of both residual channels (160 um wide). The context screen
   is lower because only 24 um of free rows lie between the context RAM's
   and staging 0's halos above it, so the pool's modules stand below the
   screen and must reach the cells legalized against the RAM's halo.
 - The sample input is held in the south-west corner, 400 um high, west of
   the residual columns' halo.
-- Placement density 0.74: cells take 73.6% of the free area at global
-  placement (the placer's smallest feasible density).
+- Placement density 0.70. At 0.74 the mended RTL's first global route was
+  22 tracks over the adjusted capacity at the combiner's border with the
+  symbol unit; at 0.70 it had none.
 
 ``runs/floorplan-rev5.rst`` records each floorplan attempt with its
 pictures and figures.

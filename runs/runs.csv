@@ -41,3 +41,8 @@ release-1.3-rev2,a5b84e0,signoff,0.836,0.000,0.063,1,0,1707584,1.693,0.186,0.039
 release-1.3-rev3,a5b84e0,signoff,0.713,0.000,0.061,2,0,1717632,1.780,0.204,0.065,32.51
 release-1.3-rev4,a5b84e0,signoff,0.713,0.000,0.061,2,0,1717632,1.780,0.204,0.065,32.51
 release-1.3-rev5,a5b84e0,signoff,0.478,0.000,0.079,1,0,1711272,1.693,0.169,0.049,32.33
+mends-rev1,b118f85,signoff,0.900,0.000,0.067,3,0,1710808,1.832,0.163,0.044,38.65
+mends-rev2,632a462,signoff,0.900,0.000,0.067,3,0,1712332,1.832,0.163,0.044,38.55
+mends-rev3,b118f85,signoff,0.677,0.000,0.097,4,0,1724182,1.767,0.228,0.033,32.56
+mends-rev4,632a462,signoff,0.677,0.000,0.097,4,0,1724182,1.767,0.228,0.033,32.56
+mends-rev5,9c3fdc6,signoff,0.592,0.000,0.072,0,0,1715374,1.706,0.222,0.038,32.52
