@@ -942,8 +942,8 @@ fills 61.99% of that core. The outline is therefore six sites narrower:
      - 2182.08 by 1462.86 um, 3,192,087 um2
      - 2000.16 by 1341.90 um, 2,684,015 um2 (15.9% less)
    * - starting utilization
-     - 52.2% (the requirements' 52%)
-     - 62.08% (at least 62%)
+     - 52.4% (the requirements' 52%)
+     - 62.26% (at least 62%), the mended RTL
 
 The requirements' 52% is the outline of the first stepping, which revisions
 1 to 4 keep (design review, D1). Revision 5 is an area-recovery derivative
