@@ -809,7 +809,7 @@ CI_STEPS := vectors-check signoff-function rev2-signoff-function reset-x reset-x
   eco-taps-cases hold-share-cases power-report-cases sizing-count-cases gating-count-cases clock-slew-cases \
   mean-arrival-cases rev3-signoff-function rev3-synth rev3-floorplan rev3-place rev3-equivalence rev3-early \
   rev3-cts rev3-grt rev3-route rev3-final rev3-spare-check rev3-spare-check-cases clock-wires-cases scan-spare-cases base-record-check \
-  base-record-cases rev4-signoff-function tail-runs-cases rev4-tail-state rev4-cur-ok-fault mend-bench mend-faults d-change-check rev4-change rev4-eco rev4-base-record-check mask-layers-cases \
+  base-record-cases rev4-signoff-function tail-runs-cases rev4-tail-state rev4-cur-ok-fault mend-bench mend-faults rev4-change rev4-eco rev4-base-record-check mask-layers-cases \
   rev5-synth rev5-floorplan rev5-supply-check rev5-place rev5-check-floorplan rev5-check-floorplan-cases rev5-equivalence \
   rev5-early
 
@@ -1043,7 +1043,6 @@ include flow/spares.mk
 # revision 4: revision 3's function with V10 fixed, as a metal-only change
 include eco/rev4.mk
 include tests/mends/mends.mk
-include tests/d_change/d_change.mk
 include flow/rev4_layout.mk
 
 # revision 5: revision 4's function in a compact outline, laid out afresh

@@ -202,6 +202,16 @@ def combine(chips, tail, delays, estimates, num_taps):
     return out
 
 
+def window_skip(covered, d):
+    """Samples at the start of a window with offset d that the user's runs have already
+    covered, and the end of the covered samples after its run, counted from the start of
+    the next window's segment. covered counts from the start of this window's segment, and
+    is None when the user's window before had no run with a valid scrambling state."""
+    if covered is None:
+        return 0, d
+    return min(max(covered - d, 0), SEGMENT), max(covered - SEGMENT, d)
+
+
 # stimulus
 
 @dataclass
@@ -351,6 +361,8 @@ class UserState:
     tail: list = None              # 16 chips, or None when invalid
     tail_fs: int = None
     tail_unknown: bool = False     # a ring error cut the run that was storing it
+    covered: int = None            # end of the samples its runs covered (see window_skip)
+    covered_fs: int = None         # frame segment of the window that left it
     hard: list = field(default_factory=lambda: [None, None])   # per tag parity
 
     @property
@@ -875,9 +887,11 @@ class Model:
                 u.gains_subframe = None
                 u.code = None
                 u.tail = None
+                u.covered = None
             if not u.enabled:
                 u.code = None
                 u.tail = None
+                u.covered = None
         elif kind == 2:
             u.pending = gains_of(payload[0])
         elif kind == 3:
@@ -1165,6 +1179,7 @@ class Model:
                 u.code = None
                 u.tail = None
                 u.tail_unknown = False
+                u.covered = None
         # hard-bit sets expire once their window has passed
         for user, u in enumerate(self.users):
             for parity in range(2):
@@ -1219,6 +1234,13 @@ class Model:
             u.code = None
             self.stats["lost_codes"] += 1
         valid = u.code is not None
+        # a window that overlaps the user's window before after D was lowered skips the
+        # samples that its run has covered
+        covered = u.covered if u.covered_fs == previous_fs else None
+        skip, covered = window_skip(covered, d)
+        if valid:
+            u.covered = covered
+            u.covered_fs = window_fs
         # the delays keep to the D of their own packet, which may not be the run's yet
         delays = None
         if u.delays is not None:
@@ -1248,7 +1270,7 @@ class Model:
             self.ambiguous(f"run of user {user} at {start} meets the tail of another window")
         c = combine(chips, tail, delays, u.estimates, self.num_taps)
         base = SEGMENT * (p - 6) + d
-        for n in range(SEGMENT):
+        for n in range(skip, SEGMENT):
             cell = e.samples.get(base + n) if base + n >= 0 else None
             if cell is None:
                 continue
@@ -1407,6 +1429,16 @@ def self_check():
     chips = [(1 << 13, 0)] + [(0, 0)] * 63
     c = combine(chips, [(0, 0)] * 16, [0] * 5, [[(1, 0)] * 5, [(-1, 0)] * 5], 1)
     assert c[0][0] == (1, 0) and c[1][0] == (0, 0) and c[0][2] == (0, 0), c[0][:3]
+
+    # windows at a change of D: lowered by 3, raised by 3, lowered by 300 over three windows
+    assert window_skip(None, 257) == (0, 257)
+    assert window_skip(260, 260) == (0, 260)
+    assert window_skip(260, 257) == (3, 257)
+    assert window_skip(257, 260) == (0, 260)
+    assert window_skip(400, 100) == (128, 272)
+    assert window_skip(272, 100) == (128, 144)
+    assert window_skip(144, 100) == (44, 100)
+    assert window_skip(100, 100) == (0, 100)
     return True
 
 

@@ -366,6 +366,7 @@ module edch_sic #(
   logic                contrib_valid;
   logic [31:0]         contrib_a0;
   logic [31:0]         contrib_a1;
+  logic [7:0]          chip_skip;
 
   edch_sic_spreader #(.NUM_TAPS(NUM_TAPS)) u_spreader (
     .clk            (clk),
@@ -406,6 +407,7 @@ module edch_sic #(
     .chip_copy      (chip_copy),
     .chip_contrib   (chip_contrib),
     .chip_tail      (chip_tail),
+    .chip_skip      (chip_skip),
     .coef_data      (coef_data),
     .coef_delay_load(coef_delay_load),
     .coef_tap_load  (coef_tap_load)
@@ -423,6 +425,7 @@ module edch_sic #(
     .chip_copy      (chip_copy),
     .chip_contrib   (chip_contrib),
     .chip_tail      (chip_tail),
+    .chip_skip      (chip_skip),
     .coef_data      (coef_data),
     .coef_delay_load(coef_delay_load),
     .coef_tap_load  (coef_tap_load),

@@ -13,6 +13,7 @@ module edch_sic_combiner #(
   input  logic                chip_copy,
   input  logic                chip_contrib,
   input  logic                chip_tail,
+  input  logic [7:0]          chip_skip,
   input  logic [47:0]         coef_data,
   input  logic                coef_delay_load,
   input  logic [NUM_TAPS-1:0] coef_tap_load,
@@ -147,16 +148,18 @@ module edch_sic_combiner #(
     end
   end
 
-  // sample framing
-  logic even;
-  logic line_contrib;
-  logic sel_valid;
-  logic prod_valid;
+  // sample framing; the first chip_skip samples of a run are left out
+  logic       even;
+  logic       line_contrib;
+  logic [7:0] skip_left;
+  logic       sel_valid;
+  logic       prod_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even          <= 1'b0;
       line_contrib  <= 1'b0;
+      skip_left     <= '0;
       sel_valid     <= 1'b0;
       prod_valid    <= 1'b0;
       contrib_valid <= 1'b0;
@@ -164,14 +167,18 @@ module edch_sic_combiner #(
       even <= chip_shift;
       if (run_stop) begin
         line_contrib  <= 1'b0;
+        skip_left     <= '0;
         sel_valid     <= 1'b0;
         prod_valid    <= 1'b0;
         contrib_valid <= 1'b0;
       end else begin
         if (chip_first) begin
           line_contrib <= chip_contrib;
+          skip_left    <= chip_skip;
+        end else if (skip_left != '0) begin
+          skip_left <= skip_left - 8'd1;
         end
-        sel_valid     <= line_contrib;
+        sel_valid     <= line_contrib && skip_left == '0;
         prod_valid    <= sel_valid;
         contrib_valid <= prod_valid;
       end

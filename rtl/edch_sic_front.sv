@@ -69,6 +69,7 @@ module edch_sic_front #(
   logic [14:0] usr_pending;
   logic [14:0] usr_budget_valid;
   logic        cmt_hold;
+  logic        cmt_locked;
   logic        status_clear;
   logic        decoder_error;
 
@@ -125,6 +126,7 @@ module edch_sic_front #(
     .symbol_switch   (symbol_switch),
     .cmt_hold        (cmt_hold),
     .cmt_busy        (cmt_busy),
+    .cmt_locked      (cmt_locked),
     .cmt_user        (cmt_user),
     .usr_configured  (usr_configured),
     .usr_pending     (usr_pending),
@@ -156,6 +158,7 @@ module edch_sic_front #(
     .usr_budget_valid(usr_budget_valid),
     .stg_fill_flags  (stg_fill_flags),
     .cmt_hold        (cmt_hold),
+    .cmt_locked      (cmt_locked),
     .cmt_user        (cmt_user),
     .busy_users      (symbol_busy_users),
     .done            (symbol_done),

@@ -20,6 +20,7 @@ module edch_sic_pkt_decoder #(
   input  logic         symbol_switch,
   output logic         cmt_hold,
   output logic         cmt_busy,
+  output logic         cmt_locked,
   output logic [3:0]   cmt_user,
   output logic [14:0]  usr_configured,
   output logic [14:0]  usr_pending,
@@ -301,6 +302,9 @@ module edch_sic_pkt_decoder #(
   assign conflict = (ctxb_lock & (ctxb_lock_user == packet_user)) | busy_of[packet_user];
   assign cmt_hold = (state == CLAIM) | (state == CONFIRM) | (state == WRITE);
   assign cmt_busy = (state == CONFIRM) | (state == WRITE);
+  // A claim held by its user's preload waits up to the period start, so a
+  // burst of that user goes ahead of it rather than wait past its deadline.
+  assign cmt_locked = (state == CLAIM) & ctxb_lock & (ctxb_lock_user == packet_user);
   assign cmt_user = packet_user;
 
   // context writes

@@ -44,6 +44,7 @@ module edch_sic_spreader #(
   output logic                chip_copy,
   output logic                chip_contrib,
   output logic                chip_tail,
+  output logic [7:0]          chip_skip,
   output logic [47:0]         coef_data,
   output logic                coef_delay_load,
   output logic [NUM_TAPS-1:0] coef_tap_load
@@ -781,11 +782,11 @@ module edch_sic_spreader #(
       end
       3'd2: begin
         wb_word = WORD_STATE_X;
-        wb_data = {3'd0, snap_gains, snap_x};
+        wb_data = {2'd0, st_covered[9], snap_gains, snap_x};
       end
       3'd3: begin
         wb_word = WORD_STATE_Y;
-        wb_data = {9'd0, st_fs, snap_enables, snap_y};
+        wb_data = {st_covered[8:0], st_fs, snap_enables, snap_y};
       end
       3'd4: begin
         wb_word = 4'd14;
@@ -855,6 +856,55 @@ module edch_sic_spreader #(
       tail_clear[st_user] = 1'b1;
     end
   end
+
+  // Window overlap at a change of D. The end of the samples that the user's
+  // runs have covered, counted from the start of the next window's segment,
+  // is kept in the spare bits of the state words, and the run of that window
+  // leaves out its samples below it.
+  logic [9:0]  pl_covered;
+  logic [10:0] covered_over;
+  logic        covered_on;
+  logic [9:0]  cur_covered;
+  logic [7:0]  cur_skip;
+  logic [9:0]  st_covered;
+
+  assign covered_over = {1'b0, pl_covered} - {1'b0, pl_d};
+  assign covered_on = pl_state_ok && !covered_over[10];
+
+  always_ff @(posedge clk) begin
+    if (pl_go && pl_cont_now) begin
+      pl_covered <= cur_covered;
+    end else if (rd_back && rd_back_word == WORD_STATE_X) begin
+      pl_covered[9] <= ctxb_rdata[45];
+    end else if (rd_back && rd_back_word == WORD_STATE_Y) begin
+      pl_covered[8:0] <= ctxb_rdata[47:39];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_start) begin
+      cur_covered <= (covered_on && covered_over > 11'd128) ? pl_covered - 10'd128 : pl_d;
+    end
+    if (running && pos == STORE_LOW) begin
+      st_covered <= cur_covered;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_skip <= '0;
+    end else if (run_start) begin
+      if (!covered_on) begin
+        cur_skip <= '0;
+      end else if (covered_over >= 11'd128) begin
+        cur_skip <= 8'd128;
+      end else begin
+        cur_skip <= covered_over[7:0];
+      end
+    end
+  end
+
+  assign chip_skip = cur_skip;
 
   // context port
   always_ff @(posedge clk or negedge rst_n) begin

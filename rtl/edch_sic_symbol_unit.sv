@@ -18,6 +18,7 @@ module edch_sic_symbol_unit (
   input  logic [14:0] usr_budget_valid,
   input  logic [14:0] stg_fill_flags,
   input  logic        cmt_hold,
+  input  logic        cmt_locked,
   input  logic [3:0]  cmt_user,
   output logic [14:0] busy_users,
   output logic        done,
@@ -279,7 +280,9 @@ module edch_sic_symbol_unit (
 
   // header checks
   // A header waits while its user has a commit under way or a burst still
-  // in write-back, so each burst sees a packet whole and its own budget.
+  // in write-back, so each burst sees a packet whole and its own budget. It
+  // does not wait for a commit that its user's preload holds, which may last
+  // to the period start: the burst goes first, and the commit waits for it.
   assign header_user     = head_data[3:0];
   assign header_tag      = head_data[6:4];
   assign distance        = header_tag - tb_fill_tag;
@@ -287,7 +290,7 @@ module edch_sic_symbol_unit (
   assign pending_of      = {1'b0, usr_pending};
   assign budget_valid_of = {1'b0, usr_budget_valid};
   assign staged_of       = {1'b0, stg_fill_flags & ~{15{tb_period_start}}};
-  assign header_wait     = (cmt_hold & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
+  assign header_wait     = (cmt_hold & ~cmt_locked & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
 
   always_comb begin
     start        = 1'b0;

@@ -77,13 +77,15 @@ what = "unread_input"
 names = ["llr_data[24]", "llr_data[25]", "llr_data[26]", "llr_data[27]", "llr_data[28]", "llr_data[29]", "llr_data[30]", "llr_data[31]"]
 reason = "bits 31 to 24 of an LLR data word carry no LLR and are zero by the interface; the block ignores them"
 
-# Directed runs of the port-level mends (tests/mend_*): an in-time burst at
-# the deadline, a held early burst or set at a ring error, a hard-bit set in
-# reception, and stored scrambling states after a ring error. Their vectors
-# come from this revision's model (make mend-vectors).
+# Directed runs of the port-level mends (tests/mend_*): the windows at a
+# change of D, an in-time burst at the deadline, a hard-bit set in reception,
+# a header behind a commit that waits for its user's preload, a held early
+# burst or set at a ring error, and stored scrambling states after a ring
+# error. Their vectors come from this revision's model (make mend-vectors).
 [[extra_bench]]
 top = "edch_sic_tb"
 files = ["build/rev2/tb/edch_sic_tb.sv"]
-plusargs = ["+test=mend_deadline +vectors=build/mend_rev1/mends", "+test=mend_hb_stall +vectors=build/mend_rev1/mends",
+plusargs = ["+test=mend_d_change +vectors=build/mend_rev1/mends", "+test=mend_deadline +vectors=build/mend_rev1/mends",
+            "+test=mend_hb_stall +vectors=build/mend_rev1/mends", "+test=mend_header_wait +vectors=build/mend_rev1/mends",
             "+test=mend_ring_hold +vectors=build/mend_rev1/mends", "+test=mend_ring_state +vectors=build/mend_rev1/mends"]
 timescale = "1ns/1ps"

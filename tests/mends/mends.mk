@@ -37,6 +37,7 @@ mend-bench: mend-bench-rev1 mend-bench-rev2 mend-bench-rev3 mend-bench-rev4
 define mend_fault_rule
 .PHONY: mend-fault-$(1)
 mend-fault-$(1): build/mend_rev1/mends/done $(REV2_DIR)/design.json
+	test -s tests/$(1)/expect
 	rm -rf build/mend_fault/$(1)
 	mkdir -p build/mend_fault/$(1)
 	cp -r rtl build/mend_fault/$(1)/

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vectors of the run d_change, written by the model of the revision under test.
+"""Vectors of the run mend_d_change, written by the model of the revision under test.
 
 User 4 (D = 260, paths at 8 to 19 samples) bursts with crc = 1 and its true hard
 bits, and the received samples are the users' chips through their paths plus
@@ -30,7 +30,7 @@ def true_bits(llrs):
 
 
 def build(scenarios, model, signal):
-    b = scenarios.Builder("d_change", 3737)
+    b = scenarios.Builder("mend_d_change", 3737)
     noise = random.Random(37)
     user = scenarios.make_user(b, USER, 260, tau=149, delays=[8, 19, 13, 11, 16],
                                gains=[9, 6, 11, 7], scale=1000)
@@ -99,7 +99,7 @@ def received(records, num_taps):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="model folder of the revision")
-    parser.add_argument("--out", required=True, help="vector folder; the run's files go into OUT/d_change")
+    parser.add_argument("--out", required=True, help="vector folder; the run's files go into OUT/mend_d_change")
     args = parser.parse_args()
 
     sys.dont_write_bytecode = True
@@ -121,10 +121,10 @@ def main():
     first = b.finish(b.P(PERIODS - 1) - 30)
     model.combine = combine
     if not any(r[0] == USER and r[2] == 257 for r in records):
-        sys.exit("d_change: no run of user 4 with D = 257")
+        sys.exit("mend_d_change: no run of user 4 with D = 257")
     order = {(run[1], run[2]): run[0] for run in first.runs}
     if not order[(6, USER)] - order[(5, USER)] == 128:
-        sys.exit("d_change: user 4 does not go on from period 5 into period 6")
+        sys.exit("mend_d_change: user 4 does not go on from period 5 into period 6")
 
     # second pass on the received samples
     b, noise_words = build(scenarios, model, received(records, first.num_taps))
@@ -138,9 +138,9 @@ def main():
                 differ.add((position, a))
     gap = {(position, a) for position in (641, 642, 643) for a in range(2)}
     if differ != gap:
-        sys.exit(f"d_change: residual words other than the noise at {sorted(differ)}")
+        sys.exit(f"mend_d_change: residual words other than the noise at {sorted(differ)}")
     if max(segment["segment"] for segment in m.segments) < 7:
-        sys.exit("d_change: user 9's first window with D = 197 is not streamed")
+        sys.exit("mend_d_change: user 9's first window with D = 197 is not streamed")
     b.write(args.out)
     print(b.summary())
 
