@@ -70,6 +70,7 @@ module edch_sic #(
   logic         tb_realign;
   logic         tb_closing;
   logic         tb_near_end;
+  logic         tb_last_slot;
   logic         ring_err;
 
   // users
@@ -146,6 +147,7 @@ module edch_sic #(
     .tb_realign     (tb_realign),
     .tb_closing     (tb_closing),
     .tb_near_end    (tb_near_end),
+    .tb_last_slot   (tb_last_slot),
     .usr_active     (usr_active),
     .usr_d          (usr_d),
     .usr_restart    (usr_restart),
@@ -268,6 +270,7 @@ module edch_sic #(
     .tb_realign     (tb_realign),
     .tb_closing     (tb_closing),
     .tb_near_end    (tb_near_end),
+    .tb_last_slot   (tb_last_slot),
     .ring_err       (ring_err),
     .run_start      (run_start),
     .run_stop       (run_stop),

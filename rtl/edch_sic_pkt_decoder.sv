@@ -302,8 +302,7 @@ module edch_sic_pkt_decoder #(
   assign conflict = (ctxb_lock & (ctxb_lock_user == packet_user)) | busy_of[packet_user];
   assign cmt_hold = (state == CLAIM) | (state == CONFIRM) | (state == WRITE);
   assign cmt_busy = (state == CONFIRM) | (state == WRITE);
-  // A claim held by its user's preload waits up to the period start, so a
-  // burst of that user goes ahead of it rather than wait past its deadline.
+  // claim held by the preload of its own user
   assign cmt_locked = (state == CLAIM) & ctxb_lock & (ctxb_lock_user == packet_user);
   assign cmt_user = packet_user;
 

@@ -21,6 +21,7 @@ module edch_sic_scheduler (
   output logic         tb_realign,
   output logic         tb_closing,
   output logic         tb_near_end,
+  output logic         tb_last_slot,
   output logic         ring_err,
 
   output logic         run_start,
@@ -205,6 +206,7 @@ module edch_sic_scheduler (
   assign stream_slot = fs_now[2:0] + 3'd1;
   assign tb_closing = (state == ALIGNED) && (cycle >= CLOSE_CYCLE);
   assign tb_near_end = (state == ALIGNED) && (cycle >= NEAR_END_CYCLE) && (cycle < CLOSE_CYCLE - 11'd1);
+  assign tb_last_slot = (state == ALIGNED) && (cycle[10:7] == 4'd14);
 
   // run order, sorted over the first cycles of a period
   logic [14:0] sort_entry [USERS];

@@ -13,6 +13,7 @@ module edch_sic_symbol_unit (
   input  logic        tb_realign,
   input  logic        tb_closing,
   input  logic        tb_near_end,
+  input  logic        tb_last_slot,
   input  logic [14:0] usr_configured,
   input  logic [14:0] usr_pending,
   input  logic [14:0] usr_budget_valid,
@@ -280,9 +281,11 @@ module edch_sic_symbol_unit (
 
   // header checks
   // A header waits while its user has a commit under way or a burst still
-  // in write-back, so each burst sees a packet whole and its own budget. It
-  // does not wait for a commit that its user's preload holds, which may last
-  // to the period start: the burst goes first, and the commit waits for it.
+  // in write-back, so each burst sees a packet whole and its own budget. In
+  // the last slot it does not wait for a commit that its user's preload
+  // holds, because that lasts to the period start. The burst goes first and
+  // the commit waits for it, and from the period start on the commit goes
+  // first again, so bursts cannot hold it off from period to period.
   assign header_user     = head_data[3:0];
   assign header_tag      = head_data[6:4];
   assign distance        = header_tag - tb_fill_tag;
@@ -290,7 +293,7 @@ module edch_sic_symbol_unit (
   assign pending_of      = {1'b0, usr_pending};
   assign budget_valid_of = {1'b0, usr_budget_valid};
   assign staged_of       = {1'b0, stg_fill_flags & ~{15{tb_period_start}}};
-  assign header_wait     = (cmt_hold & ~cmt_locked & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
+  assign header_wait     = (cmt_hold & ~(cmt_locked & tb_last_slot) & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
 
   always_comb begin
     start        = 1'b0;
