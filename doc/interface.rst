@@ -150,47 +150,83 @@ Each stream enters an input buffer of three words (the port capture and a
 two-entry skid), from which its unit takes the words in order, and its ready
 falls when the buffer is full. Outside reset, ``est_ready`` is 0 only while a
 commit waits or writes and the buffer is full. While aligned, ``llr_ready`` is
-0 only while the burst before is processed, a burst waits for a commit of its
-user, an early burst is held, or the period is about to end, and ``hb_ready``
-only while a set is written or an early set is held. In cycles 1896 to 1911 of
-a period the symbol unit takes a word only when the burst in process still
-needs it or when the unit is idle and no commit waits or writes, so that
-every burst whose last word is transferred by cycle 1911 is staged. Causes of
-one ready can follow each other, and each holds it at 0 for at most:
+0 only while a burst's context is read and its budget loaded, the burst
+before is processed, a burst waits for the write-back of an earlier burst of
+its user or for a commit of its user, a dropped burst ends its hard-bit
+lookup, an early burst is held, or the period is about to end, and
+``hb_ready`` only while a set is written or an early set is held. In cycles
+1896 to 1911 of a period the symbol unit takes a word only when the burst in
+process still needs it or when the unit is idle and no commit waits or
+writes, so that every burst whose last word is transferred by cycle 1911 is
+staged.
+
+The table gives the longest time for which each cause holds its ready at 0
+while the sender has words waiting, at ``NUM_TAPS`` 3 and 5. The figures are
+upper bounds derived from the RTL. They include the cycles that the runs
+take on the context RAM, which has priority over the symbol unit and the
+decoder: a run reads at most 11 words (13 at ``NUM_TAPS`` = 5) in its
+preload and writes 6, and at most 7 (9) of these come in consecutive
+cycles. Causes can follow each other, and between two of them the ready is
+1 for at least one cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - ready
      - 0 while
-     - longest
+     - longest, ``NUM_TAPS`` = 3
+     - longest, ``NUM_TAPS`` = 5
    * - ``est_ready``
-     - a commit waits for a burst of its user
-     - until the burst has been written back or dropped, which is at most 24
-       cycles after the symbol unit takes its last word (its header if it has
-       no data words) and more while runs use the context RAM, or at the start
-       of the next period when its words stop
+     - a commit waits for a burst of its user, then writes
+     - until the burst's last word is transferred, then 41 cycles, or 54
+       after the header of a burst without data words
+     - as for 3, with 55 and 69 cycles
    * - ``est_ready``
-     - a commit waits for a preload of its user, and writes
-     - 140 cycles
+     - a commit waits for a preload of its user, then writes
+     - 150 cycles, or 170 when a burst of the user goes ahead of it in
+       cycles 1792 to 1919
+     - 156 cycles, or 184
    * - ``llr_ready``
-     - the burst before is processed
-     - 21 cycles, more while runs use the context RAM
+     - the burst's context is read and its budget loaded, from its header
+       to its first data word
+     - 16 cycles
+     - 18 cycles
+   * - ``llr_ready``
+     - the burst before is processed, at most from the header of a burst
+       without data words to the next header
+     - 17 cycles
+     - 19 cycles
+   * - ``llr_ready``
+     - a burst waits for the write-back of an earlier burst of its user
+     - 15 cycles
+     - 17 cycles
    * - ``llr_ready``
      - a burst waits for a commit of its user
-     - 140 cycles
+     - 14 cycles while the commit writes, 22 after such a write-back, and
+       150 when the commit first waits for a preload of the user that ends
+       by cycle 1792
+     - 19, 29 and 156 cycles
+   * - ``llr_ready``
+     - a burst dropped at the period start or cut short ends its hard-bit
+       lookup
+     - 16 cycles
+     - 16 cycles
    * - ``llr_ready``
      - an early burst is held
      - until the period in which its ``r`` becomes 0, at most three periods
+     - as for 3
    * - ``llr_ready``
      - the period is about to end
      - until cycle 1912
+     - until cycle 1912
    * - ``hb_ready``
      - a set is written
-     - 18 cycles
+     - 20 cycles
+     - 20 cycles
    * - ``hb_ready``
      - an early set is held
      - until the period in which its ``r`` becomes 1, at most two periods
+     - as for 3
 
 After a reset, and after any fault that ends a packet or burst early, a
 stream's words are dropped until a word with ``*_first`` = 1, so a reset in
@@ -429,11 +465,14 @@ When configuration takes effect
   once, at the start of each burst (see Burst timing). A commit for a user and
   a burst of the same user never overlap. A commit waits while a burst of that
   user is in the symbol unit, until the burst has been written back or
-  dropped, and a burst waits while a commit of its user waits or writes, also
-  while that commit waits for a preload (up to the preload's 128 cycles). A
-  burst therefore sees all of a packet or none of it, and sees every packet
-  committed before its header was transferred. A held early burst is not in
-  the symbol unit and holds no commit.
+  dropped, and a burst waits while a commit of its user waits or writes.
+  The exception is a commit that waits for a preload of its user in cycles
+  1792 to 1919, which can last to the period's end: a burst of that user
+  goes ahead of it, and the commit then also waits for the burst. From the
+  period start the commit goes first again. A burst
+  therefore sees all of a packet or none of it, and sees every packet
+  committed before its header is taken. A held early burst is not in the
+  symbol unit and holds no commit.
 * ``D`` and the active flag are sampled in the first cycle of each period
   ``p`` and used by the runs of period ``p+1``, so they are those of the
   packets committed before that cycle. A CHANNEL packet whose last word is
@@ -448,14 +487,14 @@ When configuration takes effect
   contributes nothing, and like any run sets ``stat_late`` only when it has
   no staged burst. It stores its scrambling state and a zero tail like a run
   without a burst. Every window is 128 samples long and starts ``D`` samples
-  after its segment, so when a user's ``D`` changes by ``k`` two consecutive
-  windows of the user overlap by ``k`` samples if ``D`` is lowered and leave
-  ``k`` samples between them if it is raised. A contributing run subtracts at
-  every sample of its window, also at the first ``k`` after a lowered ``D``,
-  where the runs before have already subtracted the tail chips that its taps
-  reach. A decoder that keeps the paths in place across a change of ``D``
-  therefore sees ``k`` samples of each antenna subtracted twice or not at all
-  at the seam.
+  after its segment. When a user's ``D`` is raised by ``k``, the ``k``
+  samples between two consecutive windows of the user belong to no run and
+  keep the user's signal. When it is lowered by ``k``, the first ``k``
+  samples of the new window were covered by the runs before, and the run
+  leaves them out, so no sample is subtracted twice. The runs keep this
+  record only while the scrambling state goes on from window to window, and
+  a window whose run before had no valid scrambling state subtracts at every
+  sample.
 * A run reads ``tau``, the scrambling code, the path delays and the channel
   estimates in its preload, during the 128 cycles before it starts. A commit
   for the user waits while the preload is in progress, and the preload waits

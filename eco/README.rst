@@ -488,38 +488,3 @@ vectors by default and its runs carry no ``+vectors`` argument.
 mutant and coverage checks with ``signoff/edch_sic_mo.toml``. The make rules
 stand in ``rev4.mk``, and those of the layout change in
 ``flow/rev4_layout.mk`` (``make rev4-change``, ``rev4-eco``).
-
-Pending change: windows at a change of D
-========================================
-
-``d_change.patch`` applies with ``patch -p1`` to ``rtl/`` and ``model/`` and
-is in no revision. With it, a run that directly follows a run of its user
-with a valid scrambling state leaves out the samples of its window that the
-user's earlier windows covered, so that a lowered ``D`` subtracts no sample
-twice. The end of the covered samples is kept in the spare bits of context
-words 10 and 11, with 46 flops added in the spreader and the combiner. After
-a raised ``D`` the samples between the two windows still belong to no run.
-``rev2.patch``, ``rev3.patch`` and ``rev4.patch`` apply on top of it.
-
-The change alters the expected residual words of three locked runs, whose
-CHANNEL packets lower ``D``. These files would have to be written again by
-the patched model (``model/scenarios.py``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - lines that change
-   * - ``tb/vectors/config/res.hex``
-     - 60 of 1,280
-   * - ``tb/vectors/delays/res.hex``
-     - 943 of 2,048
-   * - ``tb/vectors/review/res.hex``
-     - 12 of 23,808
-
-``make d-change-check`` patches a copy of ``rtl/`` and ``model/`` in
-``build/d_change/``. The directed run ``d_change`` (``tests/d_change/``)
-passes on the copy and fails on ``rtl/`` at the first doubly subtracted
-sample. The runs ``config``, ``delays`` and ``review`` fail on the copy with
-the locked vectors, and all twelve runs pass on it with vectors written by
-its model.
