@@ -46,3 +46,8 @@ mends-rev2,632a462,signoff,0.900,0.000,0.067,3,0,1712332,1.832,0.163,0.044,38.55
 mends-rev3,b118f85,signoff,0.677,0.000,0.097,4,0,1724182,1.767,0.228,0.033,32.56
 mends-rev4,632a462,signoff,0.677,0.000,0.097,4,0,1724182,1.767,0.228,0.033,32.56
 mends-rev5,9c3fdc6,signoff,0.592,0.000,0.072,0,0,1715374,1.706,0.222,0.038,32.52
+header-wait-rev1,3887127,signoff,0.930,0.000,0.074,0,0,1714615,1.922,0.189,0.053,39.44
+header-wait-rev2,3887127,signoff,0.930,0.000,0.074,0,0,1716133,1.922,0.189,0.053,39.34
+header-wait-rev3,3887127,signoff,0.291,0.000,0.072,1,0,1733143,1.715,0.212,0.031,33.01
+header-wait-rev4,3887127,signoff,0.291,0.000,0.072,1,0,1733143,1.715,0.212,0.031,33.02
+header-wait-rev5,3887127,signoff,0.603,0.000,0.064,4,0,1723984,1.870,0.226,0.044,33.09
