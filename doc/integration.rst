@@ -72,7 +72,7 @@ specification count from the mean clock arrival at the block's port
 registers. The first stepping's top balances its own port registers on
 ``clk`` to 1.737 ns after ``clk`` at the slow corner, 1.108 ns at the
 typical and 0.745 ns at the fast one, the first revision's released figures.
-The mended first and second revisions arrive at 1.884, 1.184 and 0.779 ns
+The mended first and second revisions arrive at 1.953, 1.237 and 0.825 ns
 (sign-off's figures), so a top that takes either of them balances to those;
 the third and fourth revisions keep within 0.1 ns of the released figures
 (below). ``clk_smp`` enters only the sample FIFO's write side
@@ -114,7 +114,7 @@ Reset and test
 ``rst_n`` must be low for at least four cycles of ``clk_smp`` (130 ns), with
 both clocks running, and is synchronized inside the block. During scan shift
 the tester holds ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` at 1. The
-eight scan chains have 865 to 867 flip-flops on ``clk`` (chains 0 to 6)
+eight scan chains have 872 to 874 flip-flops on ``clk`` (chains 0 to 6)
 and 328 on ``clk_smp`` (chain 7). Each revision's order is handed off as ``edch_sic.scan_chains``:
 a line per chain with its ports, clock and length, then its flip-flops from
 ``scan_in`` to ``scan_out``, named as in the netlist.
@@ -242,25 +242,26 @@ registers stay balanced to it (mended third revision, sign-off):
      - difference
    * - slow (1.08 V, 125 C)
      - 1.737 ns
-     - 1.756 ns
-     - +0.019 ns
+     - 1.725 ns
+     - -0.012 ns
    * - typical (1.20 V, 25 C)
      - 1.108 ns
-     - 1.128 ns
-     - +0.020 ns
+     - 1.096 ns
+     - -0.012 ns
    * - fast (1.32 V, -40 C)
      - 0.745 ns
-     - 0.767 ns
-     - +0.022 ns
+     - 0.735 ns
+     - -0.010 ns
 
-The later arrival takes that much off hold at the top's port registers that
-capture the block's outputs, and adds it to their setup, so the top must
+The earlier arrival takes that much off setup at the top's port registers
+that capture the block's outputs, and adds it to their hold, so the top must
 read the third revision's timing models (``build/rev3/handoff``), written
 the same way as the first revision's, rather than reuse the first's. Its
 scan order is in its own ``edch_sic.scan_chains``. The mended third revision
-draws 32.56 mW at the typical corner on the workload against the mended
-first revision's 38.65 mW, and its static drop from the same supply points is
-0.033% on VDD and 0.032% on VSS (sign-off), within the block's 0.5% of the
+draws 33.01 mW at the typical corner on the workload, over its goal of
+32.6 mW, against the mended first revision's 39.44 mW, and its static drop
+from the same supply points is 0.031% on VDD and 0.030% on VSS (sign-off),
+within the block's 0.5% of the
 2% budget.
 
 The third revision carries a pool of 109 spare modules (1,635 cells) in its
@@ -270,7 +271,7 @@ its netlist, LEF and GDS, are tied low and draw leakage only, and change
 nothing that the top sees.
 
 The base layers are named by the digest of their record (``runs/base-rev3.tsv``
-and ``runs/base-rev3-layers.txt``, 142,780 instances, printed by ``make
+and ``runs/base-rev3-layers.txt``, 143,732 instances, printed by ``make
 base-record-check``):
 
 .. list-table::
@@ -280,7 +281,7 @@ base-record-check``):
      - digest
      - status
    * - mended RTL, 109 modules
-     - ``3bee18d729bd8617ae08f3ab30d02f04417b5f4711297f90165bd3d8f6bc2b53``
+     - ``6f27598d46dcf76cf7f2523155d3de55101fcb26d44a0ff2e52a9ccae40518cc``
      - the base of the third and fourth revisions
    * - releases 1.2.1 and 1.3, 98 modules
      - ``e9bc65d779bdf339b49212bce89daeec237f25332dba8252498ff18501eff27e``
@@ -304,23 +305,23 @@ in the same place, so Activ, GatPoly, Cont, the implants and NWell are the
 third revision's, and so are TopVia1, TopMetal1 and the pins. Only the
 masks of Metal1 to Metal5 and Via1 to Via4 change (``edch_sic_mask_layers.txt``
 in ``build/rev4/handoff``). The base is the one named
-``3bee18d7...`` above, and the fourth revision is made only on it. The
+``6f27598d...`` above, and the fourth revision is made only on it. The
 change uses 13 spare cells of the pool, whose other 1,622 cells stay for
 later metal-only changes.
 
 Its function differs from the third revision's only in a run that has a
 valid tail and no staged burst, which subtracts its tail chips (interface
 manual, section Tail-only runs (revision 4)). Its new register
-``u_spreader.cur_tail`` is the spare flop ``spare_82_flop_0`` on chain 6,
-which has 867 flip-flops, and its order is in the fourth revision's own
-``edch_sic.scan_chains``. Its mean clock arrival is 1.756, 1.128 and
-0.766 ns at slow, typical and fast, as the third revision's, and it draws
-32.56 mW at the typical corner on the workload. The top reads the fourth
+``u_spreader.cur_tail`` is the spare flop ``spare_65_flop_0`` on chain 6,
+which has 873 flip-flops, and its order is in the fourth revision's own
+``edch_sic.scan_chains``. Its mean clock arrival is 1.725, 1.096 and
+0.735 ns at slow, typical and fast, as the third revision's, and it draws
+33.02 mW at the typical corner on the workload, over its goal of 32.6 mW. The top reads the fourth
 revision's own timing models, SDC and SPEF from ``build/rev4/handoff``.
 
-The sign-off of the mended RTL (``runs/mends.rst``) covers the fourth
-revision on the base ``3bee18d7...``; the fourth revisions of releases 1.2.1
-and 1.3 were made on a superseded base.
+The sign-off run of the RTL with all six mends (``runs/header-wait.rst``)
+covers the fourth revision on the base ``6f27598d...``; the fourth revisions
+of releases 1.2.1 and 1.3 were made on a superseded base.
 
 Fifth revision at the top level
 -------------------------------
@@ -353,16 +354,16 @@ function, interface, modes and scan chain count are the fourth revision's.
      - the same straps: 33 of each net, VDD from x = 60.08 um, VSS from
        x = 30.08 um
    * - clock arrival of ``clk``, slow / typical / fast
-     - revision 4: 1.756 / 1.128 / 0.766 ns
-     - 1.715 / 1.095 / 0.743 ns
+     - revision 4: 1.725 / 1.096 / 0.735 ns
+     - 1.855 / 1.177 / 0.791 ns
    * - clock arrival of ``clk_smp``, slow / typical / fast
      - (in each revision's models)
-     - 1.214 / 0.760 / 0.504 ns
+     - 1.191 / 0.761 / 0.517 ns
    * - power on the workload at typical
-     - revision 4: 32.56 mW
-     - 32.52 mW
+     - revision 4: 33.02 mW
+     - 33.09 mW (over the goal of 32.6 mW)
    * - base record
-     - revision 3's ``3bee18d7...``, revision 1's ``6fa967da...``
+     - revision 3's ``6f27598d...``, revision 1's ``f875be2f...``
      - ``runs/base-rev5.tsv`` and ``runs/base-rev5-layers.txt``
        (digest below)
 
@@ -383,24 +384,24 @@ floorplan checker both hold it), so the top's buses keep their order:
 Signal pins are on Metal2 (north and south) and Metal3 (east and west), as
 before; TopMetal2 is free over the whole block.
 
-Clocks. Every clock pin of both trees but one is within 150 ps at slow; the
-input of ``clkbuf_leaf_0_clk`` has 154.6 ps, which is open. Insertion is
-1.706 ns and skew 0.222 ns on ``clk`` by the project's clock report. The mean arrivals above are the sign-off's, at the registers
+Clocks. Every clock pin of both trees is within 150 ps at slow (138.7 ps
+worst). Insertion is 1.870 ns and skew 0.226 ns on ``clk`` by the project's
+clock report. The mean arrivals above are the sign-off's, at the registers
 that the port budgets count from; the SDC files of the hand-off tie the port
 budgets to that arrival with the routed tree, and the timing models carry
 it. The top balances its port registers of this slot to these figures, not
-to revision 4's: the fifth revision's ``clk`` arrives 0.041 ns earlier at
-slow, which adds that much to hold and takes it from setup at the top's
+to revision 4's: the fifth revision's ``clk`` arrives 0.130 ns later at
+slow, which takes that much from hold and adds it to setup at the top's
 registers that capture the block's outputs.
 
 Power and supply. The top's TopMetal2 straps, 10 um wide with each net every
 100 um, join the block's TopMetal1 straps at 429 points per net
-(``signoff/edch_sic_compact_supply.toml``); the static drop is 0.033% on VDD
-and 0.038% on VSS.
+(``signoff/edch_sic_compact_supply.toml``); the static drop is 0.044% on VDD
+and 0.035% on VSS.
 
-Spares. The fifth revision carries a pool of 88 modules (1,320 cells) with
+Spares. The fifth revision carries a pool of 89 modules (1,335 cells) with
 the third revision's module and names, placed after global placement and
-routed with the design; every standard cell is within 105.33 um of a module
+routed with the design; every standard cell is within 105.61 um of a module
 (limit 110). The pool of revision 5 is its own: its module numbers and places
 differ from revision 3's, so a later metal-only change of revision 5 is made
 on revision 5's base alone.
@@ -417,16 +418,16 @@ and named by the SHA-256 digest of its two committed files:
      - digest
    * - 1 (and 2, made on it)
      - ``runs/base-rev1.tsv``, ``runs/base-rev1-layers.txt``
-     - 140,044
-     - ``6fa967dad59293fe26b9733a4415f200b9902e932a002a3bc6b9fa3b72273895``
+     - 139,897
+     - ``f875be2f0bfa35a14268d5a6baa293c4e345632e623cc432c9fcbb338b932581``
    * - 3 (and 4, made on it)
      - ``runs/base-rev3.tsv``, ``runs/base-rev3-layers.txt``
-     - 142,780
-     - ``3bee18d729bd8617ae08f3ab30d02f04417b5f4711297f90165bd3d8f6bc2b53``
+     - 143,732
+     - ``6f27598d46dcf76cf7f2523155d3de55101fcb26d44a0ff2e52a9ccae40518cc``
    * - 5
      - ``runs/base-rev5.tsv``, ``runs/base-rev5-layers.txt``
-     - 107,435
-     - ``d26989b0065d4e4c6c71073f0588ed08ba87671649cd6853de26b3448f304e26``
+     - 107,728
+     - ``8f29fa26d6226f48d7084f497e2747c03d5e00a1e51c8c022168027cdb6b3d24``
 
 Release 1.3's bases (``5f713056...``, ``e9bc65d7...`` and ``8f377701...``)
 hold the function without the port-level mends; they are superseded and not

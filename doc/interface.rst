@@ -166,8 +166,9 @@ upper bounds derived from the RTL. They include the cycles that the runs
 take on the context RAM, which has priority over the symbol unit and the
 decoder: a run reads at most 11 words (13 at ``NUM_TAPS`` = 5) in its
 preload and writes 6, and at most 7 (9) of these come in consecutive
-cycles. Causes can follow each other, and between two of them the ready is
-1 for at least one cycle.
+cycles. Causes can follow each other. The ready rises for at least one
+cycle between two of them, except when a burst waits for a write-back and
+then for a commit of its user, which the table gives as one row.
 
 .. list-table::
    :header-rows: 1

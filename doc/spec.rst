@@ -742,12 +742,16 @@ final layout (``make rev3-spare-check``) gives:
    * - spare cells
      - 1,635
    * - largest distance from a standard cell to a module
-     - 105.44 um (``_45699_``)
+     - 105.53 um (``_44187_``)
    * - modules off their grid points
      - 21, 22 to 230 um from their points (14 whose points fall in SRAMs,
        three in partial blockages, four in hard blockages beside SRAMs)
    * - modules added for reach
      - 3, at cells 111 to 116 um from every module at global placement
+
+The last two rows are those of the layout of the earlier mends. The
+placement of the RTL with all six mends reports 44 grid points left out and
+its farthest cell 107.24 um from a module at global placement.
 
 Every spare input is tied low through its module's tie cell, never straight
 to a rail, and every spare output is left open. The flop's clock, reset,
@@ -943,7 +947,7 @@ fills 61.99% of that core. The outline is therefore six sites narrower:
      - 2000.16 by 1341.90 um, 2,684,015 um2 (15.9% less)
    * - starting utilization
      - 52.4% (the requirements' 52%)
-     - 62.26% (at least 62%), the mended RTL
+     - 62.49% (at least 62%), the RTL with all six mends
 
 The requirements' 52% is the outline of the first stepping, which revisions
 1 to 4 keep (design review, D1). Revision 5 is an area-recovery derivative
@@ -990,7 +994,8 @@ floorplan scripts are shared; revision 5's values stand in
   the residual columns' halo.
 - Placement density 0.70. At 0.74 the mended RTL's first global route was
   22 tracks over the adjusted capacity at the combiner's border with the
-  symbol unit; at 0.70 it had none.
+  symbol unit; at 0.70 it has none, and repair leaves up to four edges
+  there over the adjusted capacity with free tracks, which the flow allows.
 
 ``runs/floorplan-rev5.rst`` records each floorplan attempt with its
 pictures and figures.
