@@ -98,8 +98,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # Global routing may end with three gcell edges one track over the adjusted
 # capacity, where the router still reports free tracks; detailed routing then
 # must end without a violation. An edge short of real tracks always fails.
-# The mended RTL's first route has three, west of the centre, and two after
-# repair.
 export GRT_ALLOWED_EDGES = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

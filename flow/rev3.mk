@@ -34,9 +34,7 @@ CTS_HOOKS = $(FLOW_DIR)/rev3_clock_drive.tcl
 SIGNOFF_CONFIG = signoff/edch_sic_lp.toml
 
 # Global routing may end with four gcell edges one track over the adjusted
-# capacity, where the router still reports free tracks. The first route has
-# four in the vertical crossing east of the centre, between the residual
-# banks and the hard-bit RAM, and one after repair; detailed routing must
+# capacity, where the router still reports free tracks; detailed routing must
 # then end without a violation.
 export GRT_ALLOWED_EDGES = 4
 
