@@ -71,6 +71,7 @@ module edch_sic #(
   logic         tb_closing;
   logic         tb_near_end;
   logic         tb_last_slot;
+  logic         tb_end_window;
   logic         ring_err;
 
   // users
@@ -148,6 +149,7 @@ module edch_sic #(
     .tb_closing     (tb_closing),
     .tb_near_end    (tb_near_end),
     .tb_last_slot   (tb_last_slot),
+    .tb_end_window  (tb_end_window),
     .usr_active     (usr_active),
     .usr_d          (usr_d),
     .usr_restart    (usr_restart),
@@ -271,6 +273,7 @@ module edch_sic #(
     .tb_closing     (tb_closing),
     .tb_near_end    (tb_near_end),
     .tb_last_slot   (tb_last_slot),
+    .tb_end_window  (tb_end_window),
     .ring_err       (ring_err),
     .run_start      (run_start),
     .run_stop       (run_stop),

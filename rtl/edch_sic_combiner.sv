@@ -152,14 +152,34 @@ module edch_sic_combiner #(
   logic       even;
   logic       line_contrib;
   logic [7:0] skip_left;
+  logic       skip_clk;
   logic       sel_valid;
   logic       prod_valid;
+
+  // the skip count loads at a run's first chip and then counts down to 0
+  edch_sic_clock_gate u_gate_skip (
+    .clk      (clk),
+    .enable   (run_stop | chip_first | (skip_left != 8'd0)),
+    .scan_en  (scan_en),
+    .gated_clk(skip_clk)
+  );
+
+  always_ff @(posedge skip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_left <= '0;
+    end else if (run_stop) begin
+      skip_left <= '0;
+    end else if (chip_first) begin
+      skip_left <= chip_skip;
+    end else if (skip_left != '0) begin
+      skip_left <= skip_left - 8'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even          <= 1'b0;
       line_contrib  <= 1'b0;
-      skip_left     <= '0;
       sel_valid     <= 1'b0;
       prod_valid    <= 1'b0;
       contrib_valid <= 1'b0;
@@ -167,16 +187,12 @@ module edch_sic_combiner #(
       even <= chip_shift;
       if (run_stop) begin
         line_contrib  <= 1'b0;
-        skip_left     <= '0;
         sel_valid     <= 1'b0;
         prod_valid    <= 1'b0;
         contrib_valid <= 1'b0;
       end else begin
         if (chip_first) begin
           line_contrib <= chip_contrib;
-          skip_left    <= chip_skip;
-        end else if (skip_left != '0) begin
-          skip_left <= skip_left - 8'd1;
         end
         sel_valid     <= line_contrib && skip_left == '0;
         prod_valid    <= sel_valid;

@@ -28,6 +28,7 @@ module edch_sic_front #(
   input  logic         tb_closing,
   input  logic         tb_near_end,
   input  logic         tb_last_slot,
+  input  logic         tb_end_window,
   output logic [14:0]  usr_active,
   output logic [149:0] usr_d,
   output logic [14:0]  usr_restart,
@@ -71,6 +72,8 @@ module edch_sic_front #(
   logic [14:0] usr_budget_valid;
   logic        cmt_hold;
   logic        cmt_locked;
+  logic        cmt_yield;
+  logic        header_ahead;
   logic        status_clear;
   logic        decoder_error;
 
@@ -128,6 +131,8 @@ module edch_sic_front #(
     .cmt_hold        (cmt_hold),
     .cmt_busy        (cmt_busy),
     .cmt_locked      (cmt_locked),
+    .cmt_yield       (cmt_yield),
+    .header_ahead    (header_ahead),
     .cmt_user        (cmt_user),
     .usr_configured  (usr_configured),
     .usr_pending     (usr_pending),
@@ -155,12 +160,15 @@ module edch_sic_front #(
     .tb_closing      (tb_closing),
     .tb_near_end     (tb_near_end),
     .tb_last_slot    (tb_last_slot),
+    .tb_end_window   (tb_end_window),
     .usr_configured  (usr_configured),
     .usr_pending     (usr_pending),
     .usr_budget_valid(usr_budget_valid),
     .stg_fill_flags  (stg_fill_flags),
     .cmt_hold        (cmt_hold),
     .cmt_locked      (cmt_locked),
+    .cmt_yield       (cmt_yield),
+    .header_ahead    (header_ahead),
     .cmt_user        (cmt_user),
     .busy_users      (symbol_busy_users),
     .done            (symbol_done),

@@ -89,7 +89,9 @@ module edch_sic_hb_input (
     .head_data (head_data),
     .pop       (pop),
     .flush     (~tb_aligned),
-    .hold      (1'b0)
+    .hold      (1'b0),
+    .stage_first(),
+    .stage_low ()
   );
 
   // header checks

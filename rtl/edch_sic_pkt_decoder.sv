@@ -21,6 +21,8 @@ module edch_sic_pkt_decoder #(
   output logic         cmt_hold,
   output logic         cmt_busy,
   output logic         cmt_locked,
+  output logic         cmt_yield,
+  input  logic         header_ahead,
   output logic [3:0]   cmt_user,
   output logic [14:0]  usr_configured,
   output logic [14:0]  usr_pending,
@@ -116,7 +118,9 @@ module edch_sic_pkt_decoder #(
     .head_data (head_data),
     .pop       (pop),
     .flush     (1'b0),
-    .hold      (1'b0)
+    .hold      (1'b0),
+    .stage_first(),
+    .stage_low ()
   );
 
   // word intake
@@ -297,13 +301,19 @@ module edch_sic_pkt_decoder #(
   // commit interlock
   // The claim is raised for a cycle before the first write and dropped if
   // the preload or a burst of the same user began in that cycle, because
-  // both sides decide from each other's registered flags.
+  // both sides decide from each other's registered flags. From cycle 1895
+  // to the period end a claim that has not begun its writes also gives way
+  // to an in-time header of its user in the symbol unit's input stage, so
+  // that a burst which came by the deadline is not held there while the
+  // commit writes; the commit then waits for that burst.
   assign busy_of  = {1'b0, symbol_busy_users};
-  assign conflict = (ctxb_lock & (ctxb_lock_user == packet_user)) | busy_of[packet_user];
+  assign conflict = (ctxb_lock & (ctxb_lock_user == packet_user)) | busy_of[packet_user] | header_ahead;
   assign cmt_hold = (state == CLAIM) | (state == CONFIRM) | (state == WRITE);
   assign cmt_busy = (state == CONFIRM) | (state == WRITE);
   // claim held by the preload of its own user
   assign cmt_locked = (state == CLAIM) & ctxb_lock & (ctxb_lock_user == packet_user);
+  // claim giving way to a header of its user
+  assign cmt_yield = ((state == CLAIM) | (state == CONFIRM)) & header_ahead;
   assign cmt_user = packet_user;
 
   // context writes
@@ -383,7 +393,18 @@ module edch_sic_pkt_decoder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The flags change only at a commit, a burst's end or switch, and the
+  // cycle after a restart pulse, so their clock runs only then.
+  logic flags_clk;
+
+  edch_sic_clock_gate u_gate_flags (
+    .clk      (clk),
+    .enable   (commit_done | symbol_switch | symbol_done | (|usr_restart)),
+    .scan_en  (scan_en),
+    .gated_clk(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       usr_configured   <= '0;
       usr_pending      <= '0;

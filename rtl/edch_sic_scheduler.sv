@@ -22,6 +22,7 @@ module edch_sic_scheduler (
   output logic         tb_closing,
   output logic         tb_near_end,
   output logic         tb_last_slot,
+  output logic         tb_end_window,
   output logic         ring_err,
 
   output logic         run_start,
@@ -207,6 +208,7 @@ module edch_sic_scheduler (
   assign tb_closing = (state == ALIGNED) && (cycle >= CLOSE_CYCLE);
   assign tb_near_end = (state == ALIGNED) && (cycle >= NEAR_END_CYCLE) && (cycle < CLOSE_CYCLE - 11'd1);
   assign tb_last_slot = (state == ALIGNED) && (cycle[10:7] == 4'd14);
+  assign tb_end_window = (state == ALIGNED) && (cycle >= NEAR_END_CYCLE);
 
   // run order, sorted over the first cycles of a period
   logic [14:0] sort_entry [USERS];

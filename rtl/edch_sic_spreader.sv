@@ -868,10 +868,21 @@ module edch_sic_spreader #(
   logic [7:0]  cur_skip;
   logic [9:0]  st_covered;
 
+  logic        covered_clk;
+
   assign covered_over = {1'b0, pl_covered} - {1'b0, pl_d};
   assign covered_on = pl_state_ok && !covered_over[10];
 
-  always_ff @(posedge clk) begin
+  // these registers load once or twice a run, so their clock runs only then
+  edch_sic_clock_gate u_gate_covered (
+    .clk      (clk),
+    .enable   ((pl_go & pl_cont_now) | (rd_back & ((rd_back_word == WORD_STATE_X) | (rd_back_word == WORD_STATE_Y)))
+               | run_start | (running & (pos == STORE_LOW))),
+    .scan_en  (scan_en),
+    .gated_clk(covered_clk)
+  );
+
+  always_ff @(posedge covered_clk) begin
     if (pl_go && pl_cont_now) begin
       pl_covered <= cur_covered;
     end else if (rd_back && rd_back_word == WORD_STATE_X) begin
@@ -881,7 +892,7 @@ module edch_sic_spreader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge covered_clk) begin
     if (run_start) begin
       cur_covered <= (covered_on && covered_over > 11'd128) ? pl_covered - 10'd128 : pl_d;
     end
@@ -890,7 +901,7 @@ module edch_sic_spreader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge covered_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_skip <= '0;
     end else if (run_start) begin

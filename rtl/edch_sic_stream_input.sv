@@ -11,7 +11,9 @@ module edch_sic_stream_input (
   output logic [31:0] head_data,
   input  logic        pop,
   input  logic        flush,
-  input  logic        hold
+  input  logic        hold,
+  output logic [2:0]  stage_first,
+  output logic [20:0] stage_low
 );
 
   logic        capture_valid;
@@ -92,6 +94,16 @@ module edch_sic_stream_input (
     end else begin
       port_ready <= enable & ~hold & ~flush & ({1'b0, count_next} + {2'b0, port_ready} <= 3'd1);
     end
+  end
+
+  // Each word in the stage, for a look past the head: the word leaving the
+  // capture flop and the two skid entries, with their first flags and low
+  // seven bits.
+  assign stage_first[0] = transfer & capture_first & ~flush;
+  assign stage_low[6:0] = capture_data[6:0];
+  for (genvar i = 0; i < 2; i++) begin : g_stage
+    assign stage_first[i+1]     = ((count == 2'd2) | ((count == 2'd1) & (read_pointer == 1'(i)))) & entry[i][32] & ~flush;
+    assign stage_low[7*i+7 +: 7] = entry[i][6:0];
   end
 
   // The checks wait for known controls, because a reset that is low from

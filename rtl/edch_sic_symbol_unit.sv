@@ -14,12 +14,15 @@ module edch_sic_symbol_unit (
   input  logic        tb_closing,
   input  logic        tb_near_end,
   input  logic        tb_last_slot,
+  input  logic        tb_end_window,
   input  logic [14:0] usr_configured,
   input  logic [14:0] usr_pending,
   input  logic [14:0] usr_budget_valid,
   input  logic [14:0] stg_fill_flags,
   input  logic        cmt_hold,
   input  logic        cmt_locked,
+  input  logic        cmt_yield,
+  output logic        header_ahead,
   input  logic [3:0]  cmt_user,
   output logic [14:0] busy_users,
   output logic        done,
@@ -117,6 +120,9 @@ module edch_sic_symbol_unit (
   logic [15:0] budget_valid_of;
   logic [15:0] staged_of;
   logic        header_wait;
+  logic [2:0]  stage_first;
+  logic [20:0] stage_low;
+  logic [2:0]  stage_ahead;
   logic        start;
   logic        header_pop;
   logic        header_late;
@@ -269,7 +275,9 @@ module edch_sic_symbol_unit (
     .head_data (head_data),
     .pop       (pop),
     .flush     (~tb_aligned),
-    .hold      (stream_hold)
+    .hold      (stream_hold),
+    .stage_first(stage_first),
+    .stage_low (stage_low)
   );
 
   edch_sic_clock_gate u_work_gate (
@@ -285,7 +293,11 @@ module edch_sic_symbol_unit (
   // the last slot it does not wait for a commit that its user's preload
   // holds, because that lasts to the period start. The burst goes first and
   // the commit waits for it, and from the period start on the commit goes
-  // first again, so bursts cannot hold it off from period to period.
+  // first again, so bursts cannot hold it off from period to period. From
+  // cycle 1895 to the period end a commit that has not begun its writes
+  // gives way to an in-time header of its user anywhere in the input stage,
+  // and the header does not wait for it, so a burst whose header came by the
+  // deadline is not held past it by a commit that claimed after the header.
   assign header_user     = head_data[3:0];
   assign header_tag      = head_data[6:4];
   assign distance        = header_tag - tb_fill_tag;
@@ -293,7 +305,11 @@ module edch_sic_symbol_unit (
   assign pending_of      = {1'b0, usr_pending};
   assign budget_valid_of = {1'b0, usr_budget_valid};
   assign staged_of       = {1'b0, stg_fill_flags & ~{15{tb_period_start}}};
-  assign header_wait     = (cmt_hold & ~(cmt_locked & tb_last_slot) & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
+  for (genvar i = 0; i < 3; i++) begin : g_ahead
+    assign stage_ahead[i] = stage_first[i] & (stage_low[7*i +: 4] == cmt_user) & (stage_low[7*i+4 +: 3] == tb_fill_tag);
+  end
+  assign header_ahead    = tb_end_window & (|stage_ahead);
+  assign header_wait     = (cmt_hold & ~(cmt_locked & tb_last_slot) & ~cmt_yield & (cmt_user == header_user)) | ((retire != IDLE) & (retire_user == header_user));
 
   always_comb begin
     start        = 1'b0;
