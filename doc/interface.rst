@@ -157,8 +157,10 @@ lookup, an early burst is held, or the period is about to end, and
 ``hb_ready`` only while a set is written or an early set is held. In cycles
 1896 to 1911 of a period the symbol unit takes a word only when the burst in
 process still needs it or when the unit is idle and no commit waits or
-writes, so that every burst whose last word is transferred by cycle 1911 is
-staged.
+writes, and from cycle 1895 on a commit that has not begun its writes gives
+way to an in-time header of its user in the LLR input buffer (When
+configuration takes effect), so that every burst whose last word is
+transferred by cycle 1911 is staged.
 
 The table gives the longest time for which each cause holds its ready at 0
 while the sender has words waiting, at ``NUM_TAPS`` 3 and 5. The figures are
@@ -182,6 +184,11 @@ then for a commit of its user, which the table gives as one row.
      - until the burst's last word is transferred, then 41 cycles, or 54
        after the header of a burst without data words
      - as for 3, with 55 and 69 cycles
+   * - ``est_ready``
+     - a commit gives way to an in-time header of its user in the LLR input
+       buffer from cycle 1895 on, then waits for that burst and writes
+     - until the period ends, then 54 cycles
+     - until the period ends, then 69 cycles
    * - ``est_ready``
      - a commit waits for a preload of its user, then writes
      - 150 cycles, or 170 when a burst of the user goes ahead of it in
@@ -470,7 +477,12 @@ When configuration takes effect
   The exception is a commit that waits for a preload of its user in cycles
   1792 to 1919, which can last to the period's end: a burst of that user
   goes ahead of it, and the commit then also waits for the burst. From the
-  period start the commit goes first again. A burst
+  period start the commit goes first again. In the same way, from cycle 1895
+  to the period's end a commit that has not begun its writes gives way to
+  an in-time header of its user that has been transferred and is still in
+  the LLR input buffer, and then waits for that burst, so that a commit
+  whose packet ends just before such a header cannot hold it past the
+  deadline. A burst
   therefore sees all of a packet or none of it, and sees every packet
   committed before its header is taken. A held early burst is not in the
   symbol unit and holds no commit.

@@ -313,7 +313,12 @@ asynchronously and is released by a two-stage synchronizer in each domain.
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
 ``edch_sic_clock_gate``, with ``SCE`` driven by ``scan_en``. The symbol unit,
 the packet decoder's payload buffer, the spreader and the combiner's
-estimate registers are gated, because each idles for most of a period.
+estimate registers are gated, because each idles for most of a period. So
+are the registers that load a few times a period: the packet decoder's
+per-user flags (105 flops, at commits, burst ends and switches), the
+spreader's registers of a change of ``D`` (38 flops, once or twice a run)
+and the combiner's skip count (8 flops, at a run's first chip and while it
+counts down).
 
 In ``func`` both clocks run at their periods, with ``test_mode`` and
 ``scan_en`` at 0. In ``shift`` both clocks run at 40 ns (25 MHz) and
