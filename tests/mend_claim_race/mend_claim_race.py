@@ -12,7 +12,11 @@ cycles before user 1's header, and user 1's burst for the period's window:
 without data words, with crc 0 and 1 and its header transferred in cycle 1911.
 The commit claims after the header's transfer. Each burst is
 staged, so no checkpoint after it reads stat_late, and the run of its window
-contributes."""
+contributes. Two periods after the sweep, GAINS packets of users 3, 1 and 3
+that repeat their gains are offered from cycles 1896, 1906 and 1916, with no
+header of their users in the input stage, so each commit goes ahead at once;
+were the first held to the period start, the decoder's buffer would fill and
+the last packet's words would not be taken within two cycles."""
 
 import argparse
 import os
@@ -31,6 +35,7 @@ SWEEP = [
 ]
 
 CHANNEL_WORDS = 3 + 10
+GAINS_FIRST = 1896
 
 
 def main():
@@ -56,7 +61,9 @@ def main():
         sys.exit(f"mend_claim_race: the sync falls on clk_smp edge {edge}, not 2 modulo 4")
     b.stim.deadline_tol = 0
     first = 2
-    periods = first + len(SWEEP) + 4
+    # the period in which user 3 is switched off near its end
+    off = first + len(SWEEP) + 1
+    periods = first + len(SWEEP) + 5
     b.samples(edge, SEGMENT * periods + 8)
 
     sweep = {first + i: entry for i, entry in enumerate(SWEEP)}
@@ -66,6 +73,14 @@ def main():
             b.burst(b.P(p) + 300 + 64 * i, u["user"], tag, mask=0x3)
         if p not in sweep:
             b.burst(b.P(p) + 700, 1, tag, mask=0x3)
+            if p == off:
+                # GAINS packets of users 3, 1 and 3 that repeat their gains,
+                # the first ending in cycle 1897, with no header of their users
+                # in the input stage: no commit may wait for the period start,
+                # or the decoder's buffer fills and the third packet's last
+                # word is not taken in time
+                for i, u in enumerate([others[1], x, others[1]]):
+                    b.gains_packet(b.P(p) + GAINS_FIRST + 10 * i, u["user"], u["gains"], slack=2)
             if p + 1 not in sweep and p + 1 < periods - 2:
                 b.check(b.P(p + 1) + 600)
             continue
@@ -93,6 +108,11 @@ def main():
         words = [w for w in b.stim.llr if b.P(p) + 1000 <= w.taken < b.P(p + 1)]
         if words[-1].taken - b.P(p) > 1911:
             sys.exit(f"mend_claim_race: the last word of period {p} is not taken by cycle 1911")
+
+    # the three GAINS packets are offered in the last cycles of period off
+    packets = [w.earliest - b.P(off) for w in b.stim.est if w.first and b.P(off) + 1000 <= w.earliest < b.P(off + 1)]
+    if packets != [GAINS_FIRST + 10 * i for i in range(3)]:
+        sys.exit(f"mend_claim_race: the GAINS packets of period {off} are not offered as meant: {packets}")
 
     # user 1 never runs first, so no preload of user 1 holds its commit
     for p in range(first + 1, first + len(SWEEP) + 1):
