@@ -28,11 +28,7 @@ export FUNC_SDC = $(FLOW_DIR)/edch_sic_rev3.sdc
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -no_timing -max_slew 0.15 -max_sink_slew 0.13
 # clock drivers sized for the routed slew before the timing repair
 export POST_CTS_TCL = $(FLOW_DIR)/rev3_post_cts.tcl
-# The port registers' clock arrival is re-centred on the first revision's
-# for revision 3 (and revision 4, made on its layout); revision 5 balances to
-# its own, so the step is left out when another configuration includes this.
-export CLOCK_RECENTRE_TCL = $(if $(filter signoff/edch_sic_lp.toml,$(SIGNOFF_CONFIG)),$(FLOW_DIR)/clock_recentre.tcl)
-CTS_HOOKS = $(FLOW_DIR)/rev3_clock_drive.tcl $(CLOCK_RECENTRE_TCL)
+CTS_HOOKS = $(FLOW_DIR)/rev3_clock_drive.tcl
 
 # sign-off configuration of the early check
 SIGNOFF_CONFIG = signoff/edch_sic_lp.toml
