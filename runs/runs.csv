@@ -51,3 +51,8 @@ header-wait-rev2,3887127,signoff,0.930,0.000,0.074,0,0,1716133,1.922,0.189,0.053
 header-wait-rev3,3887127,signoff,0.291,0.000,0.072,1,0,1733143,1.715,0.212,0.031,33.01
 header-wait-rev4,3887127,signoff,0.291,0.000,0.072,1,0,1733143,1.715,0.212,0.031,33.02
 header-wait-rev5,3887127,signoff,0.603,0.000,0.064,4,0,1723984,1.870,0.226,0.044,33.09
+claim-race-rev1,c68b165,signoff,0.888,0.000,0.085,1,0,1716973,1.847,0.211,0.037,38.74
+claim-race-rev2,c68b165,signoff,0.888,0.000,0.085,1,0,1718479,1.847,0.208,0.037,38.65
+claim-race-rev3,ba5ceb5,signoff,0.813,0.000,0.029,1,0,1731122,1.808,0.196,0.057,31.98
+claim-race-rev4,ba5ceb5,signoff,0.813,0.000,0.029,1,0,1731122,1.808,0.196,0.057,31.98
+claim-race-rev5,c68b165,signoff,0.737,0.000,0.070,1,0,1723011,1.855,0.199,0.038,32.24
