@@ -477,7 +477,7 @@ symbol unit checks this, and the second revision's constraints time those
 paths over two cycles.
 
 The requirements estimate the change at under 100 gates and two flops. The
-planned size is the measured one: 166 gates and one flop. SG13G2 has no adder
+planned size is the measured one: 163 gates and one flop. SG13G2 has no adder
 cells, and the rule needs three 16-bit operations on the budget load (the
 limit, the compare with the stored budget and the select) besides the
 half-slot test, so the module maps to 159 cells on its own, and the ECO adds
@@ -743,20 +743,21 @@ final layout (``make rev3-spare-check``) gives:
    * - figure
      - value
    * - modules
-     - 109
+     - 111
    * - spare cells
-     - 1,635
+     - 1,665
    * - largest distance from a standard cell to a module
-     - 105.53 um (``_44187_``)
+     - 105.18 um (``_74400_``)
    * - modules off their grid points
      - 21, 22 to 230 um from their points (14 whose points fall in SRAMs,
        three in partial blockages, four in hard blockages beside SRAMs)
    * - modules added for reach
      - 3, at cells 111 to 116 um from every module at global placement
 
-The last two rows are those of the layout of the earlier mends. The
-placement of the RTL with all six mends reports 44 grid points left out and
-its farthest cell 107.24 um from a module at global placement.
+The first three rows are those of the layout of the RTL with all seven
+mends; the last two, and the 44 grid points left out with the farthest cell
+107.24 um from a module at global placement, were read on the layouts of
+the earlier mends and not again.
 
 Every spare input is tied low through its module's tie cell, never straight
 to a rail, and every spare output is left open. The flop's clock, reset,
@@ -952,7 +953,7 @@ fills 61.99% of that core. The outline is therefore six sites narrower:
      - 2000.16 by 1341.90 um, 2,684,015 um2 (15.9% less)
    * - starting utilization
      - 52.4% (the requirements' 52%)
-     - 62.49% (at least 62%), the RTL with all six mends
+     - 62.52% (at least 62%), the RTL with all seven mends
 
 The requirements' 52% is the outline of the first stepping, which revisions
 1 to 4 keep (design review, D1). Revision 5 is an area-recovery derivative
