@@ -150,8 +150,8 @@ Each stream enters an input buffer of three words (the port capture and a
 two-entry skid), from which its unit takes the words in order, and its ready
 falls when the buffer is full. Outside reset, ``est_ready`` is 0 only while a
 commit waits or writes and the buffer is full. While aligned, ``llr_ready`` is
-0 only while a burst's context is read and its budget loaded, the burst
-before is processed, a burst waits for the write-back of an earlier burst of
+0 only while a burst's context and hard-bit set are read and its budget
+loaded, the burst before is processed, a burst waits for the write-back of an earlier burst of
 its user or for a commit of its user, a dropped burst ends its hard-bit
 lookup, an early burst is held, or the period is about to end, and
 ``hb_ready`` only while a set is written or an early set is held. In cycles
@@ -168,7 +168,9 @@ upper bounds derived from the RTL. They include the cycles that the runs
 take on the context RAM, which has priority over the symbol unit and the
 decoder: a run reads at most 11 words (13 at ``NUM_TAPS`` = 5) in its
 preload and writes 6, and at most 7 (9) of these come in consecutive
-cycles. Causes can follow each other. The ready rises for at least one
+cycles. They also include a hard-bit lookup that waits for the six writes of
+a set of its user and tag parity whose last word came just before the header,
+after which the six hard-bit words are read. Causes can follow each other. The ready rises for at least one
 cycle between two of them, except when a burst waits for a write-back and
 then for a commit of its user, which the table gives as one row.
 
@@ -195,8 +197,8 @@ then for a commit of its user, which the table gives as one row.
        cycles 1792 to 1919
      - 156 cycles, or 184
    * - ``llr_ready``
-     - the burst's context is read and its budget loaded, from its header
-       to its first data word
+     - the burst's context and, with ``crc`` = 1, its hard-bit set are read
+       and its budget loaded, from its header to its first data word
      - 16 cycles
      - 18 cycles
    * - ``llr_ready``

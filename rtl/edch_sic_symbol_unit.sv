@@ -504,7 +504,10 @@ module edch_sic_symbol_unit (
   assign lookup_tag  = burst_tag;
 
   assign words_done     = (returned == 3'd4) | ((returned == 3'd3) & ctx_rvalid);
-  assign lookup_done    = ~crc | acked | lookup_ack;
+  // A lookup that hit is done as its sixth hard-bit word comes back, so the
+  // walk never stages a word before it is written, and the next burst's
+  // start cannot clear beats while reads of this lookup still return.
+  assign lookup_done    = ~crc | (acked & (~hit | (beats == 3'd6) | ((beats == 3'd5) & lookup_valid))) | (lookup_ack & ~lookup_hit);
   assign hit_now        = acked ? hit : lookup_hit;
   assign fetch_complete = words_done & lookup_done;
 
