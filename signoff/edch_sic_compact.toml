@@ -109,13 +109,15 @@ timescale = "1ns/1ps"
 # Directed runs of the port-level mends (tests/mend_*): the windows at a
 # change of D, an in-time burst at the deadline, a hard-bit set in reception,
 # a header behind a commit that waits for its user's preload, a header
-# transferred just before a commit of its user claims near the deadline, a held early
-# burst or set at a ring error, and stored scrambling states after a ring
-# error. Their vectors come from this revision's model (make mend-vectors).
+# transferred just before a commit of its user claims near the deadline, a
+# crc burst whose hard-bit lookup waits for the writes of its set, a held
+# early burst or set at a ring error, and stored scrambling states after a
+# ring error. Their vectors come from this revision's model (make mend-vectors).
 [[extra_bench]]
 top = "edch_sic_tb"
 files = ["build/rev4/tb/edch_sic_tb.sv"]
 plusargs = ["+test=mend_claim_race +vectors=build/rev4/mends", "+test=mend_d_change +vectors=build/rev4/mends", "+test=mend_deadline +vectors=build/rev4/mends",
             "+test=mend_hb_stall +vectors=build/rev4/mends", "+test=mend_header_wait +vectors=build/rev4/mends",
-            "+test=mend_ring_hold +vectors=build/rev4/mends", "+test=mend_ring_state +vectors=build/rev4/mends"]
+            "+test=mend_lookup_late +vectors=build/rev4/mends", "+test=mend_ring_hold +vectors=build/rev4/mends",
+            "+test=mend_ring_state +vectors=build/rev4/mends"]
 timescale = "1ns/1ps"
