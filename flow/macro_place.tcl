@@ -108,6 +108,17 @@ if {[info exists ::env(NORTH_CHANNEL_BLOCK)] && $::env(NORTH_CHANNEL_BLOCK)} {
   }
 }
 
+# South of the context RAM its data wires run down and the estimate bus from
+# the west pins runs east across them. Where a configuration names a box
+# there, cells in it are held to a density of their own.
+if {[info exists ::env(RAM_SOUTH_BOX)] && [llength $::env(RAM_SOUTH_BOX)] == 4} {
+  lassign $::env(RAM_SOUTH_BOX) screen_x0 screen_y0 screen_x1 screen_y1
+  set screen [odb::dbBlockage_create $block [expr {max(round($screen_x0 * $dbu), [$core xMin])}] \
+    [expr {round($screen_y0 * $dbu)}] [expr {round($screen_x1 * $dbu)}] [expr {round($screen_y1 * $dbu)}]]
+  $screen setMaxDensity $::env(RAM_SOUTH_DENSITY)
+  puts "macro placement: area south of the context RAM held to $::env(RAM_SOUTH_DENSITY)% density"
+}
+
 # The residual channels take their wires in at their west mouths, so cells
 # there are held to the same lower density.
 foreach column [list $column_0 $column_1] {

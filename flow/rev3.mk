@@ -44,6 +44,14 @@ export GRT_ALLOWED_EDGES = 4
 # capacity without this block and 4 with it.
 export NORTH_CHANNEL_BLOCK = 1
 
+# Between 150 and 470 um from the west edge, south of the context RAM, the
+# RAM's data wires run down and the estimate bus from the west pins crosses
+# them. Cells there are held to 55% so that global routing ends within its
+# allowed edges. The box stops short of the RAM's south-east corner, where
+# the pool needs room for a module near the RAM's antenna diodes.
+export RAM_SOUTH_BOX = 150 1030 470 1180
+export RAM_SOUTH_DENSITY = 55
+
 # Spare cells for metal-only changes. A module of the cells below sits on
 # each point of a 150 um grid, and a point in a macro, halo or blockage moves
 # its module to the nearest free sites; a module so moved is left out where
