@@ -134,12 +134,23 @@ SPARE_POOL = SPARE_START_ODB=$(SPARE_BASE_ODB) SPARE_OUT_ODB=$(LAYOUT_RESULTS)/5
   SPARE_ADD_LIMIT=$(SPARE_ADD_LIMIT) SPARE_CLOCK_COMPARE="$(PYTHON) $(PROJECT_DIR)/scripts/clock_wires.py" \
   $(LAYOUT_SHELL) $(SPARE_POOL_TCL) 2>&1 | tee $(BUILD_DIR)/route/spare_pool.log; test $${PIPESTATUS[0]} -eq 0
 
+# Where the configuration names a re-centring stage (CLOCK_RECENTRE_TCL), it
+# moves the clock root on the detailed route and routes the touched nets
+# again, before fill; the route it starts from is kept as 5_2_route_unmoved.odb.
+RECENTRE_BASE_ODB = $(LAYOUT_RESULTS)/5_2_route_unmoved.odb
+CLOCK_RECENTRE = mv $(LAYOUT_RESULTS)/5_2_route.odb $(RECENTRE_BASE_ODB) && \
+  RECENTRE_START_ODB=$(RECENTRE_BASE_ODB) RECENTRE_OUT_ODB=$(LAYOUT_RESULTS)/5_2_route.odb \
+  RECENTRE_LIBERTY="$(SLOW_LIBERTY)" RECENTRE_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  RECENTRE_REPORT_DIR=$(BUILD_DIR)/route/recentre \
+  $(LAYOUT_SHELL) $(CLOCK_RECENTRE_TCL) 2>&1 | tee $(BUILD_DIR)/route/recentre.log; test $${PIPESTATUS[0]} -eq 0
+
 $(BUILD_DIR)/route/edch_sic.def: $(BUILD_DIR)/grt/edch_sic.def flow/stage_report.tcl $(SPARE_POOL_TCL) \
-  $(if $(SPARE_POOL_TCL),scripts/clock_wires.py)
+  $(if $(SPARE_POOL_TCL),scripts/clock_wires.py) $(CLOCK_RECENTRE_TCL)
 	rm -rf $(BUILD_DIR)/route
 	mkdir -p $(BUILD_DIR)/route
 	$(DETAILED_ROUTE)
 	$(if $(SPARE_POOL_TCL),$(SPARE_POOL))
+	$(if $(CLOCK_RECENTRE_TCL),$(CLOCK_RECENTRE))
 	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(STAGE_ENV) STAGE_ODB=$(LAYOUT_RESULTS)/5_route.odb STAGE_DEF=$@.tmp STAGE_PARASITICS=extraction \
 	  REPORT_DIR=$(BUILD_DIR)/route $(call STAGE_REPORT,$(BUILD_DIR)/route)

@@ -30,6 +30,14 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -no_timing -max_slew 0.1
 export POST_CTS_TCL = $(FLOW_DIR)/rev3_post_cts.tcl
 CTS_HOOKS = $(FLOW_DIR)/rev3_clock_drive.tcl
 
+# The top balances its port registers to the first revision's mean clock
+# arrival at the registers. The tree builder puts the root of clk about
+# 430 um from the pin, above the residual bank beside it, so the port's
+# driver would drive that wire and the root's input, and the whole tree
+# would start about 0.07 ns late at slow. The routed layout gets its root at
+# the pin, in the sample input's region, before fill.
+CLOCK_RECENTRE_TCL = $(FLOW_DIR)/clock_recentre.tcl
+
 # sign-off configuration of the early check
 SIGNOFF_CONFIG = signoff/edch_sic_lp.toml
 
