@@ -13,6 +13,12 @@ REV5_BUILD ?= $(PROJECT_DIR)/build/rev5
 export BUILD_DIR := $(REV5_BUILD)
 -include $(BUILD_DIR)/floorplan/floorplan.mk
 
+# Revision 3's screen south of the context RAM is placed for revision 3's
+# outline, and its clock root stage holds it to the first stepping's mean
+# arrival, which revision 5 does not share.
+export RAM_SOUTH_BOX =
+CLOCK_RECENTRE_TCL =
+
 # Outline: 4,131 sites by 349 rows, 1.503:1, with the released margins of
 # 21 sites and 3 rows a side; revision 4's scan-inserted netlist and the
 # macros take at least 62% of it. The floorplan checker holds the ratio
