@@ -619,6 +619,15 @@ compared with each other. At the clock tree stage the tried tree is
 way. A routed tree more than 0.05 ns from the reference is re-centred before
 sign-off, because a later tree takes the difference off hold at the top's
 port registers, and the project's mean-arrival check fails above 0.05 ns.
+The figure is the mean over every register of ``clk``, and every level of
+the tree is a ``buf_16`` or close to it, so sizing moves it by less than
+0.01 ns. The clk pin lies on the south edge between the sample input's
+region and the first residual bank's halo, and the tree builder places the
+root above the bank, about 430 um from the pin, where the port's driver
+drives that wire and the root's input. The third revision's flow therefore
+moves the root, as a ``buf_16``, beside the pin on the routed layout
+(``flow/clock_recentre.tcl``), in the sample input's group, which takes
+0.061 ns off the mean at slow and 0.019 ns at typical, and nothing at fast.
 Insertion delay, skew, setup, hold and scan shift keep their
 limits.
 
