@@ -144,13 +144,24 @@ CLOCK_RECENTRE = mv $(LAYOUT_RESULTS)/5_2_route.odb $(RECENTRE_BASE_ODB) && \
   RECENTRE_REPORT_DIR=$(BUILD_DIR)/route/recentre \
   $(LAYOUT_SHELL) $(CLOCK_RECENTRE_TCL) 2>&1 | tee $(BUILD_DIR)/route/recentre.log; test $${PIPESTATUS[0]} -eq 0
 
+# Where it names a clock slew stage (CLOCK_SLEW_ECO_TCL), the drivers of
+# clock buffers whose input slew exceeds SLEW_ECO_AIM go one size up on the
+# detailed route, before fill; its start is kept as 5_2_route_unsized.odb.
+SLEW_ECO_BASE_ODB = $(LAYOUT_RESULTS)/5_2_route_unsized.odb
+CLOCK_SLEW_ECO = mv $(LAYOUT_RESULTS)/5_2_route.odb $(SLEW_ECO_BASE_ODB) && \
+  SLEW_ECO_START_ODB=$(SLEW_ECO_BASE_ODB) SLEW_ECO_OUT_ODB=$(LAYOUT_RESULTS)/5_2_route.odb \
+  SLEW_ECO_LIBERTY="$(SLOW_LIBERTY)" SLEW_ECO_SDC=$(FUNC_SDC) SLEW_ECO_AIM=$(SLEW_ECO_AIM) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SLEW_ECO_REPORT_DIR=$(BUILD_DIR)/route/clock_slew \
+  $(LAYOUT_SHELL) $(CLOCK_SLEW_ECO_TCL) 2>&1 | tee $(BUILD_DIR)/route/clock_slew.log; test $${PIPESTATUS[0]} -eq 0
+
 $(BUILD_DIR)/route/edch_sic.def: $(BUILD_DIR)/grt/edch_sic.def flow/stage_report.tcl $(SPARE_POOL_TCL) \
-  $(if $(SPARE_POOL_TCL),scripts/clock_wires.py) $(CLOCK_RECENTRE_TCL)
+  $(if $(SPARE_POOL_TCL),scripts/clock_wires.py) $(CLOCK_RECENTRE_TCL) $(CLOCK_SLEW_ECO_TCL)
 	rm -rf $(BUILD_DIR)/route
 	mkdir -p $(BUILD_DIR)/route
 	$(DETAILED_ROUTE)
 	$(if $(SPARE_POOL_TCL),$(SPARE_POOL))
 	$(if $(CLOCK_RECENTRE_TCL),$(CLOCK_RECENTRE))
+	$(if $(CLOCK_SLEW_ECO_TCL),$(CLOCK_SLEW_ECO))
 	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(STAGE_ENV) STAGE_ODB=$(LAYOUT_RESULTS)/5_route.odb STAGE_DEF=$@.tmp STAGE_PARASITICS=extraction \
 	  REPORT_DIR=$(BUILD_DIR)/route $(call STAGE_REPORT,$(BUILD_DIR)/route)

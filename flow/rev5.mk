@@ -19,6 +19,13 @@ export BUILD_DIR := $(REV5_BUILD)
 export RAM_SOUTH_BOX =
 CLOCK_RECENTRE_TCL =
 
+# One clock net of the routed tree, a sg13g2_buf_1 driving a leaf buffer,
+# reached 152.8 ps at slow on the sign-off's parasitics (144.2 ps on the
+# flow's extraction). On the detailed route, every clock buffer whose input
+# is above 140 ps on the flow's extraction gets its driver one size larger.
+CLOCK_SLEW_ECO_TCL = $(FLOW_DIR)/clock_slew_eco.tcl
+SLEW_ECO_AIM = 0.140
+
 # Outline: 4,131 sites by 349 rows, 1.503:1, with the released margins of
 # 21 sites and 3 rows a side; revision 4's scan-inserted netlist and the
 # macros take at least 62% of it. The floorplan checker holds the ratio
