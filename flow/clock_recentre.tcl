@@ -42,8 +42,8 @@ proc mean_arrival {} {
 
 # The root buffer of clk goes beside the clk pin as a sg13g2_buf_16. The
 # builder put it 430 um into the core, so the port's driver drove that wire
-# and the root's input, and the whole tree started about 0.1 ns late with
-# 139 ps at the root's input. At the pin the root drives the trunk itself.
+# and the root's input, and the whole tree started about 0.06 ns late at
+# slow. At the pin the root drives the trunk itself.
 set clock_pin [$block findBTerm clk]
 set roots {}
 foreach iterm [[$clock_pin getNet] getITerms] {
