@@ -56,3 +56,8 @@ claim-race-rev2,c68b165,signoff,0.888,0.000,0.085,1,0,1718479,1.847,0.208,0.037,
 claim-race-rev3,ba5ceb5,signoff,0.813,0.000,0.029,1,0,1731122,1.808,0.196,0.057,31.98
 claim-race-rev4,ba5ceb5,signoff,0.813,0.000,0.029,1,0,1731122,1.808,0.196,0.057,31.98
 claim-race-rev5,c68b165,signoff,0.737,0.000,0.070,1,0,1723011,1.855,0.199,0.038,32.24
+lookup-late-rev1,fc861d0,signoff,0.658,0.000,0.067,0,0,1717469,1.723,0.158,0.039,38.78
+lookup-late-rev2,fc861d0,signoff,0.658,0.000,0.067,0,0,1718989,1.723,0.158,0.039,38.68
+lookup-late-rev3,d0cf4e3,signoff,0.759,0.000,0.092,1,0,1729730,1.692,0.167,0.035,32.11
+lookup-late-rev4,02d89e2,signoff,0.759,0.000,0.092,1,0,1729730,1.692,0.166,0.035,32.11
+lookup-late-rev5,9905e3b,signoff,0.735,0.000,0.083,0,0,1724401,1.894,0.264,0.041,31.97
