@@ -72,11 +72,9 @@ specification count from the mean clock arrival at the block's port
 registers. The first stepping's top balances its own port registers on
 ``clk`` to 1.737 ns after ``clk`` at the slow corner, 1.108 ns at the
 typical and 0.745 ns at the fast one, the first revision's released figures.
-The mended first and second revisions arrive at 1.885, 1.206 and 0.814 ns
-(sign-off's figures), so a top that takes either of them balances to those;
-the third and fourth revisions arrive at 1.840, 1.168 and 0.787 ns, 0.103 ns
-later than the released figures at slow, outside the 0.1 ns band
-(below). ``clk_smp`` enters only the sample FIFO's write side
+The mended first and second revisions arrive at 1.761, 1.120 and 0.749 ns
+(sign-off's figures), and the third and fourth at 1.745, 1.131 and
+0.780 ns, all within 0.05 ns of the released figures (below). ``clk_smp`` enters only the sample FIFO's write side
 and has no fixed phase to ``clk``, but the block's time base counts 1920
 cycles of ``clk`` for each segment and never follows the samples. ``clk`` must
 therefore be frequency-locked to the reference of ``clk_smp``, at exactly 3.75
@@ -230,11 +228,11 @@ layout, which the sign-off's ``frozen`` check of ``signoff/edch_sic_lp.toml``
 holds. The supply points of ``signoff/edch_sic_supply.toml`` are the same.
 
 The third revision's clock trees are built again. Its mean clock arrival at
-the port registers of ``clk`` is meant to stay within 0.05 ns of the first
-revision's released figures at each corner, so that the first stepping's
-port registers stay balanced to it. The layout of the RTL with the claim
-race mend misses that at slow and typical and lies outside the 0.1 ns band
-at slow (mended third revision, sign-off; README, Open):
+the registers of ``clk`` is held within 0.05 ns of the first revision's
+released figures at each corner, so that the first stepping's port
+registers stay balanced to it. Its flow moves the tree's root beside the
+clk pin on the routed layout (specification, Revision 3), and the layout of
+the RTL with the late-lookup mend arrives at (sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -245,36 +243,35 @@ at slow (mended third revision, sign-off; README, Open):
      - difference
    * - slow (1.08 V, 125 C)
      - 1.737 ns
-     - 1.840 ns
-     - +0.103 ns
+     - 1.745 ns
+     - +0.008 ns
    * - typical (1.20 V, 25 C)
      - 1.108 ns
-     - 1.168 ns
-     - +0.060 ns
+     - 1.131 ns
+     - +0.023 ns
    * - fast (1.32 V, -40 C)
      - 0.745 ns
-     - 0.787 ns
-     - +0.042 ns
+     - 0.780 ns
+     - +0.035 ns
 
-The later arrival takes that much off hold at the top's port registers that
-capture the block's outputs, and adds it to their setup, so the top must
-read the third revision's timing models (``build/rev3/handoff``), written
-the same way as the first revision's, rather than reuse the first's, and
-balance to these figures. Its scan order is in its own
-``edch_sic.scan_chains``. The mended third revision draws 31.98 mW at the
-typical corner on the workload, within its goal of 32.6 mW, against the
-mended first revision's 38.74 mW, and its static drop from the same supply
-points is 0.057% on VDD and 0.043% on VSS (sign-off), within the block's
-0.5% of the 2% budget.
+A later arrival takes that much off hold at the top's port registers that
+capture the block's outputs, and adds it to their setup, so the top reads
+the third revision's timing models (``build/rev3/handoff``), written the
+same way as the first revision's, rather than reusing the first's. Its scan
+order is in its own ``edch_sic.scan_chains``. The mended third revision
+draws 32.11 mW at the typical corner on the workload, within its goal of
+32.6 mW, against the mended first revision's 38.78 mW, and its static drop
+from the same supply points is 0.033% on VDD and 0.035% on VSS (sign-off),
+within the block's 0.5% of the 2% budget.
 
-The third revision carries a pool of 111 spare modules (1,665 cells) in its
+The third revision carries a pool of 112 spare modules (1,680 cells) in its
 base layers (specification, section Spare cells and revision 4), laid in
 after global placement and routed with the design. The spares are part of
 its netlist, LEF and GDS, are tied low and draw leakage only, and change
 nothing that the top sees.
 
 The base layers are named by the digest of their record (``runs/base-rev3.tsv``
-and ``runs/base-rev3-layers.txt``, 143,730 instances, printed by ``make
+and ``runs/base-rev3-layers.txt``, 138,691 instances, printed by ``make
 base-record-check``):
 
 .. list-table::
@@ -283,9 +280,12 @@ base-record-check``):
    * - base
      - digest
      - status
+   * - RTL with the late-lookup mend, 112 modules
+     - ``a2214e7ab404aba3cdb332bbfee42c6dcc3d94a76156435db8d438f32c222cb4``
+     - the base of the third and fourth revisions
    * - RTL with the claim race mend, 111 modules
      - ``84e601b87db2ff7f5eb83ae9024c54627aba0d3bb6b3dde311990a8a2616fa5b``
-     - the base of the third and fourth revisions
+     - superseded, not for masks
    * - RTL with six mends, 109 modules
      - ``6f27598d46dcf76cf7f2523155d3de55101fcb26d44a0ff2e52a9ccae40518cc``
      - superseded, not for masks
@@ -311,25 +311,25 @@ in the same place, so Activ, GatPoly, Cont, the implants and NWell are the
 third revision's, and so are TopVia1, TopMetal1 and the pins. Only the
 masks of Metal1 to Metal5 and Via1 to Via4 change (``edch_sic_mask_layers.txt``
 in ``build/rev4/handoff``). The base is the one named
-``84e601b8...`` above, and the fourth revision is made only on it. The
-change uses 13 spare cells of the pool, whose other 1,652 cells stay for
+``a2214e7a...`` above, and the fourth revision is made only on it. The
+change uses 13 spare cells of the pool, whose other 1,667 cells stay for
 later metal-only changes.
 
 Its function differs from the third revision's only in a run that has a
 valid tail and no staged burst, which subtracts its tail chips (interface
 manual, section Tail-only runs (revision 4)). Its new register
-``u_spreader.cur_tail`` is the spare flop ``spare_55_flop_0`` on chain 6,
-which has 873 flip-flops, and its order is in the fourth revision's own
-``edch_sic.scan_chains``. Its mean clock arrival is 1.840, 1.168 and
-0.787 ns at slow, typical and fast, as the third revision's, and it draws
-31.98 mW at the typical corner on the workload, within its goal of
-32.6 mW. The top reads the fourth revision's own timing models, SDC and
-SPEF from ``build/rev4/handoff``.
+``u_spreader.cur_tail`` is the spare flop ``spare_56_flop_0``, spliced into
+its scan chain between ``u_spreader.cur_fs[7]`` and ``cur_fs[8]``, and its
+order is in the fourth revision's own ``edch_sic.scan_chains``. Its mean
+clock arrival is 1.745, 1.131 and 0.780 ns at slow, typical and fast, as
+the third revision's, and it draws 32.11 mW at the typical corner on
+the workload, within its goal of 32.6 mW. The top reads the fourth
+revision's own timing models, SDC and SPEF from ``build/rev4/handoff``.
 
-The sign-off run of the RTL with all seven mends (``runs/claim-race.rst``)
-covers the fourth revision on the base ``84e601b8...``; the fourth
-revisions of releases 1.2.1 and 1.3 and of the header-wait build were made
-on superseded bases.
+The sign-off run of the RTL with all eight mends (``runs/lookup-late.rst``)
+covers the fourth revision on the base ``a2214e7a...``, with the sign-off's
+``equiv`` check open (README); the fourth revisions of releases 1.2.1 and
+1.3 and of the earlier mended builds were made on superseded bases.
 
 Fifth revision at the top level
 -------------------------------
@@ -362,16 +362,16 @@ function, interface, modes and scan chain count are the fourth revision's.
      - the same straps: 33 of each net, VDD from x = 60.08 um, VSS from
        x = 30.08 um
    * - clock arrival of ``clk``, slow / typical / fast
-     - revision 4: 1.840 / 1.168 / 0.787 ns
-     - 1.891 / 1.194 / 0.797 ns
+     - revision 4: 1.745 / 1.131 / 0.780 ns
+     - 1.896 / 1.207 / 0.813 ns
    * - clock arrival of ``clk_smp``, slow / typical / fast
      - (in each revision's models)
-     - 1.191 / 0.748 / 0.498 ns
+     - 1.185 / 0.752 / 0.507 ns
    * - power on the workload at typical
-     - revision 4: 31.98 mW
-     - 32.24 mW (goal at most 32.6 mW)
+     - revision 4: 32.11 mW
+     - 31.97 mW (goal at most 32.6 mW)
    * - base record
-     - revision 3's ``84e601b8...``, revision 1's ``1ec1dde0...``
+     - revision 3's ``a2214e7a...``, revision 1's ``3db5dda5...``
      - ``runs/base-rev5.tsv`` and ``runs/base-rev5-layers.txt``
        (digest below)
 
@@ -392,24 +392,24 @@ floorplan checker both hold it), so the top's buses keep their order:
 Signal pins are on Metal2 (north and south) and Metal3 (east and west), as
 before; TopMetal2 is free over the whole block.
 
-Clocks. Every clock pin of both trees is within 150 ps at slow (135.2 ps
-worst). Insertion is 1.855 ns and skew 0.199 ns on ``clk`` by the project's
-clock report. The mean arrivals above are the sign-off's, at the registers
+Clocks. Every clock pin of both trees is within 150 ps at slow (142.1 ps
+worst, after the layout flow's clock slew stage). Insertion is 1.894 ns and
+skew 0.264 ns on ``clk`` by the project's clock report. The mean arrivals above are the sign-off's, at the registers
 that the port budgets count from; the SDC files of the hand-off tie the port
 budgets to that arrival with the routed tree, and the timing models carry
 it. The top balances its port registers of this slot to these figures, not
-to revision 4's: the fifth revision's ``clk`` arrives 0.051 ns later at
+to revision 4's: the fifth revision's ``clk`` arrives 0.151 ns later at
 slow, which takes that much from hold and adds it to setup at the top's
 registers that capture the block's outputs.
 
 Power and supply. The top's TopMetal2 straps, 10 um wide with each net every
 100 um, join the block's TopMetal1 straps at 429 points per net
-(``signoff/edch_sic_compact_supply.toml``); the static drop is 0.038% on VDD
-and 0.036% on VSS.
+(``signoff/edch_sic_compact_supply.toml``); the static drop is 0.039% on VDD
+and 0.041% on VSS.
 
 Spares. The fifth revision carries a pool of 88 modules (1,320 cells) with
 the third revision's module and names, placed after global placement and
-routed with the design; every standard cell is within 105.52 um of a module
+routed with the design; every standard cell is within 105.69 um of a module
 (limit 110). The pool of revision 5 is its own: its module numbers and places
 differ from revision 3's, so a later metal-only change of revision 5 is made
 on revision 5's base alone.
@@ -426,19 +426,21 @@ and named by the SHA-256 digest of its two committed files:
      - digest
    * - 1 (and 2, made on it)
      - ``runs/base-rev1.tsv``, ``runs/base-rev1-layers.txt``
-     - 139,405
-     - ``1ec1dde02de9ce72ce7d4ca83e81645fde2c5ea4d13a705ec2a92a12c0956ceb``
+     - 139,690
+     - ``3db5dda516c1895ca2b3dc9a4fbc8e1d1dac0db9ff2a7ba6a428cf94a51bcecf``
    * - 3 (and 4, made on it)
      - ``runs/base-rev3.tsv``, ``runs/base-rev3-layers.txt``
-     - 143,730
-     - ``84e601b87db2ff7f5eb83ae9024c54627aba0d3bb6b3dde311990a8a2616fa5b``
+     - 138,691
+     - ``a2214e7ab404aba3cdb332bbfee42c6dcc3d94a76156435db8d438f32c222cb4``
    * - 5
      - ``runs/base-rev5.tsv``, ``runs/base-rev5-layers.txt``
-     - 107,307
-     - ``e646b02f8bcdbe73ab9f6f1b03dc65d134c411e89c5457e2a6064229ffd3e2f1``
+     - 107,380
+     - ``928b3217c772a666163c22355cefc18f760b9098aa8929245fc33c7c4f9795f7``
 
 Release 1.3's bases (``5f713056...``, ``e9bc65d7...`` and ``8f377701...``)
 hold the function without the port-level mends, and those of the header-wait
 build (``f875be2f...``, ``6f27598d...``, ``8f29fa26...``, commit 3887127)
-the function without the claim race mend and the new clock gates; they are
-superseded and not for masks.
+the function without the claim race mend and the new clock gates, and those
+of the claim race build (``1ec1dde0...``, ``84e601b8...``, ``e646b02f...``,
+commits c68b165 and ba5ceb5) the function without the late-lookup mend;
+they are superseded and not for masks.
