@@ -752,21 +752,20 @@ final layout (``make rev3-spare-check``) gives:
    * - figure
      - value
    * - modules
-     - 111
+     - 112
    * - spare cells
-     - 1,665
+     - 1,680
    * - largest distance from a standard cell to a module
-     - 105.18 um (``_74400_``)
+     - 105.69 um (``_64655_``)
    * - modules off their grid points
-     - 21, 22 to 230 um from their points (14 whose points fall in SRAMs,
-       three in partial blockages, four in hard blockages beside SRAMs)
+     - 24, 21 to 230 um from their points (14 whose points fall in SRAMs,
+       six in partial blockages, four in hard blockages beside SRAMs)
    * - modules added for reach
-     - 3, at cells 111 to 116 um from every module at global placement
+     - 6, at cells 109 to 122 um from every module at global placement
 
-The first three rows are those of the layout of the RTL with all seven
-mends; the last two, and the 44 grid points left out with the farthest cell
-107.24 um from a module at global placement, were read on the layouts of
-the earlier mends and not again.
+The figures are those of the layout of the RTL with all eight mends, on
+which 44 grid points are left out and the farthest cell lies 107.09 um from
+a module at global placement.
 
 Every spare input is tied low through its module's tie cell, never straight
 to a rail, and every spare output is left open. The flop's clock, reset,
@@ -962,7 +961,7 @@ fills 61.99% of that core. The outline is therefore six sites narrower:
      - 2000.16 by 1341.90 um, 2,684,015 um2 (15.9% less)
    * - starting utilization
      - 52.4% (the requirements' 52%)
-     - 62.52% (at least 62%), the RTL with all seven mends
+     - 62.49% (at least 62%), the RTL with all eight mends
 
 The requirements' 52% is the outline of the first stepping, which revisions
 1 to 4 keep (design review, D1). Revision 5 is an area-recovery derivative
