@@ -269,6 +269,11 @@ proves the final netlist equal to revision 4's RTL with every compare
 point, registers not paired one to one and ``scan_en`` held at 0, its
 certificate checked.
 
+A run of the check alone with the tools' time-outs raised from four to
+sixteen times (``patience``, in a scratch copy of the configuration) left
+the same nine registers undecided, since the solver stops at its conflict
+limit, not at a time-out.
+
 The check stands open in ``tb/pending`` with a reason that starts with
 ``tool:``, so revision 4's verdict is SIGNOFF OPEN, and revision 4 is not
 signed off by the requirements' definition.
