@@ -88,8 +88,9 @@ users and 24 header positions, gave these longest times at 0:
      - 17 / 19 cycles
 
 Sets that end after the header do not delay the lookup (12 cycles at most).
-The figures were the same at ``NUM_TAPS`` = 5. The table's rows now name
-the hard-bit set's read and the lookup's wait for a set being written.
+The built form was measured at ``NUM_TAPS`` = 3 only; the ``beats`` = 6
+form gave the same figures at 5. The table's rows now name the hard-bit
+set's read and the lookup's wait for a set being written.
 
 Layout
 ------
